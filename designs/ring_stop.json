@@ -1,0 +1,51 @@
+{
+  "top": "ring_stop",
+  "files": [
+    "rtl/common/ring_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/ring_stop/stop_ingress.sv",
+    "rtl/ring_stop/stop_inject.sv",
+    "rtl/ring_stop/inject_queue.sv",
+    "rtl/ring_stop/ring_lane.sv",
+    "rtl/ring_stop/eject_arbiter.sv",
+    "rtl/ring_stop/stop_egress.sv",
+    "rtl/ring_stop/ring_stop.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "rclk", "period_ns": 0.8888, "target_ns": 0.8888},
+    {"port": "aclk", "period_ns": 1.7776, "target_ns": 1.7776}
+  ],
+  "reset": {"port": "ring_reset", "active": "high", "sync": true},
+  "more_resets": [
+    {"port": "agent_reset", "active": "high", "sync": true}
+  ],
+  "bench": {
+    "top": "updraft_ring_tb",
+    "files": [
+      "rtl/common/clock_mux.sv",
+      "rtl/common/reset_sync.sv",
+      "rtl/updraft_ring/sram_2p_64x64.sv",
+      "rtl/updraft_ring/eject_buffer.sv",
+      "rtl/updraft_ring/slot_manager.sv",
+      "rtl/updraft_ring/reorder_table.sv",
+      "rtl/updraft_ring/axi_lite_slave.sv",
+      "rtl/updraft_ring/register_file.sv",
+      "rtl/updraft_ring/clock_divider.sv",
+      "rtl/updraft_ring/power_sideband.sv",
+      "rtl/updraft_ring/updraft_ring.sv",
+      "rtl/macro/fakeregfile_64x64.sv",
+      "tb/updraft_ring_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_stop0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/ring_reference.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "flow/ring_stop/config.mk", "sdc": ["constraints/ring_stop/func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
