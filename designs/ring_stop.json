@@ -13,12 +13,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "rclk", "period_ns": 0.8888, "target_ns": 0.8888},
-    {"port": "aclk", "period_ns": 1.7776, "target_ns": 1.7776}
+    {
+      "port": "rclk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    },
+    {
+      "port": "aclk",
+      "period_ns": 1.7776,
+      "target_ns": 1.7776
+    }
   ],
-  "reset": {"port": "ring_reset", "active": "high", "sync": true},
+  "reset": {
+    "port": "ring_reset",
+    "active": "high",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "agent_reset", "active": "high", "sync": true}
+    {
+      "port": "agent_reset",
+      "active": "high",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "updraft_ring_tb",
@@ -34,18 +50,30 @@
       "rtl/updraft_ring/clock_divider.sv",
       "rtl/updraft_ring/power_sideband.sv",
       "rtl/updraft_ring/updraft_ring.sv",
-      "rtl/macro/fakeregfile_64x64.sv",
       "tb/updraft_ring_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_stop0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/ring_reference.sv",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/ring_stop/config.mk", "sdc": ["constraints/ring_stop/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/ring_stop/config.mk",
+    "sdc": [
+      "constraints/ring_stop/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -13,67 +13,78 @@ from a later reading of the plan follow in section 2.
 
 The findings of the first review are listed in the table below.
 
-====== ======== ========================================= ======================================== ==========================================
-ID     Severity Failing case                              Fix                                      Covered by
-====== ======== ========================================= ======================================== ==========================================
-DR-01  high     One egress register makes each release    ``stop_egress`` holds a packet FIFO that Bench ``workload`` (sink figure) and
-                wait for ``agent_out_ready`` after the    covers the release loop, and the top     ``random`` (single-cycle ready drops, no
-                SRAM read, so one packet leaves every six releases against its credits              loss)
-                ring cycles (333 flits per 1000)
-DR-02  medium   With a registered ``agent_in_ready`` and  ``stop_ingress`` holds two packets, and  Bench ``workload`` (injection figure into
-                a queue of 2 or 3 flits, ready drops      full-rate injection into an empty ring   an empty ring)
-                every third agent cycle                   holds at every depth from 2 to 6
-DR-03  medium   Per-flit alternation ejects A0 and B1 of  Alternation per packet: the lane that    Bench ``lanes`` (both lanes to one stop
-                two packets arriving together, and both   ejects a first half also ejects the      in phase, no packet waits a lap for its
-                packets wait a lap                        second half                              second half)
-DR-04  high     Stop 0 sends to stop 3 at full rate, so   Slot tags: a stop whose queue head has   Bench ``starve`` (bound on the wait) and
-                stop 1 can never inject eastbound         waited past TAG_WAIT tags a passing      the message model's tag property
-                                                          flit, and the slot returns to it empty
-DR-05  medium   Under uniform random traffic no stop can  The sustained workload is stop n to      Bench ``workload``
-                sink more than about 308 flits per 1000   stop n+1 at all sixteen stops
-                cycles
-DR-06  high     The ring reset stops aclk and pclk before Synchronizers assert at once, ready and  Bench ``resets`` and ``reset_min``, and
-                their domains enter reset, so an agent    valid outputs are gated by their         the four-state reset simulation
-                ready can stay high with no clock         domain's reset, and the agent and power
-                                                          synchronizers also take the ring reset
-DR-07  high     The divider can start on either of two    The phase register drives                Bench ``phase`` (``clock_phase`` and the
-                rclk edges, and an agent one rclk cycle   ``clock_phase[1:0]`` out, with a port    first aclk and pclk edges)
-                off sees 124.8 ps of budget               budget, and starts in one fixed phase
-DR-08  high     The agent reset during an AXI write       The AXI slave and registers are reset    Bench ``resets`` (agent reset in each
-                clears the slave before BVALID, and the   only by the ring reset                   phase of a write and a read)
-                master hangs
-DR-09  high     All segments leave reset with the same    Each stop's ``enable`` is clear after    Bench ``enable`` (traffic offered before
-                stop IDs, and early packets carry wrong   reset, and its port accepts nothing      ``enable`` is not accepted)
-                sources                                   until software sets it
-DR-10  medium   ADMIT_FLOOR of 8 or CREDIT_LIMIT of 16    Hardware clamps both registers at the    Bench ``clamp`` and the message model's
-                lets out-of-order flits fill the buffer   bounds that the protocol model shows     deadlock property
-                and deadlocks it                          free of deadlock
-DR-11  none     The locked cell counts are twice the      No change. The locked figure is a        First synthesis cell count in the run
-                estimates                                 ceiling, the estimate stands in the      records
+======  ========  ======================================  ====================================  ==================================
+ID      Severity  Failing case                            Fix                                   Covered by
+======  ========  ======================================  ====================================  ==================================
+DR-01   high      One egress register makes each release  ``stop_egress`` holds a packet FIFO   Bench ``workload`` (sink figure)
+                  wait for ``agent_out_ready`` after the  that covers the release loop, and     and ``random`` (single-cycle ready
+                  SRAM read, so one packet leaves every   the top releases against its credits  drops, no loss)
+                  six ring cycles (333 flits per 1000)
+DR-02   medium    With a registered ``agent_in_ready``    ``stop_ingress`` holds two packets,   Bench ``workload`` (injection
+                  and a queue of 2 or 3 flits, ready      and full-rate injection into an       figure into an empty ring)
+                  drops every third agent cycle           empty ring holds at every depth from
+                                                          2 to 6
+DR-03   medium    Per-flit alternation ejects A0 and B1   Alternation per packet: the lane      Bench ``lanes`` (both lanes to one
+                  of two packets arriving together, and   that ejects a first half also ejects  stop in phase, no packet waits a
+                  both packets wait a lap                 the second half                       lap for its second half)
+DR-04   high      Stop 0 sends to stop 3 at full rate,    Slot tags: a stop whose queue head    Bench ``starve`` (bound on the
+                  so stop 1 can never inject eastbound    has waited past TAG_WAIT tags a       wait) and the message model's tag
+                                                          passing flit, and the slot returns    property
+                                                          to it empty
+DR-05   medium    Under uniform random traffic no stop    The sustained workload is stop n to   Bench ``workload``
+                  can sink more than about 308 flits per  stop n+1 at all sixteen stops
+                  1000 cycles
+DR-06   high      The ring reset stops aclk and pclk      Synchronizers assert at once, ready   Bench ``resets`` and
+                  before their domains enter reset, so    and valid outputs are gated by their  ``reset_min``, and the four-state
+                  an agent ready can stay high with no    domain's reset, and the agent and     reset simulation
+                  clock                                   power synchronizers also take the
+                                                          ring reset
+DR-07   high      The divider can start on either of two  The phase register drives             Bench ``phase`` (``clock_phase``
+                  rclk edges, and an agent one rclk       ``clock_phase[1:0]`` out, with a      and the first aclk and pclk edges)
+                  cycle off sees 124.8 ps of budget       port budget, and starts in one fixed
+                                                          phase
+DR-08   high      The agent reset during an AXI write     The AXI slave and registers are       Bench ``resets`` (agent reset in
+                  clears the slave before BVALID, and     reset only by the ring reset          each phase of a write and a read)
+                  the master hangs
+DR-09   high      All segments leave reset with the same  Each stop's ``enable`` is clear       Bench ``enable`` (traffic offered
+                  stop IDs, and early packets carry       after reset, and its port accepts     before ``enable`` is not accepted)
+                  wrong sources                           nothing until software sets it
+DR-10   medium    ADMIT_FLOOR of 8 or CREDIT_LIMIT of 16  Hardware clamps both registers at     Bench ``clamp`` and the message
+                  lets out-of-order flits fill the        the bounds that the protocol model    model's deadlock property
+                  buffer and deadlocks it                 shows free of deadlock
+DR-11   none      The locked cell counts are twice the    No change. The locked figure is a     First synthesis cell count in the
+                  estimates                               ceiling, the estimate stands in the   run records
                                                           specification
-DR-12  high     The first outline leaves no room for      The outline is sized for 54% of the      Final utilization from the floorplan
-                port buffers and layout growth, and ends  routed area (about 122 x 61 um at first  check script
-                at 57 to 66%                              estimate)
-DR-13  high     A register divider adds about 190 ps, so  A phase register and two clock gates at  Insertion, skew and crossing-pair report
-                aclk cannot meet 714 ps while rclk meets  the rclk root, with crossing registers   at each corner
-                595 ps within 100 ps skew                 balanced on purpose
-DR-14  medium   Five SRAMs in a row cannot all face one   Mirrored pairs facing shared channels of The top's placement and global route,
-                logic column, and the far ones get no     about 5 um with cell rows                with the congestion map
-                rows for hold buffers
-DR-15  medium   A sink goal of 950 passes a design that   The bench counts over at least 2,000     Bench ``workload`` (goal 995)
-                loses one eject in twenty                 cycles, and the goal is 995
-====== ======== ========================================= ======================================== ==========================================
+DR-12   high      The first outline leaves no room for    The outline is sized for 54% of the   Final utilization from the
+                  port buffers and layout growth, and     routed area (about 122 x 61 um at     floorplan check script
+                  ends at 57 to 66%                       first estimate)
+DR-13   high      A register divider adds about 190 ps,   A phase register and two clock gates  Insertion, skew and crossing-pair
+                  so aclk cannot meet 714 ps while rclk   at the rclk root, with crossing       report at each corner
+                  meets 595 ps within 100 ps skew         registers balanced on purpose
+DR-14   medium    Five SRAMs in a row cannot all face     Mirrored pairs facing shared          The top's placement and global
+                  one logic column, and the far ones get  channels of about 5 um with cell      route, with the congestion map
+                  no rows for hold buffers                rows
+DR-15   medium    A sink goal of 950 passes a design      The bench counts over at least 2,000  Bench ``workload`` (goal 995)
+                  that loses one eject in twenty          cycles, and the goal is 995
+======  ========  ======================================  ====================================  ==================================
 
 2 Later findings
 ================
 
 The findings from a later reading of the plan are listed in the table below.
 
-====== ======== ========================================= ======================================== ==========================================
-ID     Severity Failing case                              Fix                                      Covered by
-====== ======== ========================================= ======================================== ==========================================
-DR-16  high     With the egress FIFO full and the agent   Releases pause during the agent reset,   Bench ``resets`` (agent reset with the
-                not ready, the agent reset clears the     packets on their way to the FIFO are     egress FIFO full, then full-rate
-                FIFO but not the release credits at the   discarded, and the top reloads its       delivery)
-                top, so the stop never releases again     release credits to the FIFO depth
-====== ======== ========================================= ======================================== ==========================================
+======  ========  ======================================  ====================================  ==================================
+ID      Severity  Failing case                            Fix                                   Covered by
+======  ========  ======================================  ====================================  ==================================
+DR-16   high      With the egress FIFO full and the       Releases pause during the agent       Bench ``resets`` (agent reset with
+                  agent not ready, the agent reset        reset, packets on their way to the    the egress FIFO full, then
+                  clears the FIFO but not the release     FIFO are discarded, and the top       full-rate delivery)
+                  credits at the top, so the stop never   reloads its release credits to the
+                  releases again                          FIFO depth
+DR-17   high      A flit that holds the reservation and   The reservation holder is also        Pipeline model's deadlock property
+                  may enter only its reserved slot        admitted by the ordinary rules,       and bench ``buffer``
+                  circles forever when its own packet is  which ends the reservation
+                  the one that every buffered flit waits
+                  for, since no slot is freed before it
+                  is admitted
+======  ========  ======================================  ====================================  ==================================

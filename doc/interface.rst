@@ -142,18 +142,18 @@ stop 0 to stop 3 and the westbound lane from stop 3 to stop 0. The ports of a
 segment connect directly to those of the abutting segments, with no logic
 between them. Each link carries one slot a ring cycle.
 
-========================== ===== ====== =========================================
-Port                       Dir   Edge   Content
-========================== ===== ====== =========================================
-``ring_east_in_valid``     in    west   Eastbound slot into stop 0
-``ring_east_in_flit[319:0]`` in  west
-``ring_west_out_valid``    out   west   Westbound slot out of stop 0
-``ring_west_out_flit[319:0]`` out west
-``ring_east_out_valid``    out   east   Eastbound slot out of stop 3
-``ring_east_out_flit[319:0]`` out east
-``ring_west_in_valid``     in    east   Westbound slot into stop 3
-``ring_west_in_flit[319:0]`` in  east
-========================== ===== ====== =========================================
+==============================  ====  =====  ========================================
+Port                            Dir   Edge   Content
+==============================  ====  =====  ========================================
+``ring_east_in_valid``          in    west   Eastbound slot into stop 0
+``ring_east_in_flit[319:0]``    in    west
+``ring_west_out_valid``         out   west   Westbound slot out of stop 0
+``ring_west_out_flit[319:0]``   out   west
+``ring_east_out_valid``         out   east   Eastbound slot out of stop 3
+``ring_east_out_flit[319:0]``   out   east
+``ring_west_in_valid``          in    east   Westbound slot into stop 3
+``ring_west_in_flit[319:0]``    in    east
+==============================  ====  =====  ========================================
 
 4.2 Agent ports
 ---------------
@@ -181,35 +181,40 @@ Port                           Dir   Content
 
 The remaining ports are on the south edge and are listed in the table below.
 
-============================== ===== ========== ===================================
-Port                           Dir   Clock      Content
-============================== ===== ========== ===================================
-``rclk``                       in    none       Ring clock
-``rst_ring_n``                 in    none       Ring reset
-``rst_agent_n``                in    none       Agent reset
-``rst_power_n``                in    none       Power sideband reset
-``clock_phase[1:0]``           out   rclk       Divider phase (section 2.1)
-``axi_awvalid``, ``axi_awready`` in, out aclk   Write address handshake
-``axi_awaddr[11:0]``           in    aclk       Write byte address
-``axi_wvalid``, ``axi_wready`` in, out aclk     Write data handshake
-``axi_wdata[31:0]``            in    aclk       Write data
-``axi_wstrb[3:0]``             in    aclk       Write byte strobes
-``axi_bvalid``, ``axi_bready`` out, in aclk     Write response handshake
-``axi_bresp[1:0]``             out   aclk       Write response
-``axi_arvalid``, ``axi_arready`` in, out aclk   Read address handshake
-``axi_araddr[11:0]``           in    aclk       Read byte address
-``axi_rvalid``, ``axi_rready`` out, in aclk     Read data handshake
-``axi_rdata[31:0]``            out   aclk       Read data
-``axi_rresp[1:0]``             out   aclk       Read response
-``power_occupancy[8:0]``       out   pclk       Flits held in the segment
-``power_throttle[3:0]``        in    pclk       Stop injection, one bit a stop
-``scan_clk``                   in    none       Scan shift clock
-``scan_mode``                  in    static     Test mode, 0 in functional use
-``scan_en``                    in    scan_clk   Shift enable
-``scan_in[35:0]``              in    scan_clk   Scan chain inputs
-``scan_out[35:0]``             out   scan_clk   Scan chain outputs, 0 while
-                                                ``scan_mode`` is 0
-============================== ===== ========== ===================================
+===========================  ====  ========  ========================================
+Port                         Dir   Clock     Content
+===========================  ====  ========  ========================================
+``rclk``                     in    none      Ring clock
+``rst_ring_n``               in    none      Ring reset
+``rst_agent_n``              in    none      Agent reset
+``rst_power_n``              in    none      Power sideband reset
+``clock_phase[1:0]``         out   rclk      Divider phase (section 2.1)
+``axi_awvalid``              in    aclk      Write address valid
+``axi_awready``              out   aclk      Write address ready
+``axi_awaddr[11:0]``         in    aclk      Write byte address
+``axi_wvalid``               in    aclk      Write data valid
+``axi_wready``               out   aclk      Write data ready
+``axi_wdata[31:0]``          in    aclk      Write data
+``axi_wstrb[3:0]``           in    aclk      Write byte strobes
+``axi_bvalid``               out   aclk      Write response valid
+``axi_bready``               in    aclk      Write response ready
+``axi_bresp[1:0]``           out   aclk      Write response
+``axi_arvalid``              in    aclk      Read address valid
+``axi_arready``              out   aclk      Read address ready
+``axi_araddr[11:0]``         in    aclk      Read byte address
+``axi_rvalid``               out   aclk      Read data valid
+``axi_rready``               in    aclk      Read data ready
+``axi_rdata[31:0]``          out   aclk      Read data
+``axi_rresp[1:0]``           out   aclk      Read response
+``power_occupancy[8:0]``     out   pclk      Flits held in the segment
+``power_throttle[3:0]``      in    pclk      Stop injection, one bit a stop
+``scan_clk``                 in    none      Scan shift clock
+``scan_mode``                in    static    Test mode, 0 in functional use
+``scan_en``                  in    scan_clk  Shift enable
+``scan_in[35:0]``            in    scan_clk  Scan chain inputs
+``scan_out[35:0]``           out   scan_clk  Scan chain outputs, 0 while
+                                             ``scan_mode`` is 0
+===========================  ====  ========  ========================================
 
 5 Agent ports
 =============
@@ -302,6 +307,10 @@ or above LAP_LIMIT takes the stop's reservation if no flit holds it. The
 reservation names the flit's source, sequence number and half. The next slot
 freed after that is set aside for this flit, and the flit is ejected into it
 on its next arrival, whatever the other rules say. The reservation then ends.
+Until a slot is set aside, the flit is also admitted by the rules of section
+6.2 like any other flit, and the reservation then ends at once. This matters
+when the flit belongs to the packet that every other flit in the buffer waits
+for, since no slot can be freed before it is admitted.
 
 6.4 Slot tags
 -------------
@@ -340,23 +349,23 @@ return the value from before the write.
 
 The registers are listed in the table below. Fields not listed read as 0.
 
-========= =================== ====== ======= ======================================
-Address   Name                Access Reset   Fields
-========= =================== ====== ======= ======================================
-0x000     STOP_ENABLE         RW     0       [3:0] enable of stops 0 to 3
-0x004     STOP_ID             RW     0       [4N+3:4N] ring ID of stop N
-0x008     LAP_LIMIT           RW     3       [3:0] lap count that takes a
-                                             reservation, 1 to 15
-0x00C     TAG_WAIT            RW     64      [7:0] ring cycles that a queue head
-                                             waits before it tags, 1 to 255
-0x010     ADMIT_FLOOR         RW     17      [6:0] free slots kept for in-order
-                                             flits, 17 to 62
-0x014     CREDIT_LIMIT        RW     64      [6:0] usable buffer slots, 19 to 64
-0x018     THROTTLE            RO     0       [3:0] throttle of stops 0 to 3 as
-                                             sampled from ``power_throttle``
-0x020+4N  CREDIT_USED N       RO     0       [6:0] occupied buffer slots of stop N
-0x100+32N+4K  COUNTER N.K     RW     0       [31:0] event counter K of stop N
-========= =================== ====== ======= ======================================
+============  =============  ======  =====  ============================================
+Address       Name           Access  Reset  Fields
+============  =============  ======  =====  ============================================
+0x000         STOP_ENABLE    RW      0      [3:0] enable of stops 0 to 3
+0x004         STOP_ID        RW      0      [4N+3:4N] ring ID of stop N
+0x008         LAP_LIMIT      RW      3      [3:0] lap count that takes a reservation, 1
+                                            to 15
+0x00C         TAG_WAIT       RW      64     [7:0] ring cycles that a queue head waits
+                                            before it tags, 1 to 255
+0x010         ADMIT_FLOOR    RW      17     [6:0] free slots kept for in-order flits, 17
+                                            to 62
+0x014         CREDIT_LIMIT   RW      64     [6:0] usable buffer slots, 19 to 64
+0x018         THROTTLE       RO      0      [3:0] throttle of stops 0 to 3 as sampled
+                                            from ``power_throttle``
+0x020+4N      CREDIT_USED N  RO      0      [6:0] occupied buffer slots of stop N
+0x100+32N+4K  COUNTER N.K    RW      0      [31:0] event counter K of stop N
+============  =============  ======  =====  ============================================
 
 A written value below a field's range stores the lowest legal value, and one
 above it the highest. The lower bounds of ADMIT_FLOOR and CREDIT_LIMIT are

@@ -151,3 +151,106 @@ whose first flit has been read still sends its second), the partition
 discards release flits and holds its FIFO empty, and the top reloads its
 release credits to the FIFO depth and ignores ``release_credit``. Packets
 stay in the ejection buffer and are released after the reset.
+
+5 Sequence numbers
+==================
+
+A sequence number must not alias, so its range must exceed the number of
+packets from one source to one destination that can be numbered and not yet
+released at once. All such packets travel in one direction. The largest
+count is given in the table below, for the deepest legal injection queue.
+
+=========================================== ========
+Place                                       Packets
+=========================================== ========
+Injection queue, 6 flits                    3
+One lane of the ring, 32 slots              16
+Eject register and buffer write             1
+Ejection buffer, 64 slots                   32
+Total                                       52
+=========================================== ========
+
+Seven bits give 128 numbers, more than twice this count. The comparison is an
+equality with the expected number, so no ordering across the wrap is needed.
+
+6 Clock divider
+===============
+
+The phase register counts 0 to 3 on rclk and is held at 0 while the ring reset
+is asserted. The aclk gate is enabled in ring cycles with phase 1 and 3 and
+the pclk gate in ring cycles with phase 1, so each gate passes the rclk pulse
+that ends such a cycle. The first edge of both divided clocks after reset
+falls on the same rclk edge, at the end of the first ring cycle with phase 1.
+The phase register drives ``clock_phase[1:0]``, so that logic outside the
+block can find the edges of aclk and pclk. Because each divided clock is
+rclk passed through one clock gate at the root, the divided trees follow the
+rclk tree plus one gate delay, rather than a register's clock-to-output delay.
+
+No multicycle path is used. Every path between rclk and a divided clock is
+timed at its true edge relation from the generated clocks, which is one ring
+cycle in every case.
+
+7 Resets
+========
+
+Each reset input enters a ``reset_sync`` of two flip-flops with an
+asynchronous clear. The four synchronized resets are listed in the table
+below.
+
+===================  =====  ================================  ========================================
+Reset                Clock  Inputs                            Clears
+===================  =====  ================================  ========================================
+ring reset           rclk   ``rst_ring_n``                    Ring lanes, queues, slot managers,
+                                                              reorder tables, divider phase
+configuration reset  aclk   ``rst_ring_n``                    AXI4-Lite slave, register file
+agent reset          aclk   ``rst_ring_n``, ``rst_agent_n``   Ingress and egress of every stop
+power reset          pclk   ``rst_ring_n``, ``rst_power_n``   Power sideband
+===================  =====  ================================  ========================================
+
+Every other register resets synchronously, because no ASAP7 scan flip-flop
+has an asynchronous clear. The synchronizers assert their output at once,
+which gates the domain's ready and valid outputs low without a clock, and
+release it after two edges of their own clock. Since aclk and pclk stop
+during the ring reset, the aclk and pclk domains are cleared at the first
+two edges of their restarted clocks, while their synchronizers still hold
+the reset. The minimum low times of the interface are one ring cycle for the
+asynchronous clear and the synchronizer, plus margin, and one edge of the
+reset's own clock for each synchronous register behind it. The synchronizer
+flip-flops are left out of the scan chains and held released while
+``scan_mode`` is 1.
+
+8 Clock tree targets
+====================
+
+The slow-corner targets are a mean insertion delay, from the rclk port, of
+595 ps for rclk and 714 ps for aclk and pclk, and a skew of 100 ps or less
+within each domain and between the two registers of every pair that crosses
+between rclk and a divided clock. Each mean must lie within 5% of its target
+(rclk 565 to 625 ps, aclk and pclk 678 to 750 ps). The two targets are 119 ps
+apart, so a crossing pair meets 100 ps only if its rclk register lies at the
+late end of the rclk spread and its divided register at the early end of the
+divided spread. The crossing registers are placed and balanced for this on
+purpose.
+
+9 Sizing
+========
+
+The injection queue depth was set from the first synthesis of ``ring_stop``
+(ORFS synthesis at the slow corner, before scan, buffering and layout). The
+cell counts at each depth are given in the table below.
+
+============  ========  =======================
+Depth         Cells     Cell area (um2)
+============  ========  =======================
+4             18,759    3,450
+5             19,456    3,651
+6             20,744    3,910
+============  ========  =======================
+
+Depth 6 comes nearest the estimate of 21,000 cells and is the parameter's
+default. The partition has about 9,200 flip-flops at this depth, more than
+the 5,900 of the first estimate, because the ingress buffer, the egress FIFO
+and the queues hold whole packets and flits. The top's own logic maps to
+about 30,000 cells, twice the first estimate of 15,000, most of it in the
+four reorder tables (about 5,400 cells each) and the event counters. The
+specification's estimate for the top is corrected to 30,000 cells.
