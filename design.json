@@ -34,11 +34,29 @@
   ],
   "bench": {
     "top": "updraft_ring_tb",
-    "files": ["tb/updraft_ring_tb.sv"],
+    "files": [
+      "tb/ring_bench_pkg.sv",
+      "tb/ring_reference.sv",
+      "tb/ring_model_stops.sv",
+      "tb/updraft_ring_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=phase +seed=2",
+      "+test=starve +seed=3",
+      "+test=reset_each +seed=4",
+      "+test=reset_min +seed=5",
+      "+test=enable +seed=6",
+      "+test=clamp +seed=7",
+      "+test=buffer +seed=8",
+      "+test=registers +seed=9",
+      "+test=power +seed=10",
+      "+test=clock +seed=11"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/ring_reference.sv",

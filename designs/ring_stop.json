@@ -50,12 +50,26 @@
       "rtl/updraft_ring/clock_divider.sv",
       "rtl/updraft_ring/power_sideband.sv",
       "rtl/updraft_ring/updraft_ring.sv",
+      "tb/ring_bench_pkg.sv",
+      "tb/ring_reference.sv",
+      "tb/ring_model_stops.sv",
       "tb/updraft_ring_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_stop0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=phase +seed=2",
+      "+test=starve +seed=3",
+      "+test=reset_each +seed=4",
+      "+test=reset_min +seed=5",
+      "+test=enable +seed=6",
+      "+test=clamp +seed=7",
+      "+test=buffer +seed=8",
+      "+test=registers +seed=9",
+      "+test=power +seed=10",
+      "+test=clock +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,2191 @@
+// =============================================================================
+// updraft_ring_tb.sv : self-checking segment testbench
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module updraft_ring_tb;
+
+  import ring_bench_pkg::*;
+
+  // ===========================================================================
+  // Run options
+  // ===========================================================================
+
+  real         period_ns  = 0.8888;
+  string       test_name  = "workload";
+  int unsigned seed       = 1;
+  int          base_id    = -1;
+  longint      max_cycles = 40000;
+
+  // ===========================================================================
+  // Design ports
+  // ===========================================================================
+
+  logic         rclk        = 1'b0;
+  logic         rst_ring_n  = 1'b0;
+  logic         rst_agent_n = 1'b0;
+  logic         rst_power_n = 1'b0;
+  logic [1:0]   clock_phase;
+
+  logic         ring_east_in_valid  = 1'b0;
+  logic [319:0] ring_east_in_flit   = '0;
+  logic         ring_west_in_valid  = 1'b0;
+  logic [319:0] ring_west_in_flit   = '0;
+  logic         ring_east_out_valid;
+  logic [319:0] ring_east_out_flit;
+  logic         ring_west_out_valid;
+  logic [319:0] ring_west_out_flit;
+
+  logic         agent_in_valid    [SEGMENT_STOPS];
+  logic         agent_in_ready    [SEGMENT_STOPS];
+  logic [3:0]   agent_in_dest     [SEGMENT_STOPS];
+  logic [511:0] agent_in_data     [SEGMENT_STOPS];
+  logic [63:0]  agent_in_parity   [SEGMENT_STOPS];
+  logic         agent_out_valid   [SEGMENT_STOPS];
+  logic         agent_out_ready   [SEGMENT_STOPS];
+  logic [3:0]   agent_out_source  [SEGMENT_STOPS];
+  logic [511:0] agent_out_data    [SEGMENT_STOPS];
+  logic [63:0]  agent_out_parity  [SEGMENT_STOPS];
+
+  logic         axi_awvalid = 1'b0;
+  logic         axi_awready;
+  logic [11:0]  axi_awaddr  = '0;
+  logic         axi_wvalid  = 1'b0;
+  logic         axi_wready;
+  logic [31:0]  axi_wdata   = '0;
+  logic [3:0]   axi_wstrb   = '0;
+  logic         axi_bvalid;
+  logic         axi_bready  = 1'b0;
+  logic [1:0]   axi_bresp;
+  logic         axi_arvalid = 1'b0;
+  logic         axi_arready;
+  logic [11:0]  axi_araddr  = '0;
+  logic         axi_rvalid;
+  logic         axi_rready  = 1'b0;
+  logic [31:0]  axi_rdata;
+  logic [1:0]   axi_rresp;
+
+  logic [8:0]   power_occupancy;
+  logic [3:0]   power_throttle = '0;
+
+  logic         scan_clk  = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic         scan_en   = 1'b0;
+  logic [35:0]  scan_in   = '0;
+  logic [35:0]  scan_out;
+
+  initial begin
+    for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+      agent_in_valid[stop]  = 1'b0;
+      agent_in_dest[stop]   = '0;
+      agent_in_data[stop]   = '0;
+      agent_in_parity[stop] = '0;
+      agent_out_ready[stop] = 1'b0;
+    end
+  end
+
+  // ===========================================================================
+  // Design
+  // ===========================================================================
+
+  updraft_ring dut (
+    .rclk                (rclk),
+    .rst_ring_n          (rst_ring_n),
+    .rst_agent_n         (rst_agent_n),
+    .rst_power_n         (rst_power_n),
+    .clock_phase         (clock_phase),
+    .ring_east_in_valid  (ring_east_in_valid),
+    .ring_east_in_flit   (ring_east_in_flit),
+    .ring_west_out_valid (ring_west_out_valid),
+    .ring_west_out_flit  (ring_west_out_flit),
+    .ring_east_out_valid (ring_east_out_valid),
+    .ring_east_out_flit  (ring_east_out_flit),
+    .ring_west_in_valid  (ring_west_in_valid),
+    .ring_west_in_flit   (ring_west_in_flit),
+    .agent0_in_valid     (agent_in_valid[0]),
+    .agent0_in_ready     (agent_in_ready[0]),
+    .agent0_in_dest      (agent_in_dest[0]),
+    .agent0_in_data      (agent_in_data[0]),
+    .agent0_in_parity    (agent_in_parity[0]),
+    .agent0_out_valid    (agent_out_valid[0]),
+    .agent0_out_ready    (agent_out_ready[0]),
+    .agent0_out_source   (agent_out_source[0]),
+    .agent0_out_data     (agent_out_data[0]),
+    .agent0_out_parity   (agent_out_parity[0]),
+    .agent1_in_valid     (agent_in_valid[1]),
+    .agent1_in_ready     (agent_in_ready[1]),
+    .agent1_in_dest      (agent_in_dest[1]),
+    .agent1_in_data      (agent_in_data[1]),
+    .agent1_in_parity    (agent_in_parity[1]),
+    .agent1_out_valid    (agent_out_valid[1]),
+    .agent1_out_ready    (agent_out_ready[1]),
+    .agent1_out_source   (agent_out_source[1]),
+    .agent1_out_data     (agent_out_data[1]),
+    .agent1_out_parity   (agent_out_parity[1]),
+    .agent2_in_valid     (agent_in_valid[2]),
+    .agent2_in_ready     (agent_in_ready[2]),
+    .agent2_in_dest      (agent_in_dest[2]),
+    .agent2_in_data      (agent_in_data[2]),
+    .agent2_in_parity    (agent_in_parity[2]),
+    .agent2_out_valid    (agent_out_valid[2]),
+    .agent2_out_ready    (agent_out_ready[2]),
+    .agent2_out_source   (agent_out_source[2]),
+    .agent2_out_data     (agent_out_data[2]),
+    .agent2_out_parity   (agent_out_parity[2]),
+    .agent3_in_valid     (agent_in_valid[3]),
+    .agent3_in_ready     (agent_in_ready[3]),
+    .agent3_in_dest      (agent_in_dest[3]),
+    .agent3_in_data      (agent_in_data[3]),
+    .agent3_in_parity    (agent_in_parity[3]),
+    .agent3_out_valid    (agent_out_valid[3]),
+    .agent3_out_ready    (agent_out_ready[3]),
+    .agent3_out_source   (agent_out_source[3]),
+    .agent3_out_data     (agent_out_data[3]),
+    .agent3_out_parity   (agent_out_parity[3]),
+    .axi_awvalid         (axi_awvalid),
+    .axi_awready         (axi_awready),
+    .axi_awaddr          (axi_awaddr),
+    .axi_wvalid          (axi_wvalid),
+    .axi_wready          (axi_wready),
+    .axi_wdata           (axi_wdata),
+    .axi_wstrb           (axi_wstrb),
+    .axi_bvalid          (axi_bvalid),
+    .axi_bready          (axi_bready),
+    .axi_bresp           (axi_bresp),
+    .axi_arvalid         (axi_arvalid),
+    .axi_arready         (axi_arready),
+    .axi_araddr          (axi_araddr),
+    .axi_rvalid          (axi_rvalid),
+    .axi_rready          (axi_rready),
+    .axi_rdata           (axi_rdata),
+    .axi_rresp           (axi_rresp),
+    .power_occupancy     (power_occupancy),
+    .power_throttle      (power_throttle),
+    .scan_clk            (scan_clk),
+    .scan_mode           (scan_mode),
+    .scan_en             (scan_en),
+    .scan_in             (scan_in),
+    .scan_out            (scan_out)
+  );
+
+  // ===========================================================================
+  // Reference model and the rest of the ring
+  // ===========================================================================
+
+  ring_reference::reference_model reference  = new();
+  ring_model_stops::model_stops    ring_model = new();
+
+  // ===========================================================================
+  // Traffic settings, by ring ID
+  // ===========================================================================
+
+  localparam int DEST_FIXED   = 0;
+  localparam int DEST_NEXT    = 1;
+  localparam int DEST_RANDOM  = 2;
+  localparam int DEST_SEGMENT = 3;
+  localparam int DEST_OUTSIDE = 4;
+
+  int     source_rate        [RING_STOPS];
+  int     source_mode        [RING_STOPS];
+  int     source_dest        [RING_STOPS];
+  longint source_remaining   [RING_STOPS];
+  int     source_parity_rate [RING_STOPS];
+
+  // Agent behaviour at the segment ports
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_DROPS  = 2;
+  localparam int READY_NEVER  = 3;
+
+  int          offer_rate [SEGMENT_STOPS];
+  int          ready_mode [SEGMENT_STOPS];
+  int          ready_rate [SEGMENT_STOPS];
+  int unsigned offer_queue [SEGMENT_STOPS][$];
+  int unsigned offer_uid  [SEGMENT_STOPS];
+
+  longint      accepted_count  [SEGMENT_STOPS];
+  longint      delivered_count [SEGMENT_STOPS];
+  longint      last_delivery   [SEGMENT_STOPS];
+  longint      model_delivered = 0;
+
+  // Enable as software may have set it: a bit is allowed from the write
+  // that sets it and forbidden once the write that clears it is answered
+  bit          enable_allowed [SEGMENT_STOPS];
+
+  // Counters can be compared exactly only while nothing cleared them by surprise
+  bit          counters_exact = 1;
+
+  initial begin
+    for (int id = 0; id < RING_STOPS; id++) begin
+      source_rate[id]        = 0;
+      source_mode[id]        = DEST_RANDOM;
+      source_dest[id]        = 0;
+      source_remaining[id]   = 0;
+      source_parity_rate[id] = 0;
+    end
+    for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+      offer_rate[stop]      = 100;
+      ready_mode[stop]      = READY_ALWAYS;
+      ready_rate[stop]      = 100;
+      offer_uid[stop]       = 0;
+      accepted_count[stop]  = 0;
+      delivered_count[stop] = 0;
+      last_delivery[stop]   = 0;
+      enable_allowed[stop]  = 0;
+    end
+  end
+
+  // ===========================================================================
+  // AXI4-Lite master
+  // ===========================================================================
+
+  typedef struct {
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+    int          address_delay;
+    int          data_delay;
+    int          response_delay;
+  } axi_request_t;
+
+  localparam logic [1:0] ABORTED = 2'b11;
+
+  axi_request_t write_queue [$];
+  axi_request_t read_queue  [$];
+  int unsigned  write_issued    = 0;
+  int unsigned  read_issued     = 0;
+  int unsigned  write_started   = 0;
+  int unsigned  read_started    = 0;
+  logic [1:0]   write_result    [int unsigned];
+  logic [1:0]   read_result     [int unsigned];
+  logic [31:0]  read_data       [int unsigned];
+  longint       write_accepted_at [int unsigned];
+  longint       write_answered_at [int unsigned];
+  longint       read_accepted_at  [int unsigned];
+
+  // Address phase of the current write and read
+  bit           write_busy   = 0;
+  axi_request_t write_now;
+  int unsigned  write_index  = 0;
+  bit           aw_done      = 0;
+  bit           w_done       = 0;
+  int           aw_wait      = 0;
+  int           w_wait       = 0;
+  int unsigned  write_answers [$];
+  int           b_wait       = 0;
+  bit           b_held       = 0;
+  logic [1:0]   b_held_resp  = '0;
+
+  bit           read_busy    = 0;
+  axi_request_t read_now;
+  int unsigned  read_index   = 0;
+  bit           ar_done      = 0;
+  int           ar_wait      = 0;
+  int unsigned  read_answers [$];
+  int           r_wait       = 0;
+  bit           r_held       = 0;
+  logic [33:0]  r_held_value = '0;
+
+  // Master behaviour
+  bit           eager_writes   = 0;
+  bit           eager_reads    = 0;
+  int           address_delay  = 0;
+  int           data_delay     = 0;
+  int           response_delay = 0;
+
+  // ===========================================================================
+  // Power sideband
+  // ===========================================================================
+
+  logic [3:0]   throttle_request   = '0;
+  logic [3:0]   throttle_sampled   = '0;
+  longint       throttle_on_cycle  [SEGMENT_STOPS];
+  logic [8:0]   occupancy_seen     = '0;
+  longint       occupancy_changed  = 0;
+  longint       power_release      = 0;
+
+  localparam int THROTTLE_LATENCY = 8;
+
+  initial begin
+    for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+      throttle_on_cycle[stop] = -1;
+    end
+  end
+
+  // ===========================================================================
+  // Sampled state
+  // ===========================================================================
+
+  bit          started          = 0;
+  bit          ring_was_reset   = 1;
+  bit          agent_was_reset  = 1;
+  bit          power_was_reset  = 1;
+  bit          aclk_edge        = 0;
+  bit          pclk_edge        = 0;
+  bit          last_aclk_edge   = 0;
+  bit          last_pclk_edge   = 0;
+  longint      aclk_edges       = 0;
+  int          phase_expected   = -1;
+  longint      release_cycle    = -1;
+  longint      first_edge_delay = -1;
+  bit          reset_changed    = 0;
+
+  // Driven ring slots, newest first, and whether each went in during the ring reset
+  slot_t       entry_line      [2][SEGMENT_DELAY];
+  bit          entry_line_reset [2][SEGMENT_DELAY];
+
+  // Values that go to the design after the next edge
+  slot_t       next_east_in;
+  slot_t       next_west_in;
+
+  // Outputs at the last sample, for the edge check
+  logic [SEGMENT_STOPS-1:0] last_in_ready  = '0;
+  logic [SEGMENT_STOPS-1:0] last_out_valid = '0;
+  logic [579:0] last_out_word [SEGMENT_STOPS];
+  logic [37:0]  last_axi_word = '0;
+  logic [8:0]   last_occupancy = '0;
+
+  // Held agent outputs, for the valid rule
+  bit           out_held       [SEGMENT_STOPS];
+  logic [579:0] out_held_word  [SEGMENT_STOPS];
+
+  initial begin
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int stage = 0; stage < SEGMENT_DELAY; stage++) begin
+        entry_line[lane][stage]       = '0;
+        entry_line_reset[lane][stage] = 1;
+      end
+    end
+    for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+      last_out_word[stop] = '0;
+      out_held[stop]      = 0;
+      out_held_word[stop] = '0;
+    end
+    next_east_in = '0;
+    next_west_in = '0;
+  end
+
+  // ===========================================================================
+  // Helpers
+  // ===========================================================================
+
+  function automatic logic [3:0] stop_id(int stop);
+    return reference.segment_id(stop);
+  endfunction
+
+  function automatic logic [3:0] model_id(int stop);
+    return ring_model.id_of(stop);
+  endfunction
+
+  function automatic logic [579:0] out_word(int stop);
+    return {agent_out_source[stop], agent_out_parity[stop], agent_out_data[stop]};
+  endfunction
+
+  function automatic logic [3:0] choose_dest(logic [3:0] source);
+    case (source_mode[source])
+      DEST_FIXED:   return 4'(source_dest[source]);
+      DEST_NEXT:    return ring_add(source, 1);
+      DEST_SEGMENT: return stop_id(int'(random_below(SEGMENT_STOPS)));
+      DEST_OUTSIDE: return model_id(int'(random_below(MODEL_STOPS)));
+      default:      return 4'(random_below(RING_STOPS));
+    endcase
+  endfunction
+
+  function automatic slot_t random_slot(bit valid_allowed);
+    slot_t slot;
+    slot.flit.data   = random256();
+    slot.flit.parity = random32();
+    {slot.flit.zero, slot.flit.tagger, slot.flit.tag_valid, slot.flit.lap, slot.flit.half,
+     slot.flit.seq, slot.flit.source, slot.flit.dest} = 32'(random32());
+    slot.valid = valid_allowed && chance(50);
+    return slot;
+  endfunction
+
+  // Fields that an empty slot does not use are filled with noise, and the
+  // zero field of every flit, since the design must ignore them
+  function automatic slot_t with_noise(slot_t slot);
+    slot_t noisy = random_slot(0);
+    noisy.flit.zero = 7'(random32());
+    if (slot.valid) begin
+      slot.flit.zero = noisy.flit.zero;
+      return slot;
+    end
+    noisy.valid       = 1'b0;
+    noisy.flit.tag_valid = slot.flit.tag_valid;
+    noisy.flit.tagger = slot.flit.tagger;
+    return noisy;
+  endfunction
+
+  function automatic slot_t exit_slot(logic valid, logic [319:0] flit);
+    slot_t slot;
+    slot.valid = valid;
+    slot.flit  = flit;
+    return slot;
+  endfunction
+
+  // ===========================================================================
+  // Clock and the order of work in each ring cycle
+  // ===========================================================================
+
+  bit   test_tick = 0;
+  real  edge_time = 0.0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      edge_time = edge_time + period_ns;
+      #(edge_time - $realtime);
+      rclk = 1'b1;
+      #0.05;
+      apply_inputs();
+      #0.05;
+      test_tick = !test_tick;
+      #(edge_time + period_ns / 2.0 - $realtime);
+      rclk = 1'b0;
+      #(edge_time + period_ns - 0.05 - $realtime);
+      sample_step();
+    end
+  end
+
+  // Inputs for the coming ring cycle, a little after the edge
+  logic         drive_awvalid  = 1'b0;
+  logic [11:0]  drive_awaddr   = '0;
+  logic         drive_wvalid   = 1'b0;
+  logic [31:0]  drive_wdata    = '0;
+  logic [3:0]   drive_wstrb    = '0;
+  logic         drive_bready   = 1'b0;
+  logic         drive_arvalid  = 1'b0;
+  logic [11:0]  drive_araddr   = '0;
+  logic         drive_rready   = 1'b0;
+  logic         drive_in_valid  [SEGMENT_STOPS];
+  logic [3:0]   drive_in_dest   [SEGMENT_STOPS];
+  logic [511:0] drive_in_data   [SEGMENT_STOPS];
+  logic [63:0]  drive_in_parity [SEGMENT_STOPS];
+  logic         drive_out_ready [SEGMENT_STOPS];
+  logic [3:0]   drive_throttle = '0;
+
+  initial begin
+    for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+      drive_in_valid[stop]  = 1'b0;
+      drive_in_dest[stop]   = '0;
+      drive_in_data[stop]   = '0;
+      drive_in_parity[stop] = '0;
+      drive_out_ready[stop] = 1'b0;
+    end
+  end
+
+  function automatic void apply_inputs();
+    ring_east_in_valid = next_east_in.valid;
+    ring_east_in_flit  = next_east_in.flit;
+    ring_west_in_valid = next_west_in.valid;
+    ring_west_in_flit  = next_west_in.flit;
+    axi_awvalid = drive_awvalid;
+    axi_awaddr  = drive_awaddr;
+    axi_wvalid  = drive_wvalid;
+    axi_wdata   = drive_wdata;
+    axi_wstrb   = drive_wstrb;
+    axi_bready  = drive_bready;
+    axi_arvalid = drive_arvalid;
+    axi_araddr  = drive_araddr;
+    axi_rready  = drive_rready;
+    for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+      agent_in_valid[stop]  = drive_in_valid[stop];
+      agent_in_dest[stop]   = drive_in_dest[stop];
+      agent_in_data[stop]   = drive_in_data[stop];
+      agent_in_parity[stop] = drive_in_parity[stop];
+      agent_out_ready[stop] = drive_out_ready[stop];
+    end
+    power_throttle = drive_throttle;
+  endfunction
+
+  // ===========================================================================
+  // Sample point, just before each rclk edge
+  // ===========================================================================
+
+  function automatic void sample_step();
+    bit ring_reset  = !rst_ring_n;
+    bit agent_reset = !rst_agent_n || ring_reset;
+    bit power_reset = !rst_power_n || ring_reset;
+    now_cycle++;
+
+    if (now_cycle > max_cycles) begin
+      fail($sformatf("watchdog: no verdict after %0d ring cycles", max_cycles));
+      finish_run();
+    end
+
+    check_resets(ring_reset, agent_reset, power_reset);
+    check_phase(ring_reset);
+    check_edges();
+    ring_step(ring_reset);
+    if (aclk_edge) begin
+      agents_step(agent_reset);
+      generate_traffic();
+    end
+    axi_step(ring_reset);
+    if (pclk_edge) begin
+      power_step(power_reset);
+    end
+    throttle_check();
+
+    ring_was_reset  = ring_reset;
+    agent_was_reset = agent_reset;
+    power_was_reset = power_reset;
+    reset_changed   = 0;
+  endfunction
+
+  // ===========================================================================
+  // Resets seen at the ports
+  // ===========================================================================
+
+  function automatic void check_resets(bit ring_reset, bit agent_reset, bit power_reset);
+    if (!started) begin
+      return;
+    end
+
+    // A ring reset clears the whole ring, the bench's part included
+    if (ring_reset && !ring_was_reset) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int stage = 0; stage < SEGMENT_DELAY; stage++) begin
+          entry_line_reset[lane][stage] = 1;
+        end
+      end
+      ring_model.clear();
+      reference.clear();
+      axi_abort();
+      for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+        enable_allowed[stop] = 0;
+        out_held[stop] = 0;
+      end
+      counters_exact = 1;
+      throttle_sampled = '0;
+    end
+    if (agent_reset && !agent_was_reset && !ring_reset) begin
+      reference.agent_reset();
+      counters_exact = 0;
+    end
+    if (agent_reset) begin
+      for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+        out_held[stop] = 0;
+      end
+    end
+    if (power_reset) begin
+      throttle_sampled = '0;
+    end
+    if (!power_reset && power_was_reset) begin
+      power_release = now_cycle;
+    end
+
+    // Ports are closed from the moment their reset is applied
+    if (agent_reset) begin
+      for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+        if (agent_in_ready[stop] !== 1'b0 || agent_out_valid[stop] !== 1'b0) begin
+          fail($sformatf("agent port %0d is open during a reset (in_ready %b, out_valid %b)", stop,
+                         agent_in_ready[stop], agent_out_valid[stop]));
+        end
+      end
+    end
+    if (ring_reset) begin
+      if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0 ||
+          axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0) begin
+        fail("an AXI4-Lite ready or valid is high during the ring reset");
+      end
+      if (ring_east_out_valid !== 1'b0 || ring_west_out_valid !== 1'b0) begin
+        fail("a ring output is valid during the ring reset");
+      end
+    end
+    if (power_reset && power_occupancy !== '0) begin
+      fail($sformatf("power_occupancy is %0d during a reset", power_occupancy));
+    end
+    if (scan_out !== '0) begin
+      fail($sformatf("scan_out is %h while scan_mode is low", scan_out));
+    end
+  endfunction
+
+  // ===========================================================================
+  // Divider phase
+  // ===========================================================================
+
+  // aclk rises at the end of a ring cycle with clock_phase[0] high, and pclk
+  // at the end of one with clock_phase 1. After the ring reset is released
+  // the synchronizer takes two edges, clock_phase reads 0 for one more cycle
+  // and then 1, so the fourth sample after the release is the first edge.
+  localparam int FIRST_EDGE_SAMPLE = 4;
+
+  function automatic void check_phase(bit ring_reset);
+    last_aclk_edge = aclk_edge;
+    last_pclk_edge = pclk_edge;
+    aclk_edge = 0;
+    pclk_edge = 0;
+
+    // The phase register resets at the first rclk edge of the ring reset,
+    // so the cycle in which the reset is applied still counts on
+    if (ring_reset) begin
+      if (started && ring_was_reset && clock_phase !== 2'd0) begin
+        fail($sformatf("clock_phase is %0d during the ring reset", clock_phase));
+      end
+      if (started && !ring_was_reset && phase_expected >= 0 && clock_phase !== 2'd0 &&
+          int'(clock_phase) != (phase_expected + 1) % 4) begin
+        fail($sformatf("clock_phase jumped to %0d as the ring reset was applied", clock_phase));
+      end
+      phase_expected = -1;
+      release_cycle  = -1;
+      return;
+    end
+    if (release_cycle < 0) begin
+      release_cycle = now_cycle;
+    end
+    if (phase_expected < 0) begin
+      if (clock_phase == 2'd1) begin
+        first_edge_delay = now_cycle - release_cycle + 1;
+        if (started && first_edge_delay != FIRST_EDGE_SAMPLE) begin
+          fail($sformatf("clock_phase first reads 1 at sample %0d after the ring reset, expected %0d",
+                         first_edge_delay, FIRST_EDGE_SAMPLE));
+        end
+        phase_expected = 1;
+      end else if (clock_phase != 2'd0) begin
+        if (started) begin
+          fail($sformatf("clock_phase left 0 through %0d after the ring reset", clock_phase));
+        end
+        phase_expected = int'(clock_phase);
+      end else if (started && now_cycle - release_cycle + 1 >= FIRST_EDGE_SAMPLE) begin
+        fail("clock_phase did not start counting after the ring reset");
+        phase_expected = 0;
+      end
+    end else begin
+      phase_expected = (phase_expected + 1) % 4;
+      if (int'(clock_phase) != phase_expected) begin
+        if (started) begin
+          fail($sformatf("clock_phase is %0d, expected %0d", clock_phase, phase_expected));
+        end
+        phase_expected = int'(clock_phase);
+      end
+    end
+    aclk_edge = clock_phase[0];
+    pclk_edge = (clock_phase == 2'd1);
+    if (aclk_edge) begin
+      aclk_edges++;
+    end
+  endfunction
+
+  // Outputs timed by aclk and pclk change only at their edges. A reset
+  // applied in the cycle may close a port at any time.
+  function automatic void check_edges();
+    logic [SEGMENT_STOPS-1:0] in_ready;
+    logic [SEGMENT_STOPS-1:0] out_valid;
+    logic [37:0]              axi_word;
+    bit                       agent_changed = 0;
+    for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+      in_ready[stop]  = agent_in_ready[stop];
+      out_valid[stop] = agent_out_valid[stop];
+      if (out_word(stop) !== last_out_word[stop]) begin
+        agent_changed = 1;
+      end
+    end
+    axi_word = {axi_bvalid, axi_bresp, axi_rvalid, axi_rresp, axi_rdata[31:0], 1'b0};
+    if (started && !reset_changed && rst_ring_n) begin
+      if (!last_aclk_edge && (agent_changed || in_ready !== last_in_ready || out_valid !== last_out_valid ||
+                              axi_word !== last_axi_word)) begin
+        fail("an agent or AXI4-Lite output changed at an rclk edge that is no aclk edge");
+      end
+      if (!last_pclk_edge && power_occupancy !== last_occupancy) begin
+        fail("power_occupancy changed at an rclk edge that is no pclk edge");
+      end
+    end
+    last_in_ready  = in_ready;
+    last_out_valid = out_valid;
+    last_axi_word  = axi_word;
+    last_occupancy = power_occupancy;
+    for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+      last_out_word[stop] = out_word(stop);
+    end
+  endfunction
+
+  // ===========================================================================
+  // Ring links
+  // ===========================================================================
+
+  function automatic void ring_step(bit ring_reset);
+    slot_t east_out = exit_slot(ring_east_out_valid, ring_east_out_flit);
+    slot_t west_out = exit_slot(ring_west_out_valid, ring_west_out_flit);
+    slot_t east_in;
+    slot_t west_in;
+
+    // Compare what leaves with what went in
+    if (started && !ring_reset) begin
+      reference.check_slot(EAST, entry_line[EAST][SEGMENT_DELAY - 1],
+                             entry_line_reset[EAST][SEGMENT_DELAY - 1], east_out);
+      reference.check_slot(WEST, entry_line[WEST][SEGMENT_DELAY - 1],
+                             entry_line_reset[WEST][SEGMENT_DELAY - 1], west_out);
+    end
+
+    // The other twelve stops
+    if (ring_reset) begin
+      east_in = random_slot(1);
+      west_in = random_slot(1);
+    end else begin
+      ring_model.step(east_out, west_out, east_in, west_in);
+      foreach (ring_model.ejected[index]) begin
+        reference.receive(ring_model.ejected_at[index], ring_model.ejected[index]);
+        if (ring_model.ejected[index].half == 1'b1) begin
+          model_delivered++;
+        end
+      end
+    end
+
+    for (int stage = SEGMENT_DELAY - 1; stage > 0; stage--) begin
+      entry_line[EAST][stage]       = entry_line[EAST][stage - 1];
+      entry_line[WEST][stage]       = entry_line[WEST][stage - 1];
+      entry_line_reset[EAST][stage] = entry_line_reset[EAST][stage - 1];
+      entry_line_reset[WEST][stage] = entry_line_reset[WEST][stage - 1];
+    end
+    entry_line[EAST][0]       = east_in;
+    entry_line[WEST][0]       = west_in;
+    entry_line_reset[EAST][0] = ring_reset;
+    entry_line_reset[WEST][0] = ring_reset;
+    next_east_in = ring_reset ? east_in : with_noise(east_in);
+    next_west_in = ring_reset ? west_in : with_noise(west_in);
+  endfunction
+
+  // ===========================================================================
+  // Agent ports, at each aclk edge
+  // ===========================================================================
+
+  function automatic void agents_step(bit agent_reset);
+    for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+
+      // Ingress transfer
+      if (agent_in_valid[stop] && agent_in_ready[stop]) begin
+        if (agent_reset) begin
+          fail($sformatf("stop %0d accepted a packet during a reset", stop));
+        end
+        if (!enable_allowed[stop]) begin
+          fail($sformatf("stop %0d accepted a packet while not enabled", stop));
+        end
+        reference.accept(offer_uid[stop]);
+        accepted_count[stop]++;
+        drive_in_valid[stop] = 1'b0;
+      end else if (agent_in_ready[stop] && !enable_allowed[stop] && started) begin
+        fail($sformatf("agent%0d_in_ready is high while the stop is not enabled", stop));
+      end
+
+      // Egress transfer, and the valid rule while the agent is not ready
+      if (agent_out_valid[stop]) begin
+        if (out_held[stop] && out_word(stop) !== out_held_word[stop]) begin
+          fail($sformatf("agent%0d_out changed while waiting for ready", stop));
+        end
+        if (agent_out_ready[stop]) begin
+          reference.deliver(stop, agent_out_source[stop], agent_out_data[stop], agent_out_parity[stop]);
+          delivered_count[stop]++;
+          last_delivery[stop] = now_cycle;
+          out_held[stop] = 0;
+        end else begin
+          out_held[stop]      = 1;
+          out_held_word[stop] = out_word(stop);
+        end
+      end else if (out_held[stop]) begin
+        fail($sformatf("agent%0d_out_valid fell before the transfer", stop));
+        out_held[stop] = 0;
+      end
+
+      // Next offer: a valid stays up until its transfer, and the lines
+      // carry noise while it is low
+      if (!drive_in_valid[stop]) begin
+        drive_in_dest[stop]   = 4'(random32());
+        drive_in_data[stop]   = {random256(), random256()};
+        drive_in_parity[stop] = {random32(), random32()};
+      end
+      if (!drive_in_valid[stop] && offer_queue[stop].size() > 0 && chance(offer_rate[stop])) begin
+        int unsigned uid = offer_queue[stop].pop_front();
+        offer_uid[stop]       = uid;
+        drive_in_valid[stop]  = 1'b1;
+        drive_in_dest[stop]   = reference.packets[uid].dest;
+        drive_in_data[stop]   = reference.packets[uid].data;
+        drive_in_parity[stop] = reference.packets[uid].parity;
+      end
+
+      // Next ready
+      case (ready_mode[stop])
+        READY_ALWAYS: drive_out_ready[stop] = 1'b1;
+        READY_RANDOM: drive_out_ready[stop] = chance(ready_rate[stop]);
+        READY_DROPS:  drive_out_ready[stop] = !drive_out_ready[stop] || chance(ready_rate[stop]);
+        default:      drive_out_ready[stop] = 1'b0;
+      endcase
+    end
+  endfunction
+
+  // Sources make at most one packet an agent cycle
+  function automatic void generate_traffic();
+    for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+      logic [3:0] id = stop_id(stop);
+      if (source_remaining[id] != 0 && offer_queue[stop].size() < 2 && chance(source_rate[id])) begin
+        offer_queue[stop].push_back(reference.create(id, choose_dest(id), chance(source_parity_rate[id])));
+        source_remaining[id]--;
+      end
+    end
+    if (!ring_model.inject_enable) begin
+      return;
+    end
+    for (int stop = 0; stop < MODEL_STOPS; stop++) begin
+      logic [3:0] id = model_id(stop);
+      if (source_remaining[id] != 0 && chance(source_rate[id])) begin
+        logic [3:0]  dest = choose_dest(id);
+        int          lane = lane_of(id, dest);
+        if (ring_model.free_entries(stop, lane) >= 2) begin
+          int unsigned uid = reference.create(id, dest, chance(source_parity_rate[id]));
+          reference.accept(uid);
+          ring_model.enqueue(stop, lane, reference.flit_of(uid, 0));
+          ring_model.enqueue(stop, lane, reference.flit_of(uid, 1));
+          source_remaining[id]--;
+        end
+      end
+    end
+  endfunction
+
+  // ===========================================================================
+  // AXI4-Lite master, handshakes at aclk edges
+  // ===========================================================================
+
+  function automatic void axi_abort();
+    while (write_answers.size() > 0) begin
+      int unsigned index = write_answers.pop_front();
+      write_result[index] = ABORTED;
+    end
+    while (read_answers.size() > 0) begin
+      int unsigned index = read_answers.pop_front();
+      read_result[index] = ABORTED;
+      read_data[index]   = '0;
+    end
+    if (write_busy) begin
+      write_result[write_index] = ABORTED;
+    end
+    if (read_busy) begin
+      read_result[read_index] = ABORTED;
+      read_data[read_index]   = '0;
+    end
+    while (write_queue.size() > 0) begin
+      void'(write_queue.pop_front());
+      write_result[write_started] = ABORTED;
+      write_started++;
+    end
+    while (read_queue.size() > 0) begin
+      void'(read_queue.pop_front());
+      read_result[read_started] = ABORTED;
+      read_data[read_started]   = '0;
+      read_started++;
+    end
+    write_busy = 0;
+    read_busy  = 0;
+    b_held     = 0;
+    r_held     = 0;
+    drive_awvalid = 1'b0;
+    drive_wvalid  = 1'b0;
+    drive_bready  = 1'b0;
+    drive_arvalid = 1'b0;
+    drive_rready  = 1'b0;
+  endfunction
+
+  function automatic void axi_step(bit ring_reset);
+    if (ring_reset) begin
+      return;
+    end
+
+    if (aclk_edge) begin
+
+      // Write channels
+      if (axi_awvalid && axi_awready) begin
+        if (write_answers.size() > 0) begin
+          fail("a write address was accepted before the last write response was taken");
+        end
+        aw_done = 1;
+      end
+      if (axi_wvalid && axi_wready) begin
+        if (write_answers.size() > 0) begin
+          fail("write data was accepted before the last write response was taken");
+        end
+        w_done = 1;
+      end
+      if (axi_bvalid) begin
+        if (write_answers.size() == 0) begin
+          fail("axi_bvalid is high with no write outstanding");
+        end else begin
+          if (b_held && axi_bresp !== b_held_resp) begin
+            fail("axi_bresp changed while waiting for bready");
+          end
+          if (axi_bready) begin
+            int unsigned index = write_answers.pop_front();
+            write_result[index]      = axi_bresp;
+            write_answered_at[index] = now_cycle;
+            b_held = 0;
+          end else begin
+            b_held      = 1;
+            b_held_resp = axi_bresp;
+          end
+        end
+      end else if (b_held) begin
+        fail("axi_bvalid fell before bready");
+        b_held = 0;
+      end
+      if (write_busy && aw_done && w_done) begin
+        write_answers.push_back(write_index);
+        write_accepted_at[write_index] = now_cycle;
+        write_busy = 0;
+        b_wait = write_now.response_delay;
+      end
+
+      // Read channels
+      if (axi_arvalid && axi_arready) begin
+        if (read_answers.size() > 0) begin
+          fail("a read address was accepted before the last read data was taken");
+        end
+        ar_done = 1;
+      end
+      if (axi_rvalid) begin
+        if (read_answers.size() == 0) begin
+          fail("axi_rvalid is high with no read outstanding");
+        end else begin
+          if (r_held && {axi_rresp, axi_rdata} !== r_held_value) begin
+            fail("axi_rdata or axi_rresp changed while waiting for rready");
+          end
+          if (axi_rready) begin
+            int unsigned index = read_answers.pop_front();
+            read_result[index] = axi_rresp;
+            read_data[index]   = axi_rdata;
+            r_held = 0;
+          end else begin
+            r_held       = 1;
+            r_held_value = {axi_rresp, axi_rdata};
+          end
+        end
+      end else if (r_held) begin
+        fail("axi_rvalid fell before rready");
+        r_held = 0;
+      end
+      if (read_busy && ar_done) begin
+        read_answers.push_back(read_index);
+        read_accepted_at[read_index] = now_cycle;
+        read_busy = 0;
+        r_wait = read_now.response_delay;
+      end
+
+      // Delays count agent cycles
+      if (aw_wait > 0) aw_wait--;
+      if (w_wait > 0) w_wait--;
+      if (ar_wait > 0) ar_wait--;
+      if (write_answers.size() > 0 && b_wait > 0) b_wait--;
+      if (read_answers.size() > 0 && r_wait > 0) r_wait--;
+    end
+
+    // A new request may start after any ring edge, so that an access can
+    // come in the first agent cycle after a reset
+    if (!write_busy && write_queue.size() > 0 && (write_answers.size() == 0 || eager_writes)) begin
+      write_now   = write_queue.pop_front();
+      write_index = write_started;
+      write_started++;
+      write_busy  = 1;
+      aw_done     = 0;
+      w_done      = 0;
+      aw_wait     = write_now.address_delay;
+      w_wait      = write_now.data_delay;
+    end
+    if (!read_busy && read_queue.size() > 0 && (read_answers.size() == 0 || eager_reads)) begin
+      read_now   = read_queue.pop_front();
+      read_index = read_started;
+      read_started++;
+      read_busy  = 1;
+      ar_done    = 0;
+      ar_wait    = read_now.address_delay;
+    end
+    // Address and data lines carry noise while their valid is low
+    drive_awvalid = write_busy && !aw_done && aw_wait == 0;
+    drive_wvalid  = write_busy && !w_done && w_wait == 0;
+    drive_awaddr  = drive_awvalid ? write_now.address : 12'(random32());
+    drive_wdata   = drive_wvalid ? write_now.data : random32();
+    drive_wstrb   = drive_wvalid ? write_now.strobe : 4'(random32());
+    drive_bready  = write_answers.size() > 0 && b_wait == 0;
+    drive_arvalid = read_busy && !ar_done && ar_wait == 0;
+    drive_araddr  = drive_arvalid ? read_now.address : 12'(random32());
+    drive_rready  = read_answers.size() > 0 && r_wait == 0;
+  endfunction
+
+  // ===========================================================================
+  // Power sideband, at each pclk edge
+  // ===========================================================================
+
+  function automatic void power_step(bit power_reset);
+    if (power_occupancy !== occupancy_seen) begin
+      occupancy_changed = now_cycle;
+    end
+    occupancy_seen = power_occupancy;
+
+    // The design samples at this edge what the bench drove a pclk cycle ago
+    for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+      bit on = !power_reset && power_throttle[stop];
+      // The synchronizer holds the sideband for two more pclk edges
+      if (on && !throttle_sampled[stop]) begin
+        throttle_on_cycle[stop] = (now_cycle < power_release + 12) ? power_release + 12 : now_cycle;
+      end
+      throttle_sampled[stop] = on;
+    end
+    drive_throttle = throttle_request;
+  endfunction
+
+  // A throttled stop puts no new flit on the ring
+  function automatic void throttle_check();
+    for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+      if (throttle_sampled[stop] && rst_power_n &&
+          reference.last_injection[stop] > throttle_on_cycle[stop] + THROTTLE_LATENCY) begin
+        fail($sformatf("stop %0d injected in cycle %0d though throttled from cycle %0d", stop,
+                       reference.last_injection[stop], throttle_on_cycle[stop]));
+        reference.last_injection[stop] = -1;
+      end
+    end
+  endfunction
+
+  // ===========================================================================
+  // Test steps
+  // ===========================================================================
+
+  task automatic cycles(int count);
+    repeat (count) @(test_tick);
+  endtask
+
+  // Continue just after the next aclk edge
+  task automatic after_aclk();
+    do begin
+      @(test_tick);
+    end while (!aclk_edge);
+  endtask
+
+  task automatic wait_phase(int phase);
+    do begin
+      @(test_tick);
+    end while (int'(clock_phase) != phase || !rst_ring_n);
+  endtask
+
+  function automatic axi_request_t request(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+    axi_request_t item;
+    item.address        = address;
+    item.data           = data;
+    item.strobe         = strobe;
+    item.address_delay  = address_delay;
+    item.data_delay     = data_delay;
+    item.response_delay = response_delay;
+    return item;
+  endfunction
+
+  // Queue a write without waiting: returns its index
+  function automatic int unsigned post_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+    write_queue.push_back(request(address, data, strobe));
+    write_issued++;
+    return write_issued - 1;
+  endfunction
+
+  function automatic int unsigned post_read(logic [11:0] address);
+    read_queue.push_back(request(address, '0, '0));
+    read_issued++;
+    return read_issued - 1;
+  endfunction
+
+  task automatic wait_write(int unsigned index, output logic [1:0] response);
+    while (!write_result.exists(index)) begin
+      @(test_tick);
+    end
+    response = write_result[index];
+  endtask
+
+  task automatic wait_read(int unsigned index, output logic [31:0] data, output logic [1:0] response);
+    while (!read_result.exists(index)) begin
+      @(test_tick);
+    end
+    data     = read_data[index];
+    response = read_result[index];
+  endtask
+
+  // A write checked against the register model
+  task automatic write_register(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
+    logic [1:0]  expected;
+    logic [1:0]  response;
+    int unsigned index;
+    expected = reference.write(address, data, strobe);
+    for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+      if (reference.stop_enable[stop]) begin
+        enable_allowed[stop] = 1;
+      end
+    end
+    index = post_write(address, data, strobe);
+    wait_write(index, response);
+    if (response !== expected) begin
+      fail($sformatf("write of %h to %h answered %b, expected %b", data, address, response, expected));
+    end
+    for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+      if (!reference.stop_enable[stop]) begin
+        enable_allowed[stop] = 0;
+      end
+    end
+  endtask
+
+  task automatic read_register(logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    wait_read(post_read(address), data, response);
+  endtask
+
+  // A read compared with the model where it knows the value
+  task automatic check_register(logic [11:0] address);
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [1:0]  response;
+    logic [1:0]  expected_response;
+    bit          known = reference.read_known(address, expected, expected_response);
+    read_register(address, data, response);
+    if (!known) begin
+      return;
+    end
+    if (response !== expected_response || data !== expected) begin
+      fail($sformatf("read of %h returned %h (%b), expected %h (%b)", address, data, response,
+                     expected, expected_response));
+    end
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] data;
+    logic [1:0]  response;
+    read_register(address, data, response);
+    if (response !== 2'b00 || data !== expected) begin
+      fail($sformatf("%s: read of %h returned %h (%b), expected %h", what, address, data, response, expected));
+    end
+  endtask
+
+  function automatic logic [11:0] counter_address(int stop, int kind);
+    return 12'(12'h100 + 32 * stop + 4 * kind);
+  endfunction
+
+  // ===========================================================================
+  // Bring-up
+  // ===========================================================================
+
+  task automatic ring_reset_pulse(int length);
+    rst_ring_n    = 1'b0;
+    reset_changed = 1;
+    cycles(length);
+    rst_ring_n    = 1'b1;
+    reset_changed = 1;
+  endtask
+
+  task automatic agent_reset_pulse(int length);
+    rst_agent_n   = 1'b0;
+    reset_changed = 1;
+    cycles(length);
+    rst_agent_n   = 1'b1;
+    reset_changed = 1;
+  endtask
+
+  task automatic power_reset_pulse(int length);
+    rst_power_n   = 1'b0;
+    reset_changed = 1;
+    cycles(length);
+    rst_power_n   = 1'b1;
+    reset_changed = 1;
+  endtask
+
+  // Stop IDs, limits and enable, as software does after a ring reset
+  task automatic program_segment(int lap = 3, int wait_cycles = 64, int floor = 17, int credit = 64,
+                                 logic [3:0] enable = 4'hF);
+    logic [31:0] ids = '0;
+    reference.set_base(4'(base_id));
+    ring_model.base = 4'(base_id);
+    for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+      ids[4*stop +: 4] = stop_id(stop);
+    end
+    write_register(12'h004, ids);
+    write_register(12'h008, 32'(lap));
+    write_register(12'h00C, 32'(wait_cycles));
+    write_register(12'h010, 32'(floor));
+    write_register(12'h014, 32'(credit));
+    write_register(12'h000, 32'(enable));
+    ring_model.inject_enable = 1;
+  endtask
+
+  task automatic power_up();
+    reference.set_base(4'(base_id));
+    ring_model.base = 4'(base_id);
+    cycles(8);
+    started = 1;
+    rst_power_n = 1'b1;
+    rst_agent_n = 1'b1;
+    rst_ring_n  = 1'b1;
+    reset_changed = 1;
+    cycles(8);
+  endtask
+
+  // ===========================================================================
+  // Traffic control
+  // ===========================================================================
+
+  task automatic traffic(int id, int rate, int mode, int dest = 0, longint count = -1);
+    source_rate[id]      = rate;
+    source_mode[id]      = mode;
+    source_dest[id]      = dest;
+    source_remaining[id] = count;
+  endtask
+
+  function automatic void all_traffic(int rate, int mode, longint count = -1);
+    for (int id = 0; id < RING_STOPS; id++) begin
+      source_rate[id]      = rate;
+      source_mode[id]      = mode;
+      source_remaining[id] = count;
+    end
+  endfunction
+
+  function automatic void stop_traffic();
+    for (int id = 0; id < RING_STOPS; id++) begin
+      source_remaining[id] = 0;
+    end
+  endfunction
+
+  function automatic void all_ready(int mode, int rate = 100);
+    for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+      ready_mode[stop] = mode;
+      ready_rate[stop] = rate;
+    end
+  endfunction
+
+  function automatic bit idle();
+    for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+      if (offer_queue[stop].size() > 0 || drive_in_valid[stop]) begin
+        return 0;
+      end
+    end
+    return reference.outstanding() == 0 && ring_model.queued() == 0;
+  endfunction
+
+  // Wait until everything accepted has been delivered
+  task automatic drain(int limit = 6000);
+    longint start = now_cycle;
+    stop_traffic();
+    all_ready(READY_ALWAYS);
+    while (!idle() && now_cycle - start < limit) begin
+      cycles(1);
+    end
+    if (!idle()) begin
+      fail($sformatf("%0d packets still outstanding %0d cycles after the traffic stopped",
+                     reference.outstanding(), limit));
+    end
+
+    // Packets that a reset may have discarded can still turn up
+    cycles(200);
+  endtask
+
+  // Registers that must read back as at reset, or as programmed
+  task automatic check_configuration();
+    for (int address = 0; address <= 12'h014; address += 4) begin
+      check_register(12'(address));
+    end
+  endtask
+
+  // Counters, credit use and occupancy of a quiet segment
+  task automatic check_quiet();
+    logic [31:0] value;
+    logic [1:0]  response;
+    cycles(40);
+    for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+      expect_register(12'(12'h020 + 4 * stop), 32'd0, $sformatf("CREDIT_USED of quiet stop %0d", stop));
+      for (int kind = 0; kind < 6; kind++) begin
+        read_register(counter_address(stop, kind), value, response);
+        if (response !== 2'b00) begin
+          fail($sformatf("counter %0d.%0d answered %b", stop, kind, response));
+        end
+        if (kind == RESERVATIONS) begin
+          if (value > reference.reservation_chances[stop] ||
+              (reference.reservation_chances[stop] > 0 && value == 0 && counters_exact)) begin
+            fail($sformatf("RESERVATIONS of stop %0d is %0d with %0d passes at or above LAP_LIMIT",
+                           stop, value, reference.reservation_chances[stop]));
+          end
+        end else if ((counters_exact || kind == PACKETS_OUT || kind == DEFLECTIONS ||
+                      kind == TAGS) && value != 32'(reference.counter[stop][kind])) begin
+          fail($sformatf("counter %0d.%0d reads %0d, expected %0d", stop, kind, value,
+                         reference.counter[stop][kind]));
+        end
+      end
+    end
+    if (power_occupancy !== '0) begin
+      fail($sformatf("power_occupancy is %0d in a quiet segment", power_occupancy));
+    end
+  endtask
+
+  // ===========================================================================
+  // End of a run
+  // ===========================================================================
+
+  function automatic void finish_run();
+    $display("FIGURE cycles %0d", now_cycle);
+    $display("packets delivered: segment %0d %0d %0d %0d, model stops %0d, discarded by resets %0d",
+             delivered_count[0], delivered_count[1], delivered_count[2], delivered_count[3],
+             model_delivered, reference.dropped_total);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+    end
+    $finish;
+  endfunction
+
+  task automatic end_run(bit check_counters = 1);
+    drain();
+    reference.final_check();
+    if (check_counters) begin
+      check_quiet();
+    end
+    $display("FIGURE max_lap %0d", reference.max_lap_seen);
+    finish_run();
+  endtask
+
+  // ===========================================================================
+  // Test: sustained workload and injection figures
+  // ===========================================================================
+
+  task automatic test_workload();
+    longint     first;
+    longint     start;
+    longint     count [SEGMENT_STOPS];
+    int         burst;
+    longint     quiet;
+    real        lowest;
+    program_segment();
+
+    // Injection into an empty ring
+    traffic(stop_id(0), 100, DEST_FIXED, model_id(1));
+    while (accepted_count[0] == 0) begin
+      cycles(1);
+    end
+    after_aclk();
+    first = accepted_count[0];
+    start = now_cycle;
+    cycles(400);
+    $display("FIGURE inject_packets_per_kcycle %0d", (accepted_count[0] - first) * 1000 / (now_cycle - start));
+    if (accepted_count[0] - first < (now_cycle - start) / 2 - 1) begin
+      fail($sformatf("stop 0 took %0d packets in %0d cycles into an empty ring", accepted_count[0] - first,
+                     now_cycle - start));
+    end
+    drain();
+
+    // Burst taken while the stop may not inject
+    throttle_request = 4'b0001;
+    cycles(16);
+    first = accepted_count[0];
+    traffic(stop_id(0), 100, DEST_FIXED, model_id(1));
+    quiet = now_cycle;
+    while (now_cycle - quiet < 64) begin
+      longint count_before = accepted_count[0];
+      cycles(1);
+      if (accepted_count[0] != count_before) begin
+        quiet = now_cycle;
+      end
+    end
+    burst = int'(accepted_count[0] - first);
+    $display("FIGURE inject_burst_packets %0d", burst);
+    stop_traffic();
+    throttle_request = 4'b0000;
+    drain();
+
+    // Every stop sends to the next, eastbound, at full rate
+    for (int id = 0; id < RING_STOPS; id++) begin
+      traffic(id, 100, DEST_NEXT);
+    end
+    cycles(400);
+    after_aclk();
+    for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+      count[stop] = delivered_count[stop];
+    end
+    start = now_cycle;
+    $display("FIGURE workload_start_ns %0d", longint'($realtime));
+    cycles(4000);
+    $display("FIGURE workload_end_ns %0d", longint'($realtime));
+    lowest = 1.0e9;
+    for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+      real rate = 2.0 * real'(delivered_count[stop] - count[stop]) * 1000.0 / real'(now_cycle - start);
+      $display("stop %0d delivered %0d packets in %0d ring cycles: %0.1f flits per 1000 cycles", stop,
+               delivered_count[stop] - count[stop], now_cycle - start, rate);
+      if (rate < lowest) begin
+        lowest = rate;
+      end
+    end
+    $display("FIGURE sink_flits_per_kcycle %0.1f", lowest);
+    end_run();
+  endtask
+
+  // ===========================================================================
+  // Test: random traffic with back-pressure
+  // ===========================================================================
+
+  task automatic test_random();
+    program_segment();
+    for (int id = 0; id < RING_STOPS; id++) begin
+      traffic(id, 20 + int'(random_below(50)), DEST_RANDOM);
+      source_parity_rate[id] = 5;
+    end
+    for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+      offer_rate[stop] = 60 + int'(random_below(40));
+    end
+    for (int round = 0; round < 6; round++) begin
+      for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+        ready_mode[stop] = (round % 2 == 0) ? READY_DROPS : READY_RANDOM;
+        ready_rate[stop] = 50 + int'(random_below(45));
+      end
+      cycles(1200);
+    end
+    end_run();
+  endtask
+
+  // ===========================================================================
+  // Test: both lanes deliver to one stop in the same cycles
+  // ===========================================================================
+
+  // Model stop 11 fills the eastbound slot into stop 0 and model stop 0 the
+  // westbound slot into stop 3. An eastbound flit reaches the input register
+  // of stop D 2D cycles after it enters, a westbound one 2(3 - D) cycles
+  // after, so the westbound packet goes in 4D - 6 cycles after the eastbound.
+  task automatic send_pair(int target, output int unsigned east_uid, output int unsigned west_uid,
+                           output longint east_time, output longint west_time);
+    int offset = 4 * target - 6;
+    east_uid = reference.create(model_id(MODEL_STOPS - 1), stop_id(target), 0);
+    west_uid = reference.create(model_id(0), stop_id(target), 0);
+    if (offset < 0) begin
+      west_time = now_cycle;
+      queue_packet(WEST, west_uid);
+      cycles(-offset);
+      east_time = now_cycle;
+      queue_packet(EAST, east_uid);
+    end else begin
+      east_time = now_cycle;
+      queue_packet(EAST, east_uid);
+      cycles(offset);
+      west_time = now_cycle;
+      queue_packet(WEST, west_uid);
+    end
+  endtask
+
+  task automatic queue_packet(int lane, int unsigned uid);
+    int stop = (lane == EAST) ? MODEL_STOPS - 1 : 0;
+    reference.accept(uid);
+    ring_model.enqueue(stop, lane, reference.flit_of(uid, 0));
+    ring_model.enqueue(stop, lane, reference.flit_of(uid, 1));
+  endtask
+
+  // One fresh packet for the target on a lane, put in at a given cycle
+  task automatic send_one(int target, int lane, longint due, output int unsigned uid);
+    while (now_cycle < due) begin
+      cycles(1);
+    end
+    uid = reference.create(model_id(lane == EAST ? MODEL_STOPS - 1 : 0), stop_id(target), 0);
+    queue_packet(lane, uid);
+  endtask
+
+  function automatic int fate(int unsigned uid);
+    return reference.first_fate.exists(uid) ? reference.first_fate[uid] : 0;
+  endfunction
+
+  task automatic test_phase();
+    int unsigned east_uid;
+    int unsigned west_uid;
+    int unsigned fresh;
+    longint      east_time;
+    longint      west_time;
+    int          last_winner [SEGMENT_STOPS];
+    int          winner;
+    int          loser_lane;
+    program_segment();
+    reference.track_fates = 1;
+    for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+      last_winner[stop] = -1;
+    end
+
+    // Pairs of fresh packets: one is ejected whole, the other passes whole,
+    // and at each stop the winning lane alternates
+    for (int pair = 0; pair < 12; pair++) begin
+      int target = pair % SEGMENT_STOPS;
+      send_pair(target, east_uid, west_uid, east_time, west_time);
+      cycles(24);
+      if (fate(east_uid) == 0 || fate(west_uid) == 0) begin
+        fail($sformatf("pair %0d did not reach stop %0d", pair, target));
+      end else if (fate(east_uid) == fate(west_uid)) begin
+        fail($sformatf("pair %0d at stop %0d: both packets %s", pair, target,
+                       fate(east_uid) == 1 ? "ejected" : "passed"));
+      end else begin
+        winner = (fate(east_uid) == 1) ? EAST : WEST;
+        if (winner == last_winner[target]) begin
+          fail($sformatf("pair %0d at stop %0d: the %s lane won twice in a row", pair, target,
+                         lane_name(winner)));
+        end
+        last_winner[target] = winner;
+      end
+      cycles(40);
+    end
+
+    // The packet that passed comes back a ring later. A fresh packet on the
+    // other lane that arrives with it loses to its higher lap, and one that
+    // arrives a cycle earlier keeps its second half against that lap.
+    for (int target = 0; target < SEGMENT_STOPS; target++) begin
+      for (int early = 0; early < 2; early++) begin
+        longint fresh_time;
+        send_pair(target, east_uid, west_uid, east_time, west_time);
+        cycles(20);
+        loser_lane = (fate(east_uid) == 2) ? EAST : WEST;
+        fresh_time = ((loser_lane == EAST) ? west_time : east_time) + 32 - early;
+        send_one(target, (loser_lane == EAST) ? WEST : EAST, fresh_time, fresh);
+        cycles(20);
+        if (early == 0 && fate(fresh) != 2) begin
+          fail($sformatf("stop %0d: a fresh packet won against one that had passed once", target));
+        end
+        if (early == 1 && fate(fresh) != 1) begin
+          fail($sformatf("stop %0d: a fresh packet arriving alone was not ejected", target));
+        end
+        cycles(60);
+      end
+    end
+
+    if (reference.split_packets != 0) begin
+      fail($sformatf("%0d packets lost their second half to the other lane", reference.split_packets));
+    end
+    $display("FIGURE split_packets %0d", reference.split_packets);
+    end_run();
+  endtask
+
+  // ===========================================================================
+  // Test: injection starvation resolved by slot tags
+  // ===========================================================================
+
+  // Watch the stops that wait behind full traffic: each must inject again
+  // within the bound, which the tagged slot's round trip sets
+  task automatic watch_injections(bit [SEGMENT_STOPS-1:0] starved, int length, int bound);
+    longint last_seen [SEGMENT_STOPS];
+    longint worst     [SEGMENT_STOPS];
+    longint injected  [SEGMENT_STOPS];
+    for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+      last_seen[stop] = now_cycle;
+      worst[stop]     = 0;
+      injected[stop]  = 0;
+    end
+    repeat (length) begin
+      cycles(1);
+      for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+        if (!starved[stop]) begin
+          continue;
+        end
+        if (reference.last_injection[stop] > last_seen[stop]) begin
+          if (injected[stop] > 0 && reference.last_injection[stop] - last_seen[stop] > worst[stop]) begin
+            worst[stop] = reference.last_injection[stop] - last_seen[stop];
+          end
+          injected[stop]++;
+          last_seen[stop] = reference.last_injection[stop];
+        end else if (now_cycle - last_seen[stop] > 4 * bound) begin
+          fail($sformatf("stop %0d has not injected for %0d cycles", stop, now_cycle - last_seen[stop]));
+          last_seen[stop] = now_cycle;
+        end
+      end
+    end
+    for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+      if (!starved[stop]) begin
+        continue;
+      end
+      $display("stop %0d injected %0d flits, longest wait %0d cycles", stop, injected[stop], worst[stop]);
+      if (worst[stop] > longest_wait) begin
+        longest_wait = worst[stop];
+      end
+      if (injected[stop] < length / (2 * bound)) begin
+        fail($sformatf("stop %0d injected only %0d flits against full traffic", stop, injected[stop]));
+      end
+      if (worst[stop] > bound) begin
+        fail($sformatf("stop %0d waited %0d cycles between injections, bound %0d", stop, worst[stop], bound));
+      end
+    end
+  endtask
+
+  longint longest_wait = 0;
+
+  task automatic test_starve();
+    int tag_wait = 16;
+    int bound    = tag_wait + 32 + 12;
+    program_segment(3, tag_wait);
+
+    // Stop 0 fills every eastbound slot with packets for stop 3, and stop 1
+    // sends eastbound past the segment
+    traffic(stop_id(0), 100, DEST_FIXED, stop_id(3));
+    cycles(100);
+    traffic(stop_id(1), 100, DEST_FIXED, model_id(2));
+    watch_injections(4'b0010, 1500, bound);
+    drain();
+
+    // Stop 0 fills every eastbound slot for a model stop, and stops 1 to 3
+    // all wait: each tagged slot passes other waiting stops on its way back
+    traffic(stop_id(0), 100, DEST_FIXED, model_id(1));
+    cycles(100);
+    for (int stop = 1; stop < SEGMENT_STOPS; stop++) begin
+      traffic(stop_id(stop), 100, DEST_FIXED, model_id(2));
+    end
+    watch_injections(4'b1110, 1500, bound);
+    drain();
+
+    // The same westbound, from stop 3
+    traffic(stop_id(3), 100, DEST_FIXED, model_id(MODEL_STOPS - 2));
+    cycles(100);
+    for (int stop = 0; stop < SEGMENT_STOPS - 1; stop++) begin
+      traffic(stop_id(stop), 100, DEST_FIXED, model_id(MODEL_STOPS - 3));
+    end
+    watch_injections(4'b0111, 1500, bound);
+
+    $display("FIGURE starved_inject_wait_cycles %0d", longest_wait);
+    end_run();
+  endtask
+
+  // ===========================================================================
+  // Test: each reset alone in mid-traffic
+  // ===========================================================================
+
+  task automatic random_traffic(int rate);
+    for (int id = 0; id < RING_STOPS; id++) begin
+      traffic(id, rate, DEST_RANDOM);
+    end
+    all_ready(READY_DROPS, 85);
+  endtask
+
+  // An AXI4-Lite access in the first agent cycle after a reset
+  task automatic access_after_reset(string what);
+    logic [1:0]  response;
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [1:0]  expected_response;
+    int unsigned write_index;
+    int unsigned read_index;
+    expected_response = reference.write(12'h00C, 32'h0000_0031, 4'hF);
+    write_index = post_write(12'h00C, 32'h0000_0031, 4'hF);
+    read_index  = post_read(12'h008);
+    void'(reference.read_known(12'h008, expected, response));
+    wait_write(write_index, response);
+    if (response !== expected_response) begin
+      fail($sformatf("%s: the first write answered %b", what, response));
+    end
+    wait_read(read_index, data, response);
+    if (response !== 2'b00 || data !== expected) begin
+      fail($sformatf("%s: the first read returned %h (%b), expected %h", what, data, response, expected));
+    end
+    check_register(12'h00C);
+  endtask
+
+  // Agent reset during each phase of a write and of a read
+  task automatic agent_reset_during_axi();
+    logic [1:0]  response;
+    logic [31:0] data;
+    int unsigned index;
+    for (int phase = 0; phase < 7; phase++) begin
+      logic [31:0] value = 32'(8 + phase);
+      logic [1:0]  expected;
+      after_aclk();
+      address_delay  = (phase == 2) ? 4 : 0;
+      data_delay     = (phase == 1) ? 4 : 0;
+      response_delay = (phase >= 3) ? 6 : 0;
+      if (phase < 5) begin
+        expected = reference.write(12'h008, value, 4'hF);
+        index = post_write(12'h008, value, 4'hF);
+        case (phase)
+          0: ;                                        // reset with the request
+          1: while (!aw_done || w_done) cycles(1);    // address taken, data not
+          2: while (!w_done || aw_done) cycles(1);    // data taken, address not
+          3: while (write_answers.size() == 0) cycles(1);
+          default: while (!axi_bvalid) cycles(1);     // response waiting for ready
+        endcase
+        agent_reset_pulse(6);
+        wait_write(index, response);
+        if (response !== expected) begin
+          fail($sformatf("agent reset in write phase %0d: response %b", phase, response));
+        end
+      end else begin
+        index = post_read(12'h008);
+        if (phase == 6) begin
+          while (read_answers.size() == 0) cycles(1);
+        end
+        agent_reset_pulse(6);
+        wait_read(index, data, response);
+        if (response !== 2'b00 || data !== reference.lap_limit) begin
+          fail($sformatf("agent reset in read phase %0d: read %h (%b), expected %h", phase, data,
+                         response, reference.lap_limit));
+        end
+      end
+      address_delay  = 0;
+      data_delay     = 0;
+      response_delay = 0;
+      check_register(12'h008);
+    end
+  endtask
+
+  task automatic test_reset_each();
+    longint      start;
+    longint      first;
+    int          run;
+    program_segment();
+
+    // Ring reset in mid-traffic, then an access at once
+    random_traffic(40);
+    cycles(900);
+    ring_reset_pulse(12);
+    access_after_reset("ring reset");
+    program_segment();
+    random_traffic(40);
+    cycles(900);
+
+    // Agent reset in mid-traffic
+    agent_reset_pulse(12);
+    access_after_reset("agent reset");
+    cycles(900);
+
+    // Power reset in mid-traffic. Stops 0 and 2 are throttled before it and
+    // inject again while it is applied. Stops 0 and 1 are throttled from the
+    // first power cycle after it.
+    throttle_request = 4'b0101;
+    cycles(200);
+    start = now_cycle;
+    rst_power_n   = 1'b0;
+    reset_changed = 1;
+    expect_register(12'h018, 32'h0000_0000, "THROTTLE during the power reset");
+    while (now_cycle - start < 16) begin
+      cycles(1);
+    end
+    throttle_request = 4'b0011;
+    rst_power_n   = 1'b1;
+    reset_changed = 1;
+    cycles(8);
+    for (int stop = 0; stop < SEGMENT_STOPS; stop += 2) begin
+      if (reference.last_injection[stop] <= start) begin
+        fail($sformatf("stop %0d did not inject while the power reset cleared its throttle", stop));
+      end
+    end
+    cycles(56);
+    expect_register(12'h018, 32'h0000_0003, "THROTTLE after the power reset");
+    throttle_request = 4'b0000;
+    cycles(400);
+
+    // Agent reset in each phase of an AXI4-Lite write and read
+    stop_traffic();
+    drain();
+    agent_reset_during_axi();
+
+    // Agent reset with the egress FIFO full and the agent not ready
+    ready_mode[1] = READY_NEVER;
+    for (int stop = 0; stop < 6; stop++) begin
+      traffic(model_id(stop * 2), 100, DEST_FIXED, stop_id(1), 6);
+    end
+    cycles(700);
+    agent_reset_pulse(6);
+    ready_mode[1] = READY_ALWAYS;
+    first = delivered_count[1];
+    start = now_cycle;
+    while (delivered_count[1] == first && now_cycle - start < 200) begin
+      cycles(1);
+    end
+    first = delivered_count[1];
+    cycles(40);
+    run = int'(delivered_count[1] - first);
+    $display("after the agent reset stop 1 delivered %0d packets in 20 agent cycles", run);
+    if (run < 20) begin
+      fail($sformatf("stop 1 delivered %0d packets in the 20 agent cycles after the agent reset", run));
+    end
+    end_run();
+  endtask
+
+  // ===========================================================================
+  // Test: resets at their minimum length
+  // ===========================================================================
+
+  task automatic test_reset_min();
+    program_segment();
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        random_traffic(45);
+        cycles(100 + int'(random_below(150)));
+        wait_phase(phase);
+        case (kind)
+          0: ring_reset_pulse(4);
+          1: agent_reset_pulse(4);
+          2: power_reset_pulse(8);
+          default: begin
+            rst_ring_n  = 1'b0;
+            rst_agent_n = 1'b0;
+            rst_power_n = 1'b0;
+            reset_changed = 1;
+            cycles(4);
+            rst_ring_n  = 1'b1;
+            rst_agent_n = 1'b1;
+            reset_changed = 1;
+            cycles(4);
+            rst_power_n = 1'b1;
+            reset_changed = 1;
+          end
+        endcase
+        access_after_reset($sformatf("reset kind %0d in phase %0d", kind, phase));
+        if (kind == 0 || kind == 3) begin
+          program_segment();
+        end
+      end
+    end
+    end_run();
+  endtask
+
+  // ===========================================================================
+  // Test: traffic offered before the stops are enabled
+  // ===========================================================================
+
+  task automatic test_enable();
+    for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+      traffic(stop_id(stop), 100, DEST_OUTSIDE);
+    end
+    cycles(300);
+    program_segment(3, 64, 17, 64, 4'b0101);
+    cycles(300);
+    if (accepted_count[0] == 0 || accepted_count[2] == 0) begin
+      fail("enabled stops 0 and 2 took no packets");
+    end
+    if (accepted_count[1] != 0 || accepted_count[3] != 0) begin
+      fail("stops 1 or 3 took packets while not enabled");
+    end
+    write_register(12'h000, 32'h0000_000F);
+    cycles(300);
+    if (accepted_count[1] == 0 || accepted_count[3] == 0) begin
+      fail("stops 1 and 3 took no packets once enabled");
+    end
+    end_run();
+  endtask
+
+  // ===========================================================================
+  // Test: clamped limits and traffic at the lowest legal values
+  // ===========================================================================
+
+  task automatic test_clamp();
+    logic [31:0] floor_values  [8] = '{0, 16, 17, 40, 62, 63, 127, 32'hFFFF_FFFF};
+    logic [31:0] credit_values [8] = '{0, 18, 19, 50, 64, 65, 127, 32'hFFFF_FF80};
+    logic [31:0] lap_values    [6] = '{0, 1, 7, 15, 16, 32'hFFFF_FFFF};
+    logic [31:0] wait_values   [6] = '{0, 1, 200, 255, 256, 32'h0000_01FF};
+    foreach (floor_values[index]) begin
+      write_register(12'h010, floor_values[index]);
+      check_register(12'h010);
+    end
+    foreach (credit_values[index]) begin
+      write_register(12'h014, credit_values[index]);
+      check_register(12'h014);
+    end
+    foreach (lap_values[index]) begin
+      write_register(12'h008, lap_values[index]);
+      check_register(12'h008);
+    end
+    foreach (wait_values[index]) begin
+      write_register(12'h00C, wait_values[index]);
+      check_register(12'h00C);
+    end
+
+    // Lowest legal values under heavy traffic towards the segment
+    program_segment(1, 1, 17, 19);
+    check_configuration();
+    for (int id = 0; id < RING_STOPS; id++) begin
+      traffic(id, 60, DEST_SEGMENT);
+    end
+    all_ready(READY_RANDOM, 60);
+    cycles(5000);
+    end_run();
+  endtask
+
+  // ===========================================================================
+  // Test: full ejection buffer, reservations and the lap limit
+  // ===========================================================================
+
+  task automatic test_buffer();
+    logic [31:0] used;
+    logic [1:0]  response;
+    int          most [SEGMENT_STOPS];
+
+    // Every agent waits while all stops send to the segment: buffers fill
+    // deep, flits pass their stops and their laps grow
+    program_segment(2, 64, 17, 64);
+    all_ready(READY_NEVER);
+    for (int id = 0; id < RING_STOPS; id++) begin
+      traffic(id, 100, DEST_SEGMENT, 0, (reference.segment_index(4'(id)) < 0) ? 14 : 6);
+    end
+    for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+      most[stop] = 0;
+    end
+    for (int step = 0; step < 10; step++) begin
+      cycles(60);
+      for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+        read_register(12'(12'h020 + 4 * stop), used, response);
+        if (int'(used) > most[stop]) begin
+          most[stop] = int'(used);
+        end
+        if (used > 64) begin
+          fail($sformatf("CREDIT_USED of stop %0d is %0d", stop, used));
+        end
+      end
+    end
+    $display("buffer peaks: %0d %0d %0d %0d slots", most[0], most[1], most[2], most[3]);
+    $display("FIGURE buffer_peak_slots %0d", most[2]);
+    all_ready(READY_DROPS, 70);
+    drain();
+    $display("FIGURE reservation_chances %0d", reference.reservation_chances[2]);
+
+    // At the lowest credit limit a buffer fills to it and no further. Above
+    // the floor only in-order flits get in, two for each source, so fifteen
+    // sources are needed.
+    write_register(12'h014, 32'd19);
+    all_ready(READY_NEVER);
+    most[2] = 0;
+    for (int id = 0; id < RING_STOPS; id++) begin
+      if (4'(id) != stop_id(2)) begin
+        traffic(id, 100, DEST_FIXED, stop_id(2), 4);
+      end
+    end
+    for (int step = 0; step < 12; step++) begin
+      cycles(50);
+      read_register(12'h028, used, response);
+      if (int'(used) > most[2]) begin
+        most[2] = int'(used);
+      end
+    end
+    if (most[2] != 19) begin
+      fail($sformatf("CREDIT_USED of stop 2 peaked at %0d with CREDIT_LIMIT 19", most[2]));
+    end
+    end_run();
+  endtask
+
+  // ===========================================================================
+  // Test: register access
+  // ===========================================================================
+
+  task automatic test_registers();
+    logic [11:0] outside  [9] = '{12'h01C, 12'h030, 12'h0FC, 12'h118, 12'h11C, 12'h138, 12'h17C, 12'h180, 12'hFFC};
+    logic [31:0] patterns [4] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
+    logic [31:0] data;
+    logic [1:0]  response;
+    int unsigned write_index;
+    int unsigned read_index;
+
+    // Reset values
+    check_configuration();
+    check_register(12'h018);
+    for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+      expect_register(12'(12'h020 + 4 * stop), 32'd0, "CREDIT_USED after reset");
+      for (int kind = 0; kind < 6; kind++) begin
+        expect_register(counter_address(stop, kind), 32'd0, "counter after reset");
+      end
+    end
+
+    // Outside the map
+    foreach (outside[index]) begin
+      check_register(outside[index]);
+      write_register(outside[index], 32'hFFFF_FFFF);
+    end
+    check_configuration();
+
+    // Every writable register, with patterns and low address bits set
+    for (int address = 4; address <= 12'h014; address += 4) begin
+      foreach (patterns[index]) begin
+        write_register(12'(address + index % 4), patterns[index]);
+        check_register(12'(address + (index + 1) % 4));
+      end
+    end
+    write_register(12'h000, 32'hFFFF_FFFF);
+    check_register(12'h000);
+    write_register(12'h000, 32'h0000_0000);
+    check_register(12'h000);
+
+    // Byte strobes
+    write_register(12'h004, 32'h1234_5678);
+    for (int strobe = 0; strobe < 16; strobe++) begin
+      write_register(12'h004, 32'hFFFF_FFFF ^ 32'(strobe * 32'h0101_0101), 4'(strobe));
+      check_register(12'h004);
+    end
+    write_register(12'h008, 32'h0000_0009, 4'b1110);
+    check_register(12'h008);
+    write_register(12'h00C, 32'h0000_0099, 4'b0001);
+    check_register(12'h00C);
+
+    // Read-only registers ignore writes
+    write_register(12'h018, 32'hFFFF_FFFF);
+    expect_register(12'h018, 32'd0, "THROTTLE after a write");
+    write_register(12'h024, 32'hFFFF_FFFF);
+    expect_register(12'h024, 32'd0, "CREDIT_USED after a write");
+
+    // Data before address, address before data
+    address_delay = 3;
+    write_register(12'h00C, 32'h0000_0011);
+    address_delay = 0;
+    data_delay = 3;
+    write_register(12'h00C, 32'h0000_0022);
+    data_delay = 0;
+    check_register(12'h00C);
+
+    // Only one write and one read at a time
+    eager_writes   = 1;
+    eager_reads    = 1;
+    response_delay = 4;
+    for (int index = 0; index < 4; index++) begin
+      void'(reference.write(12'h00C, 32'(index + 5), 4'hF));
+      write_index = post_write(12'h00C, 32'(index + 5), 4'hF);
+    end
+    wait_write(write_index, response);
+    for (int index = 0; index < 3; index++) begin
+      read_index = post_read(12'h00C);
+    end
+    wait_read(read_index, data, response);
+    if (data !== 32'd8) begin
+      fail($sformatf("TAG_WAIT reads %0d after four writes, expected 8", data));
+    end
+    eager_writes   = 0;
+    eager_reads    = 0;
+    response_delay = 0;
+
+    // A read and a write that meet on one register
+    for (int offset = 0; offset < 4; offset++) begin
+      logic [31:0] old_value = reference.lap_limit;
+      logic [31:0] new_value;
+      after_aclk();
+      address_delay = offset;
+      read_index = post_read(12'h008);
+      address_delay = 0;
+      void'(reference.write(12'h008, 32'(offset + 4), 4'hF));
+      write_index = post_write(12'h008, 32'(offset + 4), 4'hF);
+      new_value = reference.lap_limit;
+      wait_write(write_index, response);
+      wait_read(read_index, data, response);
+      if (read_accepted_at[read_index] <= write_accepted_at[write_index] && data !== old_value) begin
+        fail($sformatf("a read that met a write returned %0d, expected the old %0d", data, old_value));
+      end else if (read_accepted_at[read_index] > write_answered_at[write_index] && data !== new_value) begin
+        fail($sformatf("a read after a write returned %0d, expected %0d", data, new_value));
+      end else if (data !== old_value && data !== new_value) begin
+        fail($sformatf("a read beside a write returned %0d", data));
+      end
+    end
+
+    // Counters count and clear
+    program_segment();
+    traffic(stop_id(0), 100, DEST_FIXED, stop_id(2), 7);
+    source_parity_rate[stop_id(0)] = 50;
+    drain();
+    check_quiet();
+    write_register(counter_address(0, PACKETS_IN), 32'h1234_5678);
+    expect_register(counter_address(0, PACKETS_IN), 32'd0, "PACKETS_IN after a write");
+    write_register(counter_address(2, PACKETS_OUT), 32'd0);
+    expect_register(counter_address(2, PACKETS_OUT), 32'd0, "PACKETS_OUT after a write");
+    check_configuration();
+    end_run();
+  endtask
+
+  // ===========================================================================
+  // Test: throttle and occupancy
+  // ===========================================================================
+
+  task automatic test_power();
+    logic [31:0] used [SEGMENT_STOPS];
+    logic [1:0]  response;
+    int          queued;
+    int          held;
+    program_segment();
+    cycles(40);
+    if (power_occupancy !== '0) begin
+      fail($sformatf("power_occupancy is %0d in an empty segment", power_occupancy));
+    end
+
+    // Throttled stops fill their queues and keep them
+    throttle_request = 4'hF;
+    cycles(24);
+    expect_register(12'h018, 32'h0000_000F, "THROTTLE");
+    for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+      traffic(stop_id(stop), 100, DEST_OUTSIDE);
+    end
+    cycles(300);
+    queued = int'(power_occupancy);
+    $display("FIGURE throttled_queue_flits %0d", queued);
+    if (queued == 0 || queued > 8 * 6) begin
+      fail($sformatf("power_occupancy is %0d with every stop throttled and its queue full", queued));
+    end
+
+    // Packets for the segment fill the buffers while the agents wait
+    all_ready(READY_NEVER);
+    for (int stop = 0; stop < MODEL_STOPS; stop++) begin
+      traffic(model_id(stop), 100, DEST_SEGMENT, 0, 6);
+    end
+    while (now_cycle - occupancy_changed < 400) begin
+      cycles(4);
+    end
+    held = 0;
+    for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+      read_register(12'(12'h020 + 4 * stop), used[stop], response);
+      held += int'(used[stop]);
+    end
+    $display("FIGURE held_flits %0d", int'(power_occupancy));
+    if (int'(power_occupancy) != held + queued) begin
+      fail($sformatf("power_occupancy is %0d, CREDIT_USED adds to %0d and the queues held %0d",
+                     power_occupancy, held, queued));
+    end
+
+    // Release: the stops inject again and everything drains
+    for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+      source_remaining[stop_id(stop)] = 0;
+    end
+    throttle_request = 4'h0;
+    all_ready(READY_ALWAYS);
+    cycles(24);
+    expect_register(12'h018, 32'h0000_0000, "THROTTLE after release");
+    end_run();
+  endtask
+
+  // ===========================================================================
+  // Test: divider phase after ring resets
+  // ===========================================================================
+
+  task automatic test_clock();
+    program_segment();
+    for (int round = 0; round < 8; round++) begin
+      random_traffic(30);
+      cycles(150 + 3 * round);
+      ring_reset_pulse(4 + round);
+      $display("ring reset of %0d cycles: first aclk and pclk edge at rclk edge %0d after release",
+               4 + round, first_edge_delay);
+      access_after_reset($sformatf("ring reset %0d", round));
+      program_segment();
+    end
+    $display("FIGURE first_edge_after_reset %0d", first_edge_delay);
+    end_run();
+  endtask
+
+  // ===========================================================================
+  // Run
+  // ===========================================================================
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("base=%d", base_id));
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    seed_random(seed);
+    if (base_id < 0) begin
+      base_id = int'((seed * 7 + 3) % RING_STOPS);
+    end
+    $display("test %s, seed %0d, stop IDs from %0d, rclk period %0.4f ns", test_name, seed, base_id, period_ns);
+    power_up();
+    case (test_name)
+      "workload":   test_workload();
+      "random":     test_random();
+      "phase":      test_phase();
+      "starve":     test_starve();
+      "reset_each": test_reset_each();
+      "reset_min":  test_reset_min();
+      "enable":     test_enable();
+      "clamp":      test_clamp();
+      "buffer":     test_buffer();
+      "registers":  test_registers();
+      "power":      test_power();
+      "clock":      test_clock();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+  end
+
+endmodule
