@@ -1,0 +1,105 @@
+# =============================================================================
+# func.sdc : functional mode of the stop partition
+# =============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# =============================================================================
+# Clocks
+# =============================================================================
+
+create_clock -name rclk -period 888.8 -waveform {0 444.4} [get_ports rclk]
+
+# aclk is every second rclk pulse, passed by the divider gate at the top. It is
+# generated from rclk so that each rclk-aclk path is timed at its true edges.
+create_generated_clock -name aclk -source [get_ports rclk] -master_clock rclk \
+  -edges {1 2 5} [get_ports aclk]
+
+set_clock_uncertainty -setup 27 [get_clocks rclk]
+set_clock_uncertainty -hold  10 [get_clocks rclk]
+set_clock_uncertainty -setup 53 [get_clocks aclk]
+set_clock_uncertainty -hold  10 [get_clocks aclk]
+
+# =============================================================================
+# Mode
+# =============================================================================
+
+# Functional mode holds the scan controls low
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# =============================================================================
+# Loads, drivers and derates
+# =============================================================================
+
+set_load 10 [all_outputs]
+set_load 4  [get_ports {ring_east_out_* ring_west_out_*}]
+set_load 4  [get_ports {agent_in_ready agent_out_valid agent_out_source* agent_out_data* agent_out_parity*}]
+
+# The timing views of the partition are written without input drivers, because
+# write_timing_model would add the driver's delay to every arc.
+if {![info exists ::timing_model_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+set ring  [at_mean_arrival rclk]
+set agent [at_mean_arrival aclk]
+
+# =============================================================================
+# Ring links
+# =============================================================================
+
+set_input_delay  {*}$ring  -max 341   [get_ports {ring_east_in_* ring_west_in_*}]
+set_input_delay  {*}$ring  -min 0     [get_ports {ring_east_in_* ring_west_in_*}]
+set_output_delay {*}$ring  -max 550.8 [get_ports {ring_east_out_* ring_west_out_*}]
+set_output_delay {*}$ring  -min 0     [get_ports {ring_east_out_* ring_west_out_*}]
+
+# =============================================================================
+# Agent port
+# =============================================================================
+
+set_input_delay  {*}$agent -max 731   [get_ports {agent_in_valid agent_in_dest* agent_in_data* agent_in_parity* agent_out_ready}]
+set_input_delay  {*}$agent -min 0     [get_ports {agent_in_valid agent_in_dest* agent_in_data* agent_in_parity* agent_out_ready}]
+set_output_delay {*}$agent -max 731   [get_ports {agent_in_ready agent_out_valid agent_out_source* agent_out_data* agent_out_parity*}]
+set_output_delay {*}$agent -min 0     [get_ports {agent_in_ready agent_out_valid agent_out_source* agent_out_data* agent_out_parity*}]
+
+# =============================================================================
+# Top interface on rclk
+# =============================================================================
+
+set_input_delay  {*}$ring  -max 120   [get_ports credit_*]
+set_input_delay  {*}$ring  -max 250   [get_ports {reorder_expected* release_valid release_flit* aclk_phase}]
+set_input_delay  {*}$ring  -max 400   [get_ports ring_reset]
+set_input_delay  {*}$ring  -min 0     [get_ports {credit_* reorder_expected* release_valid release_flit* aclk_phase ring_reset}]
+
+set_output_delay {*}$ring  -max 250   [get_ports eject_take*]
+set_output_delay {*}$ring  -max 550.8 [get_ports {eject_valid eject_flit* eject_in_order eject_reserved resv_claim_* event_* occupancy_*}]
+set_output_delay {*}$ring  -min 0     [get_ports {eject_* resv_claim_* event_* occupancy_*}]
+
+# =============================================================================
+# Top interface on aclk
+# =============================================================================
+
+# config_throttle is launched by pclk at the top, and every pclk edge is an
+# aclk edge, so it is timed against aclk.
+set_input_delay  {*}$agent -max 400    [get_ports config_*]
+set_input_delay  {*}$agent -max 400    [get_ports agent_reset]
+set_input_delay  {*}$agent -min 0      [get_ports {config_* agent_reset}]
+set_output_delay {*}$agent -max 1413.6 [get_ports release_credit]
+set_output_delay {*}$agent -min 0      [get_ports release_credit]
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+# scan_in reaches only scan inputs of flip-flops, which ignore it while
+# scan_en is low. It is bounded as an asynchronous input, and the zero input
+# delay only gives the port a clock.
+set_input_delay  {*}$ring  0          [get_ports scan_in*]
+set_max_delay    888.8 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path   -hold -from [get_ports scan_in*]

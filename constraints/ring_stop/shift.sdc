@@ -1,0 +1,52 @@
+# =============================================================================
+# shift.sdc : scan shift mode of the stop partition
+# =============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# =============================================================================
+# Clocks
+# =============================================================================
+
+# In shift the top sends scan_clk through its clock mux and through the divider
+# gates, so both clock pins of the partition carry it.
+create_clock -name scan_clk -period 10000 -waveform {0 5000} [get_ports {rclk aclk}]
+
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold  10  [get_clocks scan_clk]
+
+# =============================================================================
+# Mode
+# =============================================================================
+
+# Shift mode holds both scan controls high
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# =============================================================================
+# Loads, drivers and derates
+# =============================================================================
+
+set_load 10 [all_outputs]
+
+# The timing views of the partition are written without input drivers, because
+# write_timing_model would add the driver's delay to every arc.
+if {![info exists ::timing_model_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# =============================================================================
+# Ports
+# =============================================================================
+
+set scan [at_mean_arrival scan_clk]
+
+set_input_delay  {*}$scan -max 4000 [all_inputs -no_clocks]
+set_input_delay  {*}$scan -min 0    [all_inputs -no_clocks]
+set_output_delay {*}$scan -max 4000 [all_outputs]
+set_output_delay {*}$scan -min 0    [all_outputs]

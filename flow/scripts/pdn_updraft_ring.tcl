@@ -1,0 +1,50 @@
+# =============================================================================
+# pdn_updraft_ring.tcl : segment grid to M7, joined to stops and register files
+# =============================================================================
+
+source $::env(FLOW_DIR)/updraft_ring/settings.tcl
+read_db $::env(INPUT)
+
+# =============================================================================
+# Supply nets
+# =============================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# =============================================================================
+# Segment grid
+# =============================================================================
+
+define_pdn_grid -name segment -voltage_domains CORE -pins $grid_top_layer
+add_pdn_stripe -grid segment -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid segment -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid segment -layer M5 -width 0.12  -spacing 0.072 -pitch $grid_strap_pitch -offset 0.3
+add_pdn_stripe -grid segment -layer M6 -width 0.288 -spacing 0.096 -pitch $grid_strap_pitch -offset 0.513
+add_pdn_stripe -grid segment -layer M7 -width 0.544 -spacing 0.48  -pitch $grid_join_pitch -offset 2.0
+add_pdn_connect -grid segment -layers {M1 M2}
+add_pdn_connect -grid segment -layers {M2 M5}
+add_pdn_connect -grid segment -layers {M5 M6}
+add_pdn_connect -grid segment -layers {M6 M7}
+
+# =============================================================================
+# Stops and register files
+# =============================================================================
+
+# The M7 straps cross each stop and drop onto its M6 supply pins.
+define_pdn_grid -name stops -macro -cells ring_stop -voltage_domains CORE
+add_pdn_connect -grid stops -layers {M6 M7}
+
+# The M5 straps cross each register file and reach its M4 supply pins.
+define_pdn_grid -name register_files -macro -cells fakeregfile_64x64 -voltage_domains CORE \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid register_files -layers {M4 M5}
+
+pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $::env(OUTPUT)

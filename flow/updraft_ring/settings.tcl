@@ -1,0 +1,102 @@
+# =============================================================================
+# settings.tcl : floorplan, grid, scan and placement targets of updraft_ring
+# =============================================================================
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+set die_width           616.68
+set die_height          119.34
+set core_margin         1.08
+set site                asap7sc7p5t
+set tap_cell            TAPCELL_ASAP7_75t_L
+set tap_distance        25
+
+# Cells, taps and macros over the core area, in percent
+set utilization_min     65
+set utilization_max     80
+
+# =============================================================================
+# Macros
+# =============================================================================
+
+# The stops sit in a row along the north edge, west to east. A strip of rows
+# between them and the die's west, north and east edges holds the buffers of
+# the ring and agent ports.
+set port_strip          2.70
+set stop_pitch          154.44
+
+# Below each stop its five register files: two mirrored pairs, each facing a
+# shared channel, and a fifth facing its own channel. Offsets are from the
+# stop's west edge, and the widest channel between the pairs holds the stop's
+# slot manager and reorder table under its credit pins.
+set sram_gap            5.40
+set sram_banks {
+  0  22.00  MY
+  1  35.36  R0
+  2  90.00  MY
+  3 103.36  R0
+  4 116.72  R0
+}
+
+set macro_halo          0.54
+set macro_orientations {
+  u_stop*                                 R0
+  g_stop*.g_bank?0?*                      MY
+  g_stop*.g_bank?1?*                      R0
+  g_stop*.g_bank?2?*                      MY
+  g_stop*.g_bank?3?*                      R0
+  g_stop*.g_bank?4?*                      R0
+}
+
+# =============================================================================
+# Pins
+# =============================================================================
+
+set pin_layers_vertical_edge    {M4 M6}
+set pin_layers_horizontal_edge  {M3 M5}
+set pin_depth                   0.3
+
+# Ring and agent ports are placed level with the pins of the stop they reach.
+# The rest share the middle of the south edge.
+set pin_groups {
+  {south 258.00 358.00 {axi_* power_* rst_* rclk scan_* clock_phase*}}
+}
+set pin_edges {
+  west  {ring_east_in_* ring_west_out_*}
+  east  {ring_west_in_* ring_east_out_*}
+  north {agent*}
+}
+set abutted_pins {
+  ring_east_in_*  {ring_east_in_ ring_east_out_}
+  ring_west_in_*  {ring_west_in_ ring_west_out_}
+}
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+set min_routing_layer   M2
+set max_routing_layer   M7
+
+# =============================================================================
+# Power grid
+# =============================================================================
+
+set grid_top_layer      M7
+set grid_strap_pitch    5.4
+set grid_join_pitch     10.8
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+set scan_chains         4
+set scan_first_port     32
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+set place_density       0.62
