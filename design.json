@@ -14,6 +14,7 @@
     "rtl/ring_stop/ring_stop.sv",
     "rtl/updraft_ring/sram_2p_64x64.sv",
     "rtl/updraft_ring/eject_buffer.sv",
+    "rtl/updraft_ring/lowest_slot.sv",
     "rtl/updraft_ring/slot_manager.sv",
     "rtl/updraft_ring/reorder_table.sv",
     "rtl/updraft_ring/axi_lite_slave.sv",
@@ -24,13 +25,33 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "rclk", "period_ns": 0.8888, "target_ns": 0.8888},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "rclk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_ring_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_ring_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_agent_n", "active": "low", "sync": false},
-    {"port": "rst_power_n", "active": "low", "sync": false}
+    {
+      "port": "rst_agent_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_power_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "updraft_ring_tb",
@@ -60,9 +81,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "tb/ring_reference.sv",
-  "macros": ["fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_64x64",
+    "ring_stop"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/updraft_ring/config.mk", "sdc": ["constraints/updraft_ring/func.sdc"]},
-  "goal": {"figure": "bench_sink_flits_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/updraft_ring/config.mk",
+    "sdc": [
+      "constraints/updraft_ring/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sink_flits_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

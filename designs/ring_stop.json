@@ -43,6 +43,7 @@
       "rtl/common/reset_sync.sv",
       "rtl/updraft_ring/sram_2p_64x64.sv",
       "rtl/updraft_ring/eject_buffer.sv",
+      "rtl/updraft_ring/lowest_slot.sv",
       "rtl/updraft_ring/slot_manager.sv",
       "rtl/updraft_ring/reorder_table.sv",
       "rtl/updraft_ring/axi_lite_slave.sv",

@@ -89,8 +89,9 @@ No port accepts a transfer while the logic behind it is in reset.
 ``agentN_in_ready``, ``agentN_out_valid``, ``axi_awready``, ``axi_wready``,
 ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low from the moment
 their domain's reset is asserted. ``ring_east_out_valid`` and
-``ring_west_out_valid`` are low during the ring reset, and every flit that
-arrives on a ring input during the ring reset is discarded. The system
+``ring_west_out_valid`` fall at the first ``rclk`` edge of the ring reset
+and stay low while it lasts, and every flit that arrives on a ring input
+during the ring reset is discarded. The system
 therefore resets all four segments together.
 
 3 Packets and flits
@@ -272,6 +273,8 @@ At most one flit is ejected at a stop in a ring cycle. Where both lanes bring
 an admissible flit for the stop in the same cycle, one is ejected and the
 other passes, chosen in this order:
 
+0. The flit that holds the stop's reservation, once its slot is set aside
+   (section 6.3).
 1. The lane that ejected the first half of a packet in the cycle before, if
    it now brings the second half of that packet.
 2. The flit with the higher ``lap``.
@@ -302,15 +305,21 @@ then freed.
 6.3 Reservation
 ---------------
 
-A flit that passes its destination with a ``lap`` (after the increment) at
-or above LAP_LIMIT takes the stop's reservation if no flit holds it. The
-reservation names the flit's source, sequence number and half. The next slot
-freed after that is set aside for this flit, and the flit is ejected into it
-on its next arrival, whatever the other rules say. The reservation then ends.
-Until a slot is set aside, the flit is also admitted by the rules of section
-6.2 like any other flit, and the reservation then ends at once. This matters
-when the flit belongs to the packet that every other flit in the buffer waits
-for, since no slot can be freed before it is admitted.
+An in-order flit that passes its destination with a ``lap`` (after the
+increment) at or above LAP_LIMIT takes the stop's reservation if no flit
+holds it. The reservation names the flit's source, sequence number and half.
+The next slot freed after that is set aside for this flit, and the flit is
+ejected into it on its next arrival, whatever the other rules say. Only
+in-order flits claim, because a reserved slot bypasses ADMIT_FLOOR, and
+out-of-order holders would otherwise fill the slots kept for in-order flits
+and deadlock the buffer.
+
+The flit is also admitted by the rules of section 6.2 like any other flit.
+This matters when it belongs to the packet that every other flit in the
+buffer waits for, since no slot can be freed before it is admitted. The
+reservation ends when its flit is ejected by any rule, and a slot set aside
+for it is then freed again. A stop sends no claim while one is in flight, and
+a claim that arrives while a flit holds the reservation is ignored.
 
 6.4 Slot tags
 -------------
@@ -368,9 +377,12 @@ Address       Name           Access  Reset  Fields
 ============  =============  ======  =====  ============================================
 
 A written value below a field's range stores the lowest legal value, and one
-above it the highest. The lower bounds of ADMIT_FLOOR and CREDIT_LIMIT are
-those that the protocol model shows free of deadlock (specification, section
-on admission). The stop IDs must be distinct and increase by one from west to
+above it the highest. The protocol models show the buffer free of deadlock
+when ADMIT_FLOOR and CREDIT_LIMIT are both at least the number of sources
+plus one (17). The lower bound of CREDIT_LIMIT is two above that, so that one
+out-of-order packet can still be admitted at the lowest floor. The two fields
+are clamped separately. Where CREDIT_LIMIT is not above ADMIT_FLOOR, only
+in-order flits are admitted, which is slow but free of deadlock. The stop IDs must be distinct and increase by one from west to
 east, modulo 16, across the whole ring.
 
 The event counters are listed in the table below. Each counts up to
@@ -394,7 +406,7 @@ K   Name              Counts
 
 ``power_occupancy`` gives, at each ``pclk`` edge, the number of flits held in
 the four ejection buffers and the eight injection queues of the segment, as
-sampled in the ring cycle before. It is 0 during the ring or power reset.
+they were two ring cycles before the edge. It is 0 during the ring or power reset.
 ``power_throttle[N]``, sampled at each ``pclk`` edge, stops stop N from
 injecting into the ring while it is 1. Packets already in the queues wait, and
 the agent port back-pressures once the queues are full. The sampled throttle

@@ -2,12 +2,10 @@
 # =============================================================================
 # reset_x_check.sh : Icarus four-state check of control outputs after reset
 # =============================================================================
-#
-# Usage: scripts/reset_x_check.sh [output folder] [source root]
-# The source root holds design.json, rtl/ and tb/ and is the checkout by default.
 
 set -euo pipefail
 
+# Output folder, and a source root with design.json, rtl/ and tb/
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=$(realpath -m "${1:-$root/build/reset_x_check}")
 source_root=$(realpath "${2:-$root}")

@@ -1,5 +1,5 @@
 // =============================================================================
-// ring_bench_pkg.sv : flit layout, ring arithmetic and bench helpers
+// ring_bench_pkg.sv : flit layout, ring arithmetic and bench utilities
 // =============================================================================
 
 package ring_bench_pkg;
@@ -16,7 +16,8 @@ package ring_bench_pkg;
   localparam int BUFFER_SLOTS   = 64;
 
   // A slot driven on a ring input is seen on the opposite ring output nine
-  // samples later: eight registers in the segment plus the bench's own step.
+  // samples later, through eight registers in the segment and the bench's own
+  // step.
   localparam int SEGMENT_DELAY  = 9;
 
   // ===========================================================================

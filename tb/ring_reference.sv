@@ -69,11 +69,12 @@ package ring_reference;
     int          last_entry_half [2];
     bit          last_entry_eject[2];
 
-    // First arrival at the destination: 0 none yet, 1 ejected, 2 passed
+    // Fate at the first arrival at the destination (0 none yet, 1 ejected, 2
+    // passed)
     bit          track_fates = 0;
     int          first_fate [int unsigned];
 
-    // New flits from segment stops, for throttle checks: stop and cycle
+    // Cycle of the last new flit from each segment stop, for throttle checks
     longint      last_injection [SEGMENT_STOPS];
 
     // ===========================================================================
@@ -366,7 +367,7 @@ package ring_reference;
     // ===========================================================================
 
     // Model stops eject whatever reaches them, so their flits arrive from each
-    // source in order: half 0 and half 1 of one packet, then the next.
+    // source in order, half 0 and half 1 of one packet and then the next.
     function void receive(logic [3:0] dest, flit_t flit);
       int unsigned uid    = flit.data[31:0];
       logic [3:0]  source = flit.source;
@@ -649,7 +650,7 @@ package ring_reference;
       return OKAY;
     endfunction
 
-    // Expected read, where the model knows the value: returns 1 with value set
+    // Expected read, where the model knows the value, which returns 1
     function bit read_known(logic [11:0] address, output logic [31:0] value, output logic [1:0] response);
       int stop;
       int kind;

@@ -209,11 +209,11 @@ module updraft_ring_tb;
   longint      last_delivery   [SEGMENT_STOPS];
   longint      model_delivered = 0;
 
-  // Enable as software may have set it: a bit is allowed from the write
-  // that sets it and forbidden once the write that clears it is answered
+  // Enable as software may have set it. A bit is allowed from the write
+  // that sets it and forbidden once the write that clears it is answered.
   bit          enable_allowed [SEGMENT_STOPS];
 
-  // Counters can be compared exactly only while nothing cleared them by surprise
+  // Counters are exact only while no agent reset has dropped packets
   bit          counters_exact = 1;
 
   initial begin
@@ -367,7 +367,7 @@ module updraft_ring_tb;
   end
 
   // ===========================================================================
-  // Helpers
+  // Utility functions
   // ===========================================================================
 
   function automatic logic [3:0] stop_id(int stop);
@@ -590,8 +590,8 @@ module updraft_ring_tb;
           axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0) begin
         fail("an AXI4-Lite ready or valid is high during the ring reset");
       end
-      if (ring_east_out_valid !== 1'b0 || ring_west_out_valid !== 1'b0) begin
-        fail("a ring output is valid during the ring reset");
+      if (ring_was_reset && (ring_east_out_valid !== 1'b0 || ring_west_out_valid !== 1'b0)) begin
+        fail("a ring output is valid after the first rclk edge of the ring reset");
       end
     end
     if (power_reset && power_occupancy !== '0) begin
@@ -788,7 +788,7 @@ module updraft_ring_tb;
         out_held[stop] = 0;
       end
 
-      // Next offer: a valid stays up until its transfer, and the lines
+      // Next offer. A valid stays up until its transfer, and the lines
       // carry noise while it is low
       if (!drive_in_valid[stop]) begin
         drive_in_dest[stop]   = 4'(random32());
@@ -1074,7 +1074,7 @@ module updraft_ring_tb;
     return item;
   endfunction
 
-  // Queue a write without waiting: returns its index
+  // Queue a write without waiting and return its index
   function automatic int unsigned post_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
     write_queue.push_back(request(address, data, strobe));
     write_issued++;
@@ -1295,8 +1295,7 @@ module updraft_ring_tb;
           fail($sformatf("counter %0d.%0d answered %b", stop, kind, response));
         end
         if (kind == RESERVATIONS) begin
-          if (value > reference.reservation_chances[stop] ||
-              (reference.reservation_chances[stop] > 0 && value == 0 && counters_exact)) begin
+          if (value > reference.reservation_chances[stop]) begin
             fail($sformatf("RESERVATIONS of stop %0d is %0d with %0d passes at or above LAP_LIMIT",
                            stop, value, reference.reservation_chances[stop]));
           end
@@ -1340,7 +1339,7 @@ module updraft_ring_tb;
   endtask
 
   // ===========================================================================
-  // Test: sustained workload and injection figures
+  // Sustained workload and injection figures
   // ===========================================================================
 
   task automatic test_workload();
@@ -1414,7 +1413,7 @@ module updraft_ring_tb;
   endtask
 
   // ===========================================================================
-  // Test: random traffic with back-pressure
+  // Random traffic with back-pressure
   // ===========================================================================
 
   task automatic test_random();
@@ -1437,7 +1436,7 @@ module updraft_ring_tb;
   endtask
 
   // ===========================================================================
-  // Test: both lanes deliver to one stop in the same cycles
+  // Both lanes delivering to one stop in the same cycles
   // ===========================================================================
 
   // Model stop 11 fills the eastbound slot into stop 0 and model stop 0 the
@@ -1499,7 +1498,7 @@ module updraft_ring_tb;
       last_winner[stop] = -1;
     end
 
-    // Pairs of fresh packets: one is ejected whole, the other passes whole,
+    // Pairs of fresh packets. One is ejected whole, the other passes whole,
     // and at each stop the winning lane alternates
     for (int pair = 0; pair < 12; pair++) begin
       int target = pair % SEGMENT_STOPS;
@@ -1523,16 +1522,34 @@ module updraft_ring_tb;
 
     // The packet that passed comes back a ring later. A fresh packet on the
     // other lane that arrives with it loses to its higher lap, and one that
-    // arrives a cycle earlier keeps its second half against that lap.
+    // arrives a cycle earlier keeps its second half against that lap. Pair
+    // winners alternate, so the order lap, early, early, lap puts each case
+    // on both lanes. Before a lap case a second pair, eight cycles behind
+    // the first, moves the priority away from the lane that comes back, so
+    // that only the lap can decide.
     for (int target = 0; target < SEGMENT_STOPS; target++) begin
-      for (int early = 0; early < 2; early++) begin
-        longint fresh_time;
+      for (int step = 0; step < 4; step++) begin
+        int          early = (step == 1 || step == 2) ? 1 : 0;
+        longint      fresh_time;
+        int unsigned second_east;
+        int unsigned second_west;
+        longint      second_east_time;
+        longint      second_west_time;
         send_pair(target, east_uid, west_uid, east_time, west_time);
-        cycles(20);
+        if (early == 0) begin
+          while (now_cycle < ((east_time < west_time) ? east_time : west_time) + 8) begin
+            cycles(1);
+          end
+          send_pair(target, second_east, second_west, second_east_time, second_west_time);
+        end
+        cycles(12);
         loser_lane = (fate(east_uid) == 2) ? EAST : WEST;
         fresh_time = ((loser_lane == EAST) ? west_time : east_time) + 32 - early;
         send_one(target, (loser_lane == EAST) ? WEST : EAST, fresh_time, fresh);
         cycles(20);
+        if (early == 0 && (fate(second_east) == 0 || fate(second_east) == fate(east_uid))) begin
+          fail($sformatf("stop %0d: the same lane won two pairs in a row", target));
+        end
         if (early == 0 && fate(fresh) != 2) begin
           fail($sformatf("stop %0d: a fresh packet won against one that had passed once", target));
         end
@@ -1551,10 +1568,10 @@ module updraft_ring_tb;
   endtask
 
   // ===========================================================================
-  // Test: injection starvation resolved by slot tags
+  // Injection starvation resolved by slot tags
   // ===========================================================================
 
-  // Watch the stops that wait behind full traffic: each must inject again
+  // Watch the stops that wait behind full traffic. Each must inject again
   // within the bound, which the tagged slot's round trip sets
   task automatic watch_injections(bit [SEGMENT_STOPS-1:0] starved, int length, int bound);
     longint last_seen [SEGMENT_STOPS];
@@ -1616,7 +1633,7 @@ module updraft_ring_tb;
     drain();
 
     // Stop 0 fills every eastbound slot for a model stop, and stops 1 to 3
-    // all wait: each tagged slot passes other waiting stops on its way back
+    // all wait, so each tagged slot passes other waiting stops on its way back
     traffic(stop_id(0), 100, DEST_FIXED, model_id(1));
     cycles(100);
     for (int stop = 1; stop < SEGMENT_STOPS; stop++) begin
@@ -1638,7 +1655,7 @@ module updraft_ring_tb;
   endtask
 
   // ===========================================================================
-  // Test: each reset alone in mid-traffic
+  // Each reset alone in mid-traffic
   // ===========================================================================
 
   task automatic random_traffic(int rate);
@@ -1739,14 +1756,22 @@ module updraft_ring_tb;
 
     // Power reset in mid-traffic. Stops 0 and 2 are throttled before it and
     // inject again while it is applied. Stops 0 and 1 are throttled from the
-    // first power cycle after it.
+    // first power cycle after it. Stops 0 and 2 send outside the segment,
+    // where every flit they inject is seen.
+    traffic(stop_id(0), 60, DEST_OUTSIDE);
+    traffic(stop_id(2), 60, DEST_OUTSIDE);
+    cycles(150);
     throttle_request = 4'b0101;
     cycles(200);
     start = now_cycle;
     rst_power_n   = 1'b0;
     reset_changed = 1;
+
+    // The sampled throttle clears at a pclk edge and then reaches the
+    // register, so it is read two power cycles into the reset
+    cycles(8);
     expect_register(12'h018, 32'h0000_0000, "THROTTLE during the power reset");
-    while (now_cycle - start < 16) begin
+    while (now_cycle - start < 24) begin
       cycles(1);
     end
     throttle_request = 4'b0011;
@@ -1792,7 +1817,7 @@ module updraft_ring_tb;
   endtask
 
   // ===========================================================================
-  // Test: resets at their minimum length
+  // Resets at their minimum length
   // ===========================================================================
 
   task automatic test_reset_min();
@@ -1830,7 +1855,7 @@ module updraft_ring_tb;
   endtask
 
   // ===========================================================================
-  // Test: traffic offered before the stops are enabled
+  // Traffic offered before the stops are enabled
   // ===========================================================================
 
   task automatic test_enable();
@@ -1855,7 +1880,7 @@ module updraft_ring_tb;
   endtask
 
   // ===========================================================================
-  // Test: clamped limits and traffic at the lowest legal values
+  // Clamped limits and traffic at the lowest legal values
   // ===========================================================================
 
   task automatic test_clamp();
@@ -1892,7 +1917,7 @@ module updraft_ring_tb;
   endtask
 
   // ===========================================================================
-  // Test: full ejection buffer, reservations and the lap limit
+  // Full ejection buffers, reservations and the lap limit
   // ===========================================================================
 
   task automatic test_buffer();
@@ -1900,32 +1925,48 @@ module updraft_ring_tb;
     logic [1:0]  response;
     int          most [SEGMENT_STOPS];
 
-    // Every agent waits while all stops send to the segment: buffers fill
-    // deep, flits pass their stops and their laps grow
+    // Each stop in turn waits while the fifteen others send to it, and its
+    // buffer fills to the limit. Seven sources fill it to the floor, then
+    // the first packets of eight fresh ones are in order and take the rest.
+    // Flits pass the stop meanwhile and their laps grow.
     program_segment(2, 64, 17, 64);
-    all_ready(READY_NEVER);
-    for (int id = 0; id < RING_STOPS; id++) begin
-      traffic(id, 100, DEST_SEGMENT, 0, (reference.segment_index(4'(id)) < 0) ? 14 : 6);
-    end
-    for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
-      most[stop] = 0;
-    end
-    for (int step = 0; step < 10; step++) begin
-      cycles(60);
-      for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
-        read_register(12'(12'h020 + 4 * stop), used, response);
-        if (int'(used) > most[stop]) begin
-          most[stop] = int'(used);
+    for (int target = 0; target < SEGMENT_STOPS; target++) begin
+      int first_group = 0;
+      most[target] = 0;
+      ready_mode[target] = READY_NEVER;
+      for (int step = 1; step < RING_STOPS && first_group < 7; step++) begin
+        traffic(ring_add(stop_id(target), step), 100, DEST_FIXED, stop_id(target), 8);
+        first_group++;
+      end
+      cycles(300);
+      for (int step = first_group + 1; step < RING_STOPS; step++) begin
+        traffic(ring_add(stop_id(target), step), 100, DEST_FIXED, stop_id(target), 3);
+      end
+      for (int step = 0; step < 8; step++) begin
+        cycles(60);
+        read_register(12'(12'h020 + 4 * target), used, response);
+        if (int'(used) > most[target]) begin
+          most[target] = int'(used);
         end
         if (used > 64) begin
-          fail($sformatf("CREDIT_USED of stop %0d is %0d", stop, used));
+          fail($sformatf("CREDIT_USED of stop %0d is %0d", target, used));
         end
       end
+      if (most[target] != 64) begin
+        fail($sformatf("CREDIT_USED of stop %0d peaked at %0d with CREDIT_LIMIT 64", target, most[target]));
+      end
+
+      // In-order flits pass the full buffer, so one of them claims
+      read_register(counter_address(target, RESERVATIONS), used, response);
+      if (used == 0) begin
+        fail($sformatf("stop %0d took no reservation while its buffer was full", target));
+      end
+      ready_mode[target] = READY_DROPS;
+      ready_rate[target] = 70;
+      drain();
     end
     $display("buffer peaks: %0d %0d %0d %0d slots", most[0], most[1], most[2], most[3]);
     $display("FIGURE buffer_peak_slots %0d", most[2]);
-    all_ready(READY_DROPS, 70);
-    drain();
     $display("FIGURE reservation_chances %0d", reference.reservation_chances[2]);
 
     // At the lowest credit limit a buffer fills to it and no further. Above
@@ -1953,7 +1994,7 @@ module updraft_ring_tb;
   endtask
 
   // ===========================================================================
-  // Test: register access
+  // Register access
   // ===========================================================================
 
   task automatic test_registers();
@@ -2076,7 +2117,7 @@ module updraft_ring_tb;
   endtask
 
   // ===========================================================================
-  // Test: throttle and occupancy
+  // Throttle and occupancy
   // ===========================================================================
 
   task automatic test_power();
@@ -2123,7 +2164,7 @@ module updraft_ring_tb;
                      power_occupancy, held, queued));
     end
 
-    // Release: the stops inject again and everything drains
+    // Release, so the stops inject again and everything drains
     for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
       source_remaining[stop_id(stop)] = 0;
     end
@@ -2135,7 +2176,7 @@ module updraft_ring_tb;
   endtask
 
   // ===========================================================================
-  // Test: divider phase after ring resets
+  // Divider phase after ring resets
   // ===========================================================================
 
   task automatic test_clock();

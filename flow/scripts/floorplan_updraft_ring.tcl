@@ -68,37 +68,53 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 source $::env(FLOW_DIR)/scripts/pins.tcl
 suppress_message PPL 70
 
-# A port wired straight to a stop pin on the stop's west, east or north edge
-# goes on the same die edge, level with that pin and on its layer.
-set die [$block getDieArea]
+# A port goes on the die edge that faces its stop pin, level with that pin
+# and on its layer.
+proc place_level_pin {port_name iterm outline} {
+  global die_width die_height pin_depth units
+  set pin [$iterm getBBox]
+  set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+  set width [expr {double([$layer getWidth]) / $units}]
+  set x [expr {double([$pin xCenter]) / $units}]
+  set y [expr {double([$pin yCenter]) / $units}]
+  if {[$pin xMin] == [$outline xMin]} {
+    set location [list 0 $y]
+    set size [list $pin_depth $width]
+  } elseif {[$pin xMax] == [$outline xMax]} {
+    set location [list $die_width $y]
+    set size [list $pin_depth $width]
+  } elseif {[$pin yMax] == [$outline yMax]} {
+    set location [list $x $die_height]
+    set size [list $width $pin_depth]
+  } else {
+    return
+  }
+  place_pin -pin_name $port_name -layer [$layer getName] -location $location \
+    -pin_size $size -force_to_die_boundary -placed_status
+}
+
+# Ports wired straight to a stop pin on the stop's west, east or north edge
 foreach stop {u_stop0 u_stop1 u_stop2 u_stop3} {
   set inst [$block findInst $stop]
-  set outline [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [llength [$net getBTerms]] != 1} {
       continue
     }
-    set port [lindex [$net getBTerms] 0]
-    set pin [$iterm getBBox]
-    set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
-    set width [expr {double([$layer getWidth]) / $units}]
-    set x [expr {double([$pin xCenter]) / $units}]
-    set y [expr {double([$pin yCenter]) / $units}]
-    if {[$pin xMin] == [$outline xMin]} {
-      set location [list 0 $y]
-      set size [list $pin_depth $width]
-    } elseif {[$pin xMax] == [$outline xMax]} {
-      set location [list $die_width $y]
-      set size [list $pin_depth $width]
-    } elseif {[$pin yMax] == [$outline yMax]} {
-      set location [list $x $die_height]
-      set size [list $width $pin_depth]
-    } else {
+    place_level_pin [[lindex [$net getBTerms] 0] getName] $iterm [$inst getBBox]
+  }
+}
+
+# The zero field of the outgoing links is tied at the top, so those ports
+# have no stop pin on their net. Each takes the place of the stop pin of the
+# same name, so that abutted segments still line up.
+foreach {pattern stop} {ring_east_out_flit* u_stop3 ring_west_out_flit* u_stop0} {
+  set inst [$block findInst $stop]
+  foreach bterm [$block getBTerms] {
+    if {![string match $pattern [$bterm getName]] || [llength [$bterm getBPins]] > 0} {
       continue
     }
-    place_pin -pin_name [$port getName] -layer [$layer getName] -location $location \
-      -pin_size $size -force_to_die_boundary -placed_status
+    place_level_pin [$bterm getName] [$inst findITerm [$bterm getName]] [$inst getBBox]
   }
 }
 

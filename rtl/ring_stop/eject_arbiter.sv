@@ -161,7 +161,9 @@ module eject_arbiter
   // At most one lane ejects, so the select needs only two gates after the
   // eject decision.
   assign deflect    = slot_for_stop & ~eject;
-  assign candidate  = slot_for_stop & slot_lap_reach;
+  // Only an in-order flit may claim. A reserved slot bypasses ADMIT_FLOOR,
+  // and out-of-order holders would fill the slots kept for in-order flits.
+  assign candidate  = slot_for_stop & slot_lap_reach & slot_in_order;
   assign claim      = ((candidate[0] & ~eject[0]) | (candidate[1] & ~eject[1])) & ~credit_resv_valid & ~resv_claim_valid;
   assign claim_east = candidate[0] & ~eject[0] & (~candidate[1] | eject[1] | ~priority_west);
 

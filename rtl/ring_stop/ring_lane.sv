@@ -163,14 +163,16 @@ module ring_lane
   // Output register
   // ---------------------------------------------------------------------------
 
-  logic                 out_valid_q;
   logic [ZERO_LSB-1:0]  out_flit_q;
 
+  // The valid is cleared at the first edge of the ring reset rather than
+  // gated by it, which would put a feed-through from the reset pin on the
+  // link. Every segment resets together and drops what arrives meanwhile.
   always_ff @(posedge rclk) begin
     if (ring_reset) begin
-      out_valid_q <= 1'b0;
+      out_valid <= 1'b0;
     end else begin
-      out_valid_q <= next_valid;
+      out_valid <= next_valid;
     end
   end
 
@@ -178,7 +180,6 @@ module ring_lane
     out_flit_q <= next_flit;
   end
 
-  assign out_valid = out_valid_q & ~ring_reset;
   assign out_flit  = {{(FLIT_WIDTH-ZERO_LSB){1'b0}}, out_flit_q};
 
 endmodule

@@ -5,6 +5,7 @@
 module power_sideband #(
   parameter int SEGMENT_STOPS = 4
 ) (
+  input  logic                     ring_clock,
   input  logic                     power_clock,
   input  logic                     power_reset,
 
@@ -25,9 +26,11 @@ module power_sideband #(
   // ---------------------------------------------------------------------------
 
   logic [8:0] occupancy_sum;
+  logic [8:0] occupancy_ring;
   logic [8:0] occupancy;
 
-  // Every power edge is a ring edge, so the sum is timed over one ring cycle.
+  // The sum is registered on the ring clock first, so that the eight-input
+  // adder is not on the one-ring-cycle path into the power clock.
   always_comb begin
     occupancy_sum = '0;
     for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
@@ -35,11 +38,15 @@ module power_sideband #(
     end
   end
 
+  always_ff @(posedge ring_clock) begin
+    occupancy_ring <= occupancy_sum;
+  end
+
   always_ff @(posedge power_clock) begin
     if (power_reset) begin
       occupancy <= '0;
     end else begin
-      occupancy <= occupancy_sum;
+      occupancy <= occupancy_ring;
     end
   end
 

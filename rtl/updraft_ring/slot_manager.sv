@@ -50,77 +50,99 @@ module slot_manager
   // Reservation events
   // ---------------------------------------------------------------------------
 
-  logic claim_match;
-  logic cancel;
-  logic set_aside;
-  logic release_to_pool;
-  logic cancel_to_pool;
+  logic                  claim_match;
+  logic                  cancel;
+  logic                  freed;
+  logic [SLOT_WIDTH-1:0] freed_slot;
+  logic                  set_aside;
+  logic                  release_to_pool;
+  logic                  cancel_to_pool;
 
-  // A reserved flit admitted to a general slot, before its slot was set aside,
-  // ends the reservation, and a slot set aside meanwhile goes back to the pool.
+  // A reserved flit admitted to a general slot ends the reservation, and a
+  // slot set aside meanwhile goes back to the pool. The match and the freed
+  // slot are registered first, so that the search for the next allocation
+  // starts from registers. A slot therefore returns to the pool a cycle after
+  // its release read, and the holder's reservation ends a cycle after its
+  // write, when no copy of it is left on the ring.
   assign claim_match = (eject_source == credit_resv_source)
                      & (eject_seq == credit_resv_seq)
                      & (eject_half == credit_resv_half);
-  assign cancel = eject_valid & ~eject_reserved & credit_resv_valid & claim_match;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      cancel <= 1'b0;
+      freed  <= 1'b0;
+    end else begin
+      cancel <= eject_valid & ~eject_reserved & credit_resv_valid & claim_match;
+      freed  <= free_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    freed_slot <= free_slot;
+  end
+
   assign cancel_to_pool = cancel & credit_resv_ready;
 
   assign reservation_taken = resv_claim_valid & ~credit_resv_valid;
 
-  assign set_aside = free_valid & credit_resv_valid & ~credit_resv_ready & ~cancel;
-  assign release_to_pool = free_valid & ~set_aside;
+  assign set_aside = freed & credit_resv_valid & ~credit_resv_ready & ~cancel;
+  assign release_to_pool = freed & ~set_aside;
 
   // ---------------------------------------------------------------------------
   // Free slot map
   // ---------------------------------------------------------------------------
 
   logic [SLOTS-1:0]      free_map;
-  logic [SLOTS-1:0]      lowest_free;
-  logic [SLOT_WIDTH-1:0] lowest_index;
+  logic [SLOTS-1:0]      allocation;
+  logic [SLOT_WIDTH-1:0] allocation_index;
   logic [SLOTS-1:0]      released;
   logic [SLOTS-1:0]      returned;
   logic [SLOTS-1:0]      free_map_kept;
   logic [SLOTS-1:0]      free_map_taken;
+  logic [SLOTS-1:0]      lowest_kept;
+  logic [SLOTS-1:0]      lowest_taken;
+  logic [SLOT_WIDTH-1:0] index_kept;
+  logic [SLOT_WIDTH-1:0] index_taken;
 
-  logic [SLOTS-1:0]      free_below;
-
-  // The lowest free slot is found with a prefix OR rather than x & -x, so
-  // that no 64-bit carry chain is built.
-  always_comb begin
-    logic seen;
-    seen = 1'b0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      free_below[slot] = seen;
-      seen = seen | free_map[slot];
-    end
-  end
-
-  assign lowest_free = free_map & ~free_below;
-
-  always_comb begin
-    lowest_index = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (lowest_free[slot]) begin
-        lowest_index = lowest_index | SLOT_WIDTH'(slot);
-      end
-    end
-  end
-
-  assign released = release_to_pool ? (SLOTS'(1) << free_slot) : '0;
+  assign released = release_to_pool ? (SLOTS'(1) << freed_slot) : '0;
   assign returned = cancel_to_pool ? (SLOTS'(1) << reserved_slot) : '0;
 
-  assign free_map_kept = free_map | released | returned;
-  assign free_map_taken = (free_map & ~lowest_free) | released | returned;
+  assign free_map_kept  = free_map | released | returned;
+  assign free_map_taken = (free_map & ~allocation) | released | returned;
+
+  // The next allocation is found for both outcomes of the eject decision
+  // from registered state, so that eject_take only selects.
+  lowest_slot u_lowest_kept (
+    .slots  (free_map_kept),
+    .lowest (lowest_kept),
+    .index  (index_kept)
+  );
+
+  lowest_slot u_lowest_taken (
+    .slots  (free_map_taken),
+    .lowest (lowest_taken),
+    .index  (index_taken)
+  );
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      free_map <= '1;
+      free_map         <= '1;
+      allocation       <= SLOTS'(1);
+      allocation_index <= '0;
+    end else if (eject_take) begin
+      free_map         <= free_map_taken;
+      allocation       <= lowest_taken;
+      allocation_index <= index_taken;
     end else begin
-      free_map <= eject_take ? free_map_taken : free_map_kept;
+      free_map         <= free_map_kept;
+      allocation       <= lowest_kept;
+      allocation_index <= index_kept;
     end
   end
 
   always_ff @(posedge clock) begin
-    write_slot <= eject_take_reserved ? reserved_slot : lowest_index;
+    write_slot <= eject_take_reserved ? reserved_slot : allocation_index;
   end
 
   // ---------------------------------------------------------------------------
@@ -195,7 +217,7 @@ module slot_manager
 
   always_ff @(posedge clock) begin
     if (set_aside) begin
-      reserved_slot <= free_slot;
+      reserved_slot <= freed_slot;
     end
   end
 

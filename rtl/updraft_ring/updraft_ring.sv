@@ -194,11 +194,13 @@ module updraft_ring
   assign east_link_valid[0] = ring_east_in_valid;
   assign east_link_flit[0] = ring_east_in_flit;
   assign ring_east_out_valid = east_link_valid[SEGMENT_STOPS];
-  assign ring_east_out_flit = east_link_flit[SEGMENT_STOPS];
+  // The zero field is tied here, since the stops' copies of it are constants
+  // with no timing arcs in their views.
+  assign ring_east_out_flit = {{(FLIT_WIDTH-ZERO_LSB){1'b0}}, east_link_flit[SEGMENT_STOPS][ZERO_LSB-1:0]};
   assign west_link_valid[SEGMENT_STOPS] = ring_west_in_valid;
   assign west_link_flit[SEGMENT_STOPS] = ring_west_in_flit;
   assign ring_west_out_valid = west_link_valid[0];
-  assign ring_west_out_flit = west_link_flit[0];
+  assign ring_west_out_flit = {{(FLIT_WIDTH-ZERO_LSB){1'b0}}, west_link_flit[0][ZERO_LSB-1:0]};
 
   // Partition outputs
   logic                     eject_valid [SEGMENT_STOPS];
@@ -577,7 +579,7 @@ module updraft_ring
       .clock        (ring_clock),
       .write_enable (eject_valid[stop]),
       .write_slot   (write_slot),
-      .write_flit   (eject_flit[stop]),
+      .write_flit   ({{(FLIT_WIDTH-ZERO_LSB){1'b0}}, eject_flit[stop][ZERO_LSB-1:0]}),
       .read_enable  (read_enable),
       .read_slot    (read_slot),
       .release_flit (release_flit[stop])
@@ -685,6 +687,7 @@ module updraft_ring
   power_sideband #(
     .SEGMENT_STOPS (SEGMENT_STOPS)
   ) u_power_sideband (
+    .ring_clock      (ring_clock),
     .power_clock     (power_clock),
     .power_reset     (power_reset),
     .buffer_used     (buffer_used),

@@ -1,0 +1,16 @@
+==================
+updraft-ring runs
+==================
+
+Each run that decided something has a record in this folder. The runs are
+listed in the table below, with slow-corner figures and ideal clocks up to
+placement.
+
+=====  ============  ============  ===========  ==========  ==========  =========  ======  ============
+Run    Level         Stage         rclk WNS     TNS         Hold WNS    Overflow   DRC     Area (um2)
+=====  ============  ============  ===========  ==========  ==========  =========  ======  ============
+R01    ring_stop     synthesis     none         none        none        none       none    3,910
+R02    ring_stop     placement     -26.4 ps     -51.1 ps    not run     0          none    4,265
+R03    ring_stop     placement     -288.4 ps    -602.8 ps   not run     0          none    4,853
+R03    updraft_ring  placement     -103.5 ps    -974 ps     not run     0          none    53,019
+=====  ============  ============  ===========  ==========  ==========  =========  ======  ============
