@@ -7,7 +7,7 @@ SHELL        := /bin/bash
 BUILD        := build
 LEVELS       := ring_stop updraft_ring
 
-.PHONY: test bench early ci-check model signoff handoff clean
+.PHONY: test function bench early pictures model clean
 
 # -----------------------------------------------------------------------------
 # Flow stages
@@ -19,8 +19,16 @@ LEVELS       := ring_stop updraft_ring
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-test: bench ci-place early
-	@echo "make test: all continuous-integration steps passed"
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+
+test: function ci-place early
+	@echo "make test: every continuous-integration step passed"
+
+function:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only $(FUNCTION_CHECKS) \
+	    --out $(BUILD)/signoff/$$level.function; \
+	done
 
 bench:
 	for level in $(LEVELS); do \
@@ -28,11 +36,26 @@ bench:
 	    --out $(BUILD)/signoff/$$level.bench; \
 	done
 
-early: ci-place
-	signoff run signoff/ring_stop.toml --early $(BUILD)/flow/ring_stop/3_2_place_gp.odb \
+early: ci-place updraft_ring-synth
+	signoff run signoff/ring_stop.toml --early $(BUILD)/flow/ring_stop/placed.odb \
 	  --out $(BUILD)/signoff/ring_stop.early
-	signoff run signoff/updraft_ring.toml --early $(BUILD)/flow/updraft_ring/1_synth.v \
+	signoff run signoff/updraft_ring.toml --early $(BUILD)/flow/updraft_ring/synth.v \
 	  --out $(BUILD)/signoff/updraft_ring.early
+
+# -----------------------------------------------------------------------------
+# Layout pictures of the run records
+# -----------------------------------------------------------------------------
+
+# $(call picture,level,stage,width,height)
+picture = INPUT=$(BUILD)/flow/$(1)/$(2).odb RECTS=$(BUILD)/flow/$(1)/$(2)_rects.txt \
+            openroad -no_init -no_splash -threads 4 -exit flow/scripts/layout_rects.tcl \
+            > $(BUILD)/flow/$(1)/$(2)_rects.log 2>&1 && \
+          klayout -zz -r flow/scripts/layout_picture.py -rd rects=$(BUILD)/flow/$(1)/$(2)_rects.txt \
+            -rd png=runs/images/$(1)_$(2).png -rd width=$(3) -rd height=$(4)
+
+pictures: ring_stop-place updraft_ring-place
+	$(call picture,ring_stop,placed,800,400)
+	$(call picture,updraft_ring,placed,1200,240)
 
 # -----------------------------------------------------------------------------
 # Protocol models, outside continuous integration
