@@ -24,7 +24,7 @@ DR-02   medium    With a registered ``agent_in_ready``    ``stop_ingress`` holds
                   and a queue of 2 or 3 flits, ready      and full-rate injection into an       figure into an empty ring)
                   drops every third agent cycle           empty ring holds at every depth from
                                                           2 to 6
-DR-03   medium    Per-flit alternation ejects A0 and B1   Alternation per packet: the lane      Bench ``lanes`` (both lanes to one
+DR-03   medium    Per-flit alternation ejects A0 and B1   Alternation per packet: the lane      Bench ``phase`` (both lanes to one
                   of two packets arriving together, and   that ejects a first half also ejects  stop in phase, no packet waits a
                   both packets wait a lap                 the second half                       lap for its second half)
 DR-04   high      Stop 0 sends to stop 3 at full rate,    Slot tags: a stop whose queue head    Bench ``starve`` (bound on the
@@ -34,16 +34,16 @@ DR-04   high      Stop 0 sends to stop 3 at full rate,    Slot tags: a stop whos
 DR-05   medium    Under uniform random traffic no stop    The sustained workload is stop n to   Bench ``workload``
                   can sink more than about 308 flits per  stop n+1 at all sixteen stops
                   1000 cycles
-DR-06   high      The ring reset stops aclk and pclk      Synchronizers assert at once, ready   Bench ``resets`` and
+DR-06   high      The ring reset stops aclk and pclk      Synchronizers assert at once, ready   Bench ``reset_each`` and
                   before their domains enter reset, so    and valid outputs are gated by their  ``reset_min``, and the four-state
                   an agent ready can stay high with no    domain's reset, and the agent and     reset simulation
                   clock                                   power synchronizers also take the
                                                           ring reset
-DR-07   high      The divider can start on either of two  The phase register drives             Bench ``phase`` (``clock_phase``
+DR-07   high      The divider can start on either of two  The phase register drives             Bench ``clock`` (``clock_phase``
                   rclk edges, and an agent one rclk       ``clock_phase[1:0]`` out, with a      and the first aclk and pclk edges)
                   cycle off sees 124.8 ps of budget       port budget, and starts in one fixed
                                                           phase
-DR-08   high      The agent reset during an AXI write     The AXI slave and registers are       Bench ``resets`` (agent reset in
+DR-08   high      The agent reset during an AXI write     The AXI slave and registers are       Bench ``reset_each`` (agent reset in
                   clears the slave before BVALID, and     reset only by the ring reset          each phase of a write and a read)
                   the master hangs
 DR-09   high      All segments leave reset with the same  Each stop's ``enable`` is clear       Bench ``enable`` (traffic offered
@@ -76,7 +76,7 @@ The findings from a later reading of the plan are listed in the table below.
 ======  ========  ======================================  ====================================  ==================================
 ID      Severity  Failing case                            Fix                                   Covered by
 ======  ========  ======================================  ====================================  ==================================
-DR-16   high      With the egress FIFO full and the       Releases pause during the agent       Bench ``resets`` (agent reset with
+DR-16   high      With the egress FIFO full and the       Releases pause during the agent       Bench ``reset_each`` (agent reset with
                   agent not ready, the agent reset        reset, packets on their way to the    the egress FIFO full, then
                   clears the FIFO but not the release     FIFO are discarded, and the top       full-rate delivery)
                   credits at the top, so the stop never   reloads its release credits to the

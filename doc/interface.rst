@@ -46,8 +46,9 @@ rising edge that ends a ring cycle with ``clock_phase`` = 1. Every ``pclk``
 edge is therefore also an ``aclk`` edge. Logic outside the block times its
 agent, AXI4-Lite and power signals against these edges.
 
-While the ring reset is applied ``clock_phase`` is held at 0, and neither
-``aclk`` nor ``pclk`` has an edge. After the ring reset ends, ``clock_phase``
+While the ring reset is applied, ``clock_phase`` returns to 0 at the first
+``rclk`` edge and stays there, and neither ``aclk`` nor ``pclk`` has an
+edge. After the ring reset ends, ``clock_phase``
 counts 0, 1, 2, 3, 0 and so on, one step a ring cycle, starting in the first
 ring cycle after the ring reset synchronizer releases. The first ``aclk`` and
 the first ``pclk`` edge therefore fall on the same ``rclk`` edge.
@@ -231,8 +232,8 @@ after it has written the stop IDs of all sixteen stops of the ring. While
 ``agentN_in_ready`` is driven from a register. Into an empty ring, a stop
 accepts one packet every agent cycle for as long as the agent offers them.
 When the ring is busy the injection queues fill and ``agentN_in_ready`` falls.
-The number of packets that a stop accepts without back-pressure from an empty
-ring is given in the specification for the chosen injection queue depth.
+A stop that cannot inject accepts a burst of five packets before
+back-pressure, at the injection queue depth of 6.
 
 The destination may be any of the sixteen stops, the stop itself included. A
 stop sends a packet in the direction with fewer hops, eastbound on a tie. A

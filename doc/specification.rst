@@ -254,3 +254,107 @@ and the queues hold whole packets and flits. The top's own logic maps to
 about 30,000 cells, twice the first estimate of 15,000, most of it in the
 four reorder tables (about 5,400 cells each) and the event counters. The
 specification's estimate for the top is corrected to 30,000 cells.
+
+10 Egress FIFO depth
+====================
+
+The egress FIFO holds four packets. A packet leaves the FIFO at agent edge
+E0. The top counts the returned credit in the next ring cycle, decides a
+release, reads the SRAM, registers the data and waits for a ring cycle with
+``aclk_phase`` 0 to send half 0. Half 1 follows, and the packet is written at
+agent edge E3 at the latest, six ring cycles after E0. It cannot leave before
+E4, so four entries keep one packet leaving every agent cycle while the agent
+is ready. The top's release credits equal this depth.
+
+An agent reset discards at most the four packets in the FIFO and one packet
+on its way to it, for each stop.
+
+11 Injection burst
+==================
+
+Into an empty ring a stop accepts one packet every agent cycle for as long as
+the agent offers them, at every depth from 2 to 6. The depth sets the burst
+that a stop accepts while it cannot inject (a busy or throttled ring): the two
+packets of the ingress buffer plus half the queue depth in packets, which is
+five packets at the depth of 6.
+
+12 Partition timing budgets
+===========================
+
+The partition's port budgets are derived from the segment's, with the top's
+registers placed near the partition's pins. They are given in the table
+below, in ps, counted from the mean clock arrival at the partition's
+registers.
+
+=============================================  =====  ======  ==================================================
+Ports                                          Clock  Budget  Derivation
+=============================================  =====  ======  ==================================================
+``ring_*_in_*``                                rclk   341     The neighbour's 311 ps of output, plus 30 ps for
+                                                              the channel and the skew between stops
+``ring_*_out_*``                               rclk   550.8   888.8 less 27 ps of uncertainty and the 311 ps
+                                                              that the neighbour's input takes
+``agent_*``                                    aclk   731     The segment's 711 ps plus 20 ps from the segment
+                                                              pin to the stop pin
+``credit_*``                                   rclk   120     A top register under the credit pins: clock to
+                                                              output and about 20 um of wire
+``reorder_expected``, ``release_*``,           rclk   250     A top register in the channel below the stop
+``aclk_phase``
+``ring_reset``, ``agent_reset``, ``config_*``  both   400     Synchronizers and registers near the middle of the
+                                                              south edge, up to about 290 um away
+``eject_take``, ``eject_take_reserved``        rclk   250     The top's select ahead of its credit registers
+Other registered outputs                       rclk   550.8   311 ps inside the stop, as for the ring outputs
+``release_credit``                             aclk   1413.6  311 ps inside the stop, counted at the next rclk
+                                                              edge
+Every port in shift mode                       scan   4000    As at the segment
+=============================================  =====  ======  ==================================================
+
+13 Floorplan
+============
+
+13.1 Partition
+--------------
+
+The partition's outline is derived from its synthesized area at the depth of
+6: 3,913 um2 of cells, plus 674 um2 for the scan flip-flops, is 4,586 um2.
+Layout adds about 20% (port buffers, clock tree and repair), which gives
+5,504 um2, and a core of 10,192 um2 holds that at 54%. The outline is
+145.80 x 72.90 um, twice as wide as tall, with a core margin of 1.08 um for
+the pins.
+
+The eastbound lane enters on the west edge and leaves on the east edge, and
+the westbound lane mirrors it. The ring pins of one lane sit at the same
+heights on both edges (M4 and M6), so that abutted copies line up. The agent
+pins run along the north edge on M3 and M5, and the top's interface pins sit
+in the middle of the south edge. The partition routes on M1 to M6, with its
+supply pins on M6.
+
+13.2 Segment
+------------
+
+The four partitions sit in a row along the north edge, west to east, with
+channels of 8.6 um between them. Below each partition its five SRAMs stand as
+mirrored pairs facing channels with cell rows, where the slot manager,
+reorder table and hold buffers are placed. The register file, dividers,
+reset synchronizers and sideband sit along the south edge near the middle,
+with the AXI4-Lite, power, scan, reset and clock ports. The top's own logic
+is twice the first estimate, so the segment is 616.68 x 119.34 um rather than
+the first estimate of 525 x 110 um. A strip of rows 2.70 um wide along the
+west, north and east edges holds the top's port buffers.
+
+14 Protocol model results
+=========================
+
+The rules of section 6 of the interface were checked in two Murphi models,
+which the document *updraft-ring protocol models* describes. The results
+that the design takes from them are these.
+
+- The buffer is free of deadlock when ADMIT_FLOOR and CREDIT_LIMIT are both
+  at least the number of sources plus one, which is 17 for sixteen sources.
+- Only an in-order flit may claim the reservation. A reservation held by an
+  out-of-order flit moves that flit below ADMIT_FLOOR and deadlocks the
+  buffer at the reset values.
+- The flit that holds the reservation, once its slot is set aside, is
+  ejected ahead of the packet lock of section 6.1 of the interface.
+- The reservation ends when its flit is ejected by any rule, and a slot set
+  aside for it is then freed again.
+- A stop sends no claim while one is in flight.
