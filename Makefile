@@ -7,7 +7,7 @@ SHELL        := /bin/bash
 BUILD        := build
 LEVELS       := ring_stop updraft_ring
 
-.PHONY: test function bench early pictures model clean
+.PHONY: test function reset-check bench early pictures model clean
 
 # -----------------------------------------------------------------------------
 # Flow stages
@@ -21,8 +21,11 @@ LEVELS       := ring_stop updraft_ring
 
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-test: function ci-place early
+test: function reset-check ci-place early
 	@echo "make test: every continuous-integration step passed"
+
+reset-check:
+	scripts/reset_x_check.sh $(BUILD)/reset_x_check
 
 function:
 	for level in $(LEVELS); do \
@@ -40,7 +43,7 @@ early: ci-place updraft_ring-synth
 	signoff run signoff/ring_stop.toml --early $(BUILD)/flow/ring_stop/placed.odb \
 	  --out $(BUILD)/signoff/ring_stop.early
 	signoff run signoff/updraft_ring.toml --early $(BUILD)/flow/updraft_ring/synth.v \
-	  --out $(BUILD)/signoff/updraft_ring.early
+	  -D stop_views=$(BUILD)/flow/ring_stop/placed_views --out $(BUILD)/signoff/updraft_ring.early
 
 # -----------------------------------------------------------------------------
 # Layout pictures of the run records

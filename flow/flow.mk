@@ -23,8 +23,12 @@ STOP_SDC      := $(PROJECT_ROOT)/constraints/ring_stop/func.sdc
 TOP_SDC       := $(PROJECT_ROOT)/constraints/updraft_ring/func.sdc
 MACRO_LEF     := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 MACRO_LIB     := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
-STOP_LIBS     := $(STOP_BUILD)/ring_stop_slow.lib $(STOP_BUILD)/ring_stop_typical.lib \
-                 $(STOP_BUILD)/ring_stop_fast.lib
+# The top is placed with views of the placed stop unless STOP_VIEWS names
+# the folder of the routed stop's views, as the sign-off build does.
+PLACED_VIEWS  := $(STOP_BUILD)/placed_views
+STOP_VIEWS    ?= $(PLACED_VIEWS)
+STOP_LIBS     := $(STOP_VIEWS)/ring_stop_slow.lib $(STOP_VIEWS)/ring_stop_typical.lib \
+                 $(STOP_VIEWS)/ring_stop_fast.lib
 
 design_files   = $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON_EXE) -c \
                    'import json; print(" ".join(json.load(open("$(1)"))["files"]))'))
@@ -63,7 +67,7 @@ endef
 ORFS_SYNTH = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
                WORK_HOME=$(FLOW_BUILD)/$(1)/orfs \
-               PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=$(FLOW_THREADS) \
+               PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=$(FLOW_THREADS) STOP_VIEWS=$(STOP_VIEWS) \
                'DONT_USE_CELLS=$(SYNTH_DONT_USE)'
 ORFS_RESULTS = $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base
 
@@ -77,10 +81,10 @@ $(STOP_BUILD)/synth.v: $(STOP_BUILD)/synth.sha256
 	cp $(call ORFS_RESULTS,ring_stop)/1_2_yosys.v $@
 	cp $(FLOW_BUILD)/ring_stop/orfs/reports/asap7/ring_stop/base/synth_stat.txt $(@D)/synth_stat.txt
 
-$(TOP_BUILD)/synth.sha256: FORCE $(STOP_BUILD)/ring_stop.lef
+$(TOP_BUILD)/synth.sha256: FORCE $(STOP_VIEWS)/ring_stop.lef
 	$(call content_hash,$(TOP_RTL) $(PROJECT_ROOT)/design.json \
 	  $(FLOW_DIR)/updraft_ring/config.mk $(FLOW_DIR)/scripts/synth.tcl $(TOP_SDC) \
-	  $(STOP_BUILD)/ring_stop.lef $(STOP_BUILD)/ring_stop_slow.lib,$(SYNTH_DONT_USE))
+	  $(STOP_VIEWS)/ring_stop.lef $(STOP_VIEWS)/ring_stop_slow.lib,$(SYNTH_DONT_USE))
 
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.sha256
 	$(call ORFS_SYNTH,updraft_ring) clean_synth
@@ -132,35 +136,35 @@ $(STOP_BUILD)/placed.odb: $(STOP_BUILD)/place.sha256
 	  || { tail -20 $(@D)/place.log; exit 1; }
 	$(call placed_image,ring_stop,,M6,450)
 
-$(STOP_BUILD)/abstract.sha256: FORCE $(STOP_BUILD)/placed.odb
+$(PLACED_VIEWS)/abstract.sha256: FORCE $(STOP_BUILD)/placed.odb
 	$(call content_hash,$(STOP_BUILD)/placed.odb $(STOP_SDC) \
 	  $(FLOW_DIR)/scripts/abstract.tcl)
 
-$(STOP_BUILD)/ring_stop.lef: $(STOP_BUILD)/abstract.sha256
+$(PLACED_VIEWS)/ring_stop.lef: $(PLACED_VIEWS)/abstract.sha256
 	for corner in slow typical fast; do \
-	  $(STOP_ENV) INPUT=$(STOP_BUILD)/placed.odb CORNER=$$corner \
+	  $(STOP_ENV) BUILD=$(@D) INPUT=$(STOP_BUILD)/placed.odb CORNER=$$corner \
 	    $(OPENROAD_RUN) $(FLOW_DIR)/scripts/abstract.tcl > $(@D)/abstract_$$corner.log 2>&1 \
 	    || { tail -20 $(@D)/abstract_$$corner.log; exit 1; }; \
 	done
 
-$(STOP_LIBS): $(STOP_BUILD)/ring_stop.lef
+$(STOP_LIBS): $(STOP_VIEWS)/ring_stop.lef
 
 # =============================================================================
 # Segment
 # =============================================================================
 
 TOP_ENV = $(STAGE_ENV) LEVEL=updraft_ring SDC=$(TOP_SDC) \
-          MACRO_LIBS='$(MACRO_LIB) $(STOP_BUILD)/ring_stop_slow.lib'
+          MACRO_LIBS='$(MACRO_LIB) $(STOP_VIEWS)/ring_stop_slow.lib'
 
-$(TOP_BUILD)/floorplan.sha256: FORCE $(TOP_BUILD)/synth.v $(STOP_BUILD)/ring_stop.lef
-	$(call content_hash,$(TOP_BUILD)/synth.v $(STOP_BUILD)/ring_stop.lef \
-	  $(STOP_BUILD)/ring_stop_slow.lib $(TOP_SDC) $(COMMON_TCL) \
+$(TOP_BUILD)/floorplan.sha256: FORCE $(TOP_BUILD)/synth.v $(STOP_VIEWS)/ring_stop.lef
+	$(call content_hash,$(TOP_BUILD)/synth.v $(STOP_VIEWS)/ring_stop.lef \
+	  $(STOP_VIEWS)/ring_stop_slow.lib $(TOP_SDC) $(COMMON_TCL) \
 	  $(FLOW_DIR)/updraft_ring/settings.tcl $(FLOW_DIR)/scripts/floorplan_updraft_ring.tcl \
 	  $(FLOW_DIR)/scripts/pins.tcl)
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.sha256
 	$(TOP_ENV) NETLIST=$(TOP_BUILD)/synth.v OUTPUT=$@ \
-	  MACRO_LEFS='$(MACRO_LEF) $(STOP_BUILD)/ring_stop.lef' \
+	  MACRO_LEFS='$(MACRO_LEF) $(STOP_VIEWS)/ring_stop.lef' \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/floorplan_updraft_ring.tcl > $(@D)/floorplan.log 2>&1 \
 	  || { tail -20 $(@D)/floorplan.log; exit 1; }
 
@@ -190,7 +194,7 @@ $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/place.sha256
 	$(TOP_ENV) INPUT=$(TOP_BUILD)/scan.odb OUTPUT=$@ \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/place.tcl > $(@D)/place.log 2>&1 \
 	  || { tail -20 $(@D)/place.log; exit 1; }
-	$(call placed_image,updraft_ring,$(MACRO_LEF) $(STOP_BUILD)/ring_stop.lef,M7,180)
+	$(call placed_image,updraft_ring,$(MACRO_LEF) $(STOP_VIEWS)/ring_stop.lef,M7,180)
 
 # =============================================================================
 # Targets
@@ -206,7 +210,7 @@ ring_stop-floorplan:    $(STOP_BUILD)/floorplan.odb
 ring_stop-pdn:          $(STOP_BUILD)/pdn.odb
 ring_stop-scan:         $(STOP_BUILD)/scan.odb
 ring_stop-place:        $(STOP_BUILD)/placed.odb
-ring_stop-abstract:     $(STOP_BUILD)/ring_stop.lef
+ring_stop-abstract:     $(PLACED_VIEWS)/ring_stop.lef
 updraft_ring-synth:     $(TOP_BUILD)/synth.v
 updraft_ring-floorplan: $(TOP_BUILD)/floorplan.odb
 updraft_ring-pdn:       $(TOP_BUILD)/pdn.odb

@@ -13,4 +13,6 @@ R01    ring_stop     synthesis     none         none        none        none    
 R02    ring_stop     placement     -26.4 ps     -51.1 ps    not run     0          none    4,265
 R03    ring_stop     placement     -288.4 ps    -602.8 ps   not run     0          none    4,853
 R03    updraft_ring  placement     -103.5 ps    -974 ps     not run     0          none    53,019
+R04    ring_stop     placement     -21.4 ps     -42.6 ps    not run     0          none    4,870
+R04    updraft_ring  placement     -8.6 ps      -26.8 ps    not run     0          none    53,370
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============

@@ -9,12 +9,16 @@ design  = "design.json"
 name  = "fakeregfile_64x64"
 model = ["rtl/macro/fakeregfile_64x64.sv"]
 
-# The hardened stop, with views written from its own layout
+# The hardened stop, with views written from its routed layout. The early
+# run in CI takes the views of the placed stop (-D stop_views=...).
+[vars]
+stop_views = "build/flow/ring_stop"
+
 [[macro]]
 name = "ring_stop"
-lef  = "build/flow/ring_stop/ring_stop.lef"
+lef  = "$stop_views/ring_stop.lef"
 gds  = "build/flow/ring_stop/final.gds"
-lib  = { slow = "build/flow/ring_stop/ring_stop_slow.lib", typical = "build/flow/ring_stop/ring_stop_typical.lib", fast = "build/flow/ring_stop/ring_stop_fast.lib" }
+lib  = { slow = "$stop_views/ring_stop_slow.lib", typical = "$stop_views/ring_stop_typical.lib", fast = "$stop_views/ring_stop_fast.lib" }
 
 # =============================================================================
 # Layout

@@ -27,7 +27,7 @@ export SYNTH_BLACKBOXES   = ring_stop
 export CORNER             = WC
 export ASAP7_USE_VT       = LVT RVT SLVT
 export ADDITIONAL_LEFS    = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
-                            $(PROJECT_ROOT)/build/flow/ring_stop/ring_stop.lef
+                            $(STOP_VIEWS)/ring_stop.lef
 export ADDITIONAL_LIBS    = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 
 # =============================================================================

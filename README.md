@@ -7,15 +7,45 @@ hard block, placed four times on the die. The segment holds four copies of
 one hardened stop partition (`ring_stop`) and the shared logic and twenty
 SRAMs of the top level (`updraft_ring`).
 
-![Placed segment](runs/images/updraft_ring_placed.png)
+![Placed segment: partitions grey, SRAMs blue, flip-flops red, logic green, buffers orange](runs/images/updraft_ring_placed.png)
 
 ## Targets and results
 
-FIGURES
+The targets of the statement of work are listed below with the latest
+measured figure. Placement figures are at the slow corner with ideal clocks,
+scan flip-flops, clock gates, 5% OCV and the specification's uncertainties,
+from run R04 at commit `cb63db5`. Bench figures are from the same commit. The
+SRAM timing rests on a typical-only model, so every figure through an SRAM is
+an estimate. No level is signed off yet.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Ring clock at SS, 0.63 V, 100 C | 888.8 ps | placed rclk WNS -21.4 ps (stop), -8.6 ps (segment) | R04 |
+| Divided clocks | aclk 1777.6 ps, pclk 3555.2 ps | placed aclk WNS +221.1 ps (stop), +234.8 ps (segment), pclk +624.6 ps | R04 |
+| Sink rate, sustained workload | at least 995 flits per 1000 ring cycles | 1000 at each of the four stops | bench `workload` |
+| Injection into an empty ring | one packet per agent cycle | 500 packets per 1000 ring cycles | bench `workload` |
+| Cells of the stop | about 21,000 | 20,744 synthesized at a queue depth of 6 | R01 |
+| Cells of the top's own logic | about 15,000 (corrected to 30,000) | 29,877 synthesized, with the 24 macros | R01 |
+| Partition utilization, routed | 54% | 47.8% placed, not yet routed | R04 |
+| Top channels between partitions | 10 um at most | 8.6 um | R04 |
+| SLVT share | 32% of cells at most | 4.8% of 23,984 (stop), 12.3% of 38,947 (segment), placed | R04 |
+| Routing layers | M1 to M6 (stop), up to M7 (segment) | set in the flow, not yet routed | flow settings |
+| Insertion delay, skew, crossing pairs | 595 / 714 ps, 100 ps | not measured yet (no clock tree) | open |
+| Static IR drop | 1% stop, 2% segment | not measured yet | open |
+| Sign-off | SIGNOFF PASS at both levels | lock, design, bench, coverage and mutants pass; the early run passes on the stop | `make test` |
 
 ## Status
 
-STATUS
+Closed: the specification, interface and review table; the two protocol
+models; the RTL of both levels at full size; the self-checking testbench
+with twelve runs, coverage and mutants passing at both levels; constraints
+by mode; the flow through placement at both levels with placed timing
+within 5% of the period; the continuous-integration test.
+
+Open: clock trees, routing, GDS, hand-off views and a full `signoff run` at
+both levels; the insertion, skew and crossing-pair report; flat timing; the
+scan shift simulation; IR drop; RTL freeze. The bench's own gaps are listed
+in `tb/pending`, and sign-off misses in `signoff/pending`.
 
 ## Use
 
