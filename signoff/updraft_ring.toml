@@ -51,11 +51,12 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched into chains on the placed database"
 
-# scan_out is held at 0 by scan_mode in functional mode, so it has no budget there
+# scan_out is held at 0 by scan_mode in functional mode, and takes the ring
+# links' budget there
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.311]
 
 # =============================================================================
 # Crossings

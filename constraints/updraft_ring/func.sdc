@@ -109,6 +109,8 @@ set_input_delay  {*}$ring 0 $asynchronous
 set_max_delay    888.8 -ignore_clock_latency -from $asynchronous
 set_false_path   -hold -from $asynchronous
 
-# scan_out is held at 0 in this mode. The zero output delay only gives the
-# ports a clock.
-set_output_delay {*}$ring 0 [get_ports scan_out*]
+# scan_out is held at 0 in this mode by the gates in the stops and at the
+# top, but the stops' timing views keep the arc from the last chain flop. It
+# takes the budget of the ring links.
+set_output_delay {*}$ring -max 311 [get_ports scan_out*]
+set_output_delay {*}$ring -min 0   [get_ports scan_out*]
