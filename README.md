@@ -60,5 +60,8 @@ package) is needed only for `make model`.
 | `make model`   | The Murphi models of the ring protocol                                      |
 | `make signoff` | Every level from a clean checkout to GDS, then `signoff run` and the project's own checks |
 
+`make test` took 12 minutes on a clean clone of commit `b3c3205` with an
+empty home folder, on 15 cores.
+
 The documents are in `doc/`: the specification, the interface, the design
 review and the protocol models. Run records are in `runs/`.
