@@ -23,9 +23,19 @@ module updraft_ring_tb;
   // ===========================================================================
 
   logic         rclk        = 1'b0;
-  logic         rst_ring_n  = 1'b0;
-  logic         rst_agent_n = 1'b0;
-  logic         rst_power_n = 1'b0;
+  logic         rst_ring_n  = 1'b1;
+  logic         rst_agent_n = 1'b1;
+  logic         rst_power_n = 1'b1;
+
+  // The resets fall just after time zero rather than start low, because a
+  // simulator clears an edge-triggered asynchronous reset only on an edge,
+  // and the aclk and pclk synchronizers see no clock during the ring reset.
+  initial begin
+    #0.01;
+    rst_ring_n  = 1'b0;
+    rst_agent_n = 1'b0;
+    rst_power_n = 1'b0;
+  end
   logic [1:0]   clock_phase;
 
   logic         ring_east_in_valid  = 1'b0;
