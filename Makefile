@@ -7,13 +7,14 @@ SHELL        := /bin/bash
 BUILD        := build
 LEVELS       := ring_stop updraft_ring
 
-.PHONY: test function reset-check bench early pictures model clean
+.PHONY: test function reset-check scan-sim-stop bench early pictures model clean
 
 # -----------------------------------------------------------------------------
 # Flow stages
 # -----------------------------------------------------------------------------
 
 -include flow/flow.mk
+include scripts/scan_sim.mk
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -21,8 +22,12 @@ LEVELS       := ring_stop updraft_ring
 
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-test: function reset-check ci-place early
+test: function reset-check ci-place scan-sim-stop early
 	@echo "make test: every continuous-integration step passed"
+
+# CI places only the stop, so it flushes the stop's chains alone
+scan-sim-stop: ci-place
+	scripts/scan_shift_sim.sh --out $(BUILD)/scan_sim ring_stop
 
 reset-check:
 	scripts/reset_x_check.sh $(BUILD)/reset_x_check

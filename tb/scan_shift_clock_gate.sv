@@ -1,0 +1,24 @@
+// =============================================================================
+// scan_shift_clock_gate.sv : model of the ASAP7 ICGx1 clock gate
+// =============================================================================
+
+// The Liberty describes this cell with a state table, which yosys does not
+// turn into a model, so it is written here from the table.
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable;
+
+  always_latch begin
+    if (!CLK) begin
+      enable = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable;
+
+endmodule
