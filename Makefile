@@ -7,13 +7,15 @@ SHELL        := /bin/bash
 BUILD        := build
 LEVELS       := ring_stop updraft_ring
 
-.PHONY: test function reset-check scan-sim-stop bench early pictures model clean
+.PHONY: test function reset-check scan-sim-stop bench early signoff handoff pictures model clean
 
 # -----------------------------------------------------------------------------
 # Flow stages
 # -----------------------------------------------------------------------------
 
 -include flow/flow.mk
+-include flow/backend.mk
+-include flow/backend_updraft_ring.mk
 include scripts/scan_sim.mk
 
 # -----------------------------------------------------------------------------
@@ -49,6 +51,33 @@ early: ci-place updraft_ring-synth
 	  --out $(BUILD)/signoff/ring_stop.early
 	signoff run signoff/updraft_ring.toml --early $(BUILD)/flow/updraft_ring/synth.v \
 	  -D stop_views=$(BUILD)/flow/ring_stop/placed_views --out $(BUILD)/signoff/updraft_ring.early
+
+# -----------------------------------------------------------------------------
+# Sign-off and hand-off, outside continuous integration
+# -----------------------------------------------------------------------------
+
+# The segment is built on the views of the routed stop.
+ROUTED_STOP := STOP_VIEWS=$(abspath $(BUILD))/flow/ring_stop
+
+signoff:
+	$(MAKE) ring_stop-signoff ring_stop-clock-report
+	$(MAKE) $(ROUTED_STOP) updraft_ring-signoff updraft_ring-flat-timing
+	$(MAKE) scan-sim reset-check
+
+HANDOFF := $(BUILD)/handoff
+
+handoff:
+	$(MAKE) ring_stop-gds ring_stop-views
+	$(MAKE) $(ROUTED_STOP) updraft_ring-gds updraft_ring-views
+	mkdir -p $(HANDOFF)
+	for level in $(LEVELS); do \
+	  cp $(BUILD)/flow/$$level/final.gds $(HANDOFF)/$$level.gds; \
+	  cp $(BUILD)/flow/$$level/final.v $(HANDOFF)/$$level.v; \
+	  cp $(BUILD)/flow/$$level/final.spef $(HANDOFF)/$$level.spef; \
+	  cp $(BUILD)/flow/$$level/$$level.lef $(BUILD)/flow/$$level/$$level\_*.lib $(HANDOFF)/; \
+	  cp constraints/$$level/func.sdc $(HANDOFF)/$$level.func.sdc; \
+	  cp constraints/$$level/shift.sdc $(HANDOFF)/$$level.shift.sdc; \
+	done
 
 # -----------------------------------------------------------------------------
 # Layout pictures of the run records
