@@ -4,7 +4,11 @@ updraft-ring runs
 
 Each run that decided something has a record in this folder. The runs are
 listed in the table below, with slow-corner figures and ideal clocks up to
-placement.
+placement. R05 is the first full sign-off run of the routed stop, recorded in
+*ring_stop: first sign-off run*, with its clock-tree variants in *ring_stop:
+scan chain order after the tree* and *ring_stop: hold cells on the slow
+control inputs*. Its hold figure is the worst of every mode and corner
+(shift mode at SS), and its area is the placed cell area.
 
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============
 Run    Level         Stage         rclk WNS     TNS         Hold WNS    Overflow   DRC     Area (um2)
@@ -15,4 +19,5 @@ R03    ring_stop     placement     -288.4 ps    -602.8 ps   not run     0       
 R03    updraft_ring  placement     -103.5 ps    -974 ps     not run     0          none    53,019
 R04    ring_stop     placement     -21.4 ps     -42.6 ps    not run     0          none    4,870
 R04    updraft_ring  placement     -8.6 ps      -26.8 ps    not run     0          none    53,370
+R05    ring_stop     sign-off      -4.1 ps      -8.8 ps     -36.2 ps    0          0       5,440
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============

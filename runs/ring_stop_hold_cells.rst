@@ -65,9 +65,11 @@ corner and 5.0 ps at the fast corner.
 4 Open points
 =============
 
-The two ``ring_reset`` paths cannot be met in the layout. The output valid of
-each lane is gated by ``ring_reset`` in logic, and the partition SDC gives
-``ring_reset`` an input delay of 400 ps and the ring outputs an output delay of
-550.8 ps, which add up to more than the 861.8 ps that the ring clock leaves
-after uncertainty. These figures were taken with estimated parasitics, and
-the routed figures are in the sign-off record.
+The two ``ring_reset`` paths could not be met in the layout, because the
+output valid of each lane was gated by ``ring_reset`` in logic, and the
+partition SDC gives ``ring_reset`` 400 ps and the ring outputs 550.8 ps, more
+than the 861.8 ps that the ring clock leaves after uncertainty. The RTL now
+clears the valid register at the first edge of the ring reset, and in the run
+on that RTL the clock-tree stage ended at +4.4 ps of setup slack at the slow
+corner with no miss. These figures were taken with estimated parasitics, and
+the routed figures are in *ring_stop: first sign-off run*.

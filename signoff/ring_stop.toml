@@ -42,6 +42,48 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched into chains on the placed database"
 
 # =============================================================================
+# Netlist structure
+# =============================================================================
+
+# Bits 319 to 313 of a flit are its zero field, driven 0 and ignored on input.
+[[allow]]
+what   = "constant_output"
+names  = ["eject_flit[313]", "eject_flit[314]", "eject_flit[315]", "eject_flit[316]",
+          "eject_flit[317]", "eject_flit[318]", "eject_flit[319]",
+          "ring_east_out_flit[313]", "ring_east_out_flit[314]", "ring_east_out_flit[315]",
+          "ring_east_out_flit[316]", "ring_east_out_flit[317]", "ring_east_out_flit[318]",
+          "ring_east_out_flit[319]", "ring_west_out_flit[313]", "ring_west_out_flit[314]",
+          "ring_west_out_flit[315]", "ring_west_out_flit[316]", "ring_west_out_flit[317]",
+          "ring_west_out_flit[318]", "ring_west_out_flit[319]"]
+reason = "the zero field of every flit that the stop sends is tied low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ring_east_in_flit[313]", "ring_east_in_flit[314]", "ring_east_in_flit[315]",
+          "ring_east_in_flit[316]", "ring_east_in_flit[317]", "ring_east_in_flit[318]",
+          "ring_east_in_flit[319]", "ring_west_in_flit[313]", "ring_west_in_flit[314]",
+          "ring_west_in_flit[315]", "ring_west_in_flit[316]", "ring_west_in_flit[317]",
+          "ring_west_in_flit[318]", "ring_west_in_flit[319]"]
+reason = "the zero field of an arriving ring flit is ignored"
+
+# The egress FIFO keeps the source, data and parity of a released flit. Its
+# destination, sequence number, half, lap count and tag are not needed toward
+# the agent.
+[[allow]]
+what   = "unread_input"
+names  = ["release_flit[288]", "release_flit[289]", "release_flit[290]",
+          "release_flit[291]", "release_flit[296]", "release_flit[297]",
+          "release_flit[298]", "release_flit[299]", "release_flit[300]",
+          "release_flit[301]", "release_flit[302]", "release_flit[303]",
+          "release_flit[304]", "release_flit[305]", "release_flit[306]",
+          "release_flit[307]", "release_flit[308]", "release_flit[309]",
+          "release_flit[310]", "release_flit[311]", "release_flit[312]",
+          "release_flit[313]", "release_flit[314]", "release_flit[315]",
+          "release_flit[316]", "release_flit[317]", "release_flit[318]",
+          "release_flit[319]"]
+reason = "only the source field of a released flit's header goes on to the agent"
+
+# =============================================================================
 # Port budgets
 # =============================================================================
 

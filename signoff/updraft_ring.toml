@@ -42,6 +42,31 @@ name = "shift"
 sdc  = ["constraints/updraft_ring/shift.sdc"]
 
 # =============================================================================
+# Power
+# =============================================================================
+
+# The segment is fed from the die's bumps, each rail's 50 um apart, which
+# land on the M7 straps: VDD at x = 25 + 50k um and VSS between them, in two
+# rows across the height. Each point is on the nearest strap of its rail.
+[power]
+sources.VDD = [
+  ["M7",  25.704, 30.0], ["M7",  79.704, 30.0], ["M7", 122.904, 30.0], ["M7", 176.904, 30.0],
+  ["M7", 220.104, 30.0], ["M7", 274.104, 30.0], ["M7", 328.104, 30.0], ["M7", 371.304, 30.0],
+  ["M7", 425.304, 30.0], ["M7", 479.304, 30.0], ["M7", 522.504, 30.0], ["M7", 576.504, 30.0],
+  ["M7",  25.704, 90.0], ["M7",  79.704, 90.0], ["M7", 122.904, 90.0], ["M7", 176.904, 90.0],
+  ["M7", 220.104, 90.0], ["M7", 274.104, 90.0], ["M7", 328.104, 90.0], ["M7", 371.304, 90.0],
+  ["M7", 425.304, 90.0], ["M7", 479.304, 90.0], ["M7", 522.504, 90.0], ["M7", 576.504, 90.0],
+]
+sources.VSS = [
+  ["M7",  46.280, 30.0], ["M7", 100.280, 30.0], ["M7", 154.280, 30.0], ["M7", 197.480, 30.0],
+  ["M7", 251.480, 30.0], ["M7", 294.680, 30.0], ["M7", 348.680, 30.0], ["M7", 402.680, 30.0],
+  ["M7", 445.880, 30.0], ["M7", 499.880, 30.0], ["M7", 553.880, 30.0], ["M7", 597.080, 30.0],
+  ["M7",  46.280, 90.0], ["M7", 100.280, 90.0], ["M7", 154.280, 90.0], ["M7", 197.480, 90.0],
+  ["M7", 251.480, 90.0], ["M7", 294.680, 90.0], ["M7", 348.680, 90.0], ["M7", 402.680, 90.0],
+  ["M7", 445.880, 90.0], ["M7", 499.880, 90.0], ["M7", 553.880, 90.0], ["M7", 597.080, 90.0],
+]
+
+# =============================================================================
 # Scan
 # =============================================================================
 

@@ -1,0 +1,157 @@
+# =============================================================================
+# backend_updraft_ring.mk : clock tree to GDS, views and sign-off of the segment
+# =============================================================================
+
+# Included after flow.mk and backend.mk, whose variables, content hash and
+# stage environment it uses.
+
+TOP_BACKEND    := $(PROJECT_ROOT)/build/backend_top
+TOP_SHIFT_SDC  := $(PROJECT_ROOT)/constraints/updraft_ring/shift.sdc
+TOP_FINAL      := $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v \
+                  $(TOP_BUILD)/final.spef
+TOP_VIEWS      := $(TOP_BUILD)/updraft_ring.lef $(foreach corner,slow typical fast,$(TOP_BUILD)/updraft_ring_$(corner).lib)
+TOP_STAGE_ENV   = $(TOP_ENV) STOP_VIEWS=$(STOP_VIEWS)
+STOP_LIBS_ALL  := $(STOP_VIEWS)/ring_stop_slow.lib $(STOP_VIEWS)/ring_stop_fast.lib
+
+# The partition's GDS is merged when it has been streamed. The register
+# files have no layout in the platform and stay empty cells.
+STOP_GDS       := $(wildcard $(STOP_BUILD)/final.gds)
+TOP_GDS_EMPTY  := fakeregfile_64x64$(if $(STOP_GDS),,|ring_stop)
+
+# The platform's KLayout technology with the segment's LEFs, whose paths
+# count from the folder of the DEF that is streamed.
+TOP_KLAYOUT    := $(TOP_BACKEND)/asap7.lyt
+
+# =============================================================================
+# Clock tree and repair
+# =============================================================================
+
+$(TOP_BUILD)/cts.sha256: FORCE $(TOP_BUILD)/placed.odb
+	$(call content_hash,$(TOP_BUILD)/placed.odb $(TOP_SDC) $(COMMON_TCL) \
+	  $(FLOW_DIR)/updraft_ring/settings.tcl $(FLOW_DIR)/scripts/cts_updraft_ring.tcl \
+	  $(STOP_VIEWS)/ring_stop_slow.lib)
+
+$(TOP_BUILD)/cts_tree.odb: $(TOP_BUILD)/cts.sha256
+	$(TOP_STAGE_ENV) INPUT=$(TOP_BUILD)/placed.odb OUTPUT=$@ \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/cts_updraft_ring.tcl > $(@D)/cts.log 2>&1 \
+	  || { tail -20 $(@D)/cts.log; exit 1; }
+
+$(TOP_BUILD)/repair.sha256: FORCE $(TOP_BUILD)/cts_tree.odb
+	$(call content_hash,$(TOP_BUILD)/cts_tree.odb $(TOP_SDC) $(STOP_LIBS_ALL) \
+	  $(FLOW_DIR)/updraft_ring/settings.tcl $(FLOW_DIR)/scripts/repair_updraft_ring.tcl)
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/repair.sha256
+	$(TOP_STAGE_ENV) INPUT=$(TOP_BUILD)/cts_tree.odb OUTPUT=$@ \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/repair_updraft_ring.tcl > $(@D)/repair.log 2>&1 \
+	  || { tail -20 $(@D)/repair.log; exit 1; }
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+$(TOP_BUILD)/route.sha256: FORCE $(TOP_BUILD)/cts.odb
+	$(call content_hash,$(TOP_BUILD)/cts.odb $(TOP_SDC) $(STOP_LIBS_ALL) \
+	  $(FLOW_DIR)/updraft_ring/settings.tcl $(FLOW_DIR)/scripts/route_updraft_ring.tcl)
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.sha256
+	$(TOP_STAGE_ENV) INPUT=$(TOP_BUILD)/cts.odb OUTPUT=$@ \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/route_updraft_ring.tcl > $(@D)/route.log 2>&1 \
+	  || { tail -20 $(@D)/route.log; exit 1; }
+
+# =============================================================================
+# Final database, GDS and picture
+# =============================================================================
+
+$(TOP_BUILD)/finish.sha256: FORCE $(TOP_BUILD)/route.odb
+	$(call content_hash,$(TOP_BUILD)/route.odb $(FLOW_DIR)/scripts/finish_updraft_ring.tcl)
+
+$(TOP_FINAL) &: $(TOP_BUILD)/finish.sha256
+	$(TOP_STAGE_ENV) INPUT=$(TOP_BUILD)/route.odb \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/finish_updraft_ring.tcl > $(@D)/finish.log 2>&1 \
+	  || { tail -20 $(@D)/finish.log; exit 1; }
+
+$(TOP_KLAYOUT): $(PLATFORM_DIR)/KLayout/asap7.lyt $(STOP_VIEWS)/ring_stop.lef
+	mkdir -p $(@D)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $< --output $@ --lef-files $(CELL_LEFS) $(MACRO_LEF) $(STOP_VIEWS)/ring_stop.lef \
+	  --reference-dir $(TOP_BUILD)
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_KLAYOUT) $(STOP_GDS)
+	GDS_ALLOW_EMPTY='$(TOP_GDS_EMPTY)' klayout -zz -rd design_name=updraft_ring -rd in_def=$< \
+	  -rd in_files='$(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(STOP_GDS)' \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP_KLAYOUT) -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 \
+	  || { tail -20 $(@D)/gds.log; exit 1; }
+
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.odb
+	INPUT=$< RECTS=$(TOP_BUILD)/final_rects.txt \
+	  openroad -no_init -no_splash -threads 4 -exit $(FLOW_DIR)/scripts/layout_rects.tcl \
+	  > $(TOP_BUILD)/final_rects.log 2>&1
+	klayout -zz -r $(FLOW_DIR)/scripts/layout_picture.py -rd rects=$(TOP_BUILD)/final_rects.txt \
+	  -rd png=$@ -rd width=1200 -rd height=240
+
+# =============================================================================
+# Views of the segment
+# =============================================================================
+
+# The views are timed from a copy of the SDC without its input drivers.
+$(TOP_BACKEND)/views.sdc: $(TOP_SDC)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(TOP_BUILD)/views.sha256: FORCE $(TOP_BUILD)/final.odb
+	$(call content_hash,$(TOP_FINAL) $(TOP_SDC) $(COMMON_TCL) $(STOP_LIBS_ALL) \
+	  $(FLOW_DIR)/scripts/views_updraft_ring.tcl)
+
+$(TOP_VIEWS) &: $(TOP_BUILD)/views.sha256 $(TOP_BACKEND)/views.sdc
+	for corner in slow typical fast; do \
+	  $(TOP_STAGE_ENV) SDC=$(TOP_BACKEND)/views.sdc CORNER=$$corner \
+	    MACRO_LIBS='$(MACRO_LIB) $(STOP_VIEWS)/ring_stop_'$$corner'.lib' \
+	    INPUT=$(TOP_BUILD)/final.odb SPEF=$(TOP_BUILD)/final.spef \
+	    $(OPENROAD_RUN) $(FLOW_DIR)/scripts/views_updraft_ring.tcl > $(TOP_BUILD)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/views_$$corner.log; exit 1; }; \
+	done
+
+# =============================================================================
+# Flat timing and clock figures
+# =============================================================================
+
+# Both levels' final netlists and parasitics in sta, one session for each
+# mode and corner. The target fails when any session does.
+updraft_ring-flat-timing: $(TOP_FINAL) $(STOP_FINAL)
+	mkdir -p $(TOP_BACKEND)/flat_timing
+	status=0; \
+	for mode in func shift; do \
+	  for corner in slow typical fast; do \
+	    cd $(PROJECT_ROOT) && MODE=$$mode CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
+	      REPORTS=$(TOP_BACKEND)/flat_timing \
+	      TOP_NETLIST=$(TOP_BUILD)/final.v TOP_SPEF=$(TOP_BUILD)/final.spef \
+	      STOP_NETLIST=$(STOP_BUILD)/final.v STOP_SPEF=$(STOP_BUILD)/final.spef \
+	      sta -no_init -no_splash -threads 8 -exit scripts/flat_timing.tcl \
+	      > $(TOP_BACKEND)/flat_timing/$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -E '^(func|shift|flat_timing)' $(TOP_BACKEND)/flat_timing/$${mode}_$$corner.log || true; \
+	  done; \
+	done; \
+	exit $$status
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+updraft_ring-signoff: $(TOP_FINAL) $(TOP_BUILD)/final.gds
+	cd $(PROJECT_ROOT) && signoff run signoff/updraft_ring.toml -j 8 \
+	  --out $(TOP_BACKEND)/signoff_full
+
+# =============================================================================
+# Targets
+# =============================================================================
+
+.PHONY: updraft_ring-cts updraft_ring-route updraft_ring-final updraft_ring-gds \
+        updraft_ring-views updraft_ring-image updraft_ring-flat-timing updraft_ring-signoff
+
+updraft_ring-cts:    $(TOP_BUILD)/cts.odb
+updraft_ring-route:  $(TOP_BUILD)/route.odb
+updraft_ring-final:  $(TOP_FINAL)
+updraft_ring-gds:    $(TOP_BUILD)/final.gds
+updraft_ring-views:  $(TOP_VIEWS)
+updraft_ring-image:  $(TOP_BUILD)/final.png

@@ -1,0 +1,37 @@
+# =============================================================================
+# finish_updraft_ring.tcl : final database, DEF, netlist and parasitics
+# =============================================================================
+
+set platform_dir $::env(PLATFORM_DIR)
+set build $::env(BUILD)
+read_db $::env(INPUT)
+
+# =============================================================================
+# Database, DEF and netlist
+# =============================================================================
+
+# These are written ahead of extraction, which drops the router's patches.
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $build/final.v
+
+# =============================================================================
+# Parasitics
+# =============================================================================
+
+# ASAP7 has one set of extraction rules, so one SPEF serves every corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/final.spef
+
+# =============================================================================
+# Reports
+# =============================================================================
+
+report_design_area
+set counts [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  regexp {^([A-Za-z]+)} [[$inst getMaster] getName] -> family
+  dict incr counts $family
+}
+puts "cells by family: [lsort -stride 2 -index 0 $counts]"

@@ -1,0 +1,106 @@
+# =============================================================================
+# post_route.tcl : repair of routed ring_stop on extracted parasitics
+# =============================================================================
+
+source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
+set platform_dir $::env(PLATFORM_DIR)
+source $platform_dir/liberty_suppressions.tcl
+
+# The fast RVT Liberty is a later release whose XOR, XNOR and half-adder arcs
+# do not match the slow one's, and OpenSTA warns for each arc.
+suppress_message STA 1111
+
+# =============================================================================
+# Slow and fast corners
+# =============================================================================
+
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {LVT RVT SLVT} {
+    foreach group [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+                        OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+                        SEQ_${vt}_${tag}_nldm_220123.lib] {
+      read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_$group
+    }
+  }
+}
+
+read_db $::env(INPUT)
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+unset_dont_use {HB1xp67_ASAP7_75t_*}
+
+# The SPEF is read for each corner, because one read leaves the fast corner
+# without it.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(SPEF)
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# Shift paths are repaired in functional mode: scan_en is left free, and the
+# chain inputs keep their hold check, which functional mode waives.
+unset_case_analysis [get_ports scan_en]
+unset_path_exceptions -hold -from [get_ports scan_in*]
+
+proc report_slack {stage} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s %-5s setup WNS %7.1f ps TNS %9.1f ps, hold WNS %7.1f ps TNS %9.1f ps" \
+      $stage $corner [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e12 * [sta::worst_slack_scene $scene min]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+  }
+}
+report_slack extracted
+
+# =============================================================================
+# Repair
+# =============================================================================
+
+set block [ord::get_db_block]
+remove_fillers
+global_route -start_incremental
+
+# The hold pass may cost a little setup on shared inputs, which the last setup
+# pass takes back.
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 40 -verbose
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+detailed_placement
+report_slack repaired
+
+# =============================================================================
+# Detailed route
+# =============================================================================
+
+# Every signal wire is routed again from the updated guides. With only the
+# changed nets unrouted, detailed_route stopped 20 minutes in with DRT-1231 (a
+# pin without access point) on the scan enable of a flip-flop.
+set reports $::env(BUILD)/reports
+file mkdir $reports
+global_route -end_incremental -congestion_report_file $reports/congestion_post_route.rpt
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+detailed_route \
+  -output_drc $reports/post_route_drc.rpt \
+  -drc_report_iter_step 10 \
+  -verbose 1
+check_antennas -report_file $reports/antenna_post_route.rpt
+
+# =============================================================================
+# Fill
+# =============================================================================
+
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R
+                  FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+write_db $::env(OUTPUT)

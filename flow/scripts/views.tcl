@@ -1,0 +1,22 @@
+# =============================================================================
+# views.tcl : abstract LEF and one-corner Liberty of routed ring_stop
+# =============================================================================
+
+# Each Liberty view is written in a session with only its own corner loaded,
+# because with several corners the fast view takes the slow clock-to-output
+# delays. The SDC then leaves out the input drivers, whose delay
+# write_timing_model would add to every arc.
+set ::timing_model_view 1
+set ::clock_tree_built 1
+
+source $::env(FLOW_DIR)/scripts/libraries.tcl
+read_db $::env(INPUT)
+read_spef $::env(SPEF)
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+write_timing_model -library_name ring_stop_$corner $::env(BUILD)/ring_stop_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(BUILD)/ring_stop.lef
+}

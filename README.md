@@ -44,8 +44,8 @@ within 5% of the period; the continuous-integration test.
 
 Open: clock trees, routing, GDS, hand-off views and a full `signoff run` at
 both levels; the insertion, skew and crossing-pair report; flat timing; the
-scan shift simulation; IR drop; RTL freeze. The bench's own gaps are listed
-in `tb/pending`, and sign-off misses in `signoff/pending`.
+scan shift simulation; IR drop; RTL freeze. Every miss, the bench's own gaps
+included, is listed in `signoff/pending`.
 
 ## Use
 
