@@ -14,7 +14,9 @@ SRAMs of the top level (`updraft_ring`).
 The targets of the statement of work are listed below with the latest
 measured figure. Placement figures are at the slow corner with ideal clocks,
 scan flip-flops, clock gates, 5% OCV and the specification's uncertainties,
-from run R04 at commit `cb63db5`. Bench figures are from the same commit. The
+from run R04 at commit `cb63db5`, and routed figures of the stop from its
+first sign-off run R05 (sources of commit `c7a52f5`, before its post-route
+stage). Bench figures are from commit `cb63db5`. The
 SRAM timing rests on a typical-only model, so every figure through an SRAM is
 an estimate. No level is signed off yet.
 
@@ -26,13 +28,13 @@ an estimate. No level is signed off yet.
 | Injection into an empty ring | one packet per agent cycle | 500 packets per 1000 ring cycles | bench `workload` |
 | Cells of the stop | about 21,000 | 20,744 synthesized at a queue depth of 6 | R01 |
 | Cells of the top's own logic | about 15,000 (corrected to 30,000) | 29,877 synthesized, with the 24 macros | R01 |
-| Partition utilization, routed | 54% | 47.8% placed, not yet routed | R04 |
+| Partition utilization, routed | 54% | 47.8% placed; routed cell area 5,440 um2 in a 10,161 um2 core (53.5%) | R04, R05 |
 | Top channels between partitions | 10 um at most | 8.6 um | R04 |
 | SLVT share | 32% of cells at most | 4.8% of 23,984 (stop), 12.3% of 38,947 (segment), placed | R04 |
-| Routing layers | M1 to M6 (stop), up to M7 (segment) | set in the flow, not yet routed | flow settings |
-| Insertion delay, skew, crossing pairs | 595 / 714 ps, 100 ps | not measured yet (no clock tree) | open |
-| Static IR drop | 1% stop, 2% segment | not measured yet | open |
-| Sign-off | SIGNOFF PASS at both levels | lock, design, bench, coverage and mutants pass; the early run passes on the stop | `make test` |
+| Routing layers | M1 to M6 (stop), up to M7 (segment) | stop routed on M2 to M6 with no overflow and no router violation; segment not routed | R05 |
+| Insertion delay, skew, crossing pairs | 595 / 714 ps, 100 ps | stop's own share at SS: 177 ps rclk and 169 ps aclk, skew 26 ps, crossing pairs 21 ps at most; the segment is not measured yet | R05 |
+| Static IR drop | 1% stop, 2% segment | stop passes the sign-off command's IR check; segment not measured | R05 |
+| Sign-off | SIGNOFF PASS at both levels | not signed off. Stop: 22 checks pass (DRC, LVS, routing, grid, IR, clocks, power, equivalence among them), 5 fail (setup -4.1 ps, hold -36.2 ps in shift, electrical, structure, gatesim start state). Segment: lock, design, bench, coverage, mutants and the early run pass | R05, `make test` |
 
 ## Status
 
@@ -42,9 +44,13 @@ with twelve runs, coverage and mutants passing at both levels; constraints
 by mode; the flow through placement at both levels with placed timing
 within 5% of the period; the continuous-integration test.
 
-Open: clock trees, routing, GDS, hand-off views and a full `signoff run` at
-both levels; the insertion, skew and crossing-pair report; flat timing; the
-scan shift simulation; IR drop; RTL freeze. Every miss, the bench's own gaps
+Also closed: the stop's clock trees, routing, GDS and views, with a first
+full sign-off run; the scan shift simulation of both levels (44 chains).
+
+Open: the stop's remaining sign-off misses; the segment's timing repair
+after its clock tree (-92 ps), routing, GDS, views and sign-off; flat
+timing and the segment's insertion, skew and crossing-pair figures; RTL
+freeze. Every miss, the bench's own gaps
 included, is listed in `signoff/pending`.
 
 ## Use
