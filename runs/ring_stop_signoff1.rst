@@ -87,4 +87,6 @@ The back end now:
 - gives each cut layer the platform's via resistance before extraction, as
   sign-off does.
 
-The figures after these fixes are in *ring_stop: second sign-off run*.
+The partition was being built again with these fixes when this record was
+written. No figure after them is recorded yet, and the misses above stand in
+the pending list.
