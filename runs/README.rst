@@ -8,7 +8,11 @@ placement. R05 is the first full sign-off run of the routed stop, recorded in
 *ring_stop: first sign-off run*, with its clock-tree variants in *ring_stop:
 scan chain order after the tree* and *ring_stop: hold cells on the slow
 control inputs*. Its hold figure is the worst of every mode and corner
-(shift mode at SS), and its area is the placed cell area.
+(shift mode at SS), and its area is the placed cell area. R06 to R08 rerun the
+repair after routing and are recorded in *ring_stop: second sign-off run*
+and the two records that follow it. Their hold figure is the worst of every
+mode and corner, and their area is the routed cell area. R08's netlist could
+not be read by the checks that need it.
 
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============
 Run    Level         Stage         rclk WNS     TNS         Hold WNS    Overflow   DRC     Area (um2)
@@ -20,4 +24,7 @@ R03    updraft_ring  placement     -103.5 ps    -974 ps     not run     0       
 R04    ring_stop     placement     -21.4 ps     -42.6 ps    not run     0          none    4,870
 R04    updraft_ring  placement     -8.6 ps      -26.8 ps    not run     0          none    53,370
 R05    ring_stop     sign-off      -4.1 ps      -8.8 ps     -36.2 ps    0          0       5,440
+R06    ring_stop     sign-off      -4.9 ps      -13.9 ps    -2.0 ps     0          0       5,443
+R07    ring_stop     sign-off      -67.0 ps     -226.6 ps   -1.6 ps     0          0       5,483
+R08    ring_stop     sign-off      -4.8 ps      -6.7 ps     +2.0 ps     0          0       5,516
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============

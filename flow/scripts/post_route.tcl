@@ -62,15 +62,41 @@ report_slack extracted
 # =============================================================================
 
 set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
 remove_fillers
 global_route -start_incremental
-
-# The hold pass may cost a little setup on shared inputs, which the last setup
-# pass takes back.
 repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 40 -verbose
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
+
+# A hold cell that the repair puts at the root of a shared input, such as a
+# ring header bit, also delays the predecode behind it, which has no setup to
+# spare (-67 ps at sign-off in one run). So each register pin that misses
+# hold first gets a delay cell of its own, where its own setup can pay for it,
+# and the repair only mends what is left.
+proc add_hold_cells {margin} {
+  global units
+  set added 0
+  foreach pin [all_registers -data_pins] {
+    if {[get_property $pin slack_min] >= $margin || [get_property $pin slack_max] < 60} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [[$iterm getInst] getLocation] x y
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [list $pin] \
+      -net [get_nets [[$iterm getNet] getName]] -buffer_name hold_cell -net_name hold_net \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    incr added
+  }
+  puts "Hold cells at register pins: $added"
+}
+
+# The margins cover the new route that follows. With 5 ps each, setup came
+# out 10 ps lower and hold 7 ps lower after it, and hold in shift mode is
+# another 3 ps lower, because scan_clk's mean arrival covers both trees.
+add_hold_cells 12
+add_hold_cells 12
+repair_timing -hold -hold_margin 12 -max_buffer_percent 40 -verbose
+repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
 detailed_placement
 report_slack repaired
 
