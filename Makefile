@@ -7,7 +7,7 @@ SHELL        := /bin/bash
 BUILD        := build
 LEVELS       := ring_stop updraft_ring
 
-.PHONY: test function reset-check scan-sim-stop bench early signoff handoff pictures model clean
+.PHONY: test function reset-check scan-sim-stop bench early signoff layout-check handoff pictures model clean
 
 # -----------------------------------------------------------------------------
 # Flow stages
@@ -59,10 +59,28 @@ early: ci-place updraft_ring-synth
 # The segment is built on the views of the routed stop.
 ROUTED_STOP := STOP_VIEWS=$(abspath $(BUILD))/flow/ring_stop
 
+# Every step runs, and the target fails when any of them does.
 signoff:
-	$(MAKE) ring_stop-signoff ring_stop-clock-report
-	$(MAKE) $(ROUTED_STOP) updraft_ring-signoff updraft_ring-flat-timing
-	$(MAKE) scan-sim reset-check
+	status=0; \
+	$(MAKE) ring_stop-signoff || status=1; \
+	$(MAKE) ring_stop-clock-report || status=1; \
+	$(MAKE) $(ROUTED_STOP) updraft_ring-signoff || status=1; \
+	$(MAKE) $(ROUTED_STOP) updraft_ring-flat-timing || status=1; \
+	$(MAKE) layout-check || status=1; \
+	$(MAKE) scan-sim || status=1; \
+	$(MAKE) reset-check || status=1; \
+	exit $$status
+
+# Partition utilization, channel widths and SLVT share of both final layouts
+layout-check:
+	status=0; \
+	for level in $(LEVELS); do \
+	  LEVEL=$$level INPUT=$(BUILD)/flow/$$level/final.odb \
+	    openroad -no_init -no_splash -exit scripts/check_layout.tcl \
+	    > $(BUILD)/flow/$$level/check_layout.log 2>&1 || status=1; \
+	  grep -E '^(SLVT|utilization|channel|check_layout)' $(BUILD)/flow/$$level/check_layout.log || status=1; \
+	done; \
+	exit $$status
 
 HANDOFF := $(BUILD)/handoff
 

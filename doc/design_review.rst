@@ -87,4 +87,9 @@ DR-17   high      A flit that holds the reservation and   The reservation holder
                   the one that every buffered flit waits
                   for, since no slot is freed before it
                   is admitted
+DR-18   low       An out-of-order flit is admitted only   None in this release. The entries     *Bench: surviving mutants*; the
+                  while 46 slots or fewer are used, so    cost area only, and the table's       mutant of entry 50's write survives
+                  the lowest free slot is 46 or below     indexing stays uniform
+                  and tag entries 47 to 63 of each
+                  reorder table are never written
 ======  ========  ======================================  ====================================  ==================================

@@ -248,7 +248,9 @@ same data and parity.
 
 ``agentN_out_source`` gives the stop that sent the packet. Packets from one
 source are delivered in the order in which that source's agent offered them.
-Packets from different sources may be delivered in any order. Every packet
+Packets from different sources may be delivered in any order, and no bound
+is given on how long a ready packet of one source waits for those of others.
+Every packet
 accepted at an enabled stop is delivered exactly once to the agent of its
 destination, unless a reset discards it as section 2.2 states.
 
@@ -387,9 +389,13 @@ in-order flits are admitted, which is slow but free of deadlock. The stop IDs mu
 east, modulo 16, across the whole ring.
 
 The event counters are listed in the table below. Each counts up to
-0xFFFFFFFF and wraps. A write of any value clears the counter. Where a write
-and an event meet in the same agent cycle, the counter reads 0 after the
-write, and the event is not counted.
+0xFFFFFFFF and wraps. A write with at least one strobe set clears the whole
+counter, whatever its value, and a write with every strobe low changes
+nothing. Events reach a counter two agent cycles after their transfer at the
+ports. Taking H as the aclk edge at which the write's address and data have
+both been taken, the write clears every event transferred up to edge H-2,
+and events from edge H-1 on are counted after it. So a packet accepted just
+before the write can leave the counter at 1.
 
 === ================= ======================================================
 K   Name              Counts

@@ -57,14 +57,32 @@ $(STOP_BUILD)/post_route.odb: $(STOP_BUILD)/post_route.sha256
 	  || { tail -20 $(@D)/post_route.log; exit 1; }
 
 # =============================================================================
+# ECO on the routed database
+# =============================================================================
+
+# Threshold-voltage swaps on the paths that the new route left short, timed
+# on the routed database's own parasitics.
+$(STOP_BUILD)/eco.sha256: FORCE $(STOP_BUILD)/post_route.odb
+	$(call content_hash,$(STOP_BUILD)/post_route.odb $(STOP_SDC) $(FLOW_DIR)/scripts/extract.tcl \
+	  $(FLOW_DIR)/scripts/eco.tcl)
+
+$(STOP_BUILD)/eco.odb: $(STOP_BUILD)/eco.sha256
+	$(STOP_ENV) INPUT=$(STOP_BUILD)/post_route.odb OUTPUT=$(@D)/post_route.spef \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/extract.tcl > $(@D)/eco_extract.log 2>&1 \
+	  || { tail -20 $(@D)/eco_extract.log; exit 1; }
+	$(STOP_ENV) INPUT=$(STOP_BUILD)/post_route.odb SPEF=$(@D)/post_route.spef OUTPUT=$@ \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/eco.tcl > $(@D)/eco.log 2>&1 \
+	  || { tail -20 $(@D)/eco.log; exit 1; }
+
+# =============================================================================
 # Final database, GDS and picture
 # =============================================================================
 
-$(STOP_BUILD)/finish.sha256: FORCE $(STOP_BUILD)/post_route.odb
-	$(call content_hash,$(STOP_BUILD)/post_route.odb $(FLOW_DIR)/scripts/finish.tcl)
+$(STOP_BUILD)/finish.sha256: FORCE $(STOP_BUILD)/eco.odb
+	$(call content_hash,$(STOP_BUILD)/eco.odb $(FLOW_DIR)/scripts/finish.tcl)
 
 $(STOP_FINAL) &: $(STOP_BUILD)/finish.sha256
-	$(STOP_ENV) INPUT=$(STOP_BUILD)/post_route.odb \
+	$(STOP_ENV) INPUT=$(STOP_BUILD)/eco.odb \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/finish.tcl > $(@D)/finish.log 2>&1 \
 	  || { tail -20 $(@D)/finish.log; exit 1; }
 
@@ -134,12 +152,13 @@ ring_stop-signoff: $(STOP_FINAL) $(STOP_BUILD)/final.gds
 # Targets
 # =============================================================================
 
-.PHONY: ring_stop-cts ring_stop-route ring_stop-post-route ring_stop-final ring_stop-gds \
+.PHONY: ring_stop-cts ring_stop-route ring_stop-post-route ring_stop-eco ring_stop-final ring_stop-gds \
         ring_stop-views ring_stop-image ring_stop-clock-report ring_stop-signoff
 
 ring_stop-cts:        $(STOP_BUILD)/cts.odb
 ring_stop-route:      $(STOP_BUILD)/route.odb
 ring_stop-post-route: $(STOP_BUILD)/post_route.odb
+ring_stop-eco:        $(STOP_BUILD)/eco.odb
 ring_stop-final:      $(STOP_FINAL)
 ring_stop-gds:        $(STOP_BUILD)/final.gds
 ring_stop-views:      $(STOP_BUILD)/ring_stop.lef

@@ -40,8 +40,18 @@ $(TOP_BUILD)/repair.sha256: FORCE $(TOP_BUILD)/cts_tree.odb
 	$(call content_hash,$(TOP_BUILD)/cts_tree.odb $(TOP_SDC) $(STOP_LIBS_ALL) \
 	  $(FLOW_DIR)/updraft_ring/settings.tcl $(FLOW_DIR)/scripts/repair_updraft_ring.tcl)
 
+# Setup at the slow corner, hold at the fast corner, then setup again at the
+# slow corner, each in a session of its own corner.
+TOP_CORNER_ENV = $(TOP_STAGE_ENV) CORNER=$(1) MACRO_LIBS='$(MACRO_LIB) $(STOP_VIEWS)/ring_stop_$(1).lib'
+
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/repair.sha256
-	$(TOP_STAGE_ENV) INPUT=$(TOP_BUILD)/cts_tree.odb OUTPUT=$@ \
+	$(call TOP_CORNER_ENV,slow) PASS=setup INPUT=$(TOP_BUILD)/cts_tree.odb OUTPUT=$(@D)/repair_setup.odb \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/repair_updraft_ring.tcl > $(@D)/repair_setup.log 2>&1 \
+	  || { tail -20 $(@D)/repair_setup.log; exit 1; }
+	$(call TOP_CORNER_ENV,fast) PASS=hold INPUT=$(@D)/repair_setup.odb OUTPUT=$(@D)/repair_hold.odb \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/repair_updraft_ring.tcl > $(@D)/repair_hold.log 2>&1 \
+	  || { tail -20 $(@D)/repair_hold.log; exit 1; }
+	$(call TOP_CORNER_ENV,slow) PASS=setup INPUT=$(@D)/repair_hold.odb OUTPUT=$@ \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/repair_updraft_ring.tcl > $(@D)/repair.log 2>&1 \
 	  || { tail -20 $(@D)/repair.log; exit 1; }
 
@@ -54,19 +64,48 @@ $(TOP_BUILD)/route.sha256: FORCE $(TOP_BUILD)/cts.odb
 	  $(FLOW_DIR)/updraft_ring/settings.tcl $(FLOW_DIR)/scripts/route_updraft_ring.tcl)
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.sha256
-	$(TOP_STAGE_ENV) INPUT=$(TOP_BUILD)/cts.odb OUTPUT=$@ \
+	$(call TOP_CORNER_ENV,slow) PASS=setup INPUT=$(TOP_BUILD)/cts.odb OUTPUT=$(@D)/route_setup.odb \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/route_updraft_ring.tcl > $(@D)/route_setup.log 2>&1 \
+	  || { tail -20 $(@D)/route_setup.log; exit 1; }
+	$(call TOP_CORNER_ENV,fast) PASS=hold INPUT=$(@D)/route_setup.odb OUTPUT=$(@D)/route_hold.odb \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/route_updraft_ring.tcl > $(@D)/route_hold.log 2>&1 \
+	  || { tail -20 $(@D)/route_hold.log; exit 1; }
+	$(call TOP_CORNER_ENV,slow) PASS=route INPUT=$(@D)/route_hold.odb OUTPUT=$@ \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/route_updraft_ring.tcl > $(@D)/route.log 2>&1 \
 	  || { tail -20 $(@D)/route.log; exit 1; }
+
+$(TOP_BUILD)/route.spef: $(TOP_BUILD)/route.odb
+
+# =============================================================================
+# Repair on extracted parasitics
+# =============================================================================
+
+$(TOP_BUILD)/post_route.sha256: FORCE $(TOP_BUILD)/route.odb
+	$(call content_hash,$(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_SDC) $(STOP_LIBS_ALL) \
+	  $(FLOW_DIR)/updraft_ring/settings.tcl $(FLOW_DIR)/scripts/post_route_updraft_ring.tcl)
+
+$(TOP_BUILD)/post_route.odb: $(TOP_BUILD)/post_route.sha256
+	$(call TOP_CORNER_ENV,slow) PASS=setup INPUT=$(TOP_BUILD)/route.odb SPEF=$(TOP_BUILD)/route.spef \
+	  OUTPUT=$(@D)/post_route_setup.odb \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/post_route_updraft_ring.tcl > $(@D)/post_route_setup.log 2>&1 \
+	  || { tail -20 $(@D)/post_route_setup.log; exit 1; }
+	$(call TOP_CORNER_ENV,fast) PASS=hold INPUT=$(@D)/post_route_setup.odb SPEF=$(TOP_BUILD)/route.spef \
+	  OUTPUT=$(@D)/post_route_hold.odb \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/post_route_updraft_ring.tcl > $(@D)/post_route_hold.log 2>&1 \
+	  || { tail -20 $(@D)/post_route_hold.log; exit 1; }
+	$(call TOP_CORNER_ENV,slow) PASS=route INPUT=$(@D)/post_route_hold.odb OUTPUT=$@ \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/post_route_updraft_ring.tcl > $(@D)/post_route.log 2>&1 \
+	  || { tail -20 $(@D)/post_route.log; exit 1; }
 
 # =============================================================================
 # Final database, GDS and picture
 # =============================================================================
 
-$(TOP_BUILD)/finish.sha256: FORCE $(TOP_BUILD)/route.odb
-	$(call content_hash,$(TOP_BUILD)/route.odb $(FLOW_DIR)/scripts/finish_updraft_ring.tcl)
+$(TOP_BUILD)/finish.sha256: FORCE $(TOP_BUILD)/post_route.odb
+	$(call content_hash,$(TOP_BUILD)/post_route.odb $(FLOW_DIR)/scripts/finish_updraft_ring.tcl)
 
 $(TOP_FINAL) &: $(TOP_BUILD)/finish.sha256
-	$(TOP_STAGE_ENV) INPUT=$(TOP_BUILD)/route.odb \
+	$(TOP_STAGE_ENV) INPUT=$(TOP_BUILD)/post_route.odb \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/finish_updraft_ring.tcl > $(@D)/finish.log 2>&1 \
 	  || { tail -20 $(@D)/finish.log; exit 1; }
 
@@ -146,11 +185,12 @@ updraft_ring-signoff: $(TOP_FINAL) $(TOP_BUILD)/final.gds
 # Targets
 # =============================================================================
 
-.PHONY: updraft_ring-cts updraft_ring-route updraft_ring-final updraft_ring-gds \
+.PHONY: updraft_ring-cts updraft_ring-route updraft_ring-post-route updraft_ring-final updraft_ring-gds \
         updraft_ring-views updraft_ring-image updraft_ring-flat-timing updraft_ring-signoff
 
 updraft_ring-cts:    $(TOP_BUILD)/cts.odb
 updraft_ring-route:  $(TOP_BUILD)/route.odb
+updraft_ring-post-route: $(TOP_BUILD)/post_route.odb
 updraft_ring-final:  $(TOP_FINAL)
 updraft_ring-gds:    $(TOP_BUILD)/final.gds
 updraft_ring-views:  $(TOP_VIEWS)

@@ -12,7 +12,9 @@ control inputs*. Its hold figure is the worst of every mode and corner
 repair after routing and are recorded in *ring_stop: second sign-off run*
 and the two records that follow it. Their hold figure is the worst of every
 mode and corner, and their area is the routed cell area. R08's netlist could
-not be read by the checks that need it.
+not be read by the checks that need it. R09 and R10, in *ring_stop: fifth
+and sixth sign-off runs*, add the ECO stage, and R10 is the stop's first
+SIGNOFF PASS.
 
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============
 Run    Level         Stage         rclk WNS     TNS         Hold WNS    Overflow   DRC     Area (um2)
@@ -27,4 +29,6 @@ R05    ring_stop     sign-off      -4.1 ps      -8.8 ps     -36.2 ps    0       
 R06    ring_stop     sign-off      -4.9 ps      -13.9 ps    -2.0 ps     0          0       5,443
 R07    ring_stop     sign-off      -67.0 ps     -226.6 ps   -1.6 ps     0          0       5,483
 R08    ring_stop     sign-off      -4.8 ps      -6.7 ps     +2.0 ps     0          0       5,516
+R09    ring_stop     sign-off      -4.8 ps      -6.7 ps     +2.0 ps     0          0       5,516
+R10    ring_stop     sign-off      +2.0 ps      0           +2.0 ps     0          0       5,516
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============

@@ -20,6 +20,10 @@ package ring_bench_pkg;
   // step.
   localparam int SEGMENT_DELAY  = 9;
 
+  // A slot comes back to the same stop after two registers at each of the
+  // sixteen stops
+  localparam int LAP_CYCLES     = 2 * RING_STOPS;
+
   // ===========================================================================
   // Flit and slot
   // ===========================================================================
@@ -41,6 +45,14 @@ package ring_bench_pkg;
     logic  valid;
     flit_t flit;
   } slot_t;
+
+  // One arrival of a flit at its destination in the segment. The cycle is
+  // the sample at which the flit sits in the stop's input register, so both
+  // lanes of one stop count alike.
+  typedef struct {
+    longint cycle;
+    bit     ejected;
+  } arrival_t;
 
   // Lanes
   localparam int EAST = 0;

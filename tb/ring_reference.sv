@@ -77,6 +77,24 @@ package ring_reference;
     // Cycle of the last new flit from each segment stop, for throttle checks
     longint      last_injection [SEGMENT_STOPS];
 
+    // Last cycle at which a packet of each segment stop and lane left the
+    // injection queue for certain, for the tag check
+    longint      queue_left [SEGMENT_STOPS][2];
+
+    // A tag is seen where the segment hands the slot on, at most this many
+    // cycles after the stop set it, and its queue head may be gone by then
+    localparam int TAG_GRACE = 16;
+
+    // Cycle in which each segment stop last filled a slot of a lane, in the
+    // count of arrival cycles, and the lowest TAG_WAIT lately in force
+    longint      last_fill [SEGMENT_STOPS][2];
+    logic [31:0] tag_wait_before = 32'd64;
+    longint      tag_wait_changed = -1;
+
+    // Arrivals at segment destinations, kept while a directed test asks
+    bit          log_arrivals = 0;
+    arrival_t    arrivals [int unsigned][2][$];
+
     // ===========================================================================
     // Reset and configuration
     // ===========================================================================
@@ -92,6 +110,7 @@ package ring_reference;
         end while (packets.next(uid));
       end
       first_fate.delete();
+      arrivals.delete();
       for (int source = 0; source < RING_STOPS; source++) begin
         for (int dest = 0; dest < RING_STOPS; dest++) begin
           pending[source][dest].delete();
@@ -104,6 +123,10 @@ package ring_reference;
         recent[stop].delete();
         dropped_since_reset[stop] = 0;
         last_injection[stop] = -1;
+        queue_left[stop][EAST] = -1;
+        queue_left[stop][WEST] = -1;
+        last_fill[stop][EAST]  = -1;
+        last_fill[stop][WEST]  = -1;
         reservation_chances[stop] = 0;
         for (int kind = 0; kind < 6; kind++) begin
           counter[stop][kind] = 0;
@@ -120,6 +143,8 @@ package ring_reference;
       stop_id      = 32'd0;
       lap_limit    = 32'd3;
       tag_wait     = 32'd64;
+      tag_wait_before  = 32'd64;
+      tag_wait_changed = -1;
       admit_floor  = 32'd17;
       credit_limit = 32'd64;
     endfunction
@@ -261,12 +286,48 @@ package ring_reference;
       end
     endfunction
 
+    // A packet of a segment stop that is delivered, discarded or seen whole
+    // on the ring no longer holds a queue head
+    function void left_queue(int unsigned uid);
+      int stop = segment_index(packets[uid].source);
+      if (stop >= 0) begin
+        queue_left[stop][lane_of(packets[uid].source, packets[uid].dest)] = now_cycle;
+      end
+    endfunction
+
+    // A change of TAG_WAIT reaches the stops a few cycles after the model,
+    // so the lower of the two values holds for a while
+    function int tag_wait_low();
+      if (tag_wait_changed >= 0 && now_cycle - tag_wait_changed < 400 && tag_wait_before < tag_wait) begin
+        return int'(tag_wait_before);
+      end
+      return int'(tag_wait);
+    endfunction
+
+    // A stop may tag only while a packet of its own can wait at the head of
+    // its queue for that lane
+    function bit may_tag(int stop, int lane);
+      logic [3:0] source = segment_id(stop);
+      for (int dest = 0; dest < RING_STOPS; dest++) begin
+        if (lane_of(source, 4'(dest)) != lane) begin
+          continue;
+        end
+        foreach (pending[source][dest][index]) begin
+          if (packets[pending[source][dest][index]].half_seen != 3) begin
+            return 1;
+          end
+        end
+      end
+      return now_cycle - queue_left[stop][lane] <= TAG_GRACE;
+    endfunction
+
     // Remove the packets ahead of position in the list of source to dest.
     // Each must have been open to discard by an agent reset.
     function void drop_ahead(logic [3:0] source, logic [3:0] dest, int count);
       for (int index = 0; index < count; index++) begin
         int unsigned uid = pending[source][dest].pop_front();
         int          stop = segment_index(dest);
+        left_queue(uid);
         if (!may_drop(uid)) begin
           fail($sformatf("%s was lost or overtaken (accepted in cycle %0d)", describe(uid),
                          packets[uid].accept_cycle));
@@ -354,6 +415,7 @@ package ring_reference;
       end
       drop_ahead(source, dest, place);
       void'(pending[source][dest].pop_front());
+      left_queue(uid);
       packets.delete(uid);
       // Discards at the egress are the oldest packets of each source
       foreach (pending[source][dest][index]) begin
@@ -473,6 +535,7 @@ package ring_reference;
           eject_at = position(lane, dest_stop);
         end
         if (dest_stop >= 0 && packets.exists(in_uid)) begin
+          log_arrival(in_uid, int'(in_flit.half), position(lane, dest_stop), ejected);
           if (track_fates && !first_fate.exists(in_uid)) begin
             first_fate[in_uid]      = ejected ? 1 : 2;
           end
@@ -513,7 +576,11 @@ package ring_reference;
             fail($sformatf("%s: %s half %0d was injected twice", where, describe(out_uid), out_flit.half));
           end
           packets[out_uid].half_seen |= 1 << out_flit.half;
+          if (packets[out_uid].half_seen == 3) begin
+            left_queue(out_uid);
+          end
           if (lap == 1) begin
+            log_arrival(out_uid, int'(out_flit.half), position(lane, dest_stop), 0);
             counter[dest_stop][DEFLECTIONS]++;
             if (int'(lap_limit[3:0]) <= 1) begin
               reservation_chances[dest_stop]++;
@@ -533,6 +600,7 @@ package ring_reference;
             end
           end
           last_injection[source_stop] = now_cycle - 1 - 2 * (SEGMENT_STOPS - 1 - place);
+          last_fill[source_stop][lane] = now_cycle - SEGMENT_DELAY + 2 * place;
         end
       end
 
@@ -561,12 +629,47 @@ package ring_reference;
           fail($sformatf("%s: a tag of stop ID %0d appeared in the segment", where, out_flit.tagger));
         end else begin
           counter[tagger][TAGS]++;
+          if (!may_tag(tagger, lane)) begin
+            fail($sformatf("%s: stop %0d tagged a slot with no packet waiting in its queue", where, tagger));
+          end
+          // The queue head behind the last fill must wait out TAG_WAIT again
+          if (last_fill[tagger][lane] >= 0) begin
+            longint tagged_at = now_cycle - SEGMENT_DELAY + 2 * position(lane, tagger);
+            if (tagged_at - last_fill[tagger][lane] <= longint'(tag_wait_low())) begin
+              fail($sformatf("%s: stop %0d tagged a slot %0d cycles after it last filled one, TAG_WAIT %0d",
+                             where, tagger, tagged_at - last_fill[tagger][lane], tag_wait_low()));
+            end
+          end
           if (tag_outstanding[tagger][lane] != 0) begin
             fail($sformatf("%s: stop %0d tagged a second slot with one outstanding", where, tagger));
           end
           tag_outstanding[tagger][lane] = 1;
         end
       end
+    endfunction
+
+    // ===========================================================================
+    // Arrivals
+    // ===========================================================================
+
+    // A slot in the input register at the given place along its lane leaves
+    // the segment SEGMENT_DELAY - 2 * place samples later
+    function void log_arrival(int unsigned uid, int half, int place, bit ejected);
+      arrival_t arrival;
+      if (!log_arrivals) begin
+        return;
+      end
+      arrival.cycle   = now_cycle - SEGMENT_DELAY + 2 * place;
+      arrival.ejected = ejected;
+      arrivals[uid][half].push_back(arrival);
+    endfunction
+
+    function int arrival_count(int unsigned uid, int half);
+      return arrivals.exists(uid) ? arrivals[uid][half].size() : 0;
+    endfunction
+
+    function arrival_t arrival_of(int unsigned uid, int half, int index);
+      return arrivals[uid][half][index];
     endfunction
 
     // ===========================================================================
@@ -640,7 +743,11 @@ package ring_reference;
         REG_ENABLE:   stop_enable  = merge(stop_enable, data, strobe) & 32'h0000_000F;
         REG_ID:       stop_id      = merge(stop_id, data, strobe) & 32'h0000_FFFF;
         REG_LAP:      lap_limit    = clamp(merge(lap_limit, data, strobe) & 32'h0000_000F, 1, 15);
-        REG_TAG_WAIT: tag_wait     = clamp(merge(tag_wait, data, strobe) & 32'h0000_00FF, 1, 255);
+        REG_TAG_WAIT: begin
+          tag_wait_before  = tag_wait_low();
+          tag_wait_changed = now_cycle;
+          tag_wait         = clamp(merge(tag_wait, data, strobe) & 32'h0000_00FF, 1, 255);
+        end
         REG_FLOOR:    admit_floor  = clamp(merge(admit_floor, data, strobe) & 32'h0000_007F, 17, 62);
         REG_CREDIT:   credit_limit = clamp(merge(credit_limit, data, strobe) & 32'h0000_007F, 19, 64);
         REG_COUNTER:  counter[stop][kind] = 0;

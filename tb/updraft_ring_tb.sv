@@ -207,15 +207,19 @@ module updraft_ring_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_DROPS  = 2;
   localparam int READY_NEVER  = 3;
+  localparam int READY_COUNT  = 4;
 
   int          offer_rate [SEGMENT_STOPS];
   int          ready_mode [SEGMENT_STOPS];
   int          ready_rate [SEGMENT_STOPS];
+  int          ready_budget [SEGMENT_STOPS];
   int unsigned offer_queue [SEGMENT_STOPS][$];
   int unsigned offer_uid  [SEGMENT_STOPS];
 
   longint      accepted_count  [SEGMENT_STOPS];
   longint      delivered_count [SEGMENT_STOPS];
+  longint      accept_log      [SEGMENT_STOPS][$];
+  longint      delivery_log    [SEGMENT_STOPS][$];
   longint      last_delivery   [SEGMENT_STOPS];
   longint      model_delivered = 0;
 
@@ -238,6 +242,7 @@ module updraft_ring_tb;
       offer_rate[stop]      = 100;
       ready_mode[stop]      = READY_ALWAYS;
       ready_rate[stop]      = 100;
+      ready_budget[stop]    = 0;
       offer_uid[stop]       = 0;
       accepted_count[stop]  = 0;
       delivered_count[stop] = 0;
@@ -721,6 +726,11 @@ module updraft_ring_tb;
     slot_t east_in;
     slot_t west_in;
 
+    // The synchronizer holds the ring reset for one more sample after the
+    // port rises, so a flit driven then must be discarded too. A full slot
+    // is driven there to show it.
+    bit    discard = ring_reset || ring_was_reset;
+
     // Compare what leaves with what went in
     if (started && !ring_reset) begin
       reference.check_slot(EAST, entry_line[EAST][SEGMENT_DELAY - 1],
@@ -741,6 +751,12 @@ module updraft_ring_tb;
           model_delivered++;
         end
       end
+      if (discard) begin
+        east_in = random_slot(0);
+        west_in = random_slot(0);
+        east_in.valid = 1'b1;
+        west_in.valid = 1'b1;
+      end
     end
 
     for (int stage = SEGMENT_DELAY - 1; stage > 0; stage--) begin
@@ -751,15 +767,44 @@ module updraft_ring_tb;
     end
     entry_line[EAST][0]       = east_in;
     entry_line[WEST][0]       = west_in;
-    entry_line_reset[EAST][0] = ring_reset;
-    entry_line_reset[WEST][0] = ring_reset;
-    next_east_in = ring_reset ? east_in : with_noise(east_in);
-    next_west_in = ring_reset ? west_in : with_noise(west_in);
+    entry_line_reset[EAST][0] = discard;
+    entry_line_reset[WEST][0] = discard;
+    next_east_in = discard ? east_in : with_noise(east_in);
+    next_west_in = discard ? west_in : with_noise(west_in);
   endfunction
 
   // ===========================================================================
   // Agent ports, at each aclk edge
   // ===========================================================================
+
+  // Agent cycles with a transfer, kept for the counter checks
+  function automatic void log_transfer(bit delivery, int stop);
+    if (delivery) begin
+      delivery_log[stop].push_back(now_cycle);
+      if (delivery_log[stop].size() > 256) begin
+        void'(delivery_log[stop].pop_front());
+      end
+    end else begin
+      accept_log[stop].push_back(now_cycle);
+      if (accept_log[stop].size() > 256) begin
+        void'(accept_log[stop].pop_front());
+      end
+    end
+  endfunction
+
+  function automatic int transfers_between(bit delivery, int stop, longint first, longint last);
+    int count = 0;
+    if (delivery) begin
+      foreach (delivery_log[stop][index]) begin
+        count += (delivery_log[stop][index] >= first && delivery_log[stop][index] <= last) ? 1 : 0;
+      end
+    end else begin
+      foreach (accept_log[stop][index]) begin
+        count += (accept_log[stop][index] >= first && accept_log[stop][index] <= last) ? 1 : 0;
+      end
+    end
+    return count;
+  endfunction
 
   function automatic void agents_step(bit agent_reset);
     for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
@@ -774,6 +819,7 @@ module updraft_ring_tb;
         end
         reference.accept(offer_uid[stop]);
         accepted_count[stop]++;
+        log_transfer(0, stop);
         drive_in_valid[stop] = 1'b0;
       end else if (agent_in_ready[stop] && !enable_allowed[stop] && started) begin
         fail($sformatf("agent%0d_in_ready is high while the stop is not enabled", stop));
@@ -787,8 +833,12 @@ module updraft_ring_tb;
         if (agent_out_ready[stop]) begin
           reference.deliver(stop, agent_out_source[stop], agent_out_data[stop], agent_out_parity[stop]);
           delivered_count[stop]++;
+          log_transfer(1, stop);
           last_delivery[stop] = now_cycle;
           out_held[stop] = 0;
+          if (ready_budget[stop] > 0) begin
+            ready_budget[stop]--;
+          end
         end else begin
           out_held[stop]      = 1;
           out_held_word[stop] = out_word(stop);
@@ -819,6 +869,7 @@ module updraft_ring_tb;
         READY_ALWAYS: drive_out_ready[stop] = 1'b1;
         READY_RANDOM: drive_out_ready[stop] = chance(ready_rate[stop]);
         READY_DROPS:  drive_out_ready[stop] = !drive_out_ready[stop] || chance(ready_rate[stop]);
+        READY_COUNT:  drive_out_ready[stop] = ready_budget[stop] > 0;
         default:      drive_out_ready[stop] = 1'b0;
       endcase
     end
@@ -1915,6 +1966,10 @@ module updraft_ring_tb;
       check_register(12'h00C);
     end
 
+    // Only in-order flits while CREDIT_LIMIT is not above ADMIT_FLOOR
+    program_segment();
+    in_order_admission();
+
     // Lowest legal values under heavy traffic towards the segment
     program_segment(1, 1, 17, 19);
     check_configuration();
@@ -1927,6 +1982,419 @@ module updraft_ring_tb;
   endtask
 
   // ===========================================================================
+  // Reservation scenarios of the protocol models
+  // ===========================================================================
+
+  // Model stop 11 reaches each segment stop eastbound and model stop 0
+  // westbound, as in send_pair
+  localparam int EAST_SOURCE = MODEL_STOPS - 1;
+  localparam int WEST_SOURCE = 0;
+
+  // Lane that holds the priority of each stop. Every stop starts eastbound
+  // after the ring reset, and the directed scenarios let only their tie
+  // pairs move it.
+  int priority_lane [SEGMENT_STOPS];
+
+  function automatic int unsigned send_from(int model_stop, int target);
+    logic [3:0]  source = model_id(model_stop);
+    int          lane   = lane_of(source, stop_id(target));
+    int unsigned uid    = reference.create(source, stop_id(target), 0);
+    reference.accept(uid);
+    ring_model.enqueue(model_stop, lane, reference.flit_of(uid, 0));
+    ring_model.enqueue(model_stop, lane, reference.flit_of(uid, 1));
+    return uid;
+  endfunction
+
+  function automatic int half_fate(int unsigned uid, int half, int index);
+    if (reference.arrival_count(uid, half) <= index) begin
+      return -1;
+    end
+    return reference.arrival_of(uid, half, index).ejected ? 1 : 0;
+  endfunction
+
+  function automatic longint arrival_cycle(int unsigned uid, int half, int index);
+    if (reference.arrival_count(uid, half) <= index) begin
+      return -1;
+    end
+    return reference.arrival_of(uid, half, index).cycle;
+  endfunction
+
+  task automatic wait_arrivals(int unsigned uid, int half, int count, string what);
+    longint start = now_cycle;
+    while (reference.arrival_count(uid, half) < count && now_cycle - start < 4 * LAP_CYCLES) begin
+      cycles(1);
+    end
+    if (reference.arrival_count(uid, half) < count) begin
+      fail($sformatf("%s: half %0d of packet %0d arrived %0d times, expected %0d", what, half, uid,
+                     reference.arrival_count(uid, half), count));
+    end
+  endtask
+
+  task automatic wait_packet(int unsigned uid, int count, string what);
+    wait_arrivals(uid, 0, count, what);
+    wait_arrivals(uid, 1, count, what);
+  endtask
+
+  function automatic void expect_fate(int unsigned uid, int half, int index, bit ejected, string what);
+    int seen = half_fate(uid, half, index);
+    string seen_name = (seen < 0) ? "missing" : ((seen == 1) ? "ejected" : "passed");
+    string want_name = ejected ? "ejected" : "passed";
+    if (seen != int'(ejected)) begin
+      fail($sformatf("%s: half %0d of packet %0d was %s at arrival %0d, expected %s", what, half, uid,
+                     seen_name, index + 1, want_name));
+    end
+  endfunction
+
+  task automatic read_counter(int stop, int kind, output logic [31:0] value);
+    logic [1:0] response;
+    read_register(counter_address(stop, kind), value, response);
+    if (response !== 2'b00) begin
+      fail($sformatf("counter %0d.%0d answered %b", stop, kind, response));
+    end
+  endtask
+
+  task automatic wait_used(int stop, int expected, string what);
+    logic [31:0] used;
+    logic [1:0]  response;
+    longint      start = now_cycle;
+    do begin
+      cycles(8);
+      read_register(12'(12'h020 + 4 * stop), used, response);
+    end while (int'(used) != expected && now_cycle - start < 600);
+    if (int'(used) != expected) begin
+      fail($sformatf("%s: CREDIT_USED of stop %0d is %0d, expected %0d", what, stop, used, expected));
+    end
+  endtask
+
+  task automatic wait_idle(string what);
+    longint start = now_cycle;
+    while (!idle() && now_cycle - start < 2000) begin
+      cycles(1);
+    end
+    if (!idle()) begin
+      fail($sformatf("%s: %0d packets still outstanding", what, reference.outstanding()));
+    end
+  endtask
+
+  // Four packets fill the egress FIFO of a stop whose agent is not ready,
+  // and later packets stay in its ejection buffer
+  task automatic fill_egress(int target, int model_stop, string what);
+    int unsigned uid;
+    ready_mode[target] = READY_NEVER;
+    for (int index = 0; index < 4; index++) begin
+      uid = send_from(model_stop, target);
+    end
+    wait_packet(uid, 1, what);
+    wait_used(target, 0, what);
+  endtask
+
+  // Cycles from putting a packet into model stop 11 or 0 to its first half
+  // in the target's input register, as the last pair measured them
+  longint travel [2];
+
+  task automatic meet(int target, string what, output int unsigned east_uid, output int unsigned west_uid);
+    longint east_time;
+    longint west_time;
+    send_pair(target, east_uid, west_uid, east_time, west_time);
+    wait_packet(east_uid, 1, what);
+    wait_packet(west_uid, 1, what);
+    if (arrival_cycle(east_uid, 0, 0) != arrival_cycle(west_uid, 0, 0)) begin
+      fail($sformatf("%s: the pair reached stop %0d in cycles %0d and %0d", what, target,
+                     arrival_cycle(east_uid, 0, 0), arrival_cycle(west_uid, 0, 0)));
+    end
+    travel[EAST] = arrival_cycle(east_uid, 0, 0) - east_time;
+    travel[WEST] = arrival_cycle(west_uid, 0, 0) - west_time;
+  endtask
+
+  // Where both are admitted, the lane with the priority wins both halves
+  // and the priority moves to the other lane
+  task automatic tie_pair(int target, string what, output int unsigned winner, output int unsigned loser);
+    int unsigned east_uid;
+    int unsigned west_uid;
+    int          winner_lane = priority_lane[target];
+    meet(target, what, east_uid, west_uid);
+    winner = (winner_lane == EAST) ? east_uid : west_uid;
+    loser  = (winner_lane == EAST) ? west_uid : east_uid;
+    expect_fate(winner, 0, 0, 1, {what, ", lane with priority"});
+    expect_fate(winner, 1, 0, 1, {what, ", lane with priority"});
+    expect_fate(loser, 0, 0, 0, {what, ", lane without priority"});
+    expect_fate(loser, 1, 0, 0, {what, ", lane without priority"});
+    priority_lane[target] = (winner_lane == EAST) ? WEST : EAST;
+  endtask
+
+  task automatic set_priority(int target, int lane);
+    int unsigned winner;
+    int unsigned loser;
+    if (priority_lane[target] != lane) begin
+      ready_mode[target] = READY_ALWAYS;
+      tie_pair(target, "priority move", winner, loser);
+      wait_idle("priority move");
+    end
+  endtask
+
+  // The pair's loser takes the reservation with its first half, and its
+  // second half, one cycle behind, must not take another. The loser comes
+  // back a lap later, finds free slots and is ejected by the ordinary rules,
+  // which ends the reservation. With a lead of zero or more the agent takes
+  // packets again that many cycles before the loser returns, so that a slot
+  // of the winner is set aside around the cycle of that eject. The pair
+  // starts in a cycle with the given clock_phase.
+  task automatic reservation_round(int target, int lead, int phase, string what);
+    int unsigned winner;
+    int unsigned loser;
+    longint      back;
+    logic [31:0] reservations_old;
+    logic [31:0] reservations_new;
+    read_counter(target, RESERVATIONS, reservations_old);
+    fill_egress(target, 2, what);
+    wait_phase(phase);
+    tie_pair(target, what, winner, loser);
+    back = arrival_cycle(loser, 0, 0) + LAP_CYCLES;
+    if (lead >= 0) begin
+      while (now_cycle < back - lead) begin
+        cycles(1);
+      end
+      ready_mode[target] = READY_ALWAYS;
+    end
+    wait_packet(loser, 2, what);
+    expect_fate(loser, 0, 1, 1, {what, ", reservation holder on its next arrival"});
+    expect_fate(loser, 1, 1, 1, what);
+    read_counter(target, RESERVATIONS, reservations_new);
+    if (reservations_new != reservations_old + 1) begin
+      fail($sformatf("%s: RESERVATIONS of stop %0d went from %0d to %0d, expected one more", what, target,
+                     reservations_old, reservations_new));
+    end
+    ready_mode[target] = READY_ALWAYS;
+    wait_idle(what);
+    wait_used(target, 0, what);
+  endtask
+
+  // A holder with its slot set aside arrives together with the second half
+  // of a packet on the other lane whose first half was ejected in the cycle
+  // before. The holder goes first. The packet at that place of the stream
+  // carries the holder's sequence number and half, so only the source
+  // tells them apart.
+  localparam int STREAM_PACKETS = 5;
+  localparam int STREAM_MATCH   = 2;
+
+  task automatic holder_order(int target, int holder_lane);
+    string       what = $sformatf("holder order at stop %0d, %s holder", target, lane_name(holder_lane));
+    int          stream_lane   = (holder_lane == WEST) ? EAST : WEST;
+    int          stream_source = (holder_lane == WEST) ? EAST_SOURCE : WEST_SOURCE;
+    int          holder_source = (holder_lane == WEST) ? WEST_SOURCE : EAST_SOURCE;
+    logic [3:0]  stream_id     = model_id(stream_source);
+    logic [3:0]  holder_id     = model_id(holder_source);
+    int          offset;
+    int unsigned uid;
+    int unsigned holder;
+    int unsigned winner;
+    int unsigned stream [STREAM_PACKETS];
+    longint      back;
+    longint      start;
+    logic [31:0] reservations_old;
+    logic [31:0] reservations_new;
+    set_priority(target, stream_lane);
+    ready_mode[target] = READY_ALWAYS;
+
+    // Line up the sequence numbers of both sources
+    offset = (reference.source_seq[holder_id][stop_id(target)] - reference.source_seq[stream_id][stop_id(target)]
+              - 1 - STREAM_MATCH + 3 * SEQ_MODULO / 2) % SEQ_MODULO - SEQ_MODULO / 2;
+    repeat ((offset > 0) ? offset : 0) begin
+      uid = send_from(stream_source, target);
+      cycles(4);
+    end
+    repeat ((offset < 0) ? -offset : 0) begin
+      uid = send_from(holder_source, target);
+      cycles(4);
+    end
+    wait_idle(what);
+
+    read_counter(target, RESERVATIONS, reservations_old);
+    tie_pair(target, what, winner, holder);
+    back = arrival_cycle(holder, 0, 0) + LAP_CYCLES;
+
+    // The stream's packet STREAM_MATCH sends its first half a cycle ahead of
+    // the holder and its second half with it
+    start = back - 1 - 2 * STREAM_MATCH - travel[stream_lane];
+    if (start <= now_cycle) begin
+      fail($sformatf("%s: the stream would have to start in cycle %0d, now %0d", what, start, now_cycle));
+    end
+    while (now_cycle < start) begin
+      cycles(1);
+    end
+    for (int index = 0; index < STREAM_PACKETS; index++) begin
+      stream[index] = send_from(stream_source, target);
+    end
+    wait_packet(holder, 2, what);
+    wait_packet(stream[STREAM_MATCH], 1, what);
+    if (arrival_cycle(stream[STREAM_MATCH], 0, 0) != back - 1 ||
+        arrival_cycle(stream[STREAM_MATCH], 1, 0) != back) begin
+      fail($sformatf("%s: the stream reached stop %0d in cycles %0d and %0d, the holder in %0d", what, target,
+                     arrival_cycle(stream[STREAM_MATCH], 0, 0), arrival_cycle(stream[STREAM_MATCH], 1, 0), back));
+    end
+    expect_fate(stream[STREAM_MATCH], 0, 0, 1, {what, ", first half ahead of the holder"});
+    expect_fate(holder, 0, 1, 1, {what, ", reservation holder on its next arrival"});
+    expect_fate(stream[STREAM_MATCH], 1, 0, 0, {what, ", second half beside the holder"});
+    expect_fate(holder, 1, 1, 1, what);
+    wait_arrivals(stream[STREAM_MATCH], 1, 2, what);
+    expect_fate(stream[STREAM_MATCH], 1, 1, 1, {what, ", second half a lap later"});
+    read_counter(target, RESERVATIONS, reservations_new);
+    if (reservations_new != reservations_old + 1) begin
+      fail($sformatf("%s: RESERVATIONS of stop %0d went from %0d to %0d, expected one more", what, target,
+                     reservations_old, reservations_new));
+    end
+    wait_idle(what);
+  endtask
+
+  // Both lanes bring an in-order flit at the lap limit to a stop whose
+  // buffer is full to CREDIT_LIMIT, so both pass and both claim in one
+  // cycle. The lane with the priority takes the reservation. One released
+  // packet then frees a slot for the holder and one general slot, and on
+  // the next arrival the holder is ejected while the other, admissible
+  // too, passes. Ten in-order packets fill the buffer to FULL_LIMIT.
+  localparam int FULL_LIMIT = 20;
+
+  task automatic two_claims(int target, int lane);
+    string       what = $sformatf("two claims at stop %0d, %s priority", target, lane_name(lane));
+    int unsigned uid;
+    int unsigned east_uid;
+    int unsigned west_uid;
+    int unsigned holder;
+    int unsigned other;
+    logic [31:0] reservations_old;
+    logic [31:0] reservations_new;
+    set_priority(target, lane);
+    write_register(12'h014, 32'(FULL_LIMIT));
+    fill_egress(target, 2, what);
+
+    // First packets of ten sources, one at a time so that no two meet
+    for (int model_stop = 1; model_stop <= 10; model_stop++) begin
+      uid = send_from(model_stop, target);
+      wait_packet(uid, 1, what);
+      expect_fate(uid, 0, 0, 1, {what, ", filling the buffer"});
+      expect_fate(uid, 1, 0, 1, {what, ", filling the buffer"});
+    end
+    wait_used(target, FULL_LIMIT, what);
+
+    read_counter(target, RESERVATIONS, reservations_old);
+    meet(target, what, east_uid, west_uid);
+    for (int half = 0; half < 2; half++) begin
+      expect_fate(east_uid, half, 0, 0, {what, ", full buffer"});
+      expect_fate(west_uid, half, 0, 0, {what, ", full buffer"});
+    end
+    holder = (lane == EAST) ? east_uid : west_uid;
+    other  = (lane == EAST) ? west_uid : east_uid;
+    ready_budget[target] = 1;
+    ready_mode[target]   = READY_COUNT;
+    read_counter(target, RESERVATIONS, reservations_new);
+    if (reservations_new != reservations_old + 1) begin
+      fail($sformatf("%s: RESERVATIONS of stop %0d went from %0d to %0d, expected one more", what, target,
+                     reservations_old, reservations_new));
+    end
+    wait_packet(holder, 2, what);
+    wait_packet(other, 2, what);
+    if (arrival_cycle(holder, 0, 1) != arrival_cycle(other, 0, 1)) begin
+      fail($sformatf("%s: the pair came back in cycles %0d and %0d", what, arrival_cycle(holder, 0, 1),
+                     arrival_cycle(other, 0, 1)));
+    end
+    expect_fate(holder, 0, 1, 1, {what, ", reservation holder on its next arrival"});
+    expect_fate(other, 0, 1, 0, {what, ", lane without priority beside the holder"});
+    expect_fate(holder, 1, 1, 1, {what, ", second half of the holder's packet"});
+    expect_fate(other, 1, 1, 0, {what, ", lane without priority"});
+
+    ready_mode[target] = READY_ALWAYS;
+    wait_idle(what);
+    write_register(12'h014, 32'd64);
+
+    // Neither cycle was a choice by priority, so the lane keeps it
+    ready_mode[target] = READY_ALWAYS;
+    tie_pair(target, {what, ", priority afterwards"}, east_uid, west_uid);
+    wait_idle(what);
+  endtask
+
+  // With CREDIT_LIMIT not above ADMIT_FLOOR only in-order flits are
+  // admitted. Each source in turn sends to every segment stop at once, so
+  // that no two flits meet at a stop. A model stop sends two packets back
+  // to back, and the second one arrives before the first can be released,
+  // so it passes once and is ejected a lap later. A packet between two
+  // stops of the segment is seen only if it passes.
+  task automatic in_order_admission();
+    string       what = "in-order admission";
+    int unsigned first  [SEGMENT_STOPS];
+    int unsigned second [SEGMENT_STOPS];
+    bit          from_model [SEGMENT_STOPS];
+    reference.log_arrivals = 1;
+    all_ready(READY_ALWAYS);
+    write_register(12'h010, 32'd62);
+    write_register(12'h014, 32'd62);
+    for (int step = 0; step < RING_STOPS; step++) begin
+      for (int target = 0; target < SEGMENT_STOPS; target++) begin
+        logic [3:0] source = ring_add(stop_id(target), step);
+        int         stop   = reference.segment_index(source);
+        from_model[target] = (stop < 0);
+        if (stop < 0) begin
+          int model_stop = (int'(source) - base_id - SEGMENT_STOPS + 2 * RING_STOPS) % RING_STOPS;
+          first[target]  = send_from(model_stop, target);
+          second[target] = send_from(model_stop, target);
+        end else begin
+          first[target] = reference.create(source, stop_id(target), 0);
+          offer_queue[stop].push_back(first[target]);
+        end
+      end
+      wait_idle(what);
+      for (int target = 0; target < SEGMENT_STOPS; target++) begin
+        string where = $sformatf("%s at stop %0d from ring ID %0d", what, target, ring_add(stop_id(target), step));
+        for (int half = 0; half < 2; half++) begin
+          if (from_model[target] || reference.arrival_count(first[target], half) > 0) begin
+            expect_fate(first[target], half, 0, 1, where);
+          end
+          if (from_model[target] &&
+              arrival_cycle(second[target], half, 0) - arrival_cycle(first[target], 1, 0) <= 3 + half) begin
+            expect_fate(second[target], half, 0, 0, {where, ", packet right behind"});
+            expect_fate(second[target], half, 1, 1, {where, ", packet right behind, a lap later"});
+          end
+        end
+      end
+    end
+    write_register(12'h010, 32'd17);
+    write_register(12'h014, 32'd64);
+    reference.log_arrivals = 0;
+  endtask
+
+  // Leads of 0 to 7 ring cycles set the winner's slot aside after, in and
+  // before the cycle of the holder's eject
+  localparam int RACE_LEAD_FIRST = 0;
+  localparam int RACE_LEAD_LAST  = 7;
+
+  task automatic protocol_scenarios(int target);
+    program_segment(1, 64, 17, 64);
+    reference.log_arrivals = 1;
+    for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+      priority_lane[stop] = EAST;
+    end
+
+    // Reservation ended by an ordinary eject, twice
+    reservation_round(target, -1, 0, "reservation end, first round");
+    reservation_round(target, -1, 0, "reservation end, second round");
+
+    // A slot of the winner freed around the cycle in which the holder is
+    // ejected by the ordinary rules
+    for (int lead = RACE_LEAD_FIRST; lead <= RACE_LEAD_LAST; lead++) begin
+      reservation_round(target, lead, lead % 2, $sformatf("set-aside race, lead %0d", lead));
+    end
+
+    // Holder against the packet lock, and two claims in one cycle, at
+    // every stop and on both lanes
+    for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+      holder_order(stop, WEST);
+      holder_order(stop, EAST);
+      two_claims(stop, (stop % 2 == 0) ? EAST : WEST);
+    end
+    reference.log_arrivals = 0;
+    program_segment(3, 64, 17, 64);
+  endtask
+
+  // ===========================================================================
   // Full ejection buffers, reservations and the lap limit
   // ===========================================================================
 
@@ -1934,6 +2402,10 @@ module updraft_ring_tb;
     logic [31:0] used;
     logic [1:0]  response;
     int          most [SEGMENT_STOPS];
+
+    // Directed cases first, while every stop's priority is known
+    protocol_scenarios(1);
+    in_order_admission();
 
     // Each stop in turn waits while the fifteen others send to it, and its
     // buffer fills to the limit. Seven sources fill it to the floor, then
@@ -2010,6 +2482,8 @@ module updraft_ring_tb;
   task automatic test_registers();
     logic [11:0] outside  [9] = '{12'h01C, 12'h030, 12'h0FC, 12'h118, 12'h11C, 12'h138, 12'h17C, 12'h180, 12'hFFC};
     logic [31:0] patterns [4] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
+    longint      first_accepted;
+    longint      first_delivered;
     logic [31:0] data;
     logic [1:0]  response;
     int unsigned write_index;
@@ -2054,6 +2528,22 @@ module updraft_ring_tb;
     check_register(12'h008);
     write_register(12'h00C, 32'h0000_0099, 4'b0001);
     check_register(12'h00C);
+
+    // Writes with every strobe low leave the register as it was. A counter
+    // is written only while it reads 0, since the map leaves open whether
+    // such a write clears it.
+    for (int address = 0; address <= 12'h014; address += 4) begin
+      write_register(12'(address), 32'hFFFF_FFFF, 4'b0000);
+      check_register(12'(address));
+    end
+    write_register(12'h018, 32'hFFFF_FFFF, 4'b0000);
+    write_register(12'h02C, 32'hFFFF_FFFF, 4'b0000);
+    write_register(12'h030, 32'hFFFF_FFFF, 4'b0000);
+    check_configuration();
+    for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+      write_register(counter_address(stop, stop), 32'hFFFF_FFFF, 4'b0000);
+      expect_register(counter_address(stop, stop), 32'd0, "counter after a write with no strobe");
+    end
 
     // Read-only registers ignore writes
     write_register(12'h018, 32'hFFFF_FFFF);
@@ -2122,8 +2612,74 @@ module updraft_ring_tb;
     expect_register(counter_address(0, PACKETS_IN), 32'd0, "PACKETS_IN after a write");
     write_register(counter_address(2, PACKETS_OUT), 32'd0);
     expect_register(counter_address(2, PACKETS_OUT), 32'd0, "PACKETS_OUT after a write");
+
+    // Counter writes in a steady stream of one packet an agent cycle, from
+    // stop 0 to stop 1
+    write_register(counter_address(0, PACKETS_IN), 32'd0);
+    write_register(counter_address(1, PACKETS_OUT), 32'd0);
+    first_accepted  = accepted_count[0];
+    first_delivered = delivered_count[1];
+    traffic(stop_id(0), 100, DEST_FIXED, stop_id(1));
+    counter_write_in_stream(0, PACKETS_IN, 0, first_accepted);
+    counter_write_in_stream(1, PACKETS_OUT, 1, first_delivered);
+    stop_traffic();
+    drain();
+    write_register(counter_address(0, PACKETS_IN), 32'd0);
+    write_register(counter_address(1, PACKETS_OUT), 32'd0);
     check_configuration();
     end_run();
+  endtask
+
+  // A read that meets the write returns the count before it, and after the
+  // stream the counter holds what came after the write. Only the events of
+  // the agent cycle in which the write meets them are lost, which is one
+  // event at this rate, whatever the delay from a port to its counter.
+  localparam int STREAM_WINDOW = 16;
+
+  task automatic counter_write_in_stream(int stop, int kind, bit delivery, longint first_count);
+    string       what = $sformatf("counter %0d.%0d written in a stream", stop, kind);
+    longint      total;
+    longint      meet_cycle;
+    int unsigned write_index;
+    int unsigned read_index;
+    logic [31:0] value_before;
+    logic [31:0] value_after;
+    logic [1:0]  response;
+    cycles(120);
+
+    // Read and write start in the same cycle
+    after_aclk();
+    void'(reference.write(counter_address(stop, kind), 32'hFFFF_FFFF, 4'hF));
+    read_index  = post_read(counter_address(stop, kind));
+    write_index = post_write(counter_address(stop, kind), 32'hFFFF_FFFF, 4'hF);
+    wait_write(write_index, response);
+    wait_read(read_index, value_before, response);
+    meet_cycle = write_accepted_at[write_index];
+    if (read_accepted_at[read_index] != meet_cycle) begin
+      fail($sformatf("%s: the read was taken in cycle %0d, the write in %0d", what,
+                     read_accepted_at[read_index], meet_cycle));
+    end
+    cycles(2 * STREAM_WINDOW + 40);
+    if (transfers_between(delivery, stop, meet_cycle - 2 * STREAM_WINDOW, meet_cycle + 2 * STREAM_WINDOW) !=
+        2 * STREAM_WINDOW + 1) begin
+      fail($sformatf("%s: the stream was not one packet an agent cycle around the write", what));
+    end
+
+    // Hold the stream so that the count can settle
+    source_remaining[stop_id(0)] = 0;
+    while (offer_queue[0].size() > 0 || drive_in_valid[0] || reference.outstanding() > 0) begin
+      cycles(1);
+    end
+    cycles(40);
+    total = (delivery ? delivered_count[stop] : accepted_count[stop]) - first_count;
+    read_counter(stop, kind, value_after);
+    $display("%s: %0d before the write, %0d after, %0d events", what, value_before, value_after, total);
+    if (longint'(value_before) + longint'(value_after) != total - 1) begin
+      fail($sformatf("%s: %0d before the write and %0d after it add up to %0d of %0d events, expected one lost",
+                     what, value_before, value_after, value_before + value_after, total));
+    end
+    reference.counter[stop][kind] = value_after;
+    source_remaining[stop_id(0)] = -1;
   endtask
 
   // ===========================================================================

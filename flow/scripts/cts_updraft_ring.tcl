@@ -30,16 +30,20 @@ file mkdir $reports
 # partitions' own crossing pairs add up to about 25 ps to the 71 ps between
 # the rclk and aclk aims. The segment's own crossing registers are set apart
 # and aimed near each other, rclk late and aclk early in its window. Every
-# pclk register crosses, so pclk sits at the early end of its window.
+# pclk register crosses, so pclk sits at the early end of its window. The
+# credit registers launch early into the partitions and stay within 70 ps of
+# the aclk crossing registers that they read.
 set aim [dict create \
   rclk           612 \
   rclk_crossing  645 \
+  rclk_credit    585 \
   aclk           683 \
   aclk_crossing  655 \
   pclk           685]
 
 set trunk_buffer BUFx12_ASAP7_75t_L
 set delay_buffer BUFx2_ASAP7_75t_L
+set sram_buffer  BUFx6f_ASAP7_75t_L
 
 # Insertion delay inside the partition, from its Liberty view: the middle of
 # the earliest and latest register behind each clock pin.
@@ -121,6 +125,42 @@ foreach stop [get_cells -filter "ref_name == ring_stop" *] {
   }
 }
 puts "crossing registers of the segment: [dict size $crossing]"
+
+# =============================================================================
+# Credit registers
+# =============================================================================
+
+# The credit-available registers close the one-cycle eject loop, and the
+# partition needs their value about 445 ps after its clock pin at the slow
+# corner. Placement left some of them a partition away from their pin, so
+# each register and the cells between it and its pin are moved under the pin.
+# They get a clock tap of their own, aimed a little early.
+set credit [dict create]
+foreach stop [get_cells -filter "ref_name == ring_stop" *] {
+  set stop_inst [$block findInst [get_full_name $stop]]
+  set below [expr {[[$stop_inst getBBox] yMin] - round(1.5 * $units)}]
+  foreach name {credit_any credit_inorder credit_resv_ready} {
+    set iterm [$stop_inst findITerm $name]
+    set x [[$iterm getBBox] xCenter]
+    set driver [[$iterm getNet] getFirstOutput]
+    while {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      $inst setLocation $x $below
+      $inst setPlacementStatus PLACED
+      set master [[$inst getMaster] getName]
+      if {[is_register $master]} {
+        dict set credit [get_full_name [get_cells [$inst getName]]] 1
+        break
+      }
+      if {![string match BUF* $master] && ![string match INV* $master]} {
+        break
+      }
+      set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    }
+  }
+}
+detailed_placement
+puts "credit registers moved under their pins: [dict size $credit]"
 
 # =============================================================================
 # Root
@@ -228,9 +268,10 @@ foreach {clock source_net row} [list rclk $rclk_root 0 aclk $aclk_root 1] {
 # =============================================================================
 
 # Each stop's clock pin has a tap buffer of its own at its trunk end. The
-# segment's own registers go to the trunk end nearest to them, on up to four
-# taps: registers clocked directly, clock gates, and the same two for the
-# crossing registers, so that each group can be balanced to its own aim.
+# segment's own registers go to the trunk end nearest to them, on up to five
+# taps: registers clocked directly, clock gates, the same two for the
+# crossing registers, and the credit registers, so that each group can be
+# balanced to its own aim.
 proc nearest_stop {x} {
   global stop_pin_x
   set best 0
@@ -273,6 +314,8 @@ foreach clock {rclk aclk} source [list $rclk_root $aclk_root] {
     }
     if {[string match ICG* $master]} {
       set kind [expr {[gate_crosses $inst] ? "crossing_gates" : "gates"}]
+    } elseif {[dict exists $credit [get_full_name [get_cells [$inst getName]]]]} {
+      set kind credit
     } else {
       set kind [expr {[dict exists $crossing [get_full_name [get_cells [$inst getName]]]] ? "crossing" : "registers"}]
     }
@@ -287,7 +330,8 @@ foreach clock {rclk aclk} source [list $rclk_root $aclk_root] {
       $iterm disconnect
       $iterm connect $tap
     }
-    lappend taps [list $tap [expr {[string match crossing* $kind] ? "${clock}_crossing" : $clock}]]
+    set suffix [dict get {registers "" gates "" crossing _crossing crossing_gates _crossing credit _credit} $kind]
+    lappend taps [list $tap $clock$suffix]
   }
 }
 
@@ -357,18 +401,28 @@ while {[llength $pending]} {
   }
 }
 
-foreach iterm $sram_pins {
-  set box [$iterm getBBox]
+# A register file's clock pins load about 50 fF, so each register file gets
+# a buffer of its own beside its pins, fed from a leaf that no other
+# register file uses.
+set used {}
+set index 0
+foreach {write_pin read_pin} $sram_pins {
+  set box [$write_pin getBBox]
   set best ""
   foreach leaf $leaves {
     lassign $leaf net leaf_x leaf_y
     set distance [expr {abs($leaf_x - [$box xCenter]) + abs($leaf_y - [$box yCenter])}]
-    if {$best eq "" || $distance < $best} {
+    if {$net ni $used && ($best eq "" || $distance < $best)} {
       set best $distance
       set chosen $net
     }
   }
-  $iterm connect $chosen
+  lappend used $chosen
+  set net [add_buffer clock_rclk_sram$index $sram_buffer \
+             [expr {double([$box xCenter]) / $units}] [expr {double([$box yCenter]) / $units}] $chosen]
+  $write_pin connect $net
+  $read_pin connect $net
+  incr index
 }
 
 # =============================================================================
@@ -582,13 +636,15 @@ dict for {clock values} $by_clock {
 # Database
 # =============================================================================
 
-# The trunks, taps and chains keep their cells through timing repair.
+# The trunks, taps and chains keep their cells through timing repair. Their
+# supply pins are connected first, since global_connect skips a cell that is
+# marked dont_touch.
+global_connect
 foreach inst [$block getInsts] {
   if {[string match clock_* [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
   }
 }
 check_placement -verbose
-global_connect
 write_db $::env(OUTPUT)
 report_clock_latency -clock {rclk aclk pclk} > $reports/cts_latency.rpt

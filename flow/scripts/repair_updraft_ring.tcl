@@ -1,40 +1,26 @@
 # =============================================================================
-# repair_updraft_ring.tcl : setup and hold repair of the segment after the tree
+# repair_updraft_ring.tcl : setup or hold repair of the segment at one corner
 # =============================================================================
 
-source $::env(FLOW_DIR)/updraft_ring/settings.tcl
-set platform_dir $::env(PLATFORM_DIR)
-source $platform_dir/liberty_suppressions.tcl
-
-# The fast RVT Liberty is a later release whose XOR, XNOR and half-adder arcs
-# differ from the slow one's, and OpenSTA warns for each of them.
+# Each pass loads one corner. With the slow and fast corners in one session,
+# the divided clocks got the slow corner's latency up to the divider at the
+# fast corner too, and hold repair chased misses of up to 121 ps that a
+# session with the fast corner alone puts at 57 ps.
 suppress_message STA 1111
-
-# =============================================================================
-# Slow and fast corners
-# =============================================================================
-
-define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
-  foreach vt {LVT RVT SLVT} {
-    foreach group [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
-                        OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
-                        SEQ_${vt}_${tag}_nldm_220123.lib] {
-      read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_$group
-    }
-  }
-  read_liberty -corner $corner $platform_dir/lib/NLDM/fakeregfile_64x64.lib
-  read_liberty -corner $corner $::env(STOP_VIEWS)/ring_stop_$corner.lib
-}
+source $::env(FLOW_DIR)/updraft_ring/settings.tcl
+source $::env(FLOW_DIR)/scripts/libraries.tcl
 
 read_db $::env(INPUT)
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 
-# The port budgets count from the mean clock arrival of the built tree.
+# The port budgets count from the mean clock arrival of the built tree, which
+# the SDC measures when it is read. Read before the parasitics, it took a
+# register 60 ps later than the mean as its reference.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
@@ -45,26 +31,38 @@ unset_dont_use {HB1xp67_ASAP7_75t_*}
 # scan_en is left free, so that the scan shift paths get hold repair too.
 unset_case_analysis [get_ports scan_en]
 
+proc report_slack {stage} {
+  global corner
+  puts [format "%s %-5s setup WNS %7.1f ps TNS %9.1f ps, hold WNS %7.1f ps TNS %9.1f ps" $stage $corner \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+}
+
+report_slack before
+
 # =============================================================================
 # Repair
 # =============================================================================
 
-estimate_parasitics -placement
-repair_design
-
-# A hold buffer ahead of a tight setup path can break it, so setup is
-# repaired after each hold pass.
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 5 -max_buffer_percent 50 -verbose
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 5 -max_buffer_percent 50 -verbose
+# At the slow corner setup comes first, then the slow corner's own hold
+# misses, then setup again without taking out the new hold buffers. The fast
+# pass mends hold alone, and the slow pass that follows it restores setup.
+switch $::env(PASS) {
+  setup {
+    repair_design
+    repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 20 -verbose
+    repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -verbose
+  }
+  hold {
+    repair_timing -hold -hold_margin 8 -max_buffer_percent 50 -verbose
+  }
+}
 
 # =============================================================================
 # Legalization
 # =============================================================================
 
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 write_db $::env(OUTPUT)
@@ -74,19 +72,13 @@ write_db $::env(OUTPUT)
 # =============================================================================
 
 estimate_parasitics -placement
+report_slack after
 set reports $::env(BUILD)/reports
 file mkdir $reports
+set name $::env(PASS)_$corner
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
-  -fields {fanout capacitance slew} -digits 1 > $reports/cts_setup.rpt
+  -fields {fanout capacitance slew} -digits 1 > $reports/repair_${name}_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
-  -digits 1 > $reports/cts_hold.rpt
-foreach corner {slow fast} {
-  set scene [sta::find_scene $corner]
-  puts [format "%-5s setup WNS %7.1f ps TNS %9.1f ps, hold WNS %7.1f ps TNS %9.1f ps" $corner \
-    [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
-    [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
-    [expr {1e12 * [sta::worst_slack_scene $scene min]}] \
-    [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
+  -digits 1 > $reports/repair_${name}_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/repair_${name}_electrical.rpt
 report_design_area

@@ -1,0 +1,98 @@
+# =============================================================================
+# post_route_updraft_ring.tcl : repair of the routed segment on extracted RC
+# =============================================================================
+
+# Each repair pass loads one corner and the routed SPEF, and legalizes its
+# changes without routing them. The last pass routes every signal net again
+# from new guides.
+suppress_message STA 1111
+source $::env(FLOW_DIR)/updraft_ring/settings.tcl
+source $::env(FLOW_DIR)/scripts/libraries.tcl
+
+read_db $::env(INPUT)
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+unset_dont_use {HB1xp67_ASAP7_75t_*}
+
+set pass $::env(PASS)
+set block [ord::get_db_block]
+set reports $::env(BUILD)/reports
+file mkdir $reports
+
+proc report_slack {stage} {
+  global corner
+  puts [format "%s %-5s setup WNS %7.1f ps TNS %9.1f ps, hold WNS %7.1f ps TNS %9.1f ps" $stage $corner \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+}
+
+# =============================================================================
+# Repair
+# =============================================================================
+
+if {$pass ne "route"} {
+  read_spef $::env(SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+
+  # scan_en is left free in the hold pass alone, so that the shift paths get
+  # hold repair. In the setup passes it would make the scan inputs rclk paths,
+  # which the route stage's repair chased for 455 iterations at -73 ps.
+  if {$pass eq "hold"} {
+    unset_case_analysis [get_ports scan_en]
+  }
+  report_slack "extracted $pass"
+
+  # The incremental global route gives the changed nets their parasitics.
+  remove_fillers
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+  global_route -start_incremental
+  switch $pass {
+    setup {
+      repair_design
+      repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+      repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
+      repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -verbose
+    }
+    hold {
+      repair_timing -hold -hold_margin 8 -max_buffer_percent 20 -verbose
+    }
+  }
+  detailed_placement
+  global_route -end_incremental
+  report_slack "repaired $pass"
+  write_db $::env(OUTPUT)
+  exit
+}
+
+# =============================================================================
+# Detailed route
+# =============================================================================
+
+# Every signal wire is routed again from new guides, since an incremental
+# route of the changed nets stopped in the partition on a pin without access
+# point (DRT-1231).
+remove_fillers
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -congestion_report_file $reports/congestion_post_route.rpt
+detailed_route \
+  -output_drc $reports/post_route_drc.rpt \
+  -drc_report_iter_step 10 \
+  -verbose 1
+check_antennas -report_file $reports/antenna_post_route.rpt
+
+# =============================================================================
+# Fill
+# =============================================================================
+
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R
+                  FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+write_db $::env(OUTPUT)

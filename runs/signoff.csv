@@ -1,0 +1,28 @@
+name,figure,value
+ring_stop,bench_buffer_peak_slots,64
+ring_stop,bench_cycles,5829
+ring_stop,bench_first_edge_after_reset,4
+ring_stop,bench_held_flits,150
+ring_stop,bench_inject_burst_packets,5
+ring_stop,bench_inject_packets_per_kcycle,500
+ring_stop,bench_max_lap,0
+ring_stop,bench_reservation_chances,1323
+ring_stop,bench_sink_flits_per_kcycle,1000
+ring_stop,bench_split_packets,0
+ring_stop,bench_starved_inject_wait_cycles,50
+ring_stop,bench_throttled_queue_flits,38
+ring_stop,bench_workload_end_ns,4803
+ring_stop,bench_workload_start_ns,1248
+ring_stop,cell_area_um2,5515.56
+ring_stop,core_area_um2,10161.1
+ring_stop,die_area_um2,10628.8
+ring_stop,excepted_endpoints,16
+ring_stop,exceptions,6
+ring_stop,hold_slack_ns,0.001992
+ring_stop,max_delays_ns,0.8888
+ring_stop,period_ns,0.8888
+ring_stop,power_mw,16.6891
+ring_stop,setup_slack_ns,0.002039
+ring_stop,synth_cells,20742
+ring_stop,timed_endpoints,40140
+ring_stop,wire_length_um,307038
