@@ -358,3 +358,13 @@ that the design takes from them are these.
 - The reservation ends when its flit is ejected by any rule, and a slot set
   aside for it is then freed again.
 - A stop sends no claim while one is in flight.
+
+15 RTL freeze
+=============
+
+The RTL is frozen at commit ``cb63db5``, the last commit that changed
+``rtl/``. The layouts of both levels in the run records from R05 on are built
+from it. A later change to the RTL needs a reason from a report, a review
+finding or a failing test, and is recorded with that reason. The review
+finding DR-18 (unused tag entries) is left open under the freeze, because it
+costs area only.

@@ -14,7 +14,10 @@ and the two records that follow it. Their hold figure is the worst of every
 mode and corner, and their area is the routed cell area. R08's netlist could
 not be read by the checks that need it. R09 and R10, in *ring_stop: fifth
 and sixth sign-off runs*, add the ECO stage, and R10 is the stop's first
-SIGNOFF PASS.
+SIGNOFF PASS. R11 is the first routed segment, in *updraft_ring: clock tree
+and repair* and *updraft_ring: first routed segment*. Its figures are from
+the repair after routing (setup at SS, hold at FF, each in its own session),
+its DRC count is the router's, and its area is the placed cell area.
 
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============
 Run    Level         Stage         rclk WNS     TNS         Hold WNS    Overflow   DRC     Area (um2)
@@ -31,4 +34,5 @@ R07    ring_stop     sign-off      -67.0 ps     -226.6 ps   -1.6 ps     0       
 R08    ring_stop     sign-off      -4.8 ps      -6.7 ps     +2.0 ps     0          0       5,516
 R09    ring_stop     sign-off      -4.8 ps      -6.7 ps     +2.0 ps     0          0       5,516
 R10    ring_stop     sign-off      +2.0 ps      0           +2.0 ps     0          0       5,516
+R11    updraft_ring  routed        -38.6 ps     -350.7 ps   +8.0 ps     0          24      54,354
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============

@@ -6,6 +6,19 @@ set platform_dir $::env(PLATFORM_DIR)
 set build $::env(BUILD)
 read_db $::env(INPUT)
 
+# A Verilog netlist shares one name space between cells and nets. The clock
+# tree stage gave each delay buffer and its output net the same name, so
+# every net that is named like a cell takes a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "nets renamed apart from cells: $renamed"
+
 # =============================================================================
 # Database, DEF and netlist
 # =============================================================================
