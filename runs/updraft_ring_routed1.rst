@@ -85,3 +85,24 @@ put on ``scan_in`` with ``scan_en`` free.
 - Name the clock-tree stage's nets apart from its cells, and free
   ``scan_en`` in the hold passes only.
 - Clear the 24 spacing violations at ``u_stop1``'s west ring pins.
+
+5 Second run
+============
+
+The second run, on the renamed netlist, read it: equivalence, parasitics,
+gate-level simulation and power passed. At the end of the session it had
+reported these failures, and was still running the DRC deck:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.080559 ns, g_stop[3].u_reorder_table.search_seq[4] to _54951_/ENA;
+        387 of 24219 endpoints miss, by 12.81 ns in all
+   fail hold/func/FF: -0.013383 ns, u_stop1/eject_flit[85] to an SRAM's wdata_in[21]
+   fail hold/shift/SS: -0.15555 ns, scan_in[33] to u_power_sideband.occupancy[0]/SI
+   fail slew/func/SS: 592 pins over; worst u_configuration_reset_sync.stage[0]/D 44.64 ns
+   fail constant_output: 16 constant outputs not listed under [[allow]]
+   fail unlisted/func: 64 crossings with no [[crossing]] entry (scan_in, scan_out)
+
+The 44.6 ns slew at the configuration reset synchronizer points to an
+undriven or unbuffered net there, which the repair passes did not see. It
+was not read further in this session.
