@@ -19,7 +19,7 @@ typical-only model, so every figure through an SRAM is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | `ring_stop`: **SIGNOFF PASS** (26 checks). `updraft_ring`: not signed off; the first run could not read the netlist (cell and net of one name), slack, electrical and routing failed, and the rerun after the fix is not judged | R10, R11 |
+| Sign-off | SIGNOFF PASS at both levels | `ring_stop`: **SIGNOFF PASS** (26 checks). `updraft_ring`: not signed off; after the net rename its second run passed equivalence, parasitics, gate-level simulation and power, and failed slack (setup -80.6 ps, hold -155.6 ps in shift), electrical (slew), structure, crossings and routing; DRC had not finished | R10, R11 |
 | Ring clock at SS, 0.63 V, 100 C | 888.8 ps | stop setup +2.0 ps; segment -38.6 ps after routing (ring inputs of stops 0 and 3); flat timing -259.6 ps on scan-input max-delay paths | R10, R11 |
 | Hold, every corner and mode | 0 ps | stop +2.0 ps (shift, FF); segment flat timing -86.4 ps (SS), -57.4 ps (FF) on the stop's rclk-to-aclk registers | R10, R11 |
 | Sink rate, sustained workload | at least 995 flits per 1000 ring cycles | 1000 at each of the four stops | bench `workload` |
