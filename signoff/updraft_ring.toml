@@ -84,6 +84,39 @@ modes     = ["func"]
 output_ns = [0.0, 0.311]
 
 # =============================================================================
+# Constant outputs and unread inputs
+# =============================================================================
+
+# Interface, section 7.1: a response is OKAY (2'b00) or SLVERR (2'b10), so
+# bit 0 of each response is always 0.
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, whose low bit is 0"
+
+# Bits 313 to 319 of a flit are its zero field, which the segment drives low
+# at both of its outgoing links.
+[[allow]]
+what   = "constant_output"
+names  = ["ring_east_out_flit[313]", "ring_east_out_flit[314]", "ring_east_out_flit[315]",
+          "ring_east_out_flit[316]", "ring_east_out_flit[317]", "ring_east_out_flit[318]",
+          "ring_east_out_flit[319]", "ring_west_out_flit[313]", "ring_west_out_flit[314]",
+          "ring_west_out_flit[315]", "ring_west_out_flit[316]", "ring_west_out_flit[317]",
+          "ring_west_out_flit[318]", "ring_west_out_flit[319]"]
+reason = "the zero field of a flit is driven low at the segment's outgoing links"
+
+# Interface, section 7.1: registers are word aligned and the two low address
+# bits are ignored; no register field lies above bit 15 (section 7.2).
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]",
+          "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]",
+          "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]",
+          "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]",
+          "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "the slave ignores the two low address bits, and no register has a field above bit 15"
+
+# =============================================================================
 # Crossings
 # =============================================================================
 
@@ -93,8 +126,21 @@ from   = ["rst_ring_n", "rst_agent_n", "rst_power_n"]
 modes  = ["func"]
 reason = "asynchronous reset inputs, each released through a two-stage reset synchronizer"
 
+# The scan ports carry no functional data: with scan_en low no flip-flop
+# selects its scan input, and scan_mode holds every scan_out at 0.
 [[crossing]]
 scheme = "static"
-from   = ["rst_ring_n", "rst_agent_n", "rst_power_n"]
-modes  = ["shift"]
-reason = "scan_mode holds every reset synchronizer released in shift mode"
+from   = ["scan_in"]
+to     = ["u_stop*.scan_in"]
+modes  = ["func"]
+reason = "scan_in is read only through scan inputs of flip-flops, which scan_en low leaves unselected in functional mode"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_stop*.scan_out"]
+to     = ["scan_out"]
+modes  = ["func"]
+reason = "each stop gates its scan_out with scan_mode, which holds it at 0 in functional mode"
+
+# Shift mode only shifts the scan chains, and the sign-off command searches
+# no crossing there, so the resets need no entry of that mode.
