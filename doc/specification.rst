@@ -368,3 +368,17 @@ from it. A later change to the RTL needs a reason from a report, a review
 finding or a failing test, and is recorded with that reason. The review
 finding DR-18 (unused tag entries) is left open under the freeze, because it
 costs area only.
+
+Changes after the freeze are listed in the table below.
+
+==========================  =============================================  ==========================================
+Unit                        Change                                         Reason
+==========================  =============================================  ==========================================
+``reorder_table``           ``first_slot`` and ``second_slot`` become      The sign-off command's RTL check of the
+                            packed arrays                                  segment (run R11) could not pair their
+                                                                           registers, which synthesis had mapped as
+                                                                           a memory of two 48-bit words
+``register_file``           The lap limit and tag wait are held in one     Synthesis merged the four equal copies,
+                            register each, which drives every stop         and the RTL check of R11 found 36 stop
+                                                                           inputs with no register of their own
+==========================  =============================================  ==========================================

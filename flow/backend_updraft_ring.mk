@@ -37,11 +37,11 @@ $(TOP_BUILD)/cts_tree.odb: $(TOP_BUILD)/cts.sha256
 	  || { tail -20 $(@D)/cts.log; exit 1; }
 
 $(TOP_BUILD)/repair.sha256: FORCE $(TOP_BUILD)/cts_tree.odb
-	$(call content_hash,$(TOP_BUILD)/cts_tree.odb $(TOP_SDC) $(STOP_LIBS_ALL) \
+	$(call content_hash,$(TOP_BUILD)/cts_tree.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(STOP_LIBS_ALL) \
 	  $(FLOW_DIR)/updraft_ring/settings.tcl $(FLOW_DIR)/scripts/repair_updraft_ring.tcl)
 
-# Setup at the slow corner, hold at the fast corner, then setup again at the
-# slow corner, each in a session of its own corner.
+# Setup at the slow corner, hold at the fast corner, shift-mode hold at both,
+# then setup again at the slow corner, each in a session of its own corner.
 TOP_CORNER_ENV = $(TOP_STAGE_ENV) CORNER=$(1) MACRO_LIBS='$(MACRO_LIB) $(STOP_VIEWS)/ring_stop_$(1).lib'
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/repair.sha256
@@ -51,7 +51,15 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/repair.sha256
 	$(call TOP_CORNER_ENV,fast) PASS=hold INPUT=$(@D)/repair_setup.odb OUTPUT=$(@D)/repair_hold.odb \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/repair_updraft_ring.tcl > $(@D)/repair_hold.log 2>&1 \
 	  || { tail -20 $(@D)/repair_hold.log; exit 1; }
-	$(call TOP_CORNER_ENV,slow) PASS=setup INPUT=$(@D)/repair_hold.odb OUTPUT=$@ \
+	$(call TOP_CORNER_ENV,slow) PASS=shift_hold SDC=$(TOP_SHIFT_SDC) INPUT=$(@D)/repair_hold.odb \
+	  OUTPUT=$(@D)/repair_shift_slow.odb \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/repair_updraft_ring.tcl > $(@D)/repair_shift_slow.log 2>&1 \
+	  || { tail -20 $(@D)/repair_shift_slow.log; exit 1; }
+	$(call TOP_CORNER_ENV,fast) PASS=shift_hold SDC=$(TOP_SHIFT_SDC) INPUT=$(@D)/repair_shift_slow.odb \
+	  OUTPUT=$(@D)/repair_shift_fast.odb \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/repair_updraft_ring.tcl > $(@D)/repair_shift_fast.log 2>&1 \
+	  || { tail -20 $(@D)/repair_shift_fast.log; exit 1; }
+	$(call TOP_CORNER_ENV,slow) PASS=setup INPUT=$(@D)/repair_shift_fast.odb OUTPUT=$@ \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/repair_updraft_ring.tcl > $(@D)/repair.log 2>&1 \
 	  || { tail -20 $(@D)/repair.log; exit 1; }
 
@@ -81,7 +89,7 @@ $(TOP_BUILD)/route.spef: $(TOP_BUILD)/route.odb
 # =============================================================================
 
 $(TOP_BUILD)/post_route.sha256: FORCE $(TOP_BUILD)/route.odb
-	$(call content_hash,$(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_SDC) $(STOP_LIBS_ALL) \
+	$(call content_hash,$(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_SDC) $(TOP_SHIFT_SDC) $(STOP_LIBS_ALL) \
 	  $(FLOW_DIR)/updraft_ring/settings.tcl $(FLOW_DIR)/scripts/post_route_updraft_ring.tcl)
 
 $(TOP_BUILD)/post_route.odb: $(TOP_BUILD)/post_route.sha256
@@ -93,7 +101,15 @@ $(TOP_BUILD)/post_route.odb: $(TOP_BUILD)/post_route.sha256
 	  OUTPUT=$(@D)/post_route_hold.odb \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/post_route_updraft_ring.tcl > $(@D)/post_route_hold.log 2>&1 \
 	  || { tail -20 $(@D)/post_route_hold.log; exit 1; }
-	$(call TOP_CORNER_ENV,slow) PASS=route INPUT=$(@D)/post_route_hold.odb OUTPUT=$@ \
+	$(call TOP_CORNER_ENV,slow) PASS=shift_hold SDC=$(TOP_SHIFT_SDC) INPUT=$(@D)/post_route_hold.odb \
+	  SPEF=$(TOP_BUILD)/route.spef OUTPUT=$(@D)/post_route_shift_slow.odb \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/post_route_updraft_ring.tcl > $(@D)/post_route_shift_slow.log 2>&1 \
+	  || { tail -20 $(@D)/post_route_shift_slow.log; exit 1; }
+	$(call TOP_CORNER_ENV,fast) PASS=shift_hold SDC=$(TOP_SHIFT_SDC) INPUT=$(@D)/post_route_shift_slow.odb \
+	  SPEF=$(TOP_BUILD)/route.spef OUTPUT=$(@D)/post_route_shift_fast.odb \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/post_route_updraft_ring.tcl > $(@D)/post_route_shift_fast.log 2>&1 \
+	  || { tail -20 $(@D)/post_route_shift_fast.log; exit 1; }
+	$(call TOP_CORNER_ENV,slow) PASS=route INPUT=$(@D)/post_route_shift_fast.odb OUTPUT=$@ \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/post_route_updraft_ring.tcl > $(@D)/post_route.log 2>&1 \
 	  || { tail -20 $(@D)/post_route.log; exit 1; }
 

@@ -82,6 +82,7 @@ foreach {check side} {setup max hold min} {
 # registers with the segment's own.
 set latency [dict create]
 set domain [dict create]
+set unreached {}
 foreach pin [all_registers -clock_pins -rise_clock [all_clocks]] {
   if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
     continue
@@ -98,8 +99,17 @@ foreach pin [all_registers -clock_pins -rise_clock [all_clocks]] {
   set name [get_full_name $pin]
   set late [get_property $pin arrival_max_rise]
   set early [get_property $pin arrival_min_rise]
-  dict set latency $name [expr {($late + $early) / 2.0}]
+
+  # A clock that the timer stops on the way leaves an infinite arrival.
+  if {[catch {expr {($late + $early) / 2.0}} value] || abs($value) > 1e6} {
+    lappend unreached $name
+    continue
+  }
+  dict set latency $name $value
   dict set domain $name [lindex $clocks 0]
+}
+if {[llength $unreached]} {
+  lappend failures [format "%d registers with no clock arrival, first %s" [llength $unreached] [lindex $unreached 0]]
 }
 
 # Slow-corner targets of the mean (ps) and the skew limits at every corner

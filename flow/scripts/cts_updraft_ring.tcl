@@ -26,20 +26,43 @@ file mkdir $reports
 
 # Mean insertion delay aimed at, from the rclk port at the slow corner (ps).
 # The specification's windows are 565 to 625 ps for rclk and 678 to 750 ps
-# for aclk and pclk, and a crossing pair may be 100 ps apart at most. The
-# partitions' own crossing pairs add up to about 25 ps to the 71 ps between
-# the rclk and aclk aims. The segment's own crossing registers are set apart
+# for aclk and pclk, and a crossing pair may be 100 ps apart at most. Inside
+# a partition the aclk tree is 10 ps shorter than the rclk tree, and its
+# crossing pairs add up to 21 ps to the 75 ps between its aclk and rclk
+# pins that these aims give. The segment's own crossing registers are set apart
 # and aimed near each other, rclk late and aclk early in its window. Every
 # pclk register crosses, so pclk sits at the early end of its window. The
 # credit registers launch early into the partitions and stay within 70 ps of
 # the aclk crossing registers that they read.
 set aim [dict create \
-  rclk           612 \
+  rclk           619 \
   rclk_crossing  645 \
   rclk_credit    585 \
-  aclk           683 \
+  aclk           684 \
   aclk_crossing  655 \
   pclk           685]
+
+# Routed arrival less the placement estimate that the points are balanced
+# on (ps), measured on the routed segment of run R11 at the slow corner. A
+# partition's figure is the mean of its registers in flat timing, against
+# its pin's estimate and the middle of its Liberty tree paths. Each point is
+# aimed early by its own figure, and a clock gate behind a tap by the tap's.
+set routed_shift [dict create \
+  u_stop0/rclk 24.6  u_stop1/rclk 21.2  u_stop2/rclk  7.3  u_stop3/rclk 15.7 \
+  u_stop0/aclk 46.2  u_stop1/aclk 37.2  u_stop2/aclk 10.1  u_stop3/aclk 14.8 \
+  clock_rclk_registers0/A 18.2 clock_rclk_registers1/A 22.0 \
+  clock_rclk_registers2/A  7.5 clock_rclk_registers3/A  4.0 \
+  clock_rclk_crossing0/A  18.2 clock_rclk_crossing1/A  24.1 \
+  clock_rclk_crossing2/A   8.1 clock_rclk_crossing3/A   2.2 \
+  clock_rclk_credit0/A    17.0 clock_rclk_credit1/A    18.9 \
+  clock_rclk_credit2/A     0.0 clock_rclk_credit3/A     6.7 \
+  clock_rclk_gates0/A     14.6 clock_rclk_gates1/A     14.6 \
+  clock_rclk_gates2/A      0.3 clock_rclk_gates3/A      8.3 \
+  clock_rclk_crossing_gates0/A 19.5 clock_rclk_crossing_gates1/A 15.1 \
+  clock_rclk_crossing_gates2/A  1.7 clock_rclk_crossing_gates3/A  5.1 \
+  clock_aclk_registers1/A 25.7 clock_aclk_registers2/A  6.4 \
+  clock_aclk_crossing1/A  28.4 clock_aclk_crossing2/A   8.0 \
+  clock_aclk_gates1/A     27.9]
 
 set trunk_buffer BUFx12_ASAP7_75t_L
 set delay_buffer BUFx2_ASAP7_75t_L
@@ -161,6 +184,38 @@ foreach stop [get_cells -filter "ref_name == ring_stop" *] {
 }
 detailed_placement
 puts "credit registers moved under their pins: [dict size $credit]"
+
+# =============================================================================
+# Output port buffers
+# =============================================================================
+
+# The scan stage adds the scan_out gates of the segment's own chains after
+# buffer_ports has run, so each output that a gate drives gets a buffer at
+# its pin here.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set master [$driver getMaster]
+  if {[$master isBlock] || [regexp {^(BUF|TIE)} [$master getName]]} {
+    continue
+  }
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $port_buffer output_$name]
+  set output [odb::dbNet_create $block output_${name}_net]
+  $bterm connect $output
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  set pin [$bterm getBBox]
+  $buffer setLocation [expr {max([$core xMin], min([$core xMax] - 2 * $units, [$pin xMin]))}] \
+                      [expr {max([$core yMin], min([$core yMax] - 2 * $units, [$pin yMin]))}]
+  $buffer setPlacementStatus PLACED
+  puts "output buffer for [$bterm getName]"
+}
 
 # =============================================================================
 # Root
@@ -500,13 +555,21 @@ proc point_arrival {point} {
   return [expr {$total / [llength $pins] + $offset}]
 }
 
+proc aim_of {point} {
+  global aim routed_shift
+  lassign $point target loads
+  set label [get_full_name [lindex $loads 0]]
+  set shift [expr {[dict exists $routed_shift $label] ? [dict get $routed_shift $label] : 0.0}]
+  return [expr {[dict get $aim $target] - $shift}]
+}
+
 proc insert_chain {name count loads} {
   global delay_buffer units chain_buffers
   set box [[sta::sta_to_db_pin [lindex $loads 0]] getBBox]
   set location [list [expr {double([$box xCenter]) / $units}] [expr {double([$box yCenter]) / $units}]]
   for {set index 0} {$index < $count} {incr index} {
     insert_buffer -buffer_cell $delay_buffer -load_pins $loads -location $location \
-      -buffer_name ${name}_delay$chain_buffers -net_name ${name}_delay$chain_buffers
+      -buffer_name ${name}_delay$chain_buffers -net_name ${name}_delay${chain_buffers}_net
     incr chain_buffers
   }
 }
@@ -524,7 +587,7 @@ proc grow_chains {points rounds} {
     foreach point $points {
       lassign $point target loads
       set before [point_arrival $point]
-      set count [expr {int(floor(([dict get $aim $target] - $before) / $step + ($round == $rounds ? 0.5 : 0.0)))}]
+      set count [expr {int(floor(([aim_of $point] - $before) / $step + ($round == $rounds ? 0.5 : 0.0)))}]
       set count [expr {min($count, 30)}]
       if {$count > 0} {
         insert_chain clock_[lindex [split $target _] 0] $count $loads
@@ -553,7 +616,7 @@ proc grow_chains {points rounds} {
 set common ""
 foreach point $points {
   lassign $point target
-  set short [expr {[dict get $aim $target] - [point_arrival $point]}]
+  set short [expr {[aim_of $point] - [point_arrival $point]}]
   if {$common eq "" || $short < $common} {
     set common $short
   }
@@ -584,6 +647,8 @@ foreach tap $taps {
   if {![string match clock_*gates* [$net getName]]} {
     continue
   }
+  set tap_label "[[[$net getFirstOutput] getInst] getName]/A"
+  set tap_shift [expr {[dict exists $routed_shift $tap_label] ? [dict get $routed_shift $tap_label] : 0.0}]
   set pending [list $net]
   while {[llength $pending]} {
     set pending [lassign $pending current]
@@ -597,6 +662,7 @@ foreach tap $taps {
         set registers [registers_behind [[$inst findITerm GCLK] getNet]]
         if {[llength $registers]} {
           lappend gate_points [list $target [list [pin_of [$inst findITerm CLK]]] $registers 0.0]
+          dict set routed_shift "[$inst getName]/CLK" $tap_shift
         }
       } elseif {[string match BUF* $master]} {
         lappend pending [[$inst findITerm Y] getNet]
@@ -612,8 +678,8 @@ grow_chains $gate_points 3
 
 foreach point $points {
   lassign $point target loads pins offset
-  puts [format "%-14s %-36s %5d registers  mean %6.1f ps  aim %d ps" $target [get_full_name [lindex $loads 0]] \
-    [llength $pins] [point_arrival $point] [dict get $aim $target]]
+  puts [format "%-14s %-36s %5d registers  mean %6.1f ps  aim %5.1f ps" $target [get_full_name [lindex $loads 0]] \
+    [llength $pins] [point_arrival $point] [aim_of $point]]
 }
 
 set gate_means [lsort -real [lmap point $gate_points {point_arrival $point}]]

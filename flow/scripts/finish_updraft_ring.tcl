@@ -6,9 +6,8 @@ set platform_dir $::env(PLATFORM_DIR)
 set build $::env(BUILD)
 read_db $::env(INPUT)
 
-# A Verilog netlist shares one name space between cells and nets. The clock
-# tree stage gave each delay buffer and its output net the same name, so
-# every net that is named like a cell takes a suffix.
+# A Verilog netlist shares one name space between cells and nets, so any net
+# that is named like a cell takes a suffix.
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {

@@ -62,6 +62,24 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # =============================================================================
+# Tie cells
+# =============================================================================
+
+# Synthesis leaves one tie cell of each kind for the whole segment, and the
+# high one drove 1,293 pins at a slew of 44 ns. Each load gets its own.
+set ties [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^TIE(HI|LO)x} $master -> kind]} {
+    dict set ties $master [expr {$kind eq "HI" ? "H" : "L"}]
+  }
+}
+dict for {master port} $ties {
+  set library [get_name [get_property [lindex [get_lib_cells $master] 0] library]]
+  repair_tie_fanout $library/$master/$port
+}
+
+# =============================================================================
 # Pins
 # =============================================================================
 

@@ -34,7 +34,11 @@ add_pdn_connect -grid segment -layers {M6 M7}
 # =============================================================================
 
 # The M7 straps cross each stop and drop onto its M6 supply pins.
-define_pdn_grid -name stops -macro -cells ring_stop -voltage_domains CORE
+# The core straps stop a halo short of each stop. Ending at its edge, the M6
+# VSS strap and the ring wires that reach u_stop1's west pins on M4 broke
+# spacing at 24 places.
+define_pdn_grid -name stops -macro -cells ring_stop -voltage_domains CORE \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid stops -layers {M6 M7}
 
 # The M5 straps cross each register file and reach its M4 supply pins.

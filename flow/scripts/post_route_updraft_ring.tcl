@@ -42,6 +42,12 @@ if {$pass ne "route"} {
   if {$pass eq "hold"} {
     unset_case_analysis [get_ports scan_en]
   }
+
+  # In the shift pass scan_mode is left free, because OpenSTA passes no clock
+  # edge through a clock gate whose SE is held at 1.
+  if {$pass eq "shift_hold"} {
+    unset_case_analysis [get_ports scan_mode]
+  }
   report_slack "extracted $pass"
 
   # The incremental global route gives the changed nets their parasitics.
@@ -56,6 +62,9 @@ if {$pass ne "route"} {
       repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -verbose
     }
     hold {
+      repair_timing -hold -hold_margin 8 -max_buffer_percent 20 -verbose
+    }
+    shift_hold {
       repair_timing -hold -hold_margin 8 -max_buffer_percent 20 -verbose
     }
   }

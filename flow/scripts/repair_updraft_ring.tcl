@@ -28,8 +28,19 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # inputs need at every corner.
 unset_dont_use {HB1xp67_ASAP7_75t_*}
 
-# scan_en is left free, so that the scan shift paths get hold repair too.
-unset_case_analysis [get_ports scan_en]
+# scan_en is left free in the functional hold pass alone, so that the paths
+# along the chains get hold repair at the functional clocks' skew.
+if {$::env(PASS) eq "hold"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
+# With scan_mode held at 1, OpenSTA passes no clock edge through a clock
+# gate whose SE it drives, and leaves the registers of the divided clocks
+# untimed in shift mode. The shift passes leave it free, and scan_clk,
+# the only clock of that mode, still takes the clock mux.
+if {$::env(PASS) eq "shift_hold"} {
+  unset_case_analysis [get_ports scan_mode]
+}
 
 proc report_slack {stage} {
   global corner
@@ -45,7 +56,10 @@ report_slack before
 
 # At the slow corner setup comes first, then the slow corner's own hold
 # misses, then setup again without taking out the new hold buffers. The fast
-# pass mends hold alone, and the slow pass that follows it restores setup.
+# pass mends hold alone. The shift passes read the shift-mode SDC, in which
+# every input counts from the mean arrival of scan_clk, so inputs that reach
+# registers of the divided clocks need hold delay there. The slow pass that
+# follows restores setup.
 switch $::env(PASS) {
   setup {
     repair_design
@@ -55,6 +69,9 @@ switch $::env(PASS) {
   }
   hold {
     repair_timing -hold -hold_margin 8 -max_buffer_percent 50 -verbose
+  }
+  shift_hold {
+    repair_timing -hold -hold_margin 8 -max_buffer_percent 30 -verbose
   }
 }
 

@@ -41,7 +41,9 @@ estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
+if {$pass eq "hold"} {
+  unset_case_analysis [get_ports scan_en]
+}
 report_slack "global route $pass"
 
 # =============================================================================

@@ -149,27 +149,39 @@ module register_file
   assign write_admit_floor = write_valid & (write_address == ADDRESS_ADMIT_FLOOR);
   assign write_credit_limit = write_valid & (write_address == ADDRESS_CREDIT_LIMIT);
 
-  // Shared partition settings are held once per stop, each copy written
-  // together, so every partition input starts at a register of its own.
+  // The lap limit and tag wait are held once and drive every stop, since
+  // synthesis merges copies that are always written together.
+  logic [LAP_WIDTH-1:0] lap_limit_value;
+  logic [7:0]           tag_wait_value;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      lap_limit_value <= LAP_LIMIT_RESET;
+      tag_wait_value <= TAG_WAIT_RESET;
+    end else begin
+      if (write_lap_limit) begin
+        lap_limit_value <= lap_limit_written;
+      end
+      if (write_tag_wait) begin
+        tag_wait_value <= tag_wait_written;
+      end
+    end
+  end
+
   for (genvar stop = 0; stop < SEGMENT_STOPS; stop++) begin : g_config
+    assign lap_limit[stop] = lap_limit_value;
+    assign tag_wait[stop] = tag_wait_value;
+
     always_ff @(posedge clock) begin
       if (reset) begin
         stop_enable[stop] <= 1'b0;
         stop_id[stop] <= '0;
-        lap_limit[stop] <= LAP_LIMIT_RESET;
-        tag_wait[stop] <= TAG_WAIT_RESET;
       end else begin
         if (write_enable_register) begin
           stop_enable[stop] <= merged[stop];
         end
         if (write_id) begin
           stop_id[stop] <= merged[STOP_ID_WIDTH*stop +: STOP_ID_WIDTH];
-        end
-        if (write_lap_limit) begin
-          lap_limit[stop] <= lap_limit_written;
-        end
-        if (write_tag_wait) begin
-          tag_wait[stop] <= tag_wait_written;
         end
       end
     end

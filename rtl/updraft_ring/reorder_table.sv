@@ -39,8 +39,8 @@ module reorder_table
   logic [SEQ_WIDTH-1:0]  expected_seq [STOPS];
   logic [STOPS-1:0]      have_first;
   logic [STOPS-1:0]      have_second;
-  logic [SLOT_WIDTH-1:0] first_slot [STOPS];
-  logic [SLOT_WIDTH-1:0] second_slot [STOPS];
+  logic [STOPS-1:0][SLOT_WIDTH-1:0] first_slot;
+  logic [STOPS-1:0][SLOT_WIDTH-1:0] second_slot;
 
   for (genvar source = 0; source < STOPS; source++) begin : g_expected
     assign expected[SEQ_WIDTH*source +: SEQ_WIDTH] = expected_seq[source];
