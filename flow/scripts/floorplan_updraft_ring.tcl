@@ -79,6 +79,14 @@ dict for {master port} $ties {
   repair_tie_fanout $library/$master/$port
 }
 
+# The new ties sit on their loads, some of them over the register files, and
+# are left for global placement to place.
+foreach inst [$block getInsts] {
+  if {[regexp {^TIE(HI|LO)x} [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus NONE
+  }
+}
+
 # =============================================================================
 # Pins
 # =============================================================================

@@ -27,7 +27,7 @@ add_pdn_stripe -grid segment -layer M7 -width 0.544 -spacing 0.48  -pitch $grid_
 add_pdn_connect -grid segment -layers {M1 M2}
 add_pdn_connect -grid segment -layers {M2 M5}
 add_pdn_connect -grid segment -layers {M5 M6}
-add_pdn_connect -grid segment -layers {M6 M7}
+add_pdn_connect -grid segment -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # =============================================================================
 # Stops and register files
@@ -39,12 +39,17 @@ add_pdn_connect -grid segment -layers {M6 M7}
 # spacing at 24 places.
 define_pdn_grid -name stops -macro -cells ring_stop -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid stops -layers {M6 M7}
+add_pdn_connect -grid stops -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# The M5 straps cross each register file and reach its M4 supply pins.
+# Each register file draws its 2 mW through its M4 supply pins, whose middle
+# lay 2.9% below the supply with only the core's M5 straps every 5.4 um
+# above them. Its own M5 straps, one every 0.96 um and one over its middle,
+# join the pins to the core's M6 straps.
 define_pdn_grid -name register_files -macro -cells fakeregfile_64x64 -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.36 -pitch 0.96 -offset 0.34
 add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
 
 pdngen
 
