@@ -64,6 +64,12 @@ The shift-mode sessions stop on an empty clock list (a domain error at line
 3 Diagnosis
 ===========
 
+The flat-timing figures above and this diagnosis came from a netlist in
+which cells and nets shared names, which sta linked wrongly. They are
+superseded by the flat timing in *updraft_ring: first full sign-off run*,
+where aclk and pclk meet their windows and the stops' aclk pins are 95 to
+117 ps after their rclk pins. The text below is kept as it was written.
+
 Routing moved the balance that the clock-tree stage set on placement
 estimates. The partitions' rclk pins now arrive at 352 ps against an aim of
 390 ps, while the segment's own registers average 682 ps against 612 ps, so

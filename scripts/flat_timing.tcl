@@ -26,13 +26,30 @@ foreach name {TOP_NETLIST TOP_SPEF STOP_NETLIST STOP_SPEF} {
 # Libraries, netlists and parasitics
 # =============================================================================
 
+# The clock gate's CLK-to-GCLK arc is conditional on ENA or SE in the
+# platform's Liberty, and the timer stops the clock there when scan_mode holds
+# SE at 1, so that 34,428 registers had no clock arrival in shift mode. A
+# copy of each sequential library without that condition is read instead.
 set corner_tag [dict get {slow SS typical TT fast FF} $corner]
+file mkdir $reports/liberty
 foreach vt {LVT RVT SLVT} {
   foreach group [list AO_${vt}_${corner_tag}_nldm_211120.lib.gz INVBUF_${vt}_${corner_tag}_nldm_220122.lib.gz \
-                      OA_${vt}_${corner_tag}_nldm_211120.lib.gz SIMPLE_${vt}_${corner_tag}_nldm_211120.lib.gz \
-                      SEQ_${vt}_${corner_tag}_nldm_220123.lib] {
+                      OA_${vt}_${corner_tag}_nldm_211120.lib.gz SIMPLE_${vt}_${corner_tag}_nldm_211120.lib.gz] {
     read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_$group
   }
+  set name asap7sc7p5t_SEQ_${vt}_${corner_tag}_nldm_220123.lib
+  set channel [open $platform_dir/lib/NLDM/$name]
+  set text [read $channel]
+  close $channel
+  set count [regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text]
+  if {$count == 0} {
+    puts "flat_timing: FAIL, no clock gate condition found in $name"
+    exit 1
+  }
+  set channel [open $reports/liberty/$name w]
+  puts -nonewline $channel $text
+  close $channel
+  read_liberty $reports/liberty/$name
 }
 read_liberty $platform_dir/lib/NLDM/fakeregfile_64x64.lib
 
