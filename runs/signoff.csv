@@ -26,3 +26,26 @@ ring_stop,setup_slack_ns,0.002039
 ring_stop,synth_cells,20742
 ring_stop,timed_endpoints,40140
 ring_stop,wire_length_um,307038
+updraft_ring,bench_buffer_peak_slots,64
+updraft_ring,bench_cycles,5829
+updraft_ring,bench_first_edge_after_reset,4
+updraft_ring,bench_held_flits,150
+updraft_ring,bench_inject_burst_packets,5
+updraft_ring,bench_inject_packets_per_kcycle,500
+updraft_ring,bench_max_lap,0
+updraft_ring,bench_reservation_chances,1323
+updraft_ring,bench_sink_flits_per_kcycle,1000
+updraft_ring,bench_split_packets,0
+updraft_ring,bench_starved_inject_wait_cycles,50
+updraft_ring,bench_throttled_queue_flits,38
+updraft_ring,bench_workload_end_ns,4803
+updraft_ring,bench_workload_start_ns,1248
+updraft_ring,cell_area_um2,7088.61
+updraft_ring,core_area_um2,72009.5
+updraft_ring,die_area_um2,73594.6
+updraft_ring,hold_slack_ns,-0.155555
+updraft_ring,period_ns,0.8888
+updraft_ring,power_mw,186.581
+updraft_ring,setup_slack_ns,-0.080559
+updraft_ring,synth_cells,32852
+updraft_ring,wire_length_um,453721

@@ -5,6 +5,9 @@
 include = "signoff/updraft_ring.limits.toml"
 design  = "design.json"
 
+# The timing audit of the segment's 6,000 ports took over an hour a mode.
+patience = 6
+
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["rtl/macro/fakeregfile_64x64.sv"]
@@ -15,10 +18,11 @@ model = ["rtl/macro/fakeregfile_64x64.sv"]
 stop_views = "build/flow/ring_stop"
 
 [[macro]]
-name = "ring_stop"
-lef  = "$stop_views/ring_stop.lef"
-gds  = "build/flow/ring_stop/final.gds"
-lib  = { slow = "$stop_views/ring_stop_slow.lib", typical = "$stop_views/ring_stop_typical.lib", fast = "$stop_views/ring_stop_fast.lib" }
+name   = "ring_stop"
+lef    = "$stop_views/ring_stop.lef"
+gds    = "build/flow/ring_stop/final.gds"
+report = "build/backend/signoff_ring_stop/report.json"
+lib    = { slow = "$stop_views/ring_stop_slow.lib", typical = "$stop_views/ring_stop_typical.lib", fast = "$stop_views/ring_stop_fast.lib" }
 
 # =============================================================================
 # Layout
