@@ -114,14 +114,36 @@ $(TOP_BUILD)/post_route.odb: $(TOP_BUILD)/post_route.sha256
 	  || { tail -20 $(@D)/post_route.log; exit 1; }
 
 # =============================================================================
+# ECO on the routed database
+# =============================================================================
+
+# Threshold-voltage swaps on the paths that the new route left short, at the
+# slow corner, then taken back where the fast corner's hold needs it.
+$(TOP_BUILD)/eco.sha256: FORCE $(TOP_BUILD)/post_route.odb
+	$(call content_hash,$(TOP_BUILD)/post_route.odb $(TOP_SDC) $(STOP_LIBS_ALL) \
+	  $(FLOW_DIR)/scripts/extract.tcl $(FLOW_DIR)/scripts/eco_updraft_ring.tcl)
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sha256
+	$(TOP_STAGE_ENV) INPUT=$(TOP_BUILD)/post_route.odb OUTPUT=$(@D)/post_route.spef \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/extract.tcl > $(@D)/eco_extract.log 2>&1 \
+	  || { tail -20 $(@D)/eco_extract.log; exit 1; }
+	$(call TOP_CORNER_ENV,slow) PASS=swap INPUT=$(TOP_BUILD)/post_route.odb SPEF=$(@D)/post_route.spef \
+	  OUTPUT=$(@D)/eco_swap.odb \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/eco_updraft_ring.tcl > $(@D)/eco_swap.log 2>&1 \
+	  || { tail -20 $(@D)/eco_swap.log; exit 1; }
+	$(call TOP_CORNER_ENV,fast) PASS=check INPUT=$(@D)/eco_swap.odb SPEF=$(@D)/post_route.spef OUTPUT=$@ \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/eco_updraft_ring.tcl > $(@D)/eco_check.log 2>&1 \
+	  || { tail -20 $(@D)/eco_check.log; exit 1; }
+
+# =============================================================================
 # Final database, GDS and picture
 # =============================================================================
 
-$(TOP_BUILD)/finish.sha256: FORCE $(TOP_BUILD)/post_route.odb
-	$(call content_hash,$(TOP_BUILD)/post_route.odb $(FLOW_DIR)/scripts/finish_updraft_ring.tcl)
+$(TOP_BUILD)/finish.sha256: FORCE $(TOP_BUILD)/eco.odb
+	$(call content_hash,$(TOP_BUILD)/eco.odb $(FLOW_DIR)/scripts/finish_updraft_ring.tcl)
 
 $(TOP_FINAL) &: $(TOP_BUILD)/finish.sha256
-	$(TOP_STAGE_ENV) INPUT=$(TOP_BUILD)/post_route.odb \
+	$(TOP_STAGE_ENV) INPUT=$(TOP_BUILD)/eco.odb \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/finish_updraft_ring.tcl > $(@D)/finish.log 2>&1 \
 	  || { tail -20 $(@D)/finish.log; exit 1; }
 
@@ -201,12 +223,13 @@ updraft_ring-signoff: $(TOP_FINAL) $(TOP_BUILD)/final.gds
 # Targets
 # =============================================================================
 
-.PHONY: updraft_ring-cts updraft_ring-route updraft_ring-post-route updraft_ring-final updraft_ring-gds \
+.PHONY: updraft_ring-cts updraft_ring-route updraft_ring-post-route updraft_ring-eco updraft_ring-final updraft_ring-gds \
         updraft_ring-views updraft_ring-image updraft_ring-flat-timing updraft_ring-signoff
 
 updraft_ring-cts:    $(TOP_BUILD)/cts.odb
 updraft_ring-route:  $(TOP_BUILD)/route.odb
 updraft_ring-post-route: $(TOP_BUILD)/post_route.odb
+updraft_ring-eco:    $(TOP_BUILD)/eco.odb
 updraft_ring-final:  $(TOP_FINAL)
 updraft_ring-gds:    $(TOP_BUILD)/final.gds
 updraft_ring-views:  $(TOP_VIEWS)
