@@ -1,0 +1,74 @@
+=====================================
+ring_stop: the segment's aclk offset
+=====================================
+
+1 Run
+=====
+
+The segment brings aclk to each stop's aclk pin about 71 ps after rclk
+reaches its rclk pin at SS, because the divided clocks' mean insertion is
+aimed above rclk's. The stop was closed with both pins aligned, so flat
+timing of the segment shows hold misses on the stop's own rclk-to-aclk
+registers. In a separate checkout, the stop's functional SDC was given the
+offset and the stop rebuilt from synthesis at 4 threads:
+
+.. code-block:: text
+
+   set_clock_latency -source 71 [get_clocks aclk]
+
+The change is not in the project. Its results decide what the stop's
+constraints need before it is closed again.
+
+2 Effect of the latency
+=======================
+
+On the routed R10 stop at SS, the line moves every aclk edge by exactly
+71.0 ps and leaves rclk alone, as the paths in the table below show. The
+stop's Liberty view written with it is identical to the one written
+without it, so the segment does not count the offset twice.
+
+================================================  ===========  ===========
+Path                                              Before       After
+================================================  ===========  ===========
+rclk to aclk hold, ``u_egress.first_data[248]``   +27.2 ps     -43.8 ps
+aclk to rclk setup, ``u_ingress`` to queue        647.9 ps     576.9 ps
+``config_*`` input to queue clock-gate enables    +2.0 ps      -69.0 ps
+hold endpoints below 0 at SS, FF                  0, 0         2,162, 2,324
+================================================  ===========  ===========
+
+The port budgets that count from ``at_mean_arrival aclk`` move with the
+offset. Ports between aclk and aclk registers keep their slack, but the
+``config_*`` inputs, which reach rclk clock-gate enables, lose 71 ps.
+
+3 Rebuild
+=========
+
+The clock-tree stage inserted 4,713 hold buffers (2,249 without the offset)
+and the route stage 464 more, and the route was clean. Setup stayed at
+-65.3 ps after extraction, all of it on ``config_throttle`` into the west
+queue's clock-gate enables. The post-route stage then stopped in its first
+setup repair on a net of that path:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place1008/Y'
+                    and net 'net1008' ... found route to 1 pins, expected 6
+
+==============  =====================  =====================
+Stage           With offset, SS        Without (R10), SS
+==============  =====================  =====================
+clock tree      -62.8 / +8.5 ps        +4.4 / +9.9 ps
+route, routed   -65.3 / +1.8 ps        -4.3 / -2.8 ps
+cells, routed   31,521                 28,907
+==============  =====================  =====================
+
+4 Next
+======
+
+The budget of the ``config_*`` inputs (400 ps after the aclk mean) must be
+split again before the stop is closed with the offset. They are written
+only by the register file, a few cells from the stop's pins at the segment,
+so a smaller input delay there is the likely fix. The offset also differs
+by corner (about 54 ps at SS and 25 ps at FF between the segment's means),
+and one SDC value is strict at FF on rclk-to-aclk hold. Nothing of this run
+is in the stop's signed-off database.
