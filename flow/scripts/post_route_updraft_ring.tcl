@@ -47,6 +47,7 @@ if {$pass ne "route"} {
   # edge through a clock gate whose SE is held at 1.
   if {$pass eq "shift_hold"} {
     unset_case_analysis [get_ports scan_mode]
+    set_false_path -hold -from [get_ports rst_*]
   }
   report_slack "extracted $pass"
 
@@ -56,7 +57,11 @@ if {$pass ne "route"} {
   global_route -start_incremental
   switch $pass {
     setup {
+      # scan_en is free for the electrical repair, which skips a net under case
+      # analysis and left its 7,800 scan-enable pins at a slew of 169 ns.
+      unset_case_analysis [get_ports scan_en]
       repair_design
+      set_case_analysis 0 [get_ports scan_en]
       repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
       repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
       repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -verbose

@@ -40,6 +40,11 @@ if {$::env(PASS) eq "hold"} {
 # the only clock of that mode, still takes the clock mux.
 if {$::env(PASS) eq "shift_hold"} {
   unset_case_analysis [get_ports scan_mode]
+
+  # scan_mode holds every reset synchronizer released in shift mode, so the
+  # reset inputs take no hold delay there. With scan_mode free, the pass put
+  # eight delay cells on them that broke their functional maximum delay.
+  set_false_path -hold -from [get_ports rst_*]
 }
 
 proc report_slack {stage} {
@@ -62,7 +67,11 @@ report_slack before
 # follows restores setup.
 switch $::env(PASS) {
   setup {
+    # scan_en is free for the electrical repair, which skips a net under case
+    # analysis and left its 7,800 scan-enable pins at a slew of 169 ns.
+    unset_case_analysis [get_ports scan_en]
     repair_design
+    set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
     repair_timing -hold -hold_margin 5 -max_buffer_percent 20 -verbose
     repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -verbose

@@ -52,7 +52,11 @@ report_slack "global route $pass"
 
 switch $pass {
   setup {
+    # scan_en is free for the electrical repair, which skips a net under case
+    # analysis and left its 7,800 scan-enable pins at a slew of 169 ns.
+    unset_case_analysis [get_ports scan_en]
     repair_design
+    set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -setup_margin 10 -repair_tns 50 -verbose
     repair_timing -hold -hold_margin 5 -max_buffer_percent 20 -verbose
     repair_timing -setup -setup_margin 10 -repair_tns 50 -skip_buffer_removal -verbose
