@@ -17,7 +17,14 @@ and sixth sign-off runs*, add the ECO stage, and R10 is the stop's first
 SIGNOFF PASS. R11 is the first routed segment, in *updraft_ring: clock tree
 and repair* and *updraft_ring: first routed segment*. Its figures are from
 the repair after routing (setup at SS, hold at FF, each in its own session),
-its DRC count is the router's, and its area is the placed cell area.
+its DRC count is the router's, and its area is the placed cell area. The
+full sign-off run of R11 is in *updraft_ring: first full sign-off run*.
+R12, in *updraft_ring: second routed segment*, is the segment rebuilt from
+synthesis with those fixes. Its figures are the sign-off command's setup
+and hold at every corner and mode (recovery on the reset inputs aside,
+-191.0 ps), its DRC count is the router's, and its area is the routed cell
+area. The stop rebuilt with the segment's aclk offset is in *ring_stop:
+the segment's aclk offset* and has no row, since it did not finish.
 
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============
 Run    Level         Stage         rclk WNS     TNS         Hold WNS    Overflow   DRC     Area (um2)
@@ -35,4 +42,5 @@ R08    ring_stop     sign-off      -4.8 ps      -6.7 ps     +2.0 ps     0       
 R09    ring_stop     sign-off      -4.8 ps      -6.7 ps     +2.0 ps     0          0       5,516
 R10    ring_stop     sign-off      +2.0 ps      0           +2.0 ps     0          0       5,516
 R11    updraft_ring  routed        -38.6 ps     -350.7 ps   +8.0 ps     0          24      54,354
+R12    updraft_ring  sign-off      -68.2 ps     -549.9 ps   -26.8 ps    0          0       54,738
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============

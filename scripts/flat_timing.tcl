@@ -31,7 +31,7 @@ foreach name {TOP_NETLIST TOP_SPEF STOP_NETLIST STOP_SPEF} {
 # SE at 1, so that 34,428 registers had no clock arrival in shift mode. A
 # copy of each sequential library without that condition is read instead.
 set corner_tag [dict get {slow SS typical TT fast FF} $corner]
-file mkdir $reports/liberty
+file mkdir $reports/liberty_${mode}_$corner
 foreach vt {LVT RVT SLVT} {
   foreach group [list AO_${vt}_${corner_tag}_nldm_211120.lib.gz INVBUF_${vt}_${corner_tag}_nldm_220122.lib.gz \
                       OA_${vt}_${corner_tag}_nldm_211120.lib.gz SIMPLE_${vt}_${corner_tag}_nldm_211120.lib.gz] {
@@ -46,10 +46,10 @@ foreach vt {LVT RVT SLVT} {
     puts "flat_timing: FAIL, no clock gate condition found in $name"
     exit 1
   }
-  set channel [open $reports/liberty/$name w]
+  set channel [open $reports/liberty_${mode}_$corner/$name w]
   puts -nonewline $channel $text
   close $channel
-  read_liberty $reports/liberty/$name
+  read_liberty $reports/liberty_${mode}_$corner/$name
 }
 read_liberty $platform_dir/lib/NLDM/fakeregfile_64x64.lib
 
