@@ -45,12 +45,17 @@ with channels of 8.57 to 8.71 um (``scripts/check_layout.tcl``).
 ==========
 
 The sign-off command ran in two parts side by side, the timing checks in
-one and the others in the other, on the R12 layout.
+one and the others in the other, on the R12 layout. Size, design, bench,
+coverage, placement, macros, power, mutants, corners, parasitics and goals
+passed as well. The timing audit behind the sdc, clocks, constrained and
+exceptions checks had not reported when this record was written; in R11
+it ran past the hour that the sign-off command then allowed.
 
 ==============  ========  ================================================================
 Check           Verdict   Figure or first failure
 ==============  ========  ================================================================
 routing         pass      0 router violations (the pending row of R11 was still listed)
+drc             pass      149 of 744 windows, no marker outside the stock blocks' rules
 lvs, grid       pass
 structure       pass
 crossings       pass
