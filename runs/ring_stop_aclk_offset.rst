@@ -62,13 +62,35 @@ route, routed   -65.3 / +1.8 ps        -4.3 / -2.8 ps
 cells, routed   31,521                 28,907
 ==============  =====================  =====================
 
-4 Next
+4 Second rebuild
+================
+
+The same checkout was rebuilt at 6 threads with the ``config_*`` input
+delay at 300 ps instead of 400 ps. It closed through the ECO stage with 6
+swaps, and a full ``signoff run`` of it gave:
+
+.. code-block:: text
+
+   routed slow  setup WNS    -1.8 ps, hold WNS    23.7 ps (before the swaps)
+   routed fast  setup WNS   180.8 ps, hold WNS     7.4 ps
+   fail hold/shift/SS: -0.035674 ns, config_stop_id[3] to u_queue_east.g_entry[2].entry[295]/D;
+        30 of 18514 endpoints miss
+   fail no_help/func: aclk: a source latency on a generated clock replaces the measured one
+   fail input_delay/func: config_enable, config_lap_limit[0] ... : [0, 0.3] ns against the
+        mean clock arrival at SS (min at most 0, max at least 0.4)
+   SIGNOFF FAIL ring_stop: 23 passed; failed: slack, electrical, sdc, record
+
+Its layout sits at 56% (5,725 um2), above the partition's 54%. The
+sign-off command refuses both changes: a source latency on a generated
+clock, and a ``config_*`` budget under the 400 ps of the locked limits.
+
+5 Next
 ======
 
-The budget of the ``config_*`` inputs (400 ps after the aclk mean) must be
-split again before the stop is closed with the offset. They are written
-only by the register file, a few cells from the stop's pins at the segment,
-so a smaller input delay there is the likely fix. The offset also differs
+The offset must reach the stop's repair in another form than a source
+latency on aclk, and the ``config_*`` paths into the rclk clock-gate
+enables must meet the 400 ps budget with it, for example by a register on
+rclk behind those inputs, which is an RTL change. The offset also differs
 by corner (about 54 ps at SS and 25 ps at FF between the segment's means),
 and one SDC value is strict at FF on rclk-to-aclk hold. Nothing of this run
 is in the stop's signed-off database.
