@@ -54,9 +54,10 @@ Open: the segment's sign-off, with each miss and its figure in
 `signoff/pending` and the causes in *updraft_ring: second routed segment*.
 The flow fixes for the reset inputs and the scan-enable net are in the
 scripts (commit after `c8c9dbc`) and have not been run. The stop must be
-closed again with the segment's aclk offset in its constraints, for which
-the `config_*` input budget has to be split anew (*ring_stop: the segment's
-aclk offset*). The segment's supply feed assumes the chip's M8 straps cross
+closed again with the segment's aclk offset. A trial rebuild with the
+offset as a source latency closed its timing, but the sign-off command
+refuses that form and a `config_*` budget under its locked 400 ps
+(*ring_stop: the segment's aclk offset*). The segment's supply feed assumes the chip's M8 straps cross
 its M7 straps every 10.8 um (`scripts/power_sources.py`), an integration
 requirement of the hand-off.
 
