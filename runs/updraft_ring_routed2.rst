@@ -47,9 +47,10 @@ with channels of 8.57 to 8.71 um (``scripts/check_layout.tcl``).
 The sign-off command ran in two parts side by side, the timing checks in
 one and the others in the other, on the R12 layout. Size, design, bench,
 coverage, placement, macros, power, mutants, corners, parasitics and goals
-passed as well. The timing audit behind the sdc, clocks, constrained and
-exceptions checks had not reported when this record was written; in R11
-it ran past the hour that the sign-off command then allowed.
+passed as well. The timing audit took 87 minutes; sdc, clocks and
+exceptions passed, and constrained failed on the 32 scan_out ports that
+the stops drive, which the stops' timing views (written in functional
+mode) leave without an arc.
 
 ==============  ========  ================================================================
 Check           Verdict   Figure or first failure

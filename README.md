@@ -20,7 +20,7 @@ every figure through an SRAM is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | `ring_stop`: **SIGNOFF PASS** (26 checks). `updraft_ring`: not signed off; R12 passes DRC, LVS, routing, grid, structure, crossings, equivalence, gate-level simulation, power, levels and mutants, and fails slack, electrical, IR and the RTL check; the timing audit (sdc, clocks, constrained, exceptions) had not reported when this was written | R10, R12 |
+| Sign-off | SIGNOFF PASS at both levels | `ring_stop`: **SIGNOFF PASS** (26 checks). `updraft_ring`: not signed off; R12 passes DRC, LVS, routing, grid, structure, crossings, equivalence, gate-level simulation, power, levels, mutants, sdc, clocks and exceptions, and fails slack, electrical, IR, constrained (32 scan_out ports) and the RTL check | R10, R12 |
 | Ring clock at SS, 0.63 V, 100 C | 888.8 ps | stop setup +2.0 ps; segment -68.2 ps on `scan_in` maximum-delay paths, -191.0 ps recovery on the reset inputs | R10, R12 |
 | Hold, every corner and mode | 0 ps | stop +2.0 ps (shift, FF); segment -26.8 ps (func FF, SRAM write data), shift -3.7 ps (SS); flat timing -68.6 ps (SS) on the stop's rclk-to-aclk registers | R10, R12 |
 | Sink rate, sustained workload | at least 995 flits per 1000 ring cycles | 1000 at each of the four stops | bench `workload` |
