@@ -381,4 +381,13 @@ Unit                        Change                                         Reaso
 ``register_file``           The lap limit and tag wait are held in one     Synthesis merged the four equal copies,
                             register each, which drives every stop         and the RTL check of R11 found 36 stop
                                                                            inputs with no register of their own
+``slot_manager``            Bit 0 of the allocation is bit 0 of the free   Synthesis merged the two registers, whose
+                            map, not a register of its own                 next states are equal, and the RTL check
+                                                                           of R12 could not pair either, which left
+                                                                           579 registers unproved
+``updraft_ring``            The stops' ``scan_out`` bits leave through a   The constrained check of R12 found the 32
+                            gate on ``scan_mode``, as the top's own do     ports unconstrained in both modes; the
+                                                                           stops' views now carry the shift arcs,
+                                                                           and the gate keeps the ports constant in
+                                                                           functional mode
 ==========================  =============================================  ==========================================

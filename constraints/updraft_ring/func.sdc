@@ -102,15 +102,17 @@ set_output_delay {*}$power -min 0    [get_ports power_occupancy*]
 
 # The resets reach only the clears of the reset synchronizers, and scan_in only
 # scan inputs, which are ignored while scan_en is low. Each is bounded to one
-# ring cycle as an asynchronous input. The zero input delay only gives the
-# port a clock.
+# ring cycle from the port as an asynchronous input. The zero input delay only
+# gives the port a clock, at the clock's source rather than at the mean
+# register arrival, so that the bound is the port's own path and not one ring
+# cycle less the tree's insertion delay.
 set asynchronous [get_ports {rst_ring_n rst_agent_n rst_power_n scan_in*}]
-set_input_delay  {*}$ring 0 $asynchronous
+set_input_delay  -clock rclk 0 $asynchronous
 set_max_delay    888.8 -ignore_clock_latency -from $asynchronous
 set_false_path   -hold -from $asynchronous
 
-# scan_out is held at 0 in this mode by the gates in the stops and at the
-# top, but the stops' timing views keep the arc from the last chain flop. It
-# takes the budget of the ring links.
+# scan_out is held at 0 in this mode by a gate on scan_mode at the top for
+# every chain, the stops' too, whose timing views keep the arc from the last
+# chain flop for shift. It takes the budget of the ring links.
 set_output_delay {*}$ring -max 311 [get_ports scan_out*]
 set_output_delay {*}$ring -min 0   [get_ports scan_out*]

@@ -12,9 +12,10 @@ read_db $::env(INPUT)
 read_sdc $::env(SDC)
 
 # The scan controls are freed, so that the model also carries the shift arcs
-# that the segment times in its shift mode.
+# that the segment times in its shift mode, and scan_in keeps its hold check.
 unset_case_analysis [get_ports scan_mode]
 unset_case_analysis [get_ports scan_en]
+unset_path_exceptions -hold -from [get_ports scan_in*]
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement
 

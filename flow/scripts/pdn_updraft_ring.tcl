@@ -22,7 +22,12 @@ define_pdn_grid -name segment -voltage_domains CORE -pins $grid_top_layer
 add_pdn_stripe -grid segment -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid segment -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid segment -layer M5 -width 0.12  -spacing 0.072 -pitch $grid_strap_pitch -offset 0.3
-add_pdn_stripe -grid segment -layer M6 -width 0.288 -spacing 0.096 -pitch $grid_strap_pitch -offset 0.513
+# The M6 pairs are set so that one lies in the port strip above the stops
+# (centres 116.80 and 117.18 um), where the strip's M5 straps end on it and
+# it meets every M7 strap. At an offset of 0.513 no M6 strap reached the
+# strip, whose rails were fed only from the channels between the stops, and
+# VSS dropped 3.35% above the middle of a stop (run R12).
+add_pdn_stripe -grid segment -layer M6 -width 0.288 -spacing 0.096 -pitch $grid_strap_pitch -offset 2.32
 add_pdn_stripe -grid segment -layer M7 -width 0.544 -spacing 0.48  -pitch $grid_join_pitch -offset 2.0
 add_pdn_connect -grid segment -layers {M1 M2}
 add_pdn_connect -grid segment -layers {M2 M5}

@@ -15,6 +15,14 @@ read_spef $::env(SPEF)
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# The segment times the stop through these views in both of its modes. The
+# scan controls are freed, so that the models also carry the shift arcs: from
+# each chain's last flip-flop to scan_out, and the setup and hold of scan_in,
+# whose functional-mode hold exception is taken back here.
+unset_case_analysis [get_ports scan_mode]
+unset_case_analysis [get_ports scan_en]
+unset_path_exceptions -hold -from [get_ports scan_in*]
+
 write_timing_model -library_name ring_stop_$corner $::env(BUILD)/ring_stop_$corner.lib
 
 if {$corner eq "slow"} {

@@ -95,6 +95,7 @@ module slot_manager
 
   logic [SLOTS-1:0]      free_map;
   logic [SLOTS-1:0]      allocation;
+  logic [SLOTS-1:1]      allocation_upper;
   logic [SLOT_WIDTH-1:0] allocation_index;
   logic [SLOTS-1:0]      released;
   logic [SLOTS-1:0]      returned;
@@ -107,6 +108,10 @@ module slot_manager
 
   assign released = release_to_pool ? (SLOTS'(1) << freed_slot) : '0;
   assign returned = cancel_to_pool ? (SLOTS'(1) << reserved_slot) : '0;
+
+  // Bit 0 of the lowest free slot is bit 0 of the map itself, so it is not
+  // held in a register of its own.
+  assign allocation = {allocation_upper, free_map[0]};
 
   assign free_map_kept  = free_map | released | returned;
   assign free_map_taken = (free_map & ~allocation) | released | returned;
@@ -128,15 +133,15 @@ module slot_manager
   always_ff @(posedge clock) begin
     if (reset) begin
       free_map         <= '1;
-      allocation       <= SLOTS'(1);
+      allocation_upper <= '0;
       allocation_index <= '0;
     end else if (eject_take) begin
       free_map         <= free_map_taken;
-      allocation       <= lowest_taken;
+      allocation_upper <= lowest_taken[SLOTS-1:1];
       allocation_index <= index_taken;
     end else begin
       free_map         <= free_map_kept;
-      allocation       <= lowest_kept;
+      allocation_upper <= lowest_kept[SLOTS-1:1];
       allocation_index <= index_kept;
     end
   end

@@ -185,6 +185,9 @@ module updraft_ring
   // Stop boundary signals
   // ===========================================================================
 
+  // Scan outputs of the stops' chains, eight a stop
+  logic [8*SEGMENT_STOPS-1:0] stop_scan_out;
+
   // Ring links (east_link[N] enters stop N, west_link[N] leaves stop N)
   logic                  east_link_valid [SEGMENT_STOPS+1];
   logic [FLIT_WIDTH-1:0] east_link_flit [SEGMENT_STOPS+1];
@@ -317,7 +320,7 @@ module updraft_ring
     .scan_en             (scan_en),
     .scan_mode           (scan_mode),
     .scan_in             (scan_in[0+:8]),
-    .scan_out            (scan_out[0+:8])
+    .scan_out            (stop_scan_out[0+:8])
   );
 
   // ===========================================================================
@@ -389,7 +392,7 @@ module updraft_ring
     .scan_en             (scan_en),
     .scan_mode           (scan_mode),
     .scan_in             (scan_in[8+:8]),
-    .scan_out            (scan_out[8+:8])
+    .scan_out            (stop_scan_out[8+:8])
   );
 
   // ===========================================================================
@@ -461,7 +464,7 @@ module updraft_ring
     .scan_en             (scan_en),
     .scan_mode           (scan_mode),
     .scan_in             (scan_in[16+:8]),
-    .scan_out            (scan_out[16+:8])
+    .scan_out            (stop_scan_out[16+:8])
   );
 
   // ===========================================================================
@@ -533,7 +536,7 @@ module updraft_ring
     .scan_en             (scan_en),
     .scan_mode           (scan_mode),
     .scan_in             (scan_in[24+:8]),
-    .scan_out            (scan_out[24+:8])
+    .scan_out            (stop_scan_out[24+:8])
   );
 
   // ===========================================================================
@@ -701,7 +704,11 @@ module updraft_ring
   // Scan
   // ===========================================================================
 
-  // Chains 32 to 35 of the top are stitched after synthesis.
+  // The stops' chains leave through a gate on scan_mode here as well, so
+  // that outside shift the segment's scan outputs are constant whatever the
+  // stops' timing views hold. Chains 32 to 35 of the top are stitched after
+  // synthesis.
+  assign scan_out[31:0] = stop_scan_out & {32{scan_mode}};
   assign scan_out[35:32] = 4'd0;
 
 endmodule

@@ -1,0 +1,100 @@
+# =============================================================================
+# eco_hold_updraft_ring.tcl : hold delay on the routed segment, fast corner
+# =============================================================================
+
+# The last full route of the post-route stage moves hold at the fast corner
+# by tens of picoseconds (run R12: +8.0 ps before it, -26.8 ps after it, at
+# the register files' write data). This pass repairs hold on the extracted
+# parasitics of that route in functional mode, places only the new delay
+# cells, and routes only the nets whose pins changed.
+suppress_message STA 1111
+source $::env(FLOW_DIR)/updraft_ring/settings.tcl
+source $::env(FLOW_DIR)/scripts/libraries.tcl
+
+read_db $::env(INPUT)
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+unset_dont_use {HB1xp67_ASAP7_75t_*}
+
+read_spef $::env(SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set reports $::env(BUILD)/reports
+file mkdir $reports
+
+proc report_slack {stage} {
+  global corner
+  puts [format "%s %-5s setup WNS %7.1f ps TNS %9.1f ps, hold WNS %7.1f ps TNS %9.1f ps" $stage $corner \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
+}
+report_slack "routed"
+
+# =============================================================================
+# Hold repair
+# =============================================================================
+
+# Every placed cell is locked, so that legalization moves only the new ones.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5 -verbose
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Each net on a new cell lost or gained a pin: its wires are taken off and
+# it is routed again.
+set added 0
+set rerouted [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    continue
+  }
+  incr added
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set rerouted [$net getName] $net
+    }
+  }
+}
+dict for {name net} $rerouted {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "hold cells added: $added, nets routed again: [dict size $rerouted]"
+global_route -end_incremental
+report_slack "repaired"
+
+# =============================================================================
+# Detailed route and fill
+# =============================================================================
+
+detailed_route \
+  -output_drc $reports/eco_hold_drc.rpt \
+  -drc_report_iter_step 10 \
+  -verbose 1
+
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R
+                  FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+write_db $::env(OUTPUT)
