@@ -88,10 +88,85 @@ report_slack "repaired"
 # Detailed route and fill
 # =============================================================================
 
-detailed_route \
-  -output_drc $reports/eco_hold_drc.rpt \
-  -drc_report_iter_step 10 \
-  -verbose 1
+# The router can stop on a pin beside a new cell that it finds without an
+# access point (DRT-1231), on a net that was not touched. That net's wires
+# are taken off too, and the route runs again.
+proc find_by_name {kind name} {
+  set block [ord::get_db_block]
+  set found [$block find$kind $name]
+  if {$found eq "NULL"} {
+    set found [$block find$kind [string map {\\ {}} $name]]
+  }
+  return $found
+}
+
+proc take_off_wire {net why} {
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    puts "$why: net [$net getName] routed again"
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+proc route_changed_nets {round} {
+  global reports
+  for {set attempt 1} {1} {incr attempt} {
+    set drt_log $reports/eco_hold_route_${round}_$attempt.log
+    utl::teeFileBegin $drt_log
+    set failed [catch {
+      detailed_route \
+        -output_drc $reports/eco_hold_drc.rpt \
+        -drc_report_iter_step 10 \
+        -verbose 1
+    } message]
+    utl::teeFileEnd
+    if {!$failed} {
+      return
+    }
+    set channel [open $drt_log]
+    set text [read $channel]
+    close $channel
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {$attempt >= 4 || [llength $pins] == 0} {
+      error "detailed route failed: $message"
+    }
+    foreach {match pin} $pins {
+      set slash [string last / $pin]
+      set inst [find_by_name Inst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "detailed route failed at $pin, an instance that the database does not have"
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      take_off_wire [$iterm getNet] "route $round, attempt $attempt: no access point at $pin"
+    }
+  }
+}
+
+# The router keeps the wires of nets that it was not given, so a violation
+# between a new wire and an old one can stay to the end. Every signal net in
+# a violation is then routed again, up to three rounds.
+proc violations {} {
+  global reports
+  set channel [open $reports/eco_hold_drc.rpt]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+for {set round 1} {1} {incr round} {
+  route_changed_nets $round
+  set report [violations]
+  set count [llength [regexp -all -inline {violation type:} $report]]
+  puts "route round $round: $count violations"
+  if {$count == 0} {
+    break
+  }
+  if {$round >= 3} {
+    error "the hold ECO's route ends with $count violations"
+  }
+  foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
+    take_off_wire [find_by_name Net $name] "route $round: in a violation"
+  }
+}
 
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R
                   FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
