@@ -118,14 +118,15 @@ $(TOP_BUILD)/post_route.odb: $(TOP_BUILD)/post_route.sha256
 # =============================================================================
 
 # Threshold-voltage swaps on the paths that the new route left short, at the
-# slow corner, then taken back where the fast corner's hold needs it. Hold
-# delay cells then go on the paths that the new route left short at the fast
-# corner, and only their nets are routed again.
-ECO_HOLD_MARGIN := 10
+# slow corner, then taken back where the fast corner's hold needs it. Then
+# the electrical and setup repair at the slow corner and the hold repair at
+# the fast corner, after which only the nets that they changed are routed
+# again.
+ECO_HOLD_MARGIN := 15
 $(TOP_BUILD)/eco.sha256: FORCE $(TOP_BUILD)/post_route.odb
 	$(call content_hash,$(TOP_BUILD)/post_route.odb $(TOP_SDC) $(STOP_LIBS_ALL) \
 	  $(FLOW_DIR)/scripts/extract.tcl $(FLOW_DIR)/scripts/eco_updraft_ring.tcl \
-	  $(FLOW_DIR)/scripts/eco_hold_updraft_ring.tcl,$(ECO_HOLD_MARGIN))
+	  $(FLOW_DIR)/scripts/eco_fix_updraft_ring.tcl,$(ECO_HOLD_MARGIN))
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sha256
 	$(TOP_STAGE_ENV) INPUT=$(TOP_BUILD)/post_route.odb OUTPUT=$(@D)/post_route.spef \
@@ -139,10 +140,14 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sha256
 	  OUTPUT=$(@D)/eco_check.odb \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/eco_updraft_ring.tcl > $(@D)/eco_check.log 2>&1 \
 	  || { tail -20 $(@D)/eco_check.log; exit 1; }
-	$(call TOP_CORNER_ENV,fast) HOLD_MARGIN=$(ECO_HOLD_MARGIN) INPUT=$(@D)/eco_check.odb \
+	$(call TOP_CORNER_ENV,slow) PASS=setup INPUT=$(@D)/eco_check.odb \
+	  SPEF=$(@D)/post_route.spef OUTPUT=$(@D)/eco_fix_setup.odb \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/eco_fix_updraft_ring.tcl > $(@D)/eco_fix_setup.log 2>&1 \
+	  || { tail -20 $(@D)/eco_fix_setup.log; exit 1; }
+	$(call TOP_CORNER_ENV,fast) PASS=hold HOLD_MARGIN=$(ECO_HOLD_MARGIN) INPUT=$(@D)/eco_fix_setup.odb \
 	  SPEF=$(@D)/post_route.spef OUTPUT=$@ \
-	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/eco_hold_updraft_ring.tcl > $(@D)/eco_hold.log 2>&1 \
-	  || { tail -20 $(@D)/eco_hold.log; exit 1; }
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/eco_fix_updraft_ring.tcl > $(@D)/eco_fix_hold.log 2>&1 \
+	  || { tail -20 $(@D)/eco_fix_hold.log; exit 1; }
 
 # =============================================================================
 # Final database, GDS and picture

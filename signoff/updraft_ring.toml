@@ -16,6 +16,7 @@ model = ["rtl/macro/fakeregfile_64x64.sv"]
 # run in CI takes the views of the placed stop (-D stop_views=...).
 [vars]
 stop_views = "build/flow/ring_stop"
+top_build  = "build/flow/updraft_ring"
 
 [[macro]]
 name   = "ring_stop"
@@ -29,9 +30,9 @@ lib    = { slow = "$stop_views/ring_stop_slow.lib", typical = "$stop_views/ring_
 # =============================================================================
 
 [files]
-synth = "build/flow/updraft_ring/synth.v"
-odb   = "build/flow/updraft_ring/final.odb"
-gds   = "build/flow/updraft_ring/final.gds"
+synth = "$top_build/synth.v"
+odb   = "$top_build/final.odb"
+gds   = "$top_build/final.gds"
 
 # =============================================================================
 # Modes
@@ -437,20 +438,14 @@ modes  = ["func"]
 reason = "asynchronous reset inputs, each released through a two-stage reset synchronizer"
 
 # The scan ports carry no functional data: with scan_en low no flip-flop
-# selects its scan input, and scan_mode holds every scan_out at 0.
+# selects its scan input. Every scan_out, the stops' too, leaves through a
+# gate on scan_mode at the top, which holds it at 0 and so needs no entry.
 [[crossing]]
 scheme = "static"
 from   = ["scan_in"]
 to     = ["u_stop*.scan_in"]
 modes  = ["func"]
 reason = "scan_in is read only through scan inputs of flip-flops, which scan_en low leaves unselected in functional mode"
-
-[[crossing]]
-scheme = "static"
-from   = ["u_stop*.scan_out"]
-to     = ["scan_out"]
-modes  = ["func"]
-reason = "each stop gates its scan_out with scan_mode, which holds it at 0 in functional mode"
 
 # Shift mode only shifts the scan chains, and the sign-off command searches
 # no crossing there, so the resets need no entry of that mode.

@@ -18,6 +18,20 @@ foreach net [$block getNets] {
 }
 puts "nets renamed apart from cells: $renamed"
 
+# A port buffer takes the port onto a net of its own, and the net that it
+# buffers keeps the port's name. Written out, the two would read as one net
+# (R13: the 32 gated scan_out ports as loops with two drivers each), so such
+# a net takes a suffix too.
+set renamed 0
+foreach net [$block getNets] {
+  set bterm [$block findBTerm [$net getName]]
+  if {$bterm ne "NULL" && [$bterm getNet] ne $net} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "nets renamed apart from ports: $renamed"
+
 # =============================================================================
 # Database, DEF and netlist
 # =============================================================================

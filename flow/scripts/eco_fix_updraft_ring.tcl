@@ -1,12 +1,17 @@
 # =============================================================================
-# eco_hold_updraft_ring.tcl : hold delay on the routed segment, fast corner
+# eco_fix_updraft_ring.tcl : last repairs on the routed segment
 # =============================================================================
 
-# The last full route of the post-route stage moves hold at the fast corner
-# by tens of picoseconds (run R12: +8.0 ps before it, -26.8 ps after it, at
-# the register files' write data). This pass repairs hold on the extracted
-# parasitics of that route in functional mode, places only the new delay
-# cells, and routes only the nets whose pins changed.
+# The last full route of the post-route stage moves slack by tens of
+# picoseconds (run R12: fast-corner hold +8.0 ps before it, -26.8 ps after
+# it, at the register files' write data). Two passes repair the extracted
+# route, each with one corner loaded:
+#   setup (slow): electrical repair with the scan controls free, since
+#     repair_design skips a net under case analysis (R13: the scan_mode net
+#     to 465 clock gates at 7.4 ns of slew), then setup repair;
+#   hold (fast): hold repair, then the route of every net on a cell that
+#     either pass added, resized or moved.
+# Only added and changed cells are legalized; the others are locked.
 suppress_message STA 1111
 source $::env(FLOW_DIR)/updraft_ring/settings.tcl
 source $::env(FLOW_DIR)/scripts/libraries.tcl
@@ -22,8 +27,10 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+set pass $::env(PASS)
 set block [ord::get_db_block]
 set reports $::env(BUILD)/reports
+set changed_file $::env(BUILD)/eco_changed.txt
 file mkdir $reports
 
 proc report_slack {stage} {
@@ -31,58 +38,124 @@ proc report_slack {stage} {
   puts [format "%s %-5s setup WNS %7.1f ps TNS %9.1f ps, hold WNS %7.1f ps TNS %9.1f ps" $stage $corner \
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
 }
-report_slack "routed"
+report_slack "routed $pass"
 
 # =============================================================================
-# Hold repair
+# Repair
 # =============================================================================
 
-# Every placed cell is locked, so that legalization moves only the new ones.
+remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+
+# A net's pins, to find the nets that a removed or added buffer changed.
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
   }
 }
 
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5 -verbose
+if {$pass eq "setup"} {
+  # The hold delay cells are for the hold pass only: as wire buffers they
+  # drove 36 fF at 0.83 ns of slew (R13b).
+  set_dont_use {HB*}
+  unset_case_analysis [get_ports scan_mode]
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_mode]
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+} else {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5 -verbose
+}
+
+# Added and resized cells are legalized, every other one is locked.
+proc changed_insts {} {
+  global block before
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] ||
+        [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName] ||
+        [lrange [dict get $before $name] 1 2] ne [$inst getLocation]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+set movable [dict create]
+foreach inst [changed_insts] {
+  dict set movable [$inst getName] 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+global_route -end_incremental
+report_slack "repaired $pass"
 
-# Each net on a new cell lost or gained a pin: its wires are taken off and
-# it is routed again.
-set added 0
+# Every net on a cell that this pass added, resized or moved, every net
+# whose pins changed, and in the hold pass those of the setup pass too.
 set rerouted [dict create]
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
-    continue
-  }
-  incr added
+foreach inst [changed_insts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set rerouted [$net getName] $net
+      dict set rerouted [$net getName] 1
     }
   }
 }
-dict for {name net} $rerouted {
-  if {[$net getWire] ne "NULL"} {
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      dict set rerouted $name 1
+    }
+  }
+}
+if {$pass eq "hold" && [file exists $changed_file]} {
+  set channel [open $changed_file]
+  foreach name [split [read $channel] "\n"] {
+    if {$name ne ""} {
+      dict set rerouted $name 1
+    }
+  }
+  close $channel
+}
+puts "nets to route again: [dict size $rerouted]"
+
+if {$pass eq "setup"} {
+  set channel [open $changed_file w]
+  puts $channel [join [dict keys $rerouted] "\n"]
+  close $channel
+  write_db $::env(OUTPUT)
+  exit
+}
+
+# Each of them loses its wires and is routed again.
+foreach name [dict keys $rerouted] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "hold cells added: $added, nets routed again: [dict size $rerouted]"
-global_route -end_incremental
-report_slack "repaired"
 
 # =============================================================================
 # Detailed route and fill
