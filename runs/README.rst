@@ -23,7 +23,11 @@ R12, in *updraft_ring: second routed segment*, is the segment rebuilt from
 synthesis with those fixes. Its figures are the sign-off command's setup
 and hold at every corner and mode (recovery on the reset inputs aside,
 -191.0 ps), its DRC count is the router's, and its area is the routed cell
-area. The stop rebuilt with the segment's aclk offset is in *ring_stop:
+area. R13, R13b and R13c, in *updraft_ring: third routed segment*, are the
+segment rebuilt from synthesis and two ECO layouts built on its routed
+database; their figures are the sign-off command's (R13's hold is its worst
+slack, +2.2 ps in shift mode at FF), and their areas the placed cell areas that
+the final stage reports. The stop rebuilt with the segment's aclk offset is in *ring_stop:
 the segment's aclk offset* and has no row, since it did not finish.
 
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============
@@ -43,4 +47,7 @@ R09    ring_stop     sign-off      -4.8 ps      -6.7 ps     +2.0 ps     0       
 R10    ring_stop     sign-off      +2.0 ps      0           +2.0 ps     0          0       5,516
 R11    updraft_ring  routed        -38.6 ps     -350.7 ps   +8.0 ps     0          24      54,354
 R12    updraft_ring  sign-off      -68.2 ps     -549.9 ps   -26.8 ps    0          0       54,738
+R13    updraft_ring  sign-off      -78.5 ps     -821.3 ps   +2.2 ps     0          0       54,970
+R13b   updraft_ring  sign-off      -384.3 ps    -3205 ps    -3.8 ps     0          0       54,982
+R13c   updraft_ring  sign-off      -45.3 ps     -321.9 ps   -2.6 ps     0          0       55,133
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============
