@@ -192,7 +192,8 @@ The stop's report named the segment's RTL among its inputs, so the
 segment's ``levels`` check failed after the RTL change. The stop's R10
 layout was signed off again. A first run ended with its routing check's
 router killed (exit -9) while the machine ran several sign-off runs at once;
-the second run is listed in section 8.
+the second run ended in **SIGNOFF PASS** (27 checks passed, the rest not
+applicable). The segment's ``levels`` check then passed on R13c.
 
 8 Open at the time of writing
 =============================
