@@ -155,6 +155,13 @@ failed only on the pending row of R12, which is now removed. ``ir`` fails
 failed because the stop's report was older than the segment's RTL change;
 the stop was signed off again on the current RTL (section 7).
 
+R13b's timing audit: sdc and exceptions pass; constrained proves every
+item (the stops' 32 scan_out ports are constrained now) and failed only on
+its pending row of R12, which is now removed; clocks fails on the
+clock-pin slew at TT, 198.3 ps against 60 ps on 33 of 7,797 register clock
+pins, worst at ``g_stop[0].u_reorder_table.tag_valid[40]`` on a leaf of the
+rclk register tree. The check passed on R12; the cause is not yet traced.
+
 R13c's figures are in the table of section 4 and in ``signoff/pending``.
 Its layout, function and audit results are listed in section 8 as they
 were when this record was written.
@@ -199,6 +206,7 @@ applicable). The segment's ``levels`` check then passed on R13c.
 =============================
 
 - R13c: the timing audit and the layout checks had not ended.
+- The clock-pin slew of R13b (section 5).
 - The grid: the strip's lowest VSS rail (y = 116.1 um) lies below the
   strip's M5 straps, which start at 116.35 um, so the new M6 pair did not
   reach it. The next grid needs the M5 straps down to that rail (a smaller
