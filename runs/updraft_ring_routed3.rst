@@ -162,9 +162,17 @@ clock-pin slew at TT, 198.3 ps against 60 ps on 33 of 7,797 register clock
 pins, worst at ``g_stop[0].u_reorder_table.tag_valid[40]`` on a leaf of the
 rclk register tree. The check passed on R12; the cause is not yet traced.
 
-R13c's figures are in the table of section 4 and in ``signoff/pending``.
-Its layout, function and audit results are listed in section 8 as they
-were when this record was written.
+R13c's timing audit gave the same verdicts: sdc and exceptions pass,
+constrained proves every item, and clocks fails on 34 clock pins at TT
+(worst 198.5 ps, the same pin). The leaf net there, a BUFx12 output, drives
+23 register clock pins and the clock buffer of an SRAM.
+
+R13c's first run of the layout and function checks passed lock, size,
+design, structure, coverage, bench, placement, crossings, equiv and grid,
+and then ended without a verdict while the machine was short of memory
+(the stop's run lost its router to exit -9 at the same time). It was
+started again; its result is in section 8 as it stood when this record was
+written.
 
 6 Flat timing
 =============
@@ -205,7 +213,7 @@ applicable). The segment's ``levels`` check then passed on R13c.
 8 Open at the time of writing
 =============================
 
-- R13c: the timing audit and the layout checks had not ended.
+- R13c: the second run of the layout and function checks had not ended.
 - The clock-pin slew of R13b (section 5).
 - The grid: the strip's lowest VSS rail (y = 116.1 um) lies below the
   strip's M5 straps, which start at 116.35 um, so the new M6 pair did not

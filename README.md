@@ -21,7 +21,7 @@ every figure through an SRAM is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | `ring_stop`: **SIGNOFF PASS** (27 checks, R10 layout, current RTL). `updraft_ring`: not signed off; R13c passes structure, crossings, equivalence, grid, placement, levels, corners, parasitics and the function checks, and fails slack (-45.3 ps setup, -2.6 ps hold) and electrical (4 pins); on R13b, the ECO layout before it, DRC, LVS, routing, gate-level simulation, power and every item of the RTL check pass and IR fails (VSS 3.09%); R13b's timing audit passes sdc, exceptions and constrained and fails clocks (clock-pin slew at TT on 33 pins); R13c's other checks had not ended at this commit | R10, R13b, R13c |
+| Sign-off | SIGNOFF PASS at both levels | `ring_stop`: **SIGNOFF PASS** (27 checks, R10 layout, current RTL). `updraft_ring`: not signed off; R13c passes structure, crossings, equivalence, grid, placement, levels, corners, parasitics and the function checks, and fails slack (-45.3 ps setup, -2.6 ps hold) and electrical (4 pins); on R13b, the ECO layout before it, DRC, LVS, routing, gate-level simulation, power and every item of the RTL check pass and IR fails (VSS 3.09%); the timing audits of R13b and R13c pass sdc, exceptions and constrained and fail clocks (clock-pin slew at TT on 34 pins); R13c's layout checks had not ended at this commit | R10, R13b, R13c |
 | Ring clock at SS, 0.63 V, 100 C | 888.8 ps | stop setup +2.0 ps; segment -45.3 ps (27 endpoints, reorder table to slot manager credits); recovery and the `scan_in` bounds met | R10, R13c |
 | Hold, every corner and mode | 0 ps | stop +2.0 ps (shift, FF); segment -2.6 ps (FF, 2 SRAM write-data endpoints); flat timing -91.6 ps (SS, R13) on the stop's rclk-to-aclk registers | R10, R13, R13c |
 | Sink rate, sustained workload | at least 995 flits per 1000 ring cycles | 1000 at each of the four stops | bench `workload` |
@@ -54,7 +54,7 @@ segment*); scan shift simulation of both levels; the project's own checks
 Open: the segment's sign-off, with each miss and its figure in
 `signoff/pending` and the causes in *updraft_ring: third routed segment*:
 setup -45.3 ps and hold -2.6 ps, four pins over the slew limit, clock-pin
-slew at TT on 33 register clock pins (R13b), and VSS
+slew at TT on 34 register clock pins, and VSS
 drop in the port strip's lowest rail, which the strip's M5 straps do not
 reach. The ECO layout R13c was built by hand from the flow's scripts in a
 folder of its own and copied into the flow's folder; `make` rebuilds it
