@@ -177,8 +177,31 @@ written.
 6 Flat timing
 =============
 
-Flat timing ran on R13's final netlists in functional mode at SS before
-the ECO; the other sessions were stopped to free the machine for it.
+On R13c, flat timing ran in each mode at SS, TT and FF (4 threads a
+session, ``build/backend_top/r13c/run_flat.sh``):
+
+.. code-block:: text
+
+   func  slow    setup WNS    -63.8 ps     hold WNS  -91.0 ps
+   func slow aclk          14949    674.5    638.7    709.0     70.3  678 to 750
+   func slow pclk             15    691.3    690.8    691.5      0.7  678 to 750
+   func slow rclk          29809    621.1    571.5    749.1    177.6  565 to 625
+   func slow aclk to rclk        75504     -85.7      48.3
+   func slow pclk to rclk          260     -95.3     -57.7
+   func slow rclk to aclk         9520     -18.9      98.5
+   func  typical setup WNS   112.4 ps     hold WNS  -67.5 ps
+   func  fast    setup WNS   207.6 ps     hold WNS  -60.2 ps
+   func fast rclk          29809    368.2    335.9    461.5    125.6  none
+   shift slow / typical / fast   hold WNS  -91.0 / -67.5 / -60.2 ps
+
+The rclk mean is in its window and every crossing pair within 100 ps;
+the aclk mean is 3.5 ps under its window, and rclk skew (177.6 ps) comes
+from the stops' own trees. Every hold miss is on the stop's own
+rclk-to-aclk registers.
+
+Earlier, on R13 before the ECO, the functional SS session alone:
+
+(the other sessions were stopped to free the machine for the ECO)
 
 .. code-block:: text
 
@@ -193,8 +216,8 @@ the ECO; the other sessions were stopped to free the machine for it.
    func slow rclk to aclk         9520     -16.0      99.2
    func slow rclk to pclk            9      38.5      56.2
 
-aclk and pclk now lie in their window and every crossing pair within
-100 ps; the rclk mean is 0.9 ps over its window, and its skew (174.3 ps)
+On R13, aclk and pclk lay in their window and every crossing pair within
+100 ps; the rclk mean was 0.9 ps over its window, and its skew (174.3 ps)
 comes from the stops' own trees. The hold misses are the stop's
 rclk-to-aclk registers, 23 ps worse than in R12 since the segment now
 brings aclk 10 ps later: the stop is still closed without the segment's
@@ -210,10 +233,13 @@ router killed (exit -9) while the machine ran several sign-off runs at once;
 the second run ended in **SIGNOFF PASS** (27 checks passed, the rest not
 applicable). The segment's ``levels`` check then passed on R13c.
 
-8 Open at the time of writing
+8 Results since and open items
 =============================
 
-- R13c: the second run of the layout and function checks had not ended.
+- R13c's second run of the layout and function checks passed lock, size,
+  structure, coverage, bench, design, placement, crossings, equiv, grid,
+  macros, gatesim, power, routing, mutants, lvs, rtl (7 of 7 items), drc,
+  levels and goals; ir is open (VSS 3.09%).
 - The clock-pin slew of R13b (section 5).
 - The grid: the strip's lowest VSS rail (y = 116.1 um) lies below the
   strip's M5 straps, which start at 116.35 um, so the new M6 pair did not

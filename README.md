@@ -21,9 +21,9 @@ every figure through an SRAM is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | `ring_stop`: **SIGNOFF PASS** (27 checks, R10 layout, current RTL). `updraft_ring`: not signed off; R13c passes structure, crossings, equivalence, grid, placement, levels, corners, parasitics and the function checks, and fails slack (-45.3 ps setup, -2.6 ps hold) and electrical (4 pins); on R13b, the ECO layout before it, DRC, LVS, routing, gate-level simulation, power and every item of the RTL check pass and IR fails (VSS 3.09%); the timing audits of R13b and R13c pass sdc, exceptions and constrained and fail clocks (clock-pin slew at TT on 34 pins); R13c's layout checks had not ended at this commit | R10, R13b, R13c |
+| Sign-off | SIGNOFF PASS at both levels | `ring_stop`: **SIGNOFF PASS** (27 checks, R10 layout, current RTL). `updraft_ring`: not signed off; R13c passes DRC, LVS, routing, the RTL check, equivalence, structure, crossings, gate-level simulation, grid, power, placement, macros, levels, sdc, exceptions, constrained, corners, parasitics and the function checks, and fails slack (-45.3 ps setup, -2.6 ps hold), electrical (4 pins), clocks (clock-pin slew at TT on 34 pins) and IR (VSS 3.09%) | R10, R13b, R13c |
 | Ring clock at SS, 0.63 V, 100 C | 888.8 ps | stop setup +2.0 ps; segment -45.3 ps (27 endpoints, reorder table to slot manager credits); recovery and the `scan_in` bounds met | R10, R13c |
-| Hold, every corner and mode | 0 ps | stop +2.0 ps (shift, FF); segment -2.6 ps (FF, 2 SRAM write-data endpoints); flat timing -91.6 ps (SS, R13) on the stop's rclk-to-aclk registers | R10, R13, R13c |
+| Hold, every corner and mode | 0 ps | stop +2.0 ps (shift, FF); segment -2.6 ps (FF, 2 SRAM write-data endpoints); flat timing -91.0 ps (SS), -60.2 ps (FF) on the stop's rclk-to-aclk registers | R10, R13c |
 | Sink rate, sustained workload | at least 995 flits per 1000 ring cycles | 1000 at each of the four stops | bench `workload` |
 | Injection into an empty ring | one packet per agent cycle | 500 packets per 1000 ring cycles | bench `workload` |
 | Cells of the stop | about 21,000 | 20,742 synthesized at a queue depth of 6 | R01, R10 |
@@ -31,8 +31,8 @@ every figure through an SRAM is an estimate.
 | Top channels between partitions | 10 um at most | 8.57 to 8.71 um | `check_layout`, R13 |
 | SLVT share | 32% of cells at most | 4.9% of 30,187 (stop), 13.7% of 58,341 (segment, R13 before the ECO) | R10, R13 |
 | Routing layers | M1 to M6 (stop), up to M7 (segment) | stop on M2 to M6, segment to M7, no router violation at either level | R10, R13c |
-| Insertion delay (SS) | rclk 595 ps, aclk and pclk 714 ps, each within 5% | rclk 625.9 ps (0.9 ps over its window), aclk 683.0 ps and pclk 698.5 ps (met) | R13 flat timing |
-| Skew in a domain, crossing pairs | 100 ps at most | stop alone: 31.7 ps, pairs 27.6 ps; segment: rclk skew 174.3 ps (missed), every crossing pair within -99.0 to 99.2 ps (met) | R10, R13 |
+| Insertion delay (SS) | rclk 595 ps, aclk and pclk 714 ps, each within 5% | rclk 621.1 ps and pclk 691.3 ps (met), aclk 674.5 ps (3.5 ps under its window) | R13c flat timing |
+| Skew in a domain, crossing pairs | 100 ps at most | stop alone: 31.7 ps, pairs 27.6 ps; segment: rclk skew 177.6 ps (missed), every crossing pair within -95.3 to 98.5 ps (met) | R10, R13c |
 | Static IR drop | 1% stop, 2% segment | stop 0.63% VDD, 0.46% VSS; segment VDD within 2%, VSS 3.09% | R10, R13c |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | function run |
 
@@ -59,7 +59,7 @@ drop in the port strip's lowest rail, which the strip's M5 straps do not
 reach. The ECO layout R13c was built by hand from the flow's scripts in a
 folder of its own and copied into the flow's folder; `make` rebuilds it
 with the same scripts. The stop must be closed again with the segment's
-aclk offset (flat timing -91.6 ps of hold on its own rclk-to-aclk
+aclk offset (flat timing -91.0 ps of hold at SS on its own rclk-to-aclk
 registers). A trial with the offset as a source latency closed its timing,
 but the sign-off command refuses that form (*ring_stop: the segment's aclk
 offset*); a trial with the offset as clock uncertainty between rclk and
