@@ -2626,6 +2626,9 @@ module updraft_ring_tb;
     drain();
     write_register(counter_address(0, PACKETS_IN), 32'd0);
     write_register(counter_address(1, PACKETS_OUT), 32'd0);
+
+    // One packet at each agent edge near a counter write
+    counter_write_edge(0);
     check_configuration();
     end_run();
   endtask
@@ -2680,6 +2683,128 @@ module updraft_ring_tb;
     end
     reference.counter[stop][kind] = value_after;
     source_remaining[stop_id(0)] = -1;
+  endtask
+
+  // A write taken at agent edge H clears the events transferred up to edge
+  // H-2 and counts those from H-1 on. A lone packet is placed at each edge
+  // H+offset by timing its offer against the write from their measured
+  // latencies, and the edge it lands on is checked before the count is.
+  localparam int EDGE_FIRST = -4;
+  localparam int EDGE_LAST  = 1;
+  localparam int EDGE_CLEAR = -2;
+  localparam int EDGE_QUIET = 16;
+
+  function automatic string edge_name(int offset);
+    if (offset == 0) begin
+      return "H";
+    end
+    return $sformatf("H%s%0d", (offset > 0) ? "+" : "-", (offset > 0) ? offset : -offset);
+  endfunction
+
+  function automatic void offer_one(int stop);
+    logic [3:0] dest = stop_id((stop + 1) % SEGMENT_STOPS);
+    offer_queue[stop].push_back(reference.create(stop_id(stop), dest, 0));
+  endfunction
+
+  task automatic post_counter_clear(int stop, output int unsigned index);
+    void'(reference.write(counter_address(stop, PACKETS_IN), 32'd0, 4'hF));
+    index = post_write(counter_address(stop, PACKETS_IN), 32'd0, 4'hF);
+  endtask
+
+  task automatic counter_write_edge(int stop);
+    longint      posted;
+    longint      write_latency;
+    longint      offer_latency;
+    longint      lead;
+    longint      write_edge;
+    longint      packet_cycle;
+    int          landed;
+    int unsigned write_index;
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [1:0]  response;
+
+    // Latency of a lone write and of a lone offer, in ring cycles
+    cycles(4 * EDGE_QUIET);
+    after_aclk();
+    posted = now_cycle;
+    post_counter_clear(stop, write_index);
+    wait_write(write_index, response);
+    write_latency = write_accepted_at[write_index] - posted;
+
+    cycles(4 * EDGE_QUIET);
+    after_aclk();
+    posted = now_cycle;
+    offer_one(stop);
+    while (transfers_between(0, stop, posted + 1, now_cycle) == 0 && now_cycle - posted < 4 * EDGE_QUIET) begin
+      cycles(1);
+    end
+    offer_latency = -1;
+    foreach (accept_log[stop][index]) begin
+      if (accept_log[stop][index] > posted) begin
+        offer_latency = accept_log[stop][index] - posted;
+      end
+    end
+    if (offer_latency < 0) begin
+      fail($sformatf("stop %0d took no lone packet within %0d ring cycles", stop, 4 * EDGE_QUIET));
+      return;
+    end
+    $display("stop %0d: a write is taken %0d ring cycles after it is posted, a packet %0d after it is offered",
+             stop, write_latency, offer_latency);
+
+    for (int offset = EDGE_FIRST; offset <= EDGE_LAST; offset++) begin
+      string what = $sformatf("PACKETS_IN of stop %0d, packet aimed at %s", stop, edge_name(offset));
+      cycles(4 * EDGE_QUIET);
+
+      // Offer and write, staggered so that the packet lands on edge H+offset
+      lead = write_latency - offer_latency + 2 * offset;
+      after_aclk();
+      if (lead < 0) begin
+        offer_one(stop);
+        cycles(int'(-lead));
+      end
+      post_counter_clear(stop, write_index);
+      if (lead >= 0) begin
+        cycles(int'(lead));
+        offer_one(stop);
+      end
+      wait_write(write_index, response);
+      if (response !== 2'b00) begin
+        fail($sformatf("%s: the write answered %b", what, response));
+      end
+      cycles(4 * EDGE_QUIET);
+
+      // The edge that the packet really took, and nothing else near it
+      write_edge = write_accepted_at[write_index];
+      if (transfers_between(0, stop, write_edge - 2 * EDGE_QUIET, write_edge + 2 * EDGE_QUIET) != 1) begin
+        fail($sformatf("%s: %0d packets within %0d agent cycles of the write, expected one", what,
+                       transfers_between(0, stop, write_edge - 2 * EDGE_QUIET, write_edge + 2 * EDGE_QUIET),
+                       EDGE_QUIET));
+        continue;
+      end
+      foreach (accept_log[stop][index]) begin
+        if (accept_log[stop][index] >= write_edge - 2 * EDGE_QUIET &&
+            accept_log[stop][index] <= write_edge + 2 * EDGE_QUIET) begin
+          packet_cycle = accept_log[stop][index];
+        end
+      end
+      landed = int'((packet_cycle - write_edge) / 2);
+      if (landed != offset) begin
+        fail($sformatf("%s: the packet was taken at %s (cycle %0d, write at %0d)", what, edge_name(landed),
+                       packet_cycle, write_edge));
+      end
+
+      // Cleared up to H-2, counted from H-1
+      read_counter(stop, PACKETS_IN, value);
+      expected = (landed > EDGE_CLEAR) ? 32'd1 : 32'd0;
+      $display("%s: write at cycle %0d, packet at %0d (%s), counter %0d", what, write_edge, packet_cycle,
+               edge_name(landed), value);
+      if (value !== expected) begin
+        fail($sformatf("%s: counter reads %0d with the packet at %s, expected %0d", what, value,
+                       edge_name(landed), expected));
+      end
+      reference.counter[stop][PACKETS_IN] = value;
+    end
   endtask
 
   // ===========================================================================
