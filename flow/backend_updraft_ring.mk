@@ -121,12 +121,16 @@ $(TOP_BUILD)/post_route.odb: $(TOP_BUILD)/post_route.sha256
 # slow corner, then taken back where the fast corner's hold needs it. Then
 # the electrical and setup repair at the slow corner and the hold repair at
 # the fast corner, after which only the nets that they changed are routed
-# again.
+# again. A second round repeats the two repairs on the parasitics extracted
+# from that route: the first round's estimate of the changed nets left two
+# register-file write-data pins 2.6 ps short of hold at the fast corner and
+# four pins over the slew limit at the slow corner (run R13c).
 ECO_HOLD_MARGIN := 15
+ECO_HOLD_MARGIN2 := 5
 $(TOP_BUILD)/eco.sha256: FORCE $(TOP_BUILD)/post_route.odb
 	$(call content_hash,$(TOP_BUILD)/post_route.odb $(TOP_SDC) $(STOP_LIBS_ALL) \
 	  $(FLOW_DIR)/scripts/extract.tcl $(FLOW_DIR)/scripts/eco_updraft_ring.tcl \
-	  $(FLOW_DIR)/scripts/eco_fix_updraft_ring.tcl,$(ECO_HOLD_MARGIN))
+	  $(FLOW_DIR)/scripts/eco_fix_updraft_ring.tcl,$(ECO_HOLD_MARGIN) $(ECO_HOLD_MARGIN2))
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sha256
 	$(TOP_STAGE_ENV) INPUT=$(TOP_BUILD)/post_route.odb OUTPUT=$(@D)/post_route.spef \
@@ -145,9 +149,20 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sha256
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/eco_fix_updraft_ring.tcl > $(@D)/eco_fix_setup.log 2>&1 \
 	  || { tail -20 $(@D)/eco_fix_setup.log; exit 1; }
 	$(call TOP_CORNER_ENV,fast) PASS=hold HOLD_MARGIN=$(ECO_HOLD_MARGIN) INPUT=$(@D)/eco_fix_setup.odb \
-	  SPEF=$(@D)/post_route.spef OUTPUT=$@ \
+	  SPEF=$(@D)/post_route.spef OUTPUT=$(@D)/eco_round1.odb \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/eco_fix_updraft_ring.tcl > $(@D)/eco_fix_hold.log 2>&1 \
 	  || { tail -20 $(@D)/eco_fix_hold.log; exit 1; }
+	$(TOP_STAGE_ENV) INPUT=$(@D)/eco_round1.odb OUTPUT=$(@D)/eco_round1.spef \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/extract.tcl > $(@D)/eco_extract2.log 2>&1 \
+	  || { tail -20 $(@D)/eco_extract2.log; exit 1; }
+	$(call TOP_CORNER_ENV,slow) PASS=setup INPUT=$(@D)/eco_round1.odb \
+	  SPEF=$(@D)/eco_round1.spef OUTPUT=$(@D)/eco_fix_setup2.odb \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/eco_fix_updraft_ring.tcl > $(@D)/eco_fix_setup2.log 2>&1 \
+	  || { tail -20 $(@D)/eco_fix_setup2.log; exit 1; }
+	$(call TOP_CORNER_ENV,fast) PASS=hold HOLD_MARGIN=$(ECO_HOLD_MARGIN2) INPUT=$(@D)/eco_fix_setup2.odb \
+	  SPEF=$(@D)/eco_round1.spef OUTPUT=$@ \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/eco_fix_updraft_ring.tcl > $(@D)/eco_fix_hold2.log 2>&1 \
+	  || { tail -20 $(@D)/eco_fix_hold2.log; exit 1; }
 
 # =============================================================================
 # Final database, GDS and picture

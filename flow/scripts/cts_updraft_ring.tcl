@@ -457,24 +457,47 @@ while {[llength $pending]} {
 }
 
 # A register file's clock pins load about 50 fF, so each register file gets
-# a buffer of its own beside its pins, fed from a leaf that no other
-# register file uses.
+# a buffer of its own beside its pins, fed from the nearest leaf. A leaf that
+# no other register file uses is preferred when it lies within
+# sram_leaf_slack of the nearest. The nearest leaves of two register files of
+# u_stop0 lie 72 and 76 um away, and that wire on the leaf put the 23
+# register clock pins beside its driver at a slew of 198 ps at the typical
+# corner (run R13c). Beyond sram_feed_distance a trunk buffer beside the
+# leaf's driver takes the long wire off the leaf.
+set sram_leaf_slack    10.0
+set sram_feed_distance 20.0
 set used {}
 set index 0
 foreach {write_pin read_pin} $sram_pins {
   set box [$write_pin getBBox]
-  set best ""
+  set ranked {}
   foreach leaf $leaves {
     lassign $leaf net leaf_x leaf_y
-    set distance [expr {abs($leaf_x - [$box xCenter]) + abs($leaf_y - [$box yCenter])}]
-    if {$net ni $used && ($best eq "" || $distance < $best)} {
-      set best $distance
-      set chosen $net
+    set distance [expr {(abs($leaf_x - [$box xCenter]) + abs($leaf_y - [$box yCenter])) / double($units)}]
+    lappend ranked [list $distance $net $leaf_x $leaf_y]
+  }
+  set ranked [lsort -real -index 0 $ranked]
+  set nearest [lindex $ranked 0 0]
+  set chosen [lindex $ranked 0]
+  foreach entry $ranked {
+    if {[lindex $entry 0] > $nearest + $sram_leaf_slack} {
+      break
+    }
+    if {[lindex $entry 1] ni $used} {
+      set chosen $entry
+      break
     }
   }
-  lappend used $chosen
+  lassign $chosen distance feed leaf_x leaf_y
+  lappend used $feed
+  puts [format "register file clock %-44s leaf %-44s %6.1f um" [[$write_pin getInst] getName] \
+          [$feed getName] $distance]
+  if {$distance > $sram_feed_distance} {
+    set feed [add_buffer clock_rclk_sram_feed$index $trunk_buffer \
+                [expr {double($leaf_x) / $units}] [expr {double($leaf_y) / $units}] $feed]
+  }
   set net [add_buffer clock_rclk_sram$index $sram_buffer \
-             [expr {double([$box xCenter]) / $units}] [expr {double([$box yCenter]) / $units}] $chosen]
+             [expr {double([$box xCenter]) / $units}] [expr {double([$box yCenter]) / $units}] $feed]
   $write_pin connect $net
   $read_pin connect $net
   incr index

@@ -42,8 +42,17 @@ add_pdn_connect -grid segment -layers {M6 M7} -cut_pitch {0.34 0.08}
 # The core straps stop a halo short of each stop. Ending at its edge, the M6
 # VSS strap and the ring wires that reach u_stop1's west pins on M4 broke
 # spacing at 24 places.
+#
+# The port strip's lowest rail, a VSS rail at y = 116.10 um, lies one macro
+# halo above the stops. With the full halo on their north side the grid cut
+# the strip's M5 straps at the halo's edge, no via stack reached that rail,
+# and it was fed only from the channels between the stops: VSS dropped 3.09%
+# at a cell on it above u_stop3 (run R13c). A north halo of strip_halo leaves
+# room below the rail for the via stack and 0.5 um above the stop's north
+# pins for their access on M4.
+set strip_halo 0.40
 define_pdn_grid -name stops -macro -cells ring_stop -voltage_domains CORE \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo [list $macro_halo $macro_halo $macro_halo $strip_halo]
 add_pdn_connect -grid stops -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Each register file draws its 2 mW through its M4 supply pins, whose middle
