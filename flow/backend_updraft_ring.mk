@@ -124,8 +124,11 @@ $(TOP_BUILD)/post_route.odb: $(TOP_BUILD)/post_route.sha256
 # again. A second round repeats the two repairs on the parasitics extracted
 # from that route: the first round's estimate of the changed nets left two
 # register-file write-data pins 2.6 ps short of hold at the fast corner and
-# four pins over the slew limit at the slow corner (run R13c).
-ECO_HOLD_MARGIN := 15
+# four pins over the slew limit at the slow corner (run R13c). At a hold
+# margin of 15 ps the first round added 3,261 delay cells, legalization
+# moved cells by up to 21 um, and the incremental global route of the moved
+# nets had not finished after 80 minutes (R14); at 5 ps it added 161.
+ECO_HOLD_MARGIN := 5
 ECO_HOLD_MARGIN2 := 5
 $(TOP_BUILD)/eco.sha256: FORCE $(TOP_BUILD)/post_route.odb
 	$(call content_hash,$(TOP_BUILD)/post_route.odb $(TOP_SDC) $(STOP_LIBS_ALL) \

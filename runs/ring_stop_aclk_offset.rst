@@ -84,13 +84,64 @@ Its layout sits at 56% (5,725 um2), above the partition's 54%. The
 sign-off command refuses both changes: a source latency on a generated
 clock, and a ``config_*`` budget under the 400 ps of the locked limits.
 
-5 Next
+5 Third rebuild: the offset as hold uncertainty
+===============================================
+
+The same checkout, at the RTL and flow of the stop's signed-off R10
+database, was rebuilt from synthesis at 4 threads with the offset as a hold
+uncertainty between the two clocks in its functional SDC, and with no
+change to the ``config_*`` budgets:
+
+.. code-block:: text
+
+   set_clock_uncertainty -from [get_clocks rclk] -to [get_clocks aclk] -hold 90
+
+The 90 ps are the 10 ps of the clocks' own hold uncertainty and up to 80 ps
+between the segment's aclk and rclk pins (R13c). The clock-tree stage
+inserted 5,287 hold buffers, and the route was clean. A full ``signoff
+run`` of it gave:
+
+.. code-block:: text
+
+   PASS  sdc          21 of 21 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  constrained  19 of 19 items passed
+   FAIL  electrical   9 of 13 items passed
+         fail slew/func/SS: 13 pins over; worst _25952_/A1 0.3256 ns (at most 0.32)
+   FAIL  slack        29 of 30 items passed
+         fail hold/shift/FF: -0.000739 ns, ring_west_in_flit[33] to
+              u_lane_west.slot_flit[33]$_DFF_P_/D; 1 of 18514 endpoints miss
+   FAIL  record       26 of 29 items passed
+   SIGNOFF FAIL ring_stop (not signed off): 24 passed; failed: slack, electrical, record
+
+The sign-off command accepts this form: sdc, clocks and constrained pass,
+and functional setup and hold pass at every corner (setup +3.5 ps at SS,
+hold +2.7 ps at FF). The record check fails only because this layout's
+area, power and wire length differ from the recorded R10 figures. The
+layout holds 5,691 um2 of cells, and the project's layout check fails it
+at 56.01% utilization against the partition's 54%.
+
+================  ==================  ==================
+Figure            Third rebuild       R10
+================  ==================  ==================
+setup, SS         +3.5 ps             +2.0 ps
+hold, worst       -0.7 ps (shift FF)  +2.0 ps
+cells, placed     33,197              30,187
+cell area         5,691 um2           5,516 um2
+utilization       56.01%              54.28%
+================  ==================  ==================
+
+6 Next
 ======
 
-The offset must reach the stop's repair in another form than a source
-latency on aclk, and the ``config_*`` paths into the rclk clock-gate
-enables must meet the 400 ps budget with it, for example by a register on
-rclk behind those inputs, which is an RTL change. The offset also differs
-by corner (about 54 ps at SS and 25 ps at FF between the segment's means),
-and one SDC value is strict at FF on rclk-to-aclk hold. Nothing of this run
-is in the stop's signed-off database.
+The hold uncertainty is the form to adopt. The ``config_*`` paths do not
+need the RTL change that section 5 of the first trials called for, since
+the uncertainty acts on hold between registers and leaves setup alone.
+Before the stop is closed again with it, the electrical repair needs a
+margin (as the segment's ECO stage now has), the last hold miss needs the
+ECO stage's hold pass in shift mode, and the 5,287 hold buffers need room:
+at 56% the partition is two points over its utilization. The shift mode
+keeps one clock on both pins, so its rclk-to-aclk paths rely on the delay
+that the functional hold repair puts on the same wires. The segment must
+then be rebuilt on the new views. Nothing of these runs is in the stop's
+signed-off database.

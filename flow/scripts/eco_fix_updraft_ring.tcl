@@ -63,92 +63,12 @@ foreach net [$block getNets] {
   }
 }
 
-# The shift-mode hold passes time the chains at the scan clock's 10 ns, so
-# they find setup room everywhere, and put delay cells on a register's output
-# ahead of both its next scan input and its functional loads. In R13c four
-# such cells on g_stop[0].u_reorder_table.read_done, whose scan path hops to
-# a register of the next stop, cost its functional paths to the credit
-# registers 113 ps, and they missed setup by 45 ps at the slow corner. On each
-# setup path below the margin, the functional loads behind a delay cell that
-# also leads to a scan input are moved back to the net ahead of the delay
-# cells; the scan input keeps them. Hold of the moved loads is for the hold
-# pass at the fast corner, in functional mode, to mend.
-proc buffer_like {inst} {
-  set master [[$inst getMaster] getName]
-  return [expr {[string match HB* $master] || [string match BUF* $master]}]
-}
-
-# Leaves of the buffer tree behind an instance: {pin iterm} pairs.
-proc tree_leaves {inst} {
-  set leaves {}
-  set pending [list $inst]
-  while {[llength $pending]} {
-    set pending [lassign $pending current]
-    set net [[$current findITerm Y] getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set load [$iterm getInst]
-      if {[buffer_like $load] && [[$load findITerm Y] getNet] ne "NULL"} {
-        lappend pending $load
-      } else {
-        lappend leaves $iterm
-      }
-    }
-  }
-  return $leaves
-}
-
-proc unshare_scan_delays {} {
-  set moved 0
-  set seen [dict create]
-  foreach end [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 5] {
-    foreach point [get_property $end points] {
-      set pin [get_property $point pin]
-      if {[$pin is_top_level_port]} {
-        continue
-      }
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      if {![string match HB* [[$inst getMaster] getName]] || [dict exists $seen [$inst getName]]} {
-        continue
-      }
-      dict set seen [$inst getName] 1
-      set source [[$inst findITerm A] getNet]
-      set scan {}
-      set functional {}
-      foreach iterm [tree_leaves $inst] {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-          lappend scan $iterm
-        } else {
-          lappend functional $iterm
-        }
-      }
-      if {[llength $scan] == 0 || [llength $functional] == 0} {
-        continue
-      }
-      foreach iterm $functional {
-        puts "unshared from delay cell [$inst getName]: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] to net [$source getName]"
-        $iterm disconnect
-        $iterm connect $source
-        incr moved
-      }
-      break
-    }
-  }
-  puts "functional loads moved ahead of scan delay cells: $moved"
-}
-
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 global_route -start_incremental
 if {$pass eq "setup"} {
   # The hold delay cells are for the hold pass only: as wire buffers they
   # drove 36 fF at 0.83 ns of slew (R13b).
   set_dont_use {HB*}
-  unshare_scan_delays
   unset_case_analysis [get_ports scan_mode]
   unset_case_analysis [get_ports scan_en]
   # With no margin, four pins ended 3 to 7 ps over the 320 ps slew limit
