@@ -121,10 +121,11 @@ $(TOP_BUILD)/post_route.odb: $(TOP_BUILD)/post_route.sha256
 # slow corner, then taken back where the fast corner's hold needs it. Then
 # the electrical and setup repair at the slow corner and the hold repair at
 # the fast corner, after which only the nets that they changed are routed
-# again. A second round repeats the two repairs on the parasitics extracted
-# from that route: the first round's estimate of the changed nets left two
-# register-file write-data pins 2.6 ps short of hold at the fast corner and
-# four pins over the slew limit at the slow corner (run R13c). At a hold
+# again. A second hold repair runs on the parasitics extracted from that
+# route, since the first round's estimate of the changed nets left two
+# register-file write-data pins 2.6 ps short of hold at the fast corner (run
+# R13c). A second setup repair there stopped on RSZ-0074, a global route
+# that reached one of a net's two pins (R14). At a hold
 # margin of 15 ps the first round added 3,261 delay cells, legalization
 # moved cells by up to 21 um, and the incremental global route of the moved
 # nets had not finished after 80 minutes (R14); at 5 ps it added 161.
@@ -158,11 +159,8 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sha256
 	$(TOP_STAGE_ENV) INPUT=$(@D)/eco_round1.odb OUTPUT=$(@D)/eco_round1.spef \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/extract.tcl > $(@D)/eco_extract2.log 2>&1 \
 	  || { tail -20 $(@D)/eco_extract2.log; exit 1; }
-	$(call TOP_CORNER_ENV,slow) PASS=setup INPUT=$(@D)/eco_round1.odb \
-	  SPEF=$(@D)/eco_round1.spef OUTPUT=$(@D)/eco_fix_setup2.odb \
-	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/eco_fix_updraft_ring.tcl > $(@D)/eco_fix_setup2.log 2>&1 \
-	  || { tail -20 $(@D)/eco_fix_setup2.log; exit 1; }
-	$(call TOP_CORNER_ENV,fast) PASS=hold HOLD_MARGIN=$(ECO_HOLD_MARGIN2) INPUT=$(@D)/eco_fix_setup2.odb \
+	rm -f $(@D)/eco_changed.txt
+	$(call TOP_CORNER_ENV,fast) PASS=hold HOLD_MARGIN=$(ECO_HOLD_MARGIN2) INPUT=$(@D)/eco_round1.odb \
 	  SPEF=$(@D)/eco_round1.spef OUTPUT=$@ \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/eco_fix_updraft_ring.tcl > $(@D)/eco_fix_hold2.log 2>&1 \
 	  || { tail -20 $(@D)/eco_fix_hold2.log; exit 1; }

@@ -27,8 +27,12 @@ area. R13, R13b and R13c, in *updraft_ring: third routed segment*, are the
 segment rebuilt from synthesis and two ECO layouts built on its routed
 database; their figures are the sign-off command's (R13's hold is its worst
 slack, +2.2 ps in shift mode at FF), and their areas the placed cell areas that
-the final stage reports. The stop rebuilt with the segment's aclk offset is in *ring_stop:
-the segment's aclk offset* and has no row, since it did not finish.
+the final stage reports. R14, in *updraft_ring: fourth routed segment*, is
+the segment rebuilt from its grid with those fixes; its figures are the
+sign-off command's, and its area the routed cell area. The stops rebuilt
+with the segment's aclk offset are in *ring_stop: the segment's aclk
+offset* and have no row, since they were built in a separate checkout and
+are not part of the project.
 
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============
 Run    Level         Stage         rclk WNS     TNS         Hold WNS    Overflow   DRC     Area (um2)
@@ -50,4 +54,5 @@ R12    updraft_ring  sign-off      -68.2 ps     -549.9 ps   -26.8 ps    0       
 R13    updraft_ring  sign-off      -78.5 ps     -821.3 ps   +2.2 ps     0          0       54,970
 R13b   updraft_ring  sign-off      -384.3 ps    -3205 ps    -3.8 ps     0          0       54,982
 R13c   updraft_ring  sign-off      -45.3 ps     -321.9 ps   -2.6 ps     0          0       55,133
+R14    updraft_ring  sign-off      -54.6 ps     -1091 ps    +4.9 ps     0          0       54,918
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============
