@@ -74,8 +74,17 @@ if {$pass ne "route"} {
     }
   }
   detailed_placement
-  global_route -end_incremental
-  report_slack "repaired $pass"
+  # The last repair pass is followed by the route pass, which routes every
+  # signal net again, so its changes are not routed incrementally. In run R16
+  # its 2,012 shift-mode hold buffers moved cells by 42,039 um in all, and
+  # the incremental global route of the moved nets ran single threaded for
+  # 56 minutes without an end.
+  if {[info exists ::env(LAST_REPAIR)]} {
+    puts "repaired $pass: changes left to the route pass"
+  } else {
+    global_route -end_incremental
+    report_slack "repaired $pass"
+  }
   write_db $::env(OUTPUT)
   exit
 }
