@@ -29,7 +29,10 @@ database; their figures are the sign-off command's (R13's hold is its worst
 slack, +2.2 ps in shift mode at FF), and their areas the placed cell areas that
 the final stage reports. R14, in *updraft_ring: fourth routed segment*, is
 the segment rebuilt from its grid with those fixes; its figures are the
-sign-off command's, and its area the routed cell area. The stops rebuilt
+sign-off command's, and its area the routed cell area. R15 and R16, in
+*Both levels rebuilt from the committed flow*, are the stop and the segment
+rebuilt by ``make`` from an empty build folder; their figures are the
+sign-off command's, and their areas the routed cell areas. The stops rebuilt
 with the segment's aclk offset are in *ring_stop: the segment's aclk
 offset* and have no row, since they were built in a separate checkout and
 are not part of the project.
@@ -55,4 +58,5 @@ R13    updraft_ring  sign-off      -78.5 ps     -821.3 ps   +2.2 ps     0       
 R13b   updraft_ring  sign-off      -384.3 ps    -3205 ps    -3.8 ps     0          0       54,982
 R13c   updraft_ring  sign-off      -45.3 ps     -321.9 ps   -2.6 ps     0          0       55,133
 R14    updraft_ring  sign-off      -54.6 ps     -1091 ps    +4.9 ps     0          0       54,918
+R15    ring_stop     sign-off      +0.2 ps      0           +3.6 ps     0          0       5,515
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============

@@ -13,19 +13,19 @@ ring_stop,bench_starved_inject_wait_cycles,50
 ring_stop,bench_throttled_queue_flits,38
 ring_stop,bench_workload_end_ns,4803
 ring_stop,bench_workload_start_ns,1248
-ring_stop,cell_area_um2,5515.56
+ring_stop,cell_area_um2,5515.23
 ring_stop,core_area_um2,10161.1
 ring_stop,die_area_um2,10628.8
 ring_stop,excepted_endpoints,16
 ring_stop,exceptions,6
-ring_stop,hold_slack_ns,0.001992
+ring_stop,hold_slack_ns,0.003618
 ring_stop,max_delays_ns,0.8888
 ring_stop,period_ns,0.8888
-ring_stop,power_mw,16.6891
-ring_stop,setup_slack_ns,0.002039
+ring_stop,power_mw,16.6887
+ring_stop,setup_slack_ns,0.000184
 ring_stop,synth_cells,20742
 ring_stop,timed_endpoints,40140
-ring_stop,wire_length_um,307038
+ring_stop,wire_length_um,307092
 updraft_ring,bench_buffer_peak_slots,64
 updraft_ring,bench_cycles,5829
 updraft_ring,bench_first_edge_after_reset,4
