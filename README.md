@@ -12,28 +12,28 @@ SRAMs of the top level (`updraft_ring`).
 ## Targets and results
 
 The targets of the statement of work are listed below with the latest
-measured figure. Stop figures are from its sign-off run R10 (its layout;
-signed off again on the RTL of commit `6af47a3` and the testbench of
-commit `abca8dc`), segment figures from its fourth routed run R14 (the
+measured figure. Stop figures are from its sign-off run R15 (the stop
+rebuilt by `make` from an empty build folder on commit `4566a40`, with the
+flow of R10), segment figures from its fourth routed run R14 (the
 flow of commit `7c5d3b4`, with the ECO stage's second round as in the
 commit that records R14), placement figures from R04 (commit `cb63db5`). The SRAM timing rests on a typical-only model, so
 every figure through an SRAM is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | `ring_stop`: **SIGNOFF PASS** (27 checks, R10 layout, current RTL and testbench). `updraft_ring`: not signed off; R14 passes electrical, IR, DRC-free routing, LVS, the RTL check, equivalence, structure, crossings, gate-level simulation, grid, power, placement, macros, corners, parasitics and the function checks, and its slack check is open (-54.6 ps setup); the timing audit and DRC results are in the run record | R10, R14 |
-| Ring clock at SS, 0.63 V, 100 C | 888.8 ps | stop setup +2.0 ps; segment -54.6 ps (49 endpoints, ring input ports into the end stops) | R10, R14 |
-| Hold, every corner and mode | 0 ps | stop +2.0 ps (shift, FF); segment +4.9 ps (shift, FF); flat timing -77.9 ps (SS), -39.7 ps (FF) on the stop's rclk-to-aclk registers | R10, R14 |
+| Sign-off | SIGNOFF PASS at both levels | `ring_stop`: **SIGNOFF PASS** (27 checks, R15). `updraft_ring`: not signed off; R14 passes electrical, IR, DRC-free routing, LVS, the RTL check, equivalence, structure, crossings, gate-level simulation, grid, power, placement, macros, corners, parasitics and the function checks, and its slack check is open (-54.6 ps setup); the timing audit and DRC results are in the run record | R15, R14 |
+| Ring clock at SS, 0.63 V, 100 C | 888.8 ps | stop setup +0.2 ps; segment -54.6 ps (49 endpoints, ring input ports into the end stops) | R15, R14 |
+| Hold, every corner and mode | 0 ps | stop +3.6 ps (shift, FF); segment +4.9 ps (shift, FF); flat timing -77.9 ps (SS), -39.7 ps (FF) on the stop's rclk-to-aclk registers | R15, R14 |
 | Sink rate, sustained workload | at least 995 flits per 1000 ring cycles | 1000 at each of the four stops | bench `workload` |
 | Injection into an empty ring | one packet per agent cycle | 500 packets per 1000 ring cycles | bench `workload` |
-| Cells of the stop | about 21,000 | 20,742 synthesized at a queue depth of 6 | R01, R10 |
-| Partition utilization, routed | 54% | 54.28% (`scripts/check_layout.tcl`) | R10 |
+| Cells of the stop | about 21,000 | 20,742 synthesized at a queue depth of 6 | R01, R15 |
+| Partition utilization, routed | 54% | 54.28% (`scripts/check_layout.tcl`) | R15 |
 | Top channels between partitions | 10 um at most | 8.57 to 8.71 um | `check_layout`, R14 |
-| SLVT share | 32% of cells at most | 4.9% of 30,187 (stop), 14.2% of 57,392 (segment) | R10, R14 |
-| Routing layers | M1 to M6 (stop), up to M7 (segment) | stop on M2 to M6, segment to M7, no router violation at either level | R10, R14 |
+| SLVT share | 32% of cells at most | 4.9% of 30,181 (stop), 14.2% of 57,392 (segment) | R15, R14 |
+| Routing layers | M1 to M6 (stop), up to M7 (segment) | stop on M2 to M6, segment to M7, no router violation at either level | R15, R14 |
 | Insertion delay (SS) | rclk 595 ps, aclk and pclk 714 ps, each within 5% | aclk 684.4 ps and pclk 692.4 ps (met), rclk 642.0 ps (17 ps over its window) | R14 flat timing |
-| Skew in a domain, crossing pairs | 100 ps at most | stop alone: 31.7 ps, pairs 27.6 ps; segment: rclk skew 216.3 ps (missed), every crossing pair within -98.5 to 89.3 ps (met) | R10, R14 |
-| Static IR drop | 1% stop, 2% segment | stop 0.63% VDD, 0.46% VSS; segment within 2% on both supplies | R10, R14 |
+| Skew in a domain, crossing pairs | 100 ps at most | stop alone: 32.2 ps, pairs 28.0 ps; segment: rclk skew 216.3 ps (missed), every crossing pair within -98.5 to 89.3 ps (met) | R15, R14 |
+| Static IR drop | 1% stop, 2% segment | stop 0.63% VDD, 0.46% VSS; segment within 2% on both supplies | R15, R14 |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | function run |
 
 ## Status
