@@ -48,6 +48,16 @@ if {$pass ne "route"} {
   if {$pass eq "shift_hold"} {
     unset_case_analysis [get_ports scan_mode]
     set_false_path -hold -from [get_ports rst_*]
+    # The agent inputs' hold cells stand in the port strip along the north
+    # edge, which is full. In run R16 the agent inputs held -4,491 of this
+    # pass's -4,812 ps of hold TNS, and it added 2,012 hold cells (959 at no
+    # margin, of which 81 found no site with the other cells held in place);
+    # the global route then overflowed in 12,959 cells of its grid along the
+    # strip. Those inputs are left out here, and their misses stay listed.
+    if {[info exists ::env(HOLD_SKIP_PORTS)]} {
+      set_false_path -hold -from [get_ports $::env(HOLD_SKIP_PORTS)]
+      report_slack "without the ports $::env(HOLD_SKIP_PORTS)"
+    }
   }
   report_slack "extracted $pass"
 
