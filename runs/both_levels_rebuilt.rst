@@ -41,26 +41,47 @@ Cell area                         5,516 um2     5,515 um2
 
 The segment's stages ran from make as committed up to the repair after
 routing. Its last repair pass, shift-mode hold at FF, added 2,012 hold
-buffers (extracted hold WNS -15.0 ps, TNS -4,811.9 ps in shift mode), and
+buffers (extracted shift-mode hold WNS -15.0 ps, TNS -4,811.9 ps), and
 legalization moved cells by 42,039 um in all (up to 26.2 um, wire length
 +8%). The incremental global route of the moved nets then ran single
 threaded for 56 minutes without an end, and the run was stopped. Since the
 route pass that follows routes every signal net again from new guides, the
-last repair pass now leaves its changes to it (commit ``4dcef20``); the
-pass and the route pass were run again with the committed script from the
-third pass's database.
+last repair pass now leaves its changes to it (commit ``4dcef20``). With
+that change the route pass's global route ended in congestion
+(``GRT-0116``), in 12,959 cells of its grid, nearly all on the nets of the
+``agent3_in_*`` ports: those inputs' hold cells stand in the 2.7 um port
+strip along the north edge, which the pass had filled. Two trials followed
+from the third pass's database:
+
+- the same pass at no hold margin added 959 cells; the global route still
+  overflowed in 809 cells of its grid, again on ``agent3_in_*``;
+- the same pass at no margin with every other cell held in place could not
+  place 81 of its cells (``DPL-0036``).
+
+Without the agent inputs, the pass's hold TNS is -320.8 ps of the -4,811.9
+ps (WNS still -15.0 ps, on other endpoints), and it added 87 cells and moved
+cells by 306 um in all. The flow now leaves the agent inputs out of that
+pass (commit ``ff986c8``), and their shift-mode hold misses stay for the
+sign-off's list. The pass and the route pass ran by hand with a copy of
+the script that differs from the committed one only in the name of its
+switch and in one log line; the route pass routed to 0 violations in 17
+minutes, and the ECO stage and final stages then ran from make.
 
 =============================  ===========  ===========  ===============================
 Stage                          Setup WNS    Hold WNS     Note
 =============================  ===========  ===========  ===============================
 Global route, first pass (SS)  -144.2 ps    -13.7 ps     TNS -26,022 ps
 Global route, last pass (SS)   -202.6 ps    -12.9 ps     after repair, TNS -4,938 ps
+Extracted (SS)                 -81.3 ps     -13.0 ps     TNS -1,276 ps
 Extracted, repaired (SS)       -28.5 ps     -11.4 ps     TNS -168.7 ps
-Extracted, repaired (FF)                    +8.0 ps
-Shift, repaired (SS)                        +8.0 ps
-Shift, extracted (FF)                       -15.0 ps     2,012 hold buffers
+Extracted, repaired (FF)                    +8.0 ps      from -21.8 ps, 747 hold cells
+Shift, repaired (SS)                        +8.0 ps      from -6.0 ps, 137 hold cells
+Shift, repaired (FF)                                     87 hold cells, agent inputs out
+Routed again (SS, FF)          -357.4 ps    -15.4 ps     TNS -2,101 ps; 0 violations
+ECO, swaps (SS)                                          210 cells to SLVT, none taken back
+ECO, setup (SS, estimate)      -10.3 ps                  130 slew misses repaired first
+ECO, hold (FF, estimate)                    +5.0 ps      140 hold cells
 =============================  ===========  ===========  ===============================
-
 
 4 Ring inputs into the end stops
 ================================
@@ -112,9 +133,42 @@ that. The window can only be widened inside the stop, where the short
 branch to the slot register can be given hold delay without slowing the
 in-order branch: the stop's ring input budget needs a minimum below 0 (the
 segment's figures above call for about -70 ps) and some more room on its
-maximum. A trial of the first is in section 6.
+maximum. A trial of the first is in section 5.
 
-5 Sign-off of R16
+5 Trial: the stop with a ring input minimum of -70 ps
+=====================================================
+
+A separate checkout at commit ``4566a40`` rebuilt the stop from synthesis
+at 6 threads with one change to its functional SDC:
+
+.. code-block:: text
+
+   set_input_delay  {*}$ring  -min -70   [get_ports {ring_east_in_* ring_west_in_*}]
+
+so that each ring input's short branch, to its slot register, gets about
+70 ps more hold delay inside the stop. The tree stage's hold repair added
+5,027 hold cells, against 2,249 in R15, and the routed database (before the
+repair after routing) reads 55.06% utilization in the project's layout
+check, against 53.54% for R15 at the same stage (R15 ends at 54.28%):
+
+.. code-block:: text
+
+   R15    SLVT cells 1475 of 28907, 5.1% (at most 32.0%)
+          utilization 53.54% of 10161 um2 (target 54%)
+   trial  SLVT cells 1462 of 31547, 4.6% (at most 32.0%)
+          utilization 55.06% of 10161 um2 (target 54%)
+
+Its route after the repair after routing converged slowly (264 violations
+at the router's 24th pass). It was still running when this record was written.
+
+The hold delay that the segment needs on these inputs has to be paid in
+the stop, four times, and the partition is held at 54% utilization: a stop
+closed this way needs a larger outline, or the room that the aclk offset
+also needs (*ring_stop: the segment's aclk offset*, section 6). That is for
+the next stop rebuild, together with the offset; the segment is then
+rebuilt on its views. Nothing of this trial is in the project.
+
+6 Sign-off of R16
 =================
 
 Not yet run: the segment's route pass, ECO stage and final database were

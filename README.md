@@ -53,21 +53,28 @@ routed segment*); scan shift simulation of both levels; the project's own checks
 `scripts/clock_report.tcl`, scan and reset simulations) in `make signoff`.
 
 Open: the segment's sign-off, with each miss and its figure in
-`signoff/pending` and the causes in *updraft_ring: fourth routed segment*.
-Setup misses by 54.6 ps on the ring input ports into the end stops: about
-90 ps of the clock path to the stop pins is trunk wire, whose delay does
-not scale with the corner, so the hold delay that FF needs on those ports
-does not fit their setup window at SS. The stop must be closed again with
-the segment's aclk offset (flat timing -77.9 ps of hold at SS on its own
-rclk-to-aclk registers). A trial with the offset as a hold uncertainty
-between rclk and aclk is accepted by the sign-off command and meets setup
-and functional hold at every corner, but lands at 56% utilization against
-the partition's 54% and still has 13 pins over the slew limit and one
-shift-mode hold miss of 0.7 ps (*ring_stop: the segment's aclk offset*);
-it is not in the project. The rclk mean insertion (642.0 ps) and skew
-(216.3 ps) miss their targets. The segment's supply feed assumes the
-chip's M8 straps cross its M7 straps every 10.8 um
-(`scripts/power_sources.py`), an integration requirement of the hand-off.
+`signoff/pending`. The ring input ports into the end stops have no window
+between setup and hold at SS: on R16's route the two slacks add up to
+-10.8 ps before any delay cell is added, because the stop's own setup and
+hold arcs on those pins span 375 ps and the 5% derates on the 420 ps and
+635 ps of clock path ahead of the stop pin and of the port budgets'
+reference take 175 ps more (*Both levels rebuilt from the committed flow*,
+section 4; R14 had put its -54.6 ps down to trunk wire). The window can
+only be widened inside the stop, by a ring input budget whose minimum lies
+below 0; a trial at -70 ps added 2,778 hold cells to the stop's tree stage
+and 1.5 points of utilization (section 5 there), so the next stop needs
+more room. The stop must also be closed again with the segment's aclk
+offset (R14's flat timing: -77.9 ps of hold at SS on its own rclk-to-aclk
+registers); a trial with the offset as a hold uncertainty between rclk and
+aclk is accepted by the sign-off command but lands at 56% utilization
+against the partition's 54% (*ring_stop: the segment's aclk offset*). Both
+trials are outside the project. The agent inputs' shift-mode hold cells no
+longer fit the 2.7 um port strip along the north edge; the flow leaves
+them out of its last shift-mode hold pass and their misses are listed. The
+rclk mean insertion (R14: 642.0 ps) and skew (216.3 ps) miss their
+targets. The segment's supply feed assumes the chip's M8 straps cross its
+M7 straps every 10.8 um (`scripts/power_sources.py`), an integration
+requirement of the hand-off.
 
 ## Use
 
