@@ -83,6 +83,27 @@ ECO, setup (SS, estimate)      -10.3 ps                  130 slew misses repaire
 ECO, hold (FF, estimate)                    +5.0 ps      140 hold cells
 =============================  ===========  ===========  ===============================
 
+The ECO stage's route of the changed nets then ended at 88 violations after
+each of its three rounds, and the stage stopped:
+
+.. code-block:: text
+
+   Viol/Layer          M2     M3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      2      0      8      0
+   EOL                  2      4      0      0      0      0      0
+   Metal Spacing        2     13      0      0      0      0      0
+   Short               24      2      4      0      2      0      1
+   eolKeepOut          12     12      0      0      0      0      0
+   route round 3: 88 violations
+   Error: eco_fix_updraft_ring.tcl, 244 the hold ECO's route ends with 88 violations
+
+Most of them lie between y = 20 and 40 um, beside the register files, and
+ten involve VSS. Routing the nets in a violation again had stopped
+helping, so the stage now routes every signal net again on the kept
+global guides once when that happens (commit ``3ad0d46``). The hold pass
+and the rest of the stage were run again by hand with the committed
+script, from the setup pass's database.
+
 4 Ring inputs into the end stops
 ================================
 
