@@ -179,8 +179,10 @@ check, against 53.54% for R15 at the same stage (R15 ends at 54.28%):
    trial  SLVT cells 1462 of 31547, 4.6% (at most 32.0%)
           utilization 55.06% of 10161 um2 (target 54%)
 
-Its route after the repair after routing converged slowly (264 violations
-at the router's 24th pass). It was still running when this record was written.
+Its repair after routing started from -84.6 ps of setup at SS on the
+extracted route and reached +7.1 ps, and the route that followed had not
+converged after 43 passes of the router (4,404 violations in its last
+pass), so the trial was stopped there, without a final database or views.
 
 The hold delay that the segment needs on these inputs has to be paid in
 the stop, four times, and the partition is held at 54% utilization: a stop
