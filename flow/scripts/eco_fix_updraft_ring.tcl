@@ -227,12 +227,6 @@ proc violations {} {
   return $text
 }
 
-# When that stops helping (R16: 88 violations after each of three rounds,
-# most of them shorts and spacing on M2 and M3 beside the register files),
-# every signal net loses its wires and all are routed again on the kept
-# global guides, once.
-set previous -1
-set full 0
 for {set round 1} {1} {incr round} {
   route_changed_nets $round
   set report [violations]
@@ -241,20 +235,9 @@ for {set round 1} {1} {incr round} {
   if {$count == 0} {
     break
   }
-  if {$full} {
-    error "the hold ECO's route ends with $count violations, every net routed again"
+  if {$round >= 3} {
+    error "the hold ECO's route ends with $count violations"
   }
-  if {$round >= 3 || $count == $previous} {
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "route round [expr {$round + 1}]: every signal net routed again"
-    set full 1
-    continue
-  }
-  set previous $count
   foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
     take_off_wire [find_by_name Net $name] "route $round: in a violation"
   }
