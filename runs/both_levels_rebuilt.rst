@@ -97,12 +97,27 @@ each of its three rounds, and the stage stopped:
    route round 3: 88 violations
    Error: eco_fix_updraft_ring.tcl, 244 the hold ECO's route ends with 88 violations
 
-Most of them lie between y = 20 and 40 um, beside the register files, and
-ten involve VSS. Routing the nets in a violation again had stopped
-helping, so the stage now routes every signal net again on the kept
-global guides once when that happens (commit ``3ad0d46``). The hold pass
-and the rest of the stage were run again by hand with the committed
-script, from the setup pass's database.
+Most of them are shorts on M2 between nets of the stage's new cells and
+older nets, between x = 56 and 103 um and y = 26 and 36 um, beside the
+register files of stop 0; ten involve VSS. Routing the nets in a violation
+again had stopped helping, so the stage was changed to route every signal
+net again on the kept global guides once when that happens (commit
+``3ad0d46``), and its hold pass was run again by hand with that script
+from the setup pass's database. Rounds 1 and 2 ended at 88 violations
+again, and the full route of round 3 (25 minutes) at the same 88:
+
+.. code-block:: text
+
+   route round 1: 88 violations
+   route round 2: 88 violations
+   route round 3: every signal net routed again
+   route round 3: 88 violations
+   Error: eco_fix_updraft_ring.tcl, 261 the hold ECO's route ends with 88 violations, every net routed again
+
+The cause is where the new cells stand, not the order of routing, and the
+change was taken back (commit ``1b159da``). R16 therefore has no ECO
+database, final database, GDS or sign-off run; its placement of the ECO's
+cells beside the register files is the next thing to look at.
 
 4 Ring inputs into the end stops
 ================================
@@ -194,6 +209,6 @@ rebuilt on its views. Nothing of this trial is in the project.
 6 Sign-off of R16
 =================
 
-Not yet run: the segment's route pass, ECO stage and final database were
-still running when this record was written.
+Not run: R16 has no final database (section 3). The segment's last
+sign-off figures are R14's (*updraft_ring: fourth routed segment*).
 

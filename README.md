@@ -55,10 +55,10 @@ routed segment*); scan shift simulation of both levels; the project's own checks
 Open: the segment's sign-off, with each miss and its figure in
 `signoff/pending`. The segment's figures are still R14's: R16, the segment
 rebuilt by `make` on the rebuilt stop (R15), routed with no violation after
-its repair, but its ECO stage stopped on 88 router violations, was changed
-to route every net again when that happens, and had not finished when
-these figures were written, so R16 has no final database or sign-off run
-yet. The ring input ports into the end stops have no window
+its repair, but its ECO stage stops on 88 router violations (shorts on M2
+between the new hold cells' nets and older nets beside stop 0's register
+files) that stay when every net is routed again, so R16 has no final
+database or sign-off run. The ring input ports into the end stops have no window
 between setup and hold at SS: on R16's route the two slacks add up to
 -10.8 ps before any delay cell is added, because the stop's own setup and
 hold arcs on those pins span 375 ps and the 5% derates on the 420 ps and
