@@ -31,8 +31,12 @@ the final stage reports. R14, in *updraft_ring: fourth routed segment*, is
 the segment rebuilt from its grid with those fixes; its figures are the
 sign-off command's, and its area the routed cell area. R15 and R16, in
 *Both levels rebuilt from the committed flow*, are the stop and the segment
-rebuilt by ``make`` from an empty build folder; their figures are the
-sign-off command's, and their areas the routed cell areas. The stops rebuilt
+rebuilt by ``make`` from an empty build folder. R15's figures are the
+sign-off command's; R16 has no final database, and its figures are the
+flow's own extraction of its routed database ahead of the ECO stage (setup
+at SS, hold at FF, each in a session of its own), with the router's DRC
+count. Their areas are the routed cell areas, the segment's with its
+partitions, register files and tap cells. The stops rebuilt
 with the segment's aclk offset are in *ring_stop: the segment's aclk
 offset* and have no row, since they were built in a separate checkout and
 are not part of the project.
@@ -59,4 +63,5 @@ R13b   updraft_ring  sign-off      -384.3 ps    -3205 ps    -3.8 ps     0       
 R13c   updraft_ring  sign-off      -45.3 ps     -321.9 ps   -2.6 ps     0          0       55,133
 R14    updraft_ring  sign-off      -54.6 ps     -1091 ps    +4.9 ps     0          0       54,918
 R15    ring_stop     sign-off      +0.2 ps      0           +3.6 ps     0          0       5,515
+R16    updraft_ring  routed        -357.4 ps    -2101 ps    -15.4 ps    0          0       54,905
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============

@@ -8,8 +8,9 @@ Both levels rebuilt from the committed flow
 Both levels were rebuilt by ``make`` from an empty build folder on commit
 ``4566a40``, at 8 threads, the stop first (R15, from 08:56 to 10:26) and the
 segment on the stop's new views (R16, from 10:26). The flow of both levels
-is the one that built the stop's R10 and the segment's R14; the segment's
-ECO stage ran from its make target as committed, with no step by hand.
+was the one that built the stop's R10 and the segment's R14. The stop ran
+from make alone; the segment's run and the steps taken by hand on it are
+in section 3.
 
 2 Stop: R15
 ===========
