@@ -68,6 +68,13 @@ the script that differs from the committed one only in the name of its
 switch and in one log line; the route pass routed to 0 violations in 17
 minutes, and the ECO stage and final stages then ran from make.
 
+.. figure:: images/updraft_ring_r16_routed.png
+
+   R16's routed database ahead of the ECO stage (``post_route.odb``):
+   partitions grey, register files blue, flip-flops red, logic green,
+   buffers orange. Drawn by the flow's ``layout_rects.tcl`` and
+   ``layout_picture.py``.
+
 =============================  ===========  ===========  ===============================
 Stage                          Setup WNS    Hold WNS     Note
 =============================  ===========  ===========  ===============================
