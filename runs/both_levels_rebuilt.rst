@@ -24,8 +24,9 @@ A full ``signoff run`` (4 jobs) of R15 ended:
    PASS  record       29 of 29 items passed, 0 s
    SIGNOFF PASS ring_stop: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
-The ECO stage swapped the same 14 cells to SLVT as in R10, and the record
-check passes against R10's figures, but the two layouts are not identical:
+The ECO stage swapped 14 cells to SLVT, as many as in R10, and the record
+check passes against the figures that ``runs/signoff.csv`` held, but the
+two layouts are not identical:
 
 ================================  ============  ============
 Figure                            R10           R15
@@ -66,7 +67,7 @@ pass (commit ``ff986c8``), and their shift-mode hold misses stay for the
 sign-off's list. The pass and the route pass ran by hand with a copy of
 the script that differs from the committed one only in the name of its
 switch and in one log line; the route pass routed to 0 violations in 17
-minutes, and the ECO stage and final stages then ran from make.
+minutes, and the ECO stage then ran from make.
 
 .. figure:: images/updraft_ring_r16_routed.png
 
@@ -154,9 +155,9 @@ ps), the stop's setup and hold arcs at its pin (375.2 ps), the two
 uncertainties (37 ps), and the spread between early and late clock arrival
 that the 5% derates give on both clock paths: 103.2 ps on the port
 budgets' reference (about 635 ps from the rclk port) and 71.4 ps on the
-stop pin (about 420 ps). The timer gives no reconvergence credit between
-the reference pin and the stop pin, although both hang on the same root and
-trunk.
+stop pin (about 420 ps). In these reports the timer gives no
+reconvergence credit (0.0 ps) between the reference pin and the stop pin,
+although both hang on the same root and trunk.
 
 The stop alone, timed on R15 with its own SDC (input budget 0 to 341 ps on
 these ports), has little room on the same inputs:
@@ -169,14 +170,15 @@ these ports), has little room on the same inputs:
                    hold  +19.6 ps SS, +12.1 ps FF (u_lane_east.slot_flit[*])
 
 Each ring input bit reaches a slot register through its input buffer alone
-(65 ps at SS) and the in-order decision through about 437 ps of logic, so
+(about 64 ps at SS) and the in-order decision through about 437 ps of logic, so
 the stop's arcs at the pin are wide, and the stop's budget of 0 to 341 ps
 leaves about 35 ps between them. At the segment the derates on the 400 ps
 of clock path ahead of the stop pin, and the input buffer, take more than
 that. The window can only be widened inside the stop, where the short
 branch to the slot register can be given hold delay without slowing the
-in-order branch: the stop's ring input budget needs a minimum below 0 (the
-segment's figures above call for about -70 ps) and some more room on its
+in-order branch: the stop's ring input budget needs a minimum below 0 (R16's
+-13.0 ps at SS above, and the 56 ps of hold delay that R14's final route
+needed at FF, call for about -70 ps) and some more room on its
 maximum. A trial of the first is in section 5.
 
 5 Trial: the stop with a ring input minimum of -70 ps
