@@ -75,7 +75,8 @@ aclk is accepted by the sign-off command but lands at 56% utilization
 against the partition's 54% (*ring_stop: the segment's aclk offset*). Both
 trials are outside the project. The agent inputs' shift-mode hold cells no
 longer fit the 2.7 um port strip along the north edge; the flow leaves
-them out of its last shift-mode hold pass and their misses are listed. The
+them out of its last shift-mode hold pass, and the pending row for slack
+names them. The
 rclk mean insertion (R14: 642.0 ps) and skew (216.3 ps) miss their
 targets. The segment's supply feed assumes the chip's M8 straps cross its
 M7 straps every 10.8 um (`scripts/power_sources.py`), an integration
