@@ -95,7 +95,7 @@ package) is needed only for `make model`.
 | `make model`   | The Murphi models of the ring protocol                                      |
 | `make signoff` | Every level from a clean checkout to GDS, then `signoff run` and the project's own checks |
 
-`make test` took 15 minutes on a clean clone of commit `ff986c8` with an
+`make test` took 14 minutes on a clean clone of commit `eeaeb1c` with an
 empty home folder, on 15 cores shared with a layout run. `make layout-check` runs the utilization,
 channel and SLVT checks on both final layouts.
 
