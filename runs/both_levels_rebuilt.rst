@@ -123,10 +123,9 @@ again, and the full route of round 3 (25 minutes) at the same 88:
    route round 3: 88 violations
    Error: eco_fix_updraft_ring.tcl, 261 the hold ECO's route ends with 88 violations, every net routed again
 
-The cause is where the new cells stand, not the order of routing, and the
-change was taken back (commit ``1b159da``). R16 therefore has no ECO
-database, final database, GDS or sign-off run; its placement of the ECO's
-cells beside the register files is the next thing to look at.
+The change was taken back (commit ``1b159da``), and the cause was first
+put down to where the new cells stand. Section 7 shows that the global
+route's guides decide it instead, and how the stage routes now.
 
 4 Ring inputs into the end stops
 ================================
@@ -222,3 +221,36 @@ rebuilt on its views. Nothing of this trial is in the project.
 Not run: R16 has no final database (section 3). The segment's last
 sign-off figures are R14's (*updraft_ring: fourth routed segment*).
 
+
+7 The ECO stage's route
+=======================
+
+Section 3 put the 88 violations down to where the ECO's cells stand. Four
+runs of the stage's hold pass by hand, each from R16's setup-pass database
+(``eco_fix_setup.odb``) at 8 threads, show that the guides decide it. Each
+run repaired hold as the stage does (140 hold cells, 537 nets to route).
+
+==============================================================  ==========
+Route after the hold pass                                       Violations
+==============================================================  ==========
+Changed nets, incremental global route (the stage as it was)    88
+Changed nets, hold cells padded by one site on each side,
+supply pins connected before the route                          89
+Changed nets, new global route of every net                     88
+Every signal net, new global route (as the post-route stage)    0
+==============================================================  ==========
+
+The first run gave the same 88 violations, net for net, as the stage had
+in make. With padding, 52 of them stayed where they were, at cells of the
+setup pass, and the rest moved with the hold cells. In every run but the
+last the count stopped changing after the router's fourth pass and stayed
+there for the 60 passes that followed. The last run began at 16,249
+violations and ended at 0 after seven passes, in 13 minutes of detailed
+route. Section 3's full route, which kept the incremental global route's
+guides, had ended at 88, so the kept guides and the incremental route of
+the changed nets each leave the same violations, and only a new global
+route with every net routed again clears them. The cause inside the
+router was not found.
+
+The stage now routes every signal net again from a new global route when
+either of its passes changed a net, and keeps the route when none did.

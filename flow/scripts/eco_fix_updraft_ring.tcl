@@ -9,8 +9,8 @@
 #   setup (slow): electrical repair with the scan controls free, since
 #     repair_design skips a net under case analysis (R13: the scan_mode net
 #     to 465 clock gates at 7.4 ns of slew), then setup repair;
-#   hold (fast): hold repair, then the route of every net on a cell that
-#     either pass added, resized or moved.
+#   hold (fast): hold repair, then, when either pass changed a net, a new
+#     global route and a detailed route of every signal net.
 # Only added and changed cells are legalized; the others are locked.
 suppress_message STA 1111
 source $::env(FLOW_DIR)/updraft_ring/settings.tcl
@@ -151,95 +151,43 @@ if {$pass eq "setup"} {
   exit
 }
 
-# Each of them loses its wires and is routed again.
-foreach name [dict keys $rerouted] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-
 # =============================================================================
-# Detailed route and fill
+# Global and detailed route
 # =============================================================================
 
-# The router can stop on a pin beside a new cell that it finds without an
-# access point (DRT-1231), on a net that was not touched. That net's wires
-# are taken off too, and the route runs again.
-proc find_by_name {kind name} {
-  set block [ord::get_db_block]
-  set found [$block find$kind $name]
-  if {$found eq "NULL"} {
-    set found [$block find$kind [string map {\\ {}} $name]]
-  }
-  return $found
-}
-
-proc take_off_wire {net why} {
-  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-    puts "$why: net [$net getName] routed again"
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-
-proc route_changed_nets {round} {
-  global reports
-  for {set attempt 1} {1} {incr attempt} {
-    set drt_log $reports/eco_hold_route_${round}_$attempt.log
-    utl::teeFileBegin $drt_log
-    set failed [catch {
-      detailed_route \
-        -output_drc $reports/eco_hold_drc.rpt \
-        -drc_report_iter_step 10 \
-        -verbose 1
-    } message]
-    utl::teeFileEnd
-    if {!$failed} {
-      return
-    }
-    set channel [open $drt_log]
-    set text [read $channel]
-    close $channel
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-    if {$attempt >= 4 || [llength $pins] == 0} {
-      error "detailed route failed: $message"
-    }
-    foreach {match pin} $pins {
-      set slash [string last / $pin]
-      set inst [find_by_name Inst [string range $pin 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} {
-        error "detailed route failed at $pin, an instance that the database does not have"
-      }
-      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-      take_off_wire [$iterm getNet] "route $round, attempt $attempt: no access point at $pin"
+# Only the nets above changed, but an incremental route of them does not
+# close on this segment. In R16 the route of those 537 nets stopped at 88
+# violations (shorts and spacing on M2 to M6, each at a new or resized cell
+# or on a new net) and stayed at 88 over the router's last 60 passes, and
+# again after every net in a violation was routed again. It also stayed at
+# 88 when every signal net was routed again on the incremental global
+# route's guides, and when only the changed nets were routed on the guides
+# of a new global route. Every signal net routed again on the guides of a
+# new global route, as the post-route stage does, ended at 0 violations
+# (runs/both_levels_rebuilt.rst, section 7). So every signal net loses its
+# wires, and the route runs from new guides.
+if {[dict size $rerouted] == 0} {
+  puts "no net changed: the route is kept"
+} else {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
-}
-
-# The router keeps the wires of nets that it was not given, so a violation
-# between a new wire and an old one can stay to the end. Every signal net in
-# a violation is then routed again, up to three rounds.
-proc violations {} {
-  global reports
+  global_connect
+  global_route -congestion_report_file $reports/congestion_eco.rpt
+  utl::teeFileBegin $reports/eco_hold_route.log
+  detailed_route \
+    -output_drc $reports/eco_hold_drc.rpt \
+    -drc_report_iter_step 10 \
+    -verbose 1
+  utl::teeFileEnd
   set channel [open $reports/eco_hold_drc.rpt]
-  set text [read $channel]
+  set count [llength [regexp -all -inline {violation type:} [read $channel]]]
   close $channel
-  return $text
-}
-
-for {set round 1} {1} {incr round} {
-  route_changed_nets $round
-  set report [violations]
-  set count [llength [regexp -all -inline {violation type:} $report]]
-  puts "route round $round: $count violations"
-  if {$count == 0} {
-    break
-  }
-  if {$round >= 3} {
+  puts "route: $count violations"
+  if {$count > 0} {
     error "the hold ECO's route ends with $count violations"
-  }
-  foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
-    take_off_wire [find_by_name Net $name] "route $round: in a violation"
   }
 }
 
