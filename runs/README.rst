@@ -32,10 +32,10 @@ the segment rebuilt from its grid with those fixes; its figures are the
 sign-off command's, and its area the routed cell area. R15 and R16, in
 *Both levels rebuilt from the committed flow*, are the stop and the segment
 rebuilt by ``make`` from an empty build folder. R15's figures are the
-sign-off command's; R16 has no final database, and its figures are the
-flow's own extraction of its routed database ahead of the ECO stage (setup
-at SS, hold at FF, each in a session of its own), with the router's DRC
-count. Their areas are the routed cell areas, the segment's with its
+sign-off command's. R16 has two rows: its routed database ahead of the ECO
+stage, with the flow's own extraction (setup at SS, hold at FF, each in a
+session of its own) and the router's DRC count, and its final database
+after the ECO stage, with the sign-off command's figures. Their areas are the routed cell areas, the segment's with its
 partitions, register files and tap cells. The stops rebuilt
 with the segment's aclk offset are in *ring_stop: the segment's aclk
 offset* and have no row, since they were built in a separate checkout and
@@ -64,4 +64,5 @@ R13c   updraft_ring  sign-off      -45.3 ps     -321.9 ps   -2.6 ps     0       
 R14    updraft_ring  sign-off      -54.6 ps     -1091 ps    +4.9 ps     0          0       54,918
 R15    ring_stop     sign-off      +0.2 ps      0           +3.6 ps     0          0       5,515
 R16    updraft_ring  routed        -357.4 ps    -2101 ps    -15.4 ps    0          0       54,905
+R16    updraft_ring  sign-off      -99.2 ps     -2836 ps    -20.5 ps    0          0       54,927
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============

@@ -218,9 +218,92 @@ rebuilt on its views. Nothing of this trial is in the project.
 6 Sign-off of R16
 =================
 
-Not run: R16 has no final database (section 3). The segment's last
-sign-off figures are R14's (*updraft_ring: fourth routed segment*).
+With the ECO stage of section 7, ``make`` took R16 on from its routed
+database at 8 threads: the ECO stage from 17:41 to 18:43, then the final
+database, GDS, LEF and the three Liberty views by 18:47. The stage's
+figures, each from its own log:
 
+==========================================  ===========  ===========  ============================
+Step                                        Setup WNS    Hold WNS     Note
+==========================================  ===========  ===========  ============================
+Swaps (SS)                                                            210 cells to SLVT
+Setup pass (SS, on the post-route SPEF)     -10.3 ps                  from -357.4 ps
+Hold pass 1 (FF)                                         +5.0 ps      140 hold cells
+Route of every net, first                                             16,560 to 0 violations
+Extracted again (FF)                        +171.7 ps    -7.6 ps      TNS -82.5 ps
+Hold pass 2 (FF)                                         +5.1 ps      72 hold cells
+Route of every net, second                                            16,336 to 0 violations
+==========================================  ===========  ===========  ============================
+
+Each route of every net moved hold at FF by about 13 ps, so each round
+leaves a miss of its own size behind. The stop's full sign-off output of
+R15 was given to the segment's run under the folder name that its
+configuration reads (``build/backend/signoff_ring_stop``, a link to R15's
+run folder), since this build folder had not kept the make target's own
+copy. A full ``signoff run`` (8 jobs) of R16 then ended:
+
+.. code-block:: text
+
+   FAIL  electrical   9 of 13 items passed, 295 s
+         fail slew/func/SS: 49 pins over; worst hold15209/Y 0.4583 ns (at most 0.32), hold14102/Y 0.417 ns (at most 0.32)
+         fail slew/func/FF: 2 pins over; worst _53320_/B 0.3212 ns (at most 0.32), place4914/A 0.3209 ns (at most 0.32)
+   OPEN  slack        33 of 39 items passed, 296 s
+         fail setup/func/SS: -0.099193 ns (at least 0), g_stop[3].u_slot_manager.credit_resv_ready$_SDFFE_PP0P_/QN
+              to g_stop[3].u_slot_manager.credit_inorder$_SDFF_PP0_/D; 182 of 24219 endpoints miss, by 2.836 ns in all
+         fail hold/func/TT: -0.001913 ns; 3 of 24183 endpoints miss
+         fail hold/func/FF: -0.020489 ns, g_stop[3].u_slot_manager.free_map[9]$_SDFF_PP1_/QN
+              to g_stop[3].u_slot_manager.allocation_upper[6]$_SDFF_PP0_/SI; 51 of 24183 endpoints miss
+         fail hold/shift/SS: -0.010603 ns, scan_in[34] to g_stop[1].u_reorder_table.g_entry[1].entry_source[0]$_DFF_P_/SI
+         fail hold/shift/TT: -0.005391 ns; 4 of 24211 endpoints miss
+         fail hold/shift/FF: -0.020489 ns; 52 of 24211 endpoints miss
+   PASS  routing      6 of 6 items passed, 518 s
+   PASS  lvs          7 of 7 items passed, 545 s
+   PASS  ir           2 of 2 items passed, 746 s
+   PASS  drc          3 of 3 items passed, 1564 s
+   FAIL  clocks       16 of 17 items passed, 3231 s
+         fail pending/*: nothing fails under the pending row updraft_ring:clocks: remove the row
+   FAIL  record       20 of 25 items passed, 0 s
+         fail setup_slack_ns: -0.099193, recorded as -0.080559 (within 0.0178)
+   SIGNOFF FAIL updraft_ring (not signed off): 26 passed; failed: clocks, electrical, record; open: slack
+
+The clock check's only failure is the pending row of R13c's clock-pin
+slew, which nothing fails any more: the row was removed. The slew misses
+are on hold cells and wire buffers that the two routes of every net left
+on longer wires, after the setup pass's slew repair; they have a pending
+row of their own. The worst setup path runs from stop 3's credit register
+at the top level through four wire buffers of the setup pass (two of
+them BUFx2 in LVT driving 10 and 20 fF at up to 133 ps of slew) to
+``credit_inorder``: it was -10.3 ps in the setup pass's estimate and
+-99.2 ps after the two routes. The record check compares with R14's
+figures; section 8 has the run that recorded R16's.
+
+Flat timing of R16 (``make updraft_ring-flat-timing``, each level's final
+netlist and SPEF, every mode and corner) fails at every corner:
+
+.. code-block:: text
+
+   func slow rclk          29809    620.1    566.7    745.0    178.3  565 to 625
+   func slow aclk          14949    672.0    637.2    706.8     69.5  678 to 750
+   func slow pclk             15    666.6    666.3    666.8      0.5  678 to 750
+   func slow aclk to rclk        75504    -100.4      48.2  ... (-100.4)
+   func slow rclk to aclk         9520     -29.7     114.0  ... (114.0)
+   flat_timing: FAIL func slow, setup slack -99.2 ps
+   flat_timing: FAIL func slow, hold slack -105.9 ps
+   flat_timing: FAIL func typical, hold slack -82.0 ps
+   flat_timing: FAIL func fast, hold slack -73.4 ps
+   flat_timing: FAIL func fast, rclk skew 127.8 ps over 100 ps
+
+The worst hold is on stop 3's own rclk-to-aclk registers
+(``u_egress.first_data`` to ``u_egress.g_entry[1].entry_data``), the
+aclk offset that the stop is still closed without. rclk's mean insertion
+now lies in its window (620.1 ps), but aclk's (672.0 ps) and pclk's
+(666.6 ps) fall 6 and 11 ps under theirs, and rclk's skew (178.3 ps) and
+two crossing pairs (-100.4 and 114.0 ps) miss.
+
+.. figure:: images/updraft_ring_r16_final.png
+
+   R16's final database: partitions grey, register files blue, flip-flops
+   red, logic green, buffers orange. Drawn by ``make updraft_ring-image``.
 
 7 The ECO stage's route
 =======================
@@ -254,3 +337,45 @@ router was not found.
 
 The stage now routes every signal net again from a new global route when
 either of its passes changed a net, and keeps the route when none did.
+
+8 Trial: the stop in a larger outline
+=====================================
+
+A separate checkout of commit ``e8e8676`` built the stop from synthesis at
+6 threads with the three changes that sections 4 and 5 and *ring_stop:
+the segment's aclk offset* call for together:
+
+- the ring inputs' minimum budget at -70 ps (``set_input_delay -min -70``,
+  and ``input_ns = [-0.070, 0.341]`` for the sign-off command);
+- the segment's aclk offset as a hold uncertainty of 90 ps from rclk to
+  aclk;
+- an outline of 150.12 x 75.06 um instead of 145.80 x 72.90 um (twice as
+  wide as tall, 6.2% more core area), with every pin span scaled to it.
+
+=============================  ==================  ==================
+Stage                          Trial               R15
+=============================  ==================  ==================
+Tree stage, hold cells         7,930               2,249
+Tree stage, design area        5,797 um2           5,457 um2
+Tree stage, SS setup / hold    -15.2 / +16.0 ps    +4.4 / +9.9 ps
+Tree stage, FF hold            +2.9 ps             +3.9 ps
+Global route, SS setup         -42.9 ps            -0.4 ps
+Route stage, router            0 after 22 passes   0 after 6 passes
+Post-route, extracted SS/FF    -46.0 / -5.3 ps     (not compared)
+Post-route, repaired SS/FF     +8.5 / +12.0 ps     +10.4 / +12.0 ps
+=============================  ==================  ==================
+
+The design area of 5,797 um2 is 53.7% of the larger core, so the
+partition's 54% holds in this outline with the hold cells that both
+budgets need, and the repair after routing met setup and hold. The route
+that follows it did not close. On the post-route stage's kept guides it
+stood at 10 violations at its 36th pass, as for at least four passes
+before it, and the run was stopped. With a new global route ahead of it (a change to the checkout
+only), it reached 6 violations at its 29th pass and 5 at its 50th, all within
+x = 3 to 4 um and y = 54 to 55 um: at the west edge, among the
+``ring_east_in`` pins and their hold cells. That run was stopped at its
+51st pass, without a final database or sign-off run. The next stop build
+needs those hold cells spread away from the pins before it can be
+adopted, and the segment must then be rebuilt on its views in a wider
+floorplan (633.96 x 121.50 um for the same channels). Nothing of this
+trial is in the project.
