@@ -274,8 +274,26 @@ row of their own. The worst setup path runs from stop 3's credit register
 at the top level through four wire buffers of the setup pass (two of
 them BUFx2 in LVT driving 10 and 20 fF at up to 133 ps of slew) to
 ``credit_inorder``: it was -10.3 ps in the setup pass's estimate and
--99.2 ps after the two routes. The record check compares with R14's
-figures; section 8 has the run that recorded R16's.
+-99.2 ps after the two routes. No agent input is among the 52 endpoints
+that miss shift-mode hold at FF, so the agent inputs that the last
+shift-mode pass of the post-route stage leaves out (section 3) meet hold
+in this layout. The record check compared with R14's figures.
+
+With the clock-pin slew row removed and the slew row added to
+``signoff/pending``, a second full ``signoff run`` (8 jobs, ``--record``,
+which wrote R16's figures to ``runs/signoff.csv``) ended:
+
+.. code-block:: text
+
+   OPEN  electrical   9 of 13 items passed, 325 s
+   OPEN  slack        33 of 39 items passed, 326 s
+   PASS  ir           2 of 2 items passed, 723 s
+   PASS  drc          3 of 3 items passed, 1668 s
+   PASS  clocks       16 of 16 items passed, 3465 s
+   SIGNOFF OPEN updraft_ring (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its slack and slew figures are those of the first run, and its static IR
+drop is 1.82% on VDD and 1.87% on VSS (2% allowed).
 
 Flat timing of R16 (``make updraft_ring-flat-timing``, each level's final
 netlist and SPEF, every mode and corner) fails at every corner:

@@ -40,12 +40,16 @@ updraft_ring,bench_starved_inject_wait_cycles,50
 updraft_ring,bench_throttled_queue_flits,38
 updraft_ring,bench_workload_end_ns,4803
 updraft_ring,bench_workload_start_ns,1248
-updraft_ring,cell_area_um2,7088.61
+updraft_ring,cell_area_um2,7477.57
 updraft_ring,core_area_um2,72009.5
 updraft_ring,die_area_um2,73594.6
-updraft_ring,hold_slack_ns,-0.155555
+updraft_ring,excepted_endpoints,88
+updraft_ring,exceptions,7
+updraft_ring,hold_slack_ns,-0.020489
+updraft_ring,max_delays_ns,0.8888
 updraft_ring,period_ns,0.8888
-updraft_ring,power_mw,186.581
-updraft_ring,setup_slack_ns,-0.080559
-updraft_ring,synth_cells,32852
-updraft_ring,wire_length_um,453721
+updraft_ring,power_mw,254.369
+updraft_ring,setup_slack_ns,-0.099193
+updraft_ring,synth_cells,32600
+updraft_ring,timed_endpoints,54486
+updraft_ring,wire_length_um,450692

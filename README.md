@@ -23,7 +23,7 @@ every figure through an SRAM is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | `ring_stop`: **SIGNOFF PASS** (27 checks, R15). `updraft_ring`: not signed off; R16 passes IR, DRC, routing, LVS, clocks, the RTL check, equivalence, structure, crossings, gate-level simulation, mutants, grid, power, placement, macros, corners, parasitics, SDC and the function checks; electrical fails (slew on 49 pins at SS) and slack is open (-99.2 ps setup, -20.5 ps hold) | R15, R16 |
+| Sign-off | SIGNOFF PASS at both levels | `ring_stop`: **SIGNOFF PASS** (27 checks, R15). `updraft_ring`: **SIGNOFF OPEN** (R16: 27 checks pass, among them IR, DRC, routing, LVS, clocks, the RTL check, equivalence, gate-level simulation and mutants; slack (-99.2 ps setup, -20.5 ps hold) and electrical (slew on 49 pins at SS) are open, each with its pending row) | R15, R16 |
 | Ring clock at SS, 0.63 V, 100 C | 888.8 ps | stop setup +0.2 ps; segment -99.2 ps (182 endpoints; worst on stop 3's credit logic at the top level) | R15, R16 |
 | Hold, every corner and mode | 0 ps | stop +3.6 ps (shift, FF); segment -20.5 ps (FF, both modes); flat timing -105.9 ps (SS), -73.4 ps (FF) on the stop's rclk-to-aclk registers | R15, R16 |
 | Sink rate, sustained workload | at least 995 flits per 1000 ring cycles | 1000 at each of the four stops | bench `workload` |
@@ -35,7 +35,7 @@ every figure through an SRAM is an estimate.
 | Routing layers | M1 to M6 (stop), up to M7 (segment) | stop on M2 to M6, segment to M7, no router violation at either level | R15, R16 |
 | Insertion delay (SS) | rclk 595 ps, aclk and pclk 714 ps, each within 5% | rclk 620.1 ps (met), aclk 672.0 ps and pclk 666.6 ps (6 and 11 ps under their window) | R16 flat timing |
 | Skew in a domain, crossing pairs | 100 ps at most | stop alone: 32.2 ps, pairs 28.0 ps; segment: rclk skew 178.3 ps and the crossing pairs aclk to rclk (-100.4 ps) and rclk to aclk (114.0 ps) missed, aclk skew 69.5 ps met | R15, R16 flat timing |
-| Static IR drop | 1% stop, 2% segment | stop 0.63% VDD, 0.46% VSS; segment within 2% on both supplies | R15, R14 |
+| Static IR drop | 1% stop, 2% segment | stop 0.63% VDD, 0.46% VSS; segment 1.82% VDD, 1.87% VSS | R15, R16 |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | function run |
 
 ## Status
@@ -97,8 +97,8 @@ package) is needed only for `make model`.
 | `make model`   | The Murphi models of the ring protocol                                      |
 | `make signoff` | Every level from a clean checkout to GDS, then `signoff run` and the project's own checks |
 
-`make test` took 14 minutes on a clean clone of commit `eeaeb1c` with an
-empty home folder, on 15 cores shared with a layout run. `make layout-check` runs the utilization,
+`make test` took 12 minutes on a clean clone of commit `298f028` with an
+empty home folder, on 15 cores shared with a sign-off run. `make layout-check` runs the utilization,
 channel and SLVT checks on both final layouts.
 
 The documents are in `doc/`: the specification, the interface, the design
