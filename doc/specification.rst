@@ -305,8 +305,18 @@ Ports                                          Clock  Budget  Derivation
 Other registered outputs                       rclk   550.8   311 ps inside the stop, as for the ring outputs
 ``release_credit``                             aclk   1413.6  311 ps inside the stop, counted at the next rclk
                                                               edge
-Every port in shift mode                       scan   4000    As at the segment
+Every port in shift mode                       scan   4000    As at the segment; inputs change no earlier
+                                                              than 1000 ps after the scan clock edge
 =============================================  =====  ======  ==================================================
+
+In shift mode every input has a window of 1000 ps to 4000 ps after the scan
+clock edge, at both levels. The tester changes its inputs no earlier than
+1000 ps after the ``scan_clk`` edge, and shift captures only ``scan_in``: with
+``scan_en`` at 1 no scan flip-flop captures a functional input, so no input
+but the chains' own needs a shorter minimum. A minimum of 0, counted from the
+mean arrival of every register, had charged the segment's shift mode a hold
+repair of 2,012 delay cells on the ``agent3_in_*`` inputs (run R16), whose
+registers sit on the later aclk branch.
 
 13 Floorplan
 ============

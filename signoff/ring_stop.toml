@@ -146,7 +146,7 @@ output_ns = [0.0, 1.4136]
 [[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
-input_ns  = [0.0, 4.0]
+input_ns  = [1.0, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]

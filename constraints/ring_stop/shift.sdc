@@ -47,6 +47,6 @@ set_timing_derate -late  -net_delay  1.05
 set scan [at_mean_arrival scan_clk]
 
 set_input_delay  {*}$scan -max 4000 [all_inputs -no_clocks]
-set_input_delay  {*}$scan -min 0    [all_inputs -no_clocks]
+set_input_delay  {*}$scan -min 1000 [all_inputs -no_clocks]
 set_output_delay {*}$scan -max 4000 [all_outputs]
 set_output_delay {*}$scan -min 0    [all_outputs]

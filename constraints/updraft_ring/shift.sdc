@@ -45,6 +45,6 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 set scan [at_mean_arrival scan_clk]
 
 set_input_delay  {*}$scan -max 4000 [all_inputs -no_clocks]
-set_input_delay  {*}$scan -min 0    [all_inputs -no_clocks]
+set_input_delay  {*}$scan -min 1000 [all_inputs -no_clocks]
 set_output_delay {*}$scan -max 4000 [all_outputs]
 set_output_delay {*}$scan -min 0    [all_outputs]
