@@ -92,4 +92,79 @@ DR-18   low       An out-of-order flit is admitted only   None in this release. 
                   the lowest free slot is 46 or below     indexing stays uniform
                   and tag entries 47 to 63 of each
                   reorder table are never written
+DR-19   high      ``rst_agent_n`` falling alone during    The agent and power resets are taken  Bench ``reset_min`` (agent reset at
+                  traffic asserts the agent reset at any  as data by their synchronizers and    each offset in an agent cycle,
+                  point of an rclk cycle, so a packet     change only on their own clock's      exactly-once delivery) and
+                  split or a release of two halves can    edges                                 ``power`` (power reset at each ring
+                  be cut in two                                                                 cycle of a pclk cycle); both failed
+                                                                                                on the RTL before the change (the
+                                                                                                reset acted at an rclk edge that is
+                                                                                                no aclk or pclk edge), and no packet
+                                                                                                was lost or split there
+DR-20   high      The rclk logic leaves ring reset        The divider leaves reset first, and   Bench ``reset_each`` (ring reset
+                  before aclk and pclk have cleared       the rest of the rclk logic six rclk   just after a delivery, agent stalled
+                  their registers, so a stale release     stages later, after the first aclk    until the FIFO fills, no loss) and
+                  credit is counted on top of the         and pclk edges                        the flit probe of ``clock``,
+                  reloaded credits                                                              ``reset_each`` and ``reset_min``
+                                                                                                (no slot taken before R8 leaves the
+                                                                                                segment). The loss did not occur on
+                                                                                                the RTL before the change, because
+                                                                                                the agent reset, held to R5, cleared
+                                                                                                the credit at R3; the probe failed
+                                                                                                there
+DR-21   high      A throttled stop tags slots that it     The wait count and tagging stop       Bench ``power`` (stop 1, then all
+                  cannot fill, so the lane's slots can    under throttle, and a returning       four, throttled with their heads
+                  circle empty while the other stops      tagged slot is cleared by its         waiting: no tag placed, every other
+                  starve                                  tagger; the RTL already did both      stop injects at least 16 flits in
+                                                                                                1000 cycles). It passed on the RTL
+                                                                                                before any change; a variant that
+                                                                                                tags while throttled fails it
+DR-22   high      Each segment synchronizes the release   The release of ``rst_ring_n`` is a    Bench ``clock`` (release on each
+                  of ``rst_ring_n`` alone, so dividers    timed rclk input (0 to 444 ps), and   side of an rclk edge: the same
+                  of different segments can start a       all four segments are released on     ``clock_phase`` sequence and first
+                  ring cycle apart                        one rclk edge                         aclk and pclk edge at R3), and the
+                                                                                                port's budget in the segment's
+                                                                                                sign-off
+======  ========  ======================================  ====================================  ==================================
+
+3 Review of the reset and clock plan
+====================================
+
+The revised reset and clock plan (specification sections 4, 6 and 7) was read
+against the requirements before its RTL was written, by a reviewer given only
+those documents. The findings and what was done with each are listed in the
+table below.
+
+======  ========  ======================================  ====================================  ==================================
+ID      Severity  Failing case                            Fix                                   Covered by
+======  ========  ======================================  ====================================  ==================================
+DR-23   high      An agent reset seen at one aclk edge    The agent and power resets hold for   Bench ``reset_min`` at the minimum
+                  misses a release already on its way,    at least three edges of their clock   low time of two agent cycles
+                  which is then written into the FIFO     once asserted, which covers the two
+                  while the top has reloaded its credits  agent edges from a decision to the
+                                                          FIFO write
+DR-24   high      The interface document still            Interface sections 2.1, 2.2 and 4.3   Bench checks written from the
+                  described an asynchronous release and   rewritten to the new sequence, with   revised interface
+                  resets that assert at once              the release window and the rule of
+                                                          one release edge for all segments
+DR-25   medium    Ready, valid and occupancy outputs      Each is gated by its domain's reset,  Bench ``reset_each`` and
+                  would keep their values while their     as the RTL already did; stated in     ``reset_min`` (closed ports during
+                  clock is stopped                        both documents                        each reset)
+DR-26   medium    The minimum low time of ``rst_ring_n``  Four ring cycles, derived in          Bench ``reset_min`` at four ring
+                  had no figure                           specification section 7               cycles
+DR-27   low       The multicycle hold on the half-0       Applied in functional mode only;      Assertion in ``stop_egress`` that
+                  stage is not true at the assertion of   the assertion is off in scan mode     ``aclk_phase`` is 1 at every aclk
+                  ``rst_ring_n`` or in shift mode                                               edge, seen to fail with the phase
+                                                                                                flag inverted
+DR-28   low       The crossing paths had no list         Specification section 16             Crossing report of both levels
+DR-29   low       A timed ``rst_ring_n`` would also time  The falling edge is a false path in   The segment's sign-off (exceptions
+                  its assertion through the clear arcs    the segment's constraints; every      and slack)
+                  into every register behind them         stage of the ring reset carries the
+                                                          asynchronous clear
+DR-30   low       A tagged flit deflected at its          Interface section 6.4 states that it  Bench ``starve`` and ``phase``
+                  destination, and tags placed before a   passes unchanged and that earlier
+                  throttle, were not described            tags hold their slots for one lap
+DR-31   low       A credit counted once when it rose      The top counts a credit in every      Bench ``workload`` (back-to-back
+                  would lose one of two back-to-back      phase-0 ring cycle in which it is 1,  packets at full rate)
+                  returns                                 as the RTL already did
 ======  ========  ======================================  ====================================  ==================================

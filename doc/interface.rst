@@ -46,20 +46,34 @@ rising edge that ends a ring cycle with ``clock_phase`` = 1. Every ``pclk``
 edge is therefore also an ``aclk`` edge. Logic outside the block times its
 agent, AXI4-Lite and power signals against these edges.
 
-While the ring reset is applied, ``clock_phase`` returns to 0 at the first
-``rclk`` edge and stays there, and neither ``aclk`` nor ``pclk`` has an
-edge. After the ring reset ends, ``clock_phase``
-counts 0, 1, 2, 3, 0 and so on, one step a ring cycle, starting in the first
-ring cycle after the ring reset synchronizer releases. The first ``aclk`` and
-the first ``pclk`` edge therefore fall on the same ``rclk`` edge.
+While ``rst_ring_n`` is low, ``clock_phase`` returns to 0 at the first
+``rclk`` edge and stays there, and ``aclk`` and ``pclk`` stop. One ``aclk``
+and one ``pclk`` edge can still fall on the first ``rclk`` edge after
+``rst_ring_n`` falls, because the divider gates took their enables before it;
+the domains behind them are already in reset at that edge. The release of
+``rst_ring_n`` is taken at one ``rclk`` edge, R0 (section 2.2). The divider
+leaves reset after R1, ``clock_phase`` counts 1, 2, 3, 0 and so on from R2, one
+step a ring cycle, and the first ``aclk`` and the first ``pclk`` edge fall
+together at R3.
 
 2.2 Resets
 ----------
 
-The three reset inputs are asynchronous and active low. Each enters through a
-synchronizer that asserts the reset at once and releases it after two edges of
-its own clock. The effect of each reset, applied alone, is given in the table
-below.
+The three reset inputs are active low. ``rst_ring_n`` asserts every reset of
+the segment at once, without a clock. Its release is a timed ``rclk`` input
+(section 4.3), taken at one known ``rclk`` edge, R0. The divider leaves reset
+first, ``aclk`` and ``pclk`` restart at R3, and the rest of the ``rclk`` logic
+leaves reset at R7, once the agent and power domains have had the edges that
+clear them (R3 and R5 for ``aclk``, R3 and R7 for ``pclk``). The system must
+release ``rst_ring_n`` on the same ``rclk`` edge in all four segments of the
+ring, so that every divider starts in one phase.
+
+``rst_agent_n`` and ``rst_power_n`` are asynchronous. Each is taken as data by
+a two-stage synchronizer on its own clock, so the agent and power resets
+assert two edges of that clock after the input falls, release four edges after
+it rises, and change only on that clock's edges. Once asserted, each lasts at
+least three edges of its clock. The effect of each reset, applied alone, is
+given in the table below.
 
 ================ ================== =====================================================
 Port             Minimum low time   Effect
@@ -83,16 +97,21 @@ Port             Minimum low time   Effect
 ================ ================== =====================================================
 
 A power cycle is one period of ``pclk`` (four ring cycles). The minimum low
-time covers the synchronizer's assertion path and one edge of each clock that
-the reset clears. A shorter pulse is not supported.
+time of ``rst_ring_n`` lets the divider's phase register take its clear before
+the release, so that ``aclk`` and ``pclk`` are stopped at R0. The minimum of
+the other two makes sure that their synchronizer samples the input low at
+least once. A shorter pulse is not supported.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``agentN_in_ready``, ``agentN_out_valid``, ``axi_awready``, ``axi_wready``,
-``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low from the moment
-their domain's reset is asserted. ``ring_east_out_valid`` and
-``ring_west_out_valid`` fall at the first ``rclk`` edge of the ring reset
-and stay low while it lasts, and every flit that arrives on a ring input
-during the ring reset is discarded. The system
+``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are gated low by their
+domain's reset, and ``power_occupancy`` is 0 during the ring or power reset.
+Under ``rst_ring_n`` they fall at once. Under ``rst_agent_n`` or
+``rst_power_n`` they fall just after the clock edge at which the synchronized
+reset asserts, so the agent must not count on its reset before that edge.
+``ring_east_out_valid`` and ``ring_west_out_valid`` fall at the first ``rclk``
+edge of the ring reset and stay low while it lasts, and every flit that
+arrives on a ring input during the ring reset is discarded. The system
 therefore resets all four segments together.
 
 3 Packets and flits
@@ -187,7 +206,8 @@ The remaining ports are on the south edge and are listed in the table below.
 Port                         Dir   Clock     Content
 ===========================  ====  ========  ========================================
 ``rclk``                     in    none      Ring clock
-``rst_ring_n``               in    none      Ring reset
+``rst_ring_n``               in    rclk      Ring reset; asserts without a clock,
+                                             released within 0 to 444 ps of an edge
 ``rst_agent_n``              in    none      Agent reset
 ``rst_power_n``              in    none      Power sideband reset
 ``clock_phase[1:0]``         out   rclk      Divider phase (section 2.1)
@@ -337,8 +357,16 @@ direction: it sets ``tagged`` and writes its own ID into ``tagger``. A stop
 has at most one tag outstanding in each direction. A tagged flit keeps its tag
 as it passes other stops. The stop that ejects a tagged flit sends the slot
 on empty, with the tag kept, and no stop but the tagger may fill it. When the
-tagged slot reaches its tagger, the tagger clears the tag and fills the slot
-from its queue, or sends it on empty and untagged if its queue is empty.
+tagged slot reaches its tagger empty, the tagger clears the tag and fills the
+slot from its queue, or sends it on empty and untagged if its queue is empty
+or the stop is throttled. A tagged flit that is deflected at its destination
+passes its tagger unchanged, tag included, and its slot is freed once the flit
+is ejected. The ring reset clears the tag of every slot, empty or not.
+
+A throttled stop neither counts its head's wait nor tags: its wait count
+restarts at 0 and no flit is tagged while throttle is 1. Tags that it placed
+before the throttle still hold their slots for at most one lap, and each is
+cleared when its slot returns to it.
 
 7 Registers
 ===========

@@ -109,8 +109,8 @@ Port                          Dir   Clock   Content
 ``scan_out[7:0]``             out   none    Chain outputs, 0 while ``scan_mode`` is 0
 ============================= ===== ======= ==================================================
 
-The top counts ``release_credit`` once, in the ring cycle with ``aclk_phase``
-0 that follows the agent edge at which it rose. The credit registers for ring
+The top counts one credit in every ring cycle with ``aclk_phase`` 0 in which
+``release_credit`` is 1, which is once for each agent edge at which it is 1. The credit registers for ring
 cycle t+1 are computed at the top from the state after cycle t, with both
 values of ``eject_take`` and ``eject_take_reserved`` prepared ahead, so that
 they are exact in every cycle and no flit is admitted beyond a free slot.
@@ -144,7 +144,10 @@ ring cycles, aligned so that the second arrives in the ring cycle that ends on
 an aclk edge, and written into the egress FIFO at that edge. The FIFO depth
 covers the loop from a packet leaving the FIFO to the next packet arriving in
 its place, so that one packet leaves every agent cycle while the agent is
-ready.
+ready. The stage that holds half 0, and its valid bit, load only in ring
+cycles with ``aclk_phase`` 0, so they change only on rclk edges that are not
+aclk edges and hold their value through the aclk edge that writes the FIFO
+(section 6).
 
 While ``agent_reset`` is asserted, the top issues no new release (a packet
 whose first flit has been read still sends its second), the partition
@@ -186,38 +189,80 @@ block can find the edges of aclk and pclk. Because each divided clock is
 rclk passed through one clock gate at the root, the divided trees follow the
 rclk tree plus one gate delay, rather than a register's clock-to-output delay.
 
-No multicycle path is used. Every path between rclk and a divided clock is
-timed at its true edge relation from the generated clocks, which is one ring
-cycle in every case.
+The divider leaves reset first, and the rest of the rclk logic later (section
+7), so that the phase register's count starts on the same rclk edge after
+the release of ``rst_ring_n`` in every segment of the ring alike.
+
+Every path between rclk and a divided clock is timed from the generated
+clocks at its true edge relation, which is one ring cycle for setup and 0
+for hold in the general case. A register that launches into an aclk register
+and changes only on rclk edges that are not aclk edges (it loads only in ring
+cycles with ``aclk_phase`` 0) can never change at the aclk edge that captures
+from it: its hold relation to that edge is minus one ring cycle. Such paths
+carry a multicycle hold of one ring cycle in the constraints, each with its
+reason in a comment and a bench assertion that its launching register
+changes only in that phase. The crossing paths of both levels, grouped by
+launch and capture registers, are listed in section 16.
 
 7 Resets
 ========
 
-Each reset input enters a ``reset_sync`` of two flip-flops with an
-asynchronous clear. The four synchronized resets are listed in the table
-below.
+The reset inputs are listed in the table below with the resets that they
+give.
 
 ===================  =====  ================================  ========================================
 Reset                Clock  Inputs                            Clears
 ===================  =====  ================================  ========================================
+divider reset        rclk   ``rst_ring_n``                    Divider phase and ``aclk_phase`` flags
 ring reset           rclk   ``rst_ring_n``                    Ring lanes, queues, slot managers,
-                                                              reorder tables, divider phase
+                                                              reorder tables, the stops' rclk logic
 configuration reset  aclk   ``rst_ring_n``                    AXI4-Lite slave, register file
 agent reset          aclk   ``rst_ring_n``, ``rst_agent_n``   Ingress and egress of every stop
 power reset          pclk   ``rst_ring_n``, ``rst_power_n``   Power sideband
 ===================  =====  ================================  ========================================
 
+``rst_ring_n`` asserts every reset at once, through the asynchronous clear of
+every ``reset_sync`` flip-flop, the six delay stages of the ring reset
+included. Its release is a timed rclk input, with the
+budget of section 12: the first synchronizer stage takes the release at one
+known rclk edge R0, the divider reset ends at R1, the phase register counts
+from R2, and the first edge of aclk and pclk falls at R3. The ring reset is
+the divider reset delayed by six more rclk stages: it ends at R7, so the rest
+of the rclk logic takes its first edge out of reset at R8, after aclk has
+had its clearing edges (R3, R5) and pclk its first two (R3, R7). An aclk or pclk register that held a value
+when its clock stopped (a release credit, say) is thus cleared before any
+rclk logic reads it. Chip integration releases ``rst_ring_n`` on the same
+rclk edge in all four segments, so that every divider of the ring starts in
+one phase.
+
+``rst_agent_n`` and ``rst_power_n`` enter their synchronizers as data. The
+agent and power resets assert two edges of their own clock after the input
+falls and release four edges after it rises, so they change only on aclk or
+pclk edges. Once asserted, each holds for at least three edges of its clock,
+however short the input pulse. A release that the top decided just before
+the agent reset is written to the FIFO at most two agent edges later
+(section 10), so it always meets the reset and is discarded, which keeps the
+reloaded release credits exact. Every rclk register that reads the agent reset then sees it
+change only at the end of a ring cycle with ``aclk_phase`` 1, between two
+agent cycles, and a packet split or a release of two halves, which fills
+the two ring cycles of one agent cycle, is never cut in two.
+
 Every other register resets synchronously, because no ASAP7 scan flip-flop
-has an asynchronous clear. The synchronizers assert their output at once,
-which gates the domain's ready and valid outputs low without a clock, and
-release it after two edges of their own clock. Since aclk and pclk stop
-during the ring reset, the aclk and pclk domains are cleared at the first
-two edges of their restarted clocks, while their synchronizers still hold
-the reset. The minimum low times of the interface are one ring cycle for the
-asynchronous clear and the synchronizer, plus margin, and one edge of the
-reset's own clock for each synchronous register behind it. The synchronizer
-flip-flops are left out of the scan chains and held released while
-``scan_mode`` is 1.
+has an asynchronous clear. While ``rst_ring_n`` is low aclk and pclk stop, so
+the aclk and pclk domains are cleared at the first edges of their restarted
+clocks, while their synchronizers still hold the reset. The ready and valid
+outputs of each domain, and ``power_occupancy``, are gated by its reset, so
+they fall at once under ``rst_ring_n``.
+
+The minimum low time of ``rst_ring_n`` is four ring cycles (3,555 ps). The
+divider's phase register must take its synchronous clear at an rclk edge
+before R0, so that aclk and pclk are stopped when the synchronizers release:
+that is one ring cycle for the assertion through the clear and the phase
+register's setup, one for the release window of 444 ps, and two of margin.
+``rst_agent_n`` and ``rst_power_n`` must stay low for two cycles of their own
+clock (3,555 ps and 7,110 ps), so that the synchronizer samples them low at
+least once. The synchronizer flip-flops are left out of the scan
+chains and held released while ``scan_mode`` is 1.
 
 8 Clock tree targets
 ====================
@@ -266,8 +311,8 @@ agent edge E3 at the latest, six ring cycles after E0. It cannot leave before
 E4, so four entries keep one packet leaving every agent cycle while the agent
 is ready. The top's release credits equal this depth.
 
-An agent reset discards at most the four packets in the FIFO and one packet
-on its way to it, for each stop.
+An agent reset discards at most four packets for each stop, in the FIFO or on
+their way to it, since the top's release credits bound the two together.
 
 11 Injection burst
 ==================
@@ -289,8 +334,15 @@ registers.
 =============================================  =====  ======  ==================================================
 Ports                                          Clock  Budget  Derivation
 =============================================  =====  ======  ==================================================
-``ring_*_in_*``                                rclk   341     The neighbour's 311 ps of output, plus 30 ps for
-                                                              the channel and the skew between stops
+``ring_*_in_*``                                rclk   405     The neighbour's 311 ps of output, plus 30 ps for
+                                                              the channel and the skew between stops, plus
+                                                              the 5% derates on the clock paths ahead of the
+                                                              stop's pin and the segment's port reference
+                                                              (up to 71 ps at the slow corner, R16)
+``ring_*_in_flit`` bits 292 to 302 (source,    rclk   405     Minimum -30 ps (bits 304 to 307, lap: -15 ps),
+sequence) and 304 to 307 (lap)                                so that the segment keeps a window between
+                                                              setup and hold on these arcs, which span up to
+                                                              377 ps at the slow corner (R15's views)
 ``ring_*_out_*``                               rclk   550.8   888.8 less 27 ps of uncertainty and the 311 ps
                                                               that the neighbour's input takes
 ``agent_*``                                    aclk   731     The segment's 711 ps plus 20 ps from the segment
@@ -305,6 +357,9 @@ Ports                                          Clock  Budget  Derivation
 Other registered outputs                       rclk   550.8   311 ps inside the stop, as for the ring outputs
 ``release_credit``                             aclk   1413.6  311 ps inside the stop, counted at the next rclk
                                                               edge
+``rst_ring_n`` (release only, segment)         rclk   444     The chip's reset register and its net to the
+                                                              four segments take up to half a ring cycle;
+                                                              the minimum is 0
 Every port in shift mode                       scan   4000    As at the segment; inputs change no earlier
                                                               than 1000 ps after the scan clock edge
 =============================================  =====  ======  ==================================================
@@ -327,9 +382,15 @@ registers sit on the later aclk branch.
 The partition's outline is derived from its synthesized area at the depth of
 6: 3,913 um2 of cells, plus 674 um2 for the scan flip-flops, is 4,586 um2.
 Layout adds about 20% (port buffers, clock tree and repair), which gives
-5,504 um2, and a core of 10,192 um2 holds that at 54%. The outline is
-145.80 x 72.90 um, twice as wide as tall, with a core margin of 1.08 um for
-the pins.
+5,504 um2, and a core of 10,192 um2 holds that at 54%, in an outline of
+145.80 x 72.90 um. The partition closed in that outline without the
+segment's aclk offset (run R15). Closed for the offset, it carries hold cells
+on every rclk-to-aclk path that has no phase rule (section 16) and on the
+ring inputs with an earlier minimum, and it keeps strips of 2.16 um along the
+west and east core edges free of cells for the ring pins' vias. The outline is
+therefore 150.12 x 75.06 um (11,268 um2, within the die-area goal of
+11,270 um2), twice as wide as tall, with a core margin of 1.08 um for the
+pins.
 
 The eastbound lane enters on the west edge and leaves on the east edge, and
 the westbound lane mirrors it. The ring pins of one lane sit at the same
@@ -400,4 +461,65 @@ Unit                        Change                                         Reaso
                                                                            stops' views now carry the shift arcs,
                                                                            and the gate keeps the ports constant in
                                                                            functional mode
+``reset_sync``,             ``rst_agent_n`` and ``rst_power_n`` are taken  Review finding DR-19: the asynchronous
+``updraft_ring``            as data, and their resets hold for at least    assertion could act at any point of an
+                            three edges                                    rclk cycle (bench ``reset_min`` and
+                                                                           ``power`` failed before the change);
+                                                                           DR-23
+``updraft_ring``            The divider has its own reset; the ring reset  Review finding DR-20 (bench flit probe
+                            is that reset delayed by six rclk stages       failed before the change) and DR-22
+``stop_egress``             The half-0 stage and its valid load only in    Crossing report of R15 with the segment's
+                            ring cycles with ``aclk_phase`` 0, and the     aclk offset: hold -51 to -71 ps from the
+                            FIFO write follows the held valid alone        stage, -26 ps from ``release_valid``
+``reorder_table``           Decisions read a one-cycle rclk copy of the    Crossing report of R16: setup -41.5 ps
+                            agent reset                                    from the agent reset synchronizer
+``slot_manager``            The credit limits are rclk copies, with the    Crossing report of R16: setup -14.6 ps
+                            admit floor taken off                          from the register file's limits
 ==========================  =============================================  ==========================================
+
+16 Crossing paths
+=================
+
+Every timing path between rclk and a divided clock is timed from the
+generated clocks. The setup relation is one ring cycle (888.8 ps) for every
+group, and two ring cycles for pclk to aclk; the hold relation is 0 unless an
+exception is named. The groups of both levels, by launch and capture
+registers, are listed in the table below. The project's crossing report
+(``scripts/crossing_report.tcl``) counts the paths of each group on a routed
+layout, so that a path outside the table shows up as a group of its own.
+
+=====  ============  ====================================  ====================================  ========  ======================================
+Level  Clocks        Launch                                Capture                               Hold      Exception and reason
+=====  ============  ====================================  ====================================  ========  ======================================
+stop   rclk to aclk  ``u_egress.first_data``,              ``u_egress.g_entry[*]`` entries,      -888.8    Multicycle hold of one ring cycle. The
+                     ``first_parity``, ``first_valid``     ``count``, ``write_select``,                    stage loads only in ring cycles with
+                                                           ``valid_q``, entry clock gates                  ``aclk_phase`` 0 (section 4), and an
+                                                                                                           assertion in ``stop_egress`` checks
+                                                                                                           that ``aclk_phase`` is 1 at every
+                                                                                                           aclk edge
+stop   rclk to aclk  ``release_flit`` (half 1)             ``u_egress.g_entry[*]`` entries       0         None. Half 0 of the next packet
+                                                                                                           replaces half 1 at the writing edge,
+                                                                                                           so the hold is real: delay cells,
+                                                                                                           repaired with the 90 ps offset
+stop   rclk to aclk  ``u_inject.second_half``              ``u_ingress`` count and pointers      0         None; hold repaired with the offset
+stop   aclk to rclk  ``config_*``, ingress entries and     Lanes, queues, arbiter, split         0         None
+                     pointers, ``accepted``,               registers, event registers
+                     ``release_credit``
+top    rclk to aclk  Release registers                     Stop ``release_flit``,                0         None; the stop's own hold arcs carry
+                                                           ``release_valid``                               the offset
+top    rclk to aclk  Event and counter registers,          Register file counters, AXI4-Lite     0         None
+                     slot manager ``used``                 read data
+top    aclk to rclk  ``u_agent_reset_sync`` output         ``agent_reset_ring`` of each          0         None. The copy is read only at the
+                                                           reorder table                                   decisions, one ring cycle after the
+                                                                                                           reset changes at an aclk edge
+top    aclk to rclk  Register file configuration           Stop ``config_*`` pins, slot manager  0         None; the slot managers' limits are
+                                                           limit copies                                    rclk copies
+top    aclk to rclk  Stop ``release_credit``               Reorder table credits                 0         None
+top    rclk to pclk  ``occupancy_ring``                    ``occupancy``                         0         None
+top    pclk to rclk  ``throttle``                          Stop ``config_throttle``              0         None
+top    pclk to aclk  ``throttle``                          AXI4-Lite read data                   0         None (setup 1777.6 ps)
+=====  ============  ====================================  ====================================  ========  ======================================
+
+There is no path from aclk to pclk. The rclk to aclk groups that keep a hold
+relation of 0 are closed in the partition against the segment's aclk offset
+(section 12).

@@ -93,7 +93,28 @@ reason = "only the source field of a released flit's header goes on to the agent
 [[timing.port]]
 name      = ["ring_east_in_*", "ring_west_in_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.341]
+input_ns  = [0.0, 0.405]
+
+# Source and sequence bits, then lap bits, which reach the in-order decision
+# and the lap count
+[[timing.port]]
+name      = ["ring_east_in_flit[292]", "ring_east_in_flit[293]", "ring_east_in_flit[294]",
+             "ring_east_in_flit[295]", "ring_east_in_flit[296]", "ring_east_in_flit[297]",
+             "ring_east_in_flit[298]", "ring_east_in_flit[299]", "ring_east_in_flit[300]",
+             "ring_east_in_flit[301]", "ring_east_in_flit[302]", "ring_west_in_flit[292]",
+             "ring_west_in_flit[293]", "ring_west_in_flit[294]", "ring_west_in_flit[295]",
+             "ring_west_in_flit[296]", "ring_west_in_flit[297]", "ring_west_in_flit[298]",
+             "ring_west_in_flit[299]", "ring_west_in_flit[300]", "ring_west_in_flit[301]",
+             "ring_west_in_flit[302]"]
+modes     = ["func"]
+input_ns  = [-0.030, 0.405]
+
+[[timing.port]]
+name      = ["ring_east_in_flit[304]", "ring_east_in_flit[305]", "ring_east_in_flit[306]",
+             "ring_east_in_flit[307]", "ring_west_in_flit[304]", "ring_west_in_flit[305]",
+             "ring_west_in_flit[306]", "ring_west_in_flit[307]"]
+modes     = ["func"]
+input_ns  = [-0.015, 0.405]
 
 [[timing.port]]
 name      = ["ring_east_out_*", "ring_west_out_*"]

@@ -432,10 +432,17 @@ reason = "the slave ignores the two low address bits, and no register has a fiel
 # =============================================================================
 
 [[crossing]]
-scheme = "reset"
-from   = ["rst_ring_n", "rst_agent_n", "rst_power_n"]
+scheme = "synchroniser"
+from   = ["rst_agent_n", "rst_power_n"]
 modes  = ["func"]
-reason = "asynchronous reset inputs, each released through a two-stage reset synchronizer"
+reason = "asynchronous reset requests, taken as data by a two-stage synchronizer on aclk or pclk, so that the agent and power resets change only on their own clock's edges"
+
+# The release of rst_ring_n is a timed rclk input, so it is no crossing. Its
+# assertion clears the synchronizers directly.
+[[timing.port]]
+name      = ["rst_ring_n"]
+modes     = ["func"]
+input_ns  = [0.0, 0.444]
 
 # The scan ports carry no functional data: with scan_en low no flip-flop
 # selects its scan input. Every scan_out, the stops' too, leaves through a

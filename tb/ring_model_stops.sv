@@ -29,6 +29,9 @@ package ring_model_stops;
     flit_t      ejected [$];
     logic [3:0] ejected_at [$];
 
+    // Flits put on the ring, by model stop
+    longint     injected [MODEL_STOPS];
+
     // Model stop K has ring ID base + 4 + K
     function logic [3:0] id_of(int stop);
       return ring_add(base, SEGMENT_STOPS + stop);
@@ -52,6 +55,12 @@ package ring_model_stops;
       ejected.delete();
       ejected_at.delete();
       inject_enable = 0;
+    endfunction
+
+    function void clear_counts();
+      for (int stop = 0; stop < MODEL_STOPS; stop++) begin
+        injected[stop] = 0;
+      end
     endfunction
 
     function int free_entries(int stop, int lane);
@@ -90,6 +99,7 @@ package ring_model_stops;
         flit_t head = queue[4'(stop)][1'(lane)].pop_front();
         slot.valid = 1'b1;
         slot.flit  = head;
+        injected[stop]++;
       end
       return slot;
     endfunction
@@ -133,6 +143,7 @@ package ring_model_stops;
 
     function new();
       clear();
+      clear_counts();
     endfunction
 
   endclass

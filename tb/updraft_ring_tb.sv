@@ -221,6 +221,8 @@ module updraft_ring_tb;
   longint      accept_log      [SEGMENT_STOPS][$];
   longint      delivery_log    [SEGMENT_STOPS][$];
   longint      last_delivery   [SEGMENT_STOPS];
+  int unsigned last_accepted   [SEGMENT_STOPS];
+  longint      last_accept_at  [SEGMENT_STOPS];
   longint      model_delivered = 0;
 
   // Enable as software may have set it. A bit is allowed from the write
@@ -247,6 +249,8 @@ module updraft_ring_tb;
       accepted_count[stop]  = 0;
       delivered_count[stop] = 0;
       last_delivery[stop]   = 0;
+      last_accepted[stop]   = 0;
+      last_accept_at[stop]  = -1;
       enable_allowed[stop]  = 0;
     end
   end
@@ -318,13 +322,14 @@ module updraft_ring_tb;
   longint       throttle_on_cycle  [SEGMENT_STOPS];
   logic [8:0]   occupancy_seen     = '0;
   longint       occupancy_changed  = 0;
-  longint       power_release      = 0;
+  longint       throttle_off_cycle [SEGMENT_STOPS];
 
   localparam int THROTTLE_LATENCY = 8;
 
   initial begin
     for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
-      throttle_on_cycle[stop] = -1;
+      throttle_on_cycle[stop]  = -1;
+      throttle_off_cycle[stop] = -1;
     end
   end
 
@@ -341,14 +346,33 @@ module updraft_ring_tb;
   bit          last_aclk_edge   = 0;
   bit          last_pclk_edge   = 0;
   longint      aclk_edges       = 0;
-  int          phase_expected   = -1;
-  longint      release_cycle    = -1;
   longint      first_edge_delay = -1;
-  bit          reset_changed    = 0;
 
-  // Driven ring slots, newest first, and whether each went in during the ring reset
+  // Reset timing at the ports. R0 is the rclk edge that takes the release of
+  // rst_ring_n. The agent and power resets follow their inputs two edges of
+  // their own clock later, and rst_ring_n clears them at once.
+  localparam int FIRST_EDGE_AFTER_RELEASE = 3;
+  localparam int RING_LOGIC_EDGE          = 8;
+
+  longint      rclk_edges         = 0;
+  longint      release_edge       = -1;
+  bit          ring_held_low      = 1;
+  logic [1:0]  agent_sync         = '0;
+  logic [1:0]  power_sync         = '0;
+  bit          last_agent_input   = 1;
+  bit          last_power_input   = 1;
+  bit          agent_input_moved  = 0;
+  bit          power_input_moved  = 0;
+
+  // Full slots are driven between R0 and R7 only where a test asks, so that
+  // a ring that leaves reset early shows them at its far end
+  bit          probe_release      = 0;
+
+  // Driven ring slots, newest first, whether each went in during the ring
+  // reset, and the edge after R0 that takes it into the segment
   slot_t       entry_line      [2][SEGMENT_DELAY];
   bit          entry_line_reset [2][SEGMENT_DELAY];
+  longint      entry_line_edge  [2][SEGMENT_DELAY];
 
   // Values that go to the design after the next edge
   slot_t       next_east_in;
@@ -370,6 +394,7 @@ module updraft_ring_tb;
       for (int stage = 0; stage < SEGMENT_DELAY; stage++) begin
         entry_line[lane][stage]       = '0;
         entry_line_reset[lane][stage] = 1;
+        entry_line_edge[lane][stage]  = -1;
       end
     end
     for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
@@ -439,6 +464,19 @@ module updraft_ring_tb;
     return slot;
   endfunction
 
+  // Slot driven between the release and R7. Where a test probes, it is a
+  // full untagged flit for a model stop, which passes the whole segment if
+  // the ring logic takes it.
+  function automatic slot_t release_slot();
+    slot_t slot = random_slot(0);
+    slot.flit.tag_valid = 1'b0;
+    if (probe_release) begin
+      slot.valid     = 1'b1;
+      slot.flit.dest = model_id(int'(random_below(MODEL_STOPS)));
+    end
+    return slot;
+  endfunction
+
   // ===========================================================================
   // Clock and the order of work in each ring cycle
   // ===========================================================================
@@ -452,6 +490,7 @@ module updraft_ring_tb;
       edge_time = edge_time + period_ns;
       #(edge_time - $realtime);
       rclk = 1'b1;
+      edge_step();
       #0.05;
       apply_inputs();
       #0.05;
@@ -518,11 +557,42 @@ module updraft_ring_tb;
   // Sample point, just before each rclk edge
   // ===========================================================================
 
+  // Reset synchronizers as the ports see them, at each rclk edge
+  function automatic void edge_step();
+    rclk_edges++;
+    if (!rst_ring_n) begin
+      ring_held_low = 1;
+      agent_sync    = '0;
+      power_sync    = '0;
+      return;
+    end
+    if (ring_held_low) begin
+      ring_held_low = 0;
+      release_edge  = rclk_edges;
+    end
+    if (aclk_edge) begin
+      agent_sync = {agent_sync[0], rst_agent_n};
+    end
+    if (pclk_edge) begin
+      power_sync = {power_sync[0], rst_power_n};
+    end
+  endfunction
+
   function automatic void sample_step();
-    bit ring_reset  = !rst_ring_n;
-    bit agent_reset = !rst_agent_n || ring_reset;
-    bit power_reset = !rst_power_n || ring_reset;
+    bit ring_reset = !rst_ring_n;
+    bit agent_reset;
+    bit power_reset;
     now_cycle++;
+    if (ring_reset) begin
+      agent_sync = '0;
+      power_sync = '0;
+    end
+    agent_reset       = ring_reset || !agent_sync[1];
+    power_reset       = ring_reset || !power_sync[1];
+    agent_input_moved = rst_agent_n !== last_agent_input;
+    power_input_moved = rst_power_n !== last_power_input;
+    last_agent_input  = rst_agent_n;
+    last_power_input  = rst_power_n;
 
     if (now_cycle > max_cycles) begin
       fail($sformatf("watchdog: no verdict after %0d ring cycles", max_cycles));
@@ -546,7 +616,6 @@ module updraft_ring_tb;
     ring_was_reset  = ring_reset;
     agent_was_reset = agent_reset;
     power_was_reset = power_reset;
-    reset_changed   = 0;
   endfunction
 
   // ===========================================================================
@@ -573,7 +642,6 @@ module updraft_ring_tb;
         out_held[stop] = 0;
       end
       counters_exact = 1;
-      throttle_sampled = '0;
     end
     if (agent_reset && !agent_was_reset && !ring_reset) begin
       reference.agent_reset();
@@ -585,10 +653,12 @@ module updraft_ring_tb;
       end
     end
     if (power_reset) begin
+      for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+        if (throttle_sampled[stop]) begin
+          throttle_off_cycle[stop] = now_cycle;
+        end
+      end
       throttle_sampled = '0;
-    end
-    if (!power_reset && power_was_reset) begin
-      power_release = now_cycle;
     end
 
     // Ports are closed from the moment their reset is applied
@@ -622,12 +692,16 @@ module updraft_ring_tb;
   // ===========================================================================
 
   // aclk rises at the end of a ring cycle with clock_phase[0] high, and pclk
-  // at the end of one with clock_phase 1. After the ring reset is released
-  // the synchronizer takes two edges, clock_phase reads 0 for one more cycle
-  // and then 1, so the fourth sample after the release is the first edge.
-  localparam int FIRST_EDGE_SAMPLE = 4;
+  // at the end of one with clock_phase 1. After the edge R0 that takes the
+  // release, clock_phase reads 0 through R1 and counts from R2, so the first
+  // aclk and pclk edge is R3. Edges are counted from R0 rather than samples
+  // from the release, so that a release just before an edge and one just
+  // after the edge before it must give the same sequence.
+  logic [1:0] last_phase = '0;
 
   function automatic void check_phase(bit ring_reset);
+    longint since;
+    int     expected;
     last_aclk_edge = aclk_edge;
     last_pclk_edge = pclk_edge;
     aclk_edge = 0;
@@ -635,49 +709,31 @@ module updraft_ring_tb;
 
     // The phase register resets at the first rclk edge of the ring reset,
     // so the cycle in which the reset is applied still counts on
-    if (ring_reset) begin
+    if (ring_reset || ring_held_low) begin
       if (started && ring_was_reset && clock_phase !== 2'd0) begin
         fail($sformatf("clock_phase is %0d during the ring reset", clock_phase));
       end
-      if (started && !ring_was_reset && phase_expected >= 0 && clock_phase !== 2'd0 &&
-          int'(clock_phase) != (phase_expected + 1) % 4) begin
+      if (started && ring_reset && !ring_was_reset && clock_phase !== 2'd0 &&
+          int'(clock_phase) != (int'(last_phase) + 1) % 4) begin
         fail($sformatf("clock_phase jumped to %0d as the ring reset was applied", clock_phase));
       end
-      phase_expected = -1;
-      release_cycle  = -1;
+      last_phase = clock_phase;
       return;
     end
-    if (release_cycle < 0) begin
-      release_cycle = now_cycle;
+
+    // Edges since R0, the last of which set the clock_phase seen now
+    since    = rclk_edges - release_edge;
+    expected = (since <= 1) ? 0 : int'((since - 1) % 4);
+    if (started && clock_phase !== 2'(expected)) begin
+      fail($sformatf("clock_phase is %0d after R%0d, expected %0d (release taken at R0, first aclk and pclk edge at R%0d)",
+                     clock_phase, since, expected, FIRST_EDGE_AFTER_RELEASE));
     end
-    if (phase_expected < 0) begin
-      if (clock_phase == 2'd1) begin
-        first_edge_delay = now_cycle - release_cycle + 1;
-        if (started && first_edge_delay != FIRST_EDGE_SAMPLE) begin
-          fail($sformatf("clock_phase first reads 1 at sample %0d after the ring reset, expected %0d",
-                         first_edge_delay, FIRST_EDGE_SAMPLE));
-        end
-        phase_expected = 1;
-      end else if (clock_phase != 2'd0) begin
-        if (started) begin
-          fail($sformatf("clock_phase left 0 through %0d after the ring reset", clock_phase));
-        end
-        phase_expected = int'(clock_phase);
-      end else if (started && now_cycle - release_cycle + 1 >= FIRST_EDGE_SAMPLE) begin
-        fail("clock_phase did not start counting after the ring reset");
-        phase_expected = 0;
-      end
-    end else begin
-      phase_expected = (phase_expected + 1) % 4;
-      if (int'(clock_phase) != phase_expected) begin
-        if (started) begin
-          fail($sformatf("clock_phase is %0d, expected %0d", clock_phase, phase_expected));
-        end
-        phase_expected = int'(clock_phase);
-      end
+    if (since < FIRST_EDGE_AFTER_RELEASE && clock_phase == 2'd1) begin
+      first_edge_delay = since + 1;
     end
-    aclk_edge = clock_phase[0];
-    pclk_edge = (clock_phase == 2'd1);
+    last_phase = clock_phase;
+    aclk_edge  = clock_phase[0];
+    pclk_edge  = (clock_phase == 2'd1);
     if (aclk_edge) begin
       aclk_edges++;
     end
@@ -698,13 +754,19 @@ module updraft_ring_tb;
       end
     end
     axi_word = {axi_bvalid, axi_bresp, axi_rvalid, axi_rresp, axi_rdata[31:0], 1'b0};
-    if (started && !reset_changed && rst_ring_n) begin
+    // Only rst_ring_n acts at once. The agent and power reset inputs pass
+    // their synchronizers as data, so they too close ports at an edge.
+    if (started && rst_ring_n && !ring_was_reset) begin
       if (!last_aclk_edge && (agent_changed || in_ready !== last_in_ready || out_valid !== last_out_valid ||
                               axi_word !== last_axi_word)) begin
-        fail("an agent or AXI4-Lite output changed at an rclk edge that is no aclk edge");
+        fail($sformatf("an agent or AXI4-Lite output changed at an rclk edge that is no aclk edge%s",
+                       (!rst_agent_n || agent_input_moved) ?
+                       ", with rst_agent_n low: the agent reset must act only at an aclk edge" : ""));
       end
       if (!last_pclk_edge && power_occupancy !== last_occupancy) begin
-        fail("power_occupancy changed at an rclk edge that is no pclk edge");
+        fail($sformatf("power_occupancy changed at an rclk edge that is no pclk edge%s",
+                       (!rst_power_n || power_input_moved) ?
+                       ", with rst_power_n low: the power reset must act only at a pclk edge" : ""));
       end
     end
     last_in_ready  = in_ready;
@@ -726,10 +788,28 @@ module updraft_ring_tb;
     slot_t east_in;
     slot_t west_in;
 
-    // The synchronizer holds the ring reset for one more sample after the
-    // port rises, so a flit driven then must be discarded too. A full slot
-    // is driven there to show it.
-    bit    discard = ring_reset || ring_was_reset;
+    // A slot driven now is taken at the second edge from here. The ring
+    // logic leaves reset at R8, so slots taken up to R7 are discarded.
+    longint taken_at = (ring_reset || ring_held_low) ? -1 : rclk_edges + 2 - release_edge;
+    bit     discard  = ring_reset || ring_held_low || taken_at < RING_LOGIC_EDGE;
+
+    // A slot taken between R1 and R7 must not leave the segment. It is
+    // removed after the report, so that neither the reference nor the
+    // model stops see it again.
+    if (started && !ring_reset) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        bit early = entry_line_reset[lane][SEGMENT_DELAY - 1] && entry_line_edge[lane][SEGMENT_DELAY - 1] > 0;
+        if (early && ((lane == EAST) ? east_out.valid : west_out.valid)) begin
+          fail($sformatf("%s slot taken at R%0d after the ring reset release left the segment, but the ring logic is in reset through R%0d",
+                         lane_name(lane), entry_line_edge[lane][SEGMENT_DELAY - 1], RING_LOGIC_EDGE - 1));
+          if (lane == EAST) begin
+            east_out = '0;
+          end else begin
+            west_out = '0;
+          end
+        end
+      end
+    end
 
     // Compare what leaves with what went in
     if (started && !ring_reset) begin
@@ -752,10 +832,8 @@ module updraft_ring_tb;
         end
       end
       if (discard) begin
-        east_in = random_slot(0);
-        west_in = random_slot(0);
-        east_in.valid = 1'b1;
-        west_in.valid = 1'b1;
+        east_in = release_slot();
+        west_in = release_slot();
       end
     end
 
@@ -764,11 +842,15 @@ module updraft_ring_tb;
       entry_line[WEST][stage]       = entry_line[WEST][stage - 1];
       entry_line_reset[EAST][stage] = entry_line_reset[EAST][stage - 1];
       entry_line_reset[WEST][stage] = entry_line_reset[WEST][stage - 1];
+      entry_line_edge[EAST][stage]  = entry_line_edge[EAST][stage - 1];
+      entry_line_edge[WEST][stage]  = entry_line_edge[WEST][stage - 1];
     end
     entry_line[EAST][0]       = east_in;
     entry_line[WEST][0]       = west_in;
     entry_line_reset[EAST][0] = discard;
     entry_line_reset[WEST][0] = discard;
+    entry_line_edge[EAST][0]  = taken_at;
+    entry_line_edge[WEST][0]  = taken_at;
     next_east_in = discard ? east_in : with_noise(east_in);
     next_west_in = discard ? west_in : with_noise(west_in);
   endfunction
@@ -819,6 +901,8 @@ module updraft_ring_tb;
         end
         reference.accept(offer_uid[stop]);
         accepted_count[stop]++;
+        last_accepted[stop]  = offer_uid[stop];
+        last_accept_at[stop] = now_cycle;
         log_transfer(0, stop);
         drive_in_valid[stop] = 1'b0;
       end else if (agent_in_ready[stop] && !enable_allowed[stop] && started) begin
@@ -1082,23 +1166,37 @@ module updraft_ring_tb;
     // The design samples at this edge what the bench drove a pclk cycle ago
     for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
       bit on = !power_reset && power_throttle[stop];
-      // The synchronizer holds the sideband for two more pclk edges
       if (on && !throttle_sampled[stop]) begin
-        throttle_on_cycle[stop] = (now_cycle < power_release + 12) ? power_release + 12 : now_cycle;
+        throttle_on_cycle[stop]  = now_cycle;
+        throttle_off_cycle[stop] = -1;
+      end
+      if (!on && throttle_sampled[stop]) begin
+        throttle_off_cycle[stop] = now_cycle;
       end
       throttle_sampled[stop] = on;
     end
     drive_throttle = throttle_request;
   endfunction
 
-  // A throttled stop puts no new flit on the ring
+  // A throttled stop puts no new flit on the ring. A flit is seen some
+  // cycles after its injection, so it is held against the throttle's last
+  // interval, with two cycles of slack at its end.
+  longint checked_injection [SEGMENT_STOPS] = '{default: -1};
+
   function automatic void throttle_check();
     for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
-      if (throttle_sampled[stop] && rst_power_n &&
-          reference.last_injection[stop] > throttle_on_cycle[stop] + THROTTLE_LATENCY) begin
-        fail($sformatf("stop %0d injected in cycle %0d though throttled from cycle %0d", stop,
-                       reference.last_injection[stop], throttle_on_cycle[stop]));
-        reference.last_injection[stop] = -1;
+      longint injected = reference.last_injection[stop];
+      bit     held;
+      if (injected == checked_injection[stop]) begin
+        continue;
+      end
+      checked_injection[stop] = injected;
+      held = throttle_on_cycle[stop] >= 0 && injected > throttle_on_cycle[stop] + THROTTLE_LATENCY &&
+             (throttle_sampled[stop] || injected + 2 < throttle_off_cycle[stop]);
+      if (injected >= 0 && held) begin
+        fail($sformatf("stop %0d injected in cycle %0d though throttled from cycle %0d%s", stop, injected,
+                       throttle_on_cycle[stop],
+                       throttle_sampled[stop] ? "" : $sformatf(" to cycle %0d", throttle_off_cycle[stop])));
       end
     end
   endfunction
@@ -1116,6 +1214,12 @@ module updraft_ring_tb;
     do begin
       @(test_tick);
     end while (!aclk_edge);
+  endtask
+
+  task automatic after_pclk();
+    do begin
+      @(test_tick);
+    end while (!pclk_edge);
   endtask
 
   task automatic wait_phase(int phase);
@@ -1225,27 +1329,54 @@ module updraft_ring_tb;
   // ===========================================================================
 
   task automatic ring_reset_pulse(int length);
-    rst_ring_n    = 1'b0;
-    reset_changed = 1;
+    rst_ring_n = 1'b0;
     cycles(length);
-    rst_ring_n    = 1'b1;
-    reset_changed = 1;
+    rst_ring_n = 1'b1;
   endtask
 
   task automatic agent_reset_pulse(int length);
-    rst_agent_n   = 1'b0;
-    reset_changed = 1;
+    rst_agent_n = 1'b0;
     cycles(length);
-    rst_agent_n   = 1'b1;
-    reset_changed = 1;
+    rst_agent_n = 1'b1;
   endtask
 
   task automatic power_reset_pulse(int length);
-    rst_power_n   = 1'b0;
-    reset_changed = 1;
+    rst_power_n = 1'b0;
     cycles(length);
-    rst_power_n   = 1'b1;
-    reset_changed = 1;
+    rst_power_n = 1'b1;
+  endtask
+
+  // Minimum low times of rst_agent_n and rst_power_n: two cycles of their
+  // own clock
+  localparam int AGENT_RESET_CYCLES = 4;
+  localparam int POWER_RESET_CYCLES = 8;
+
+  // Continue a given time after the rclk edge that began this ring cycle.
+  // Offsets stay clear of the sample just before the next edge.
+  task automatic into_cycle(real offset_ns);
+    if (edge_time + offset_ns > $realtime) begin
+      #(edge_time + offset_ns - $realtime);
+    end
+  endtask
+
+  localparam int RING_INPUT  = 0;
+  localparam int AGENT_INPUT = 1;
+  localparam int POWER_INPUT = 2;
+
+  function automatic void drive_reset(int which, logic value);
+    case (which)
+      RING_INPUT:  rst_ring_n  = value;
+      AGENT_INPUT: rst_agent_n = value;
+      default:     rst_power_n = value;
+    endcase
+  endfunction
+
+  // Reset input low for a whole number of ring cycles from now, so that it
+  // rises at the same point of a later ring cycle
+  task automatic hold_low(int which, int length);
+    drive_reset(which, 1'b0);
+    #(real'(length) * period_ns);
+    drive_reset(which, 1'b1);
   endtask
 
   // Stop IDs, limits and enable, as software does after a ring reset
@@ -1274,7 +1405,6 @@ module updraft_ring_tb;
     rst_power_n = 1'b1;
     rst_agent_n = 1'b1;
     rst_ring_n  = 1'b1;
-    reset_changed = 1;
     cycles(8);
   endtask
 
@@ -1795,10 +1925,82 @@ module updraft_ring_tb;
     end
   endtask
 
+  // ===========================================================================
+  // Ring reset against a release credit
+  // ===========================================================================
+
+  // The ring reset falls just after an aclk edge at which the stop delivered
+  // a packet, so its release credit is high when aclk stops. After the reset
+  // the agent waits until the egress FIFO is full and then takes everything.
+  // Of the packets sent, all but the FIFO's four stay in the ejection
+  // buffer, which CREDIT_USED shows.
+  localparam int EGRESS_DEPTH   = 4;
+  localparam int STALL_PACKETS  = 8;
+
+  task automatic ring_reset_at_credit();
+    real offsets [SEGMENT_STOPS] = '{0.10, 0.30, 0.55, 0.80};
+    for (int target = 0; target < SEGMENT_STOPS; target++) begin
+      string       what = $sformatf("ring reset %0.2f ns after a delivery at stop %0d", offsets[target], target);
+      longint      start;
+      longint      first;
+      int          taken;
+      logic [31:0] used;
+      logic [1:0]  response;
+
+      // A steady stream into the target
+      all_ready(READY_ALWAYS);
+      for (int stop = 0; stop < 3; stop++) begin
+        traffic(model_id(3 * stop), 100, DEST_FIXED, stop_id(target));
+      end
+      cycles(200);
+      start = now_cycle;
+      do begin
+        after_aclk();
+      end while (last_delivery[target] != now_cycle && now_cycle - start < 400);
+      if (last_delivery[target] != now_cycle) begin
+        fail($sformatf("%s: the stop delivered nothing in %0d cycles", what, now_cycle - start));
+      end
+      into_cycle(offsets[target]);
+      hold_low(RING_INPUT, 4);
+      stop_traffic();
+
+      // Stall, fill, then release the agent
+      program_segment();
+      ready_mode[target] = READY_NEVER;
+      first = delivered_count[target];
+      for (int stop = 0; stop < STALL_PACKETS / 2; stop++) begin
+        traffic(model_id(2 * stop), 100, DEST_FIXED, stop_id(target), 2);
+      end
+      cycles(300);
+      read_register(12'(12'h020 + 4 * target), used, response);
+      taken = STALL_PACKETS - int'(used) / 2;
+      $display("%s: the egress FIFO took %0d packets while the agent stalled", what, taken);
+      if (int'(used) != 2 * (STALL_PACKETS - EGRESS_DEPTH)) begin
+        fail($sformatf("%s: CREDIT_USED is %0d with the agent stalled, so the egress FIFO took %0d of %0d packets, depth %0d",
+                       what, used, taken, STALL_PACKETS, EGRESS_DEPTH));
+      end
+      if (delivered_count[target] != first) begin
+        fail($sformatf("%s: %0d packets delivered while agent%0d_out_ready was low", what,
+                       delivered_count[target] - first, target));
+      end
+      ready_mode[target] = READY_ALWAYS;
+      start = now_cycle;
+      while (delivered_count[target] - first < STALL_PACKETS && now_cycle - start < 400) begin
+        cycles(1);
+      end
+      cycles(40);
+      if (delivered_count[target] - first != STALL_PACKETS) begin
+        fail($sformatf("%s: %0d of the %0d packets sent after the reset were delivered", what,
+                       delivered_count[target] - first, STALL_PACKETS));
+      end
+    end
+  endtask
+
   task automatic test_reset_each();
     longint      start;
     longint      first;
     int          run;
+    probe_release = 1;
     program_segment();
 
     // Ring reset in mid-traffic, then an access at once
@@ -1826,18 +2028,16 @@ module updraft_ring_tb;
     cycles(200);
     start = now_cycle;
     rst_power_n   = 1'b0;
-    reset_changed = 1;
 
-    // The sampled throttle clears at a pclk edge and then reaches the
-    // register, so it is read two power cycles into the reset
-    cycles(8);
+    // The power reset asserts two pclk edges after the input falls and
+    // clears the sampled throttle there, so it is read four power cycles in
+    cycles(16);
     expect_register(12'h018, 32'h0000_0000, "THROTTLE during the power reset");
     while (now_cycle - start < 24) begin
       cycles(1);
     end
     throttle_request = 4'b0011;
     rst_power_n   = 1'b1;
-    reset_changed = 1;
     cycles(8);
     for (int stop = 0; stop < SEGMENT_STOPS; stop += 2) begin
       if (reference.last_injection[stop] <= start) begin
@@ -1874,6 +2074,9 @@ module updraft_ring_tb;
     if (run < 20) begin
       fail($sformatf("stop 1 delivered %0d packets in the 20 agent cycles after the agent reset", run));
     end
+    drain();
+
+    ring_reset_at_credit();
     end_run();
   endtask
 
@@ -1881,8 +2084,89 @@ module updraft_ring_tb;
   // Resets at their minimum length
   // ===========================================================================
 
+  // Each stop sends to one destination at full rate, two pairs ending in the
+  // segment and two at model stops, on both lanes. After each reset the
+  // first packet that each stop accepts must reach its destination, which a
+  // pair still waiting for the second half of a cut packet never does.
+  localparam int PAIR_LIMIT = 400;
+
+  task automatic agent_reset_in_split();
+    real         offsets [3] = '{0.10, 0.45, 0.80};
+    logic [3:0]  dest  [SEGMENT_STOPS];
+    int unsigned probe [SEGMENT_STOPS];
+    longint      released;
+    longint      start;
+    dest[0] = model_id(1);
+    dest[1] = stop_id(3);
+    dest[2] = stop_id(0);
+    dest[3] = model_id(MODEL_STOPS - 2);
+    for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+      traffic(stop_id(stop), 100, DEST_FIXED, dest[stop]);
+    end
+    all_ready(READY_DROPS, 85);
+
+    for (int cycle = 0; cycle < 2; cycle++) begin
+      foreach (offsets[index]) begin
+        string what = $sformatf("agent reset %0d ring cycles and %0.2f ns after an aclk edge", cycle, offsets[index]);
+        cycles(40);
+        after_aclk();
+        cycles(cycle);
+        into_cycle(offsets[index]);
+        hold_low(AGENT_INPUT, AGENT_RESET_CYCLES);
+        while (agent_sync != 2'b11) begin
+          cycles(1);
+        end
+        released = now_cycle;
+
+        // First packet of each pair after the reset
+        start = now_cycle;
+        while (now_cycle - start < 100) begin
+          bit all_seen = 1;
+          for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+            all_seen &= last_accept_at[stop] > released;
+          end
+          if (all_seen) begin
+            break;
+          end
+          cycles(1);
+        end
+        for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+          probe[stop] = (last_accept_at[stop] > released) ? last_accepted[stop] : 0;
+          if (probe[stop] == 0) begin
+            fail($sformatf("%s: stop %0d took no packet in the 100 ring cycles after the release", what, stop));
+          end
+        end
+
+        // A delivered packet leaves the reference, and one lost after the
+        // reset is reported there
+        start = now_cycle;
+        while (now_cycle - start < PAIR_LIMIT) begin
+          bit all_done = 1;
+          for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+            all_done &= !reference.packets.exists(probe[stop]);
+          end
+          if (all_done) begin
+            break;
+          end
+          cycles(1);
+        end
+        for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+          if (probe[stop] != 0 && reference.packets.exists(probe[stop])) begin
+            fail($sformatf("%s: pair from stop %0d to ring ID %0d hangs, its packet %0d accepted in cycle %0d is not delivered %0d cycles later",
+                           what, stop, dest[stop], probe[stop], reference.packets[probe[stop]].accept_cycle, PAIR_LIMIT));
+          end
+        end
+      end
+    end
+    stop_traffic();
+    all_ready(READY_ALWAYS);
+    drain();
+  endtask
+
   task automatic test_reset_min();
+    probe_release = 1;
     program_segment();
+    agent_reset_in_split();
     for (int kind = 0; kind < 4; kind++) begin
       for (int phase = 0; phase < 4; phase++) begin
         random_traffic(45);
@@ -1890,20 +2174,17 @@ module updraft_ring_tb;
         wait_phase(phase);
         case (kind)
           0: ring_reset_pulse(4);
-          1: agent_reset_pulse(4);
-          2: power_reset_pulse(8);
+          1: agent_reset_pulse(AGENT_RESET_CYCLES);
+          2: power_reset_pulse(POWER_RESET_CYCLES);
           default: begin
             rst_ring_n  = 1'b0;
             rst_agent_n = 1'b0;
             rst_power_n = 1'b0;
-            reset_changed = 1;
             cycles(4);
             rst_ring_n  = 1'b1;
             rst_agent_n = 1'b1;
-            reset_changed = 1;
             cycles(4);
             rst_power_n = 1'b1;
-            reset_changed = 1;
           end
         endcase
         access_after_reset($sformatf("reset kind %0d in phase %0d", kind, phase));
@@ -2863,21 +3144,212 @@ module updraft_ring_tb;
     all_ready(READY_ALWAYS);
     cycles(24);
     expect_register(12'h018, 32'h0000_0000, "THROTTLE after release");
+    drain();
+
+    power_reset_in_cycle();
+    throttle_while_waiting(4'b0010);
+    throttle_while_waiting(4'b1111);
     end_run();
+  endtask
+
+  // Every stop is throttled with its eastbound queue full of flits for a
+  // model stop, so the occupancy holds one figure. The power reset lifts the
+  // throttle while it is asserted, and afterwards the throttle and the
+  // occupancy must come back as they were.
+  task automatic power_reset_in_cycle();
+    real    offsets [2] = '{0.10, 0.70};
+    int     steady;
+    longint fall;
+    longint start;
+    throttle_request = 4'hF;
+    for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+      traffic(stop_id(stop), 100, DEST_FIXED, model_id(stop + 1));
+    end
+    cycles(300);
+    steady = int'(power_occupancy);
+    $display("throttled queues hold %0d flits", steady);
+
+    for (int cycle = 0; cycle < 4; cycle++) begin
+      foreach (offsets[index]) begin
+        string what = $sformatf("power reset %0d ring cycles and %0.2f ns after a pclk edge", cycle, offsets[index]);
+        after_pclk();
+        cycles(cycle);
+        into_cycle(offsets[index]);
+        fall = now_cycle;
+        hold_low(POWER_INPUT, POWER_RESET_CYCLES);
+        cycles(16);
+        for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+          if (reference.last_injection[stop] <= fall) begin
+            fail($sformatf("%s: stop %0d did not inject while the reset lifted its throttle", what, stop));
+          end
+        end
+        start = now_cycle;
+        while (int'(power_occupancy) != steady && now_cycle - start < 300) begin
+          cycles(4);
+        end
+        if (int'(power_occupancy) != steady) begin
+          fail($sformatf("%s: power_occupancy is %0d, %0d before the reset with the same queues full", what,
+                         power_occupancy, steady));
+        end
+        expect_register(12'h018, 32'h0000_000F, {what, ", THROTTLE afterwards"});
+      end
+    end
+    stop_traffic();
+    throttle_request = 4'h0;
+    drain();
+  endtask
+
+  // ===========================================================================
+  // Throttle against waiting queue heads
+  // ===========================================================================
+
+  // Model stops 0 to 9 send one hop east and model stop 10 sends past the
+  // segment to model stop 0, so every eastbound slot that reaches the
+  // segment is full. The segment stops send east to a model stop and inject
+  // only through their tags. Once the throttled stops have tagged, the
+  // throttle is applied; they must tag no more and must give back a tag
+  // placed before it, so that every other stop keeps injecting.
+  localparam int THROTTLE_TAG_WAIT = 16;
+  localparam int THROTTLE_WINDOW   = 1000;
+
+  task automatic throttle_while_waiting(logic [3:0] throttled);
+    string       what  = $sformatf("throttle %b with queue heads waiting", throttled);
+    int          bound = THROTTLE_TAG_WAIT + LAP_CYCLES + 12;
+    int          least = THROTTLE_WINDOW / bound;
+    int          lowest = 2 * THROTTLE_WINDOW;
+    int          model_lowest = 2 * THROTTLE_WINDOW;
+    logic [31:0] tags_before [SEGMENT_STOPS];
+    logic [31:0] tags_after;
+    longint      seen     [SEGMENT_STOPS];
+    int          injected [SEGMENT_STOPS];
+    longint      model_first [MODEL_STOPS];
+    longint      model_count [MODEL_STOPS];
+    longint      start;
+    program_segment(3, THROTTLE_TAG_WAIT);
+    for (int stop = 0; stop < MODEL_STOPS - 2; stop++) begin
+      traffic(model_id(stop), 100, DEST_NEXT);
+    end
+    traffic(model_id(MODEL_STOPS - 2), 100, DEST_FIXED, model_id(0));
+    for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+      traffic(stop_id(stop), 100, DEST_FIXED, model_id(2));
+    end
+
+    // Throttle once every stop to be throttled has tagged
+    start = now_cycle;
+    for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+      if (throttled[stop]) begin
+        do begin
+          cycles(16);
+          read_counter(stop, TAGS, tags_before[stop]);
+        end while (tags_before[stop] == 0 && now_cycle - start < 1000);
+        if (tags_before[stop] == 0) begin
+          fail($sformatf("%s: stop %0d never tagged a slot", what, stop));
+        end
+      end
+    end
+    throttle_request = throttled;
+    cycles(16 + LAP_CYCLES);
+    for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+      read_counter(stop, TAGS, tags_before[stop]);
+    end
+
+    // Injections over the window
+    for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+      seen[stop]     = reference.last_injection[stop];
+      injected[stop] = 0;
+    end
+    for (int stop = 0; stop < MODEL_STOPS; stop++) begin
+      model_first[stop] = ring_model.injected[stop];
+    end
+    repeat (THROTTLE_WINDOW) begin
+      cycles(1);
+      for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+        if (reference.last_injection[stop] > seen[stop]) begin
+          seen[stop] = reference.last_injection[stop];
+          injected[stop]++;
+        end
+      end
+    end
+    for (int stop = 0; stop < MODEL_STOPS; stop++) begin
+      model_count[stop] = ring_model.injected[stop] - model_first[stop];
+    end
+
+    // A throttled stop tags nothing, and every other stop with traffic
+    // injects at least once a tag round trip
+    for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+      read_counter(stop, TAGS, tags_after);
+      if (throttled[stop]) begin
+        if (tags_after != tags_before[stop]) begin
+          fail($sformatf("%s: stop %0d tagged %0d slots while throttled", what, stop, tags_after - tags_before[stop]));
+        end
+        continue;
+      end
+      $display("%s: stop %0d injected %0d flits in %0d cycles", what, stop, injected[stop], THROTTLE_WINDOW);
+      if (injected[stop] < lowest) begin
+        lowest = injected[stop];
+      end
+      if (injected[stop] < least) begin
+        fail($sformatf("%s: stop %0d injected %0d flits in %0d cycles, at least %0d expected (one a tag round trip of %0d cycles)",
+                       what, stop, injected[stop], THROTTLE_WINDOW, least, bound));
+      end
+    end
+    for (int stop = 0; stop < MODEL_STOPS - 1; stop++) begin
+      int count = int'(model_count[stop]);
+      if (count < model_lowest) begin
+        model_lowest = count;
+      end
+      if (count < least) begin
+        fail($sformatf("%s: model stop %0d injected %0d flits in %0d cycles, at least %0d expected (one a tag round trip of %0d cycles)",
+                       what, stop, count, THROTTLE_WINDOW, least, bound));
+      end
+    end
+    if (model_lowest < lowest) begin
+      lowest = model_lowest;
+    end
+    $display("%s: model stops injected at least %0d flits, every other stop at least %0d, in %0d cycles, bound %0d",
+             what, model_lowest, lowest, THROTTLE_WINDOW, least);
+    $display("FIGURE throttle_%0s_least_inject %0d", (throttled == 4'hF) ? "all" : "one", lowest);
+
+    throttle_request = 4'h0;
+    stop_traffic();
+    drain();
+    program_segment();
   endtask
 
   // ===========================================================================
   // Divider phase after ring resets
   // ===========================================================================
 
+  // Releases come at the test step, 0.02 ns after an rclk edge and 0.02 ns
+  // before the next, so that the last two share the edge R0 that takes
+  // them. The phase must then follow the same edges after R0.
   task automatic test_clock();
+    string when [3] = '{"at the test step", "0.02 ns after an rclk edge", "0.02 ns before an rclk edge"};
+    probe_release = 1;
     program_segment();
-    for (int round = 0; round < 8; round++) begin
+    for (int round = 0; round < 9; round++) begin
+      int length = 4 + round;
       random_traffic(30);
       cycles(150 + 3 * round);
-      ring_reset_pulse(4 + round);
-      $display("ring reset of %0d cycles: first aclk and pclk edge at rclk edge %0d after release",
-               4 + round, first_edge_delay);
+      first_edge_delay = -1;
+      rst_ring_n = 1'b0;
+      cycles(length - 1);
+      case (round % 3)
+        0: cycles(1);
+        1: begin
+          @(posedge rclk);
+          #0.02;
+        end
+        default: #(edge_time + period_ns - 0.02 - $realtime);
+      endcase
+      rst_ring_n = 1'b1;
+      cycles(FIRST_EDGE_AFTER_RELEASE + 2);
+      $display("ring reset of %0d cycles released %s: first aclk and pclk edge at R%0d", length, when[round % 3],
+               first_edge_delay);
+      if (first_edge_delay != FIRST_EDGE_AFTER_RELEASE) begin
+        fail($sformatf("ring reset released %s: first aclk and pclk edge at R%0d, expected R%0d", when[round % 3],
+                       first_edge_delay, FIRST_EDGE_AFTER_RELEASE));
+      end
       access_after_reset($sformatf("ring reset %0d", round));
       program_segment();
     end

@@ -20,6 +20,13 @@ set_clock_uncertainty -hold  10 [get_clocks rclk]
 set_clock_uncertainty -setup 53 [get_clocks aclk]
 set_clock_uncertainty -hold  10 [get_clocks aclk]
 
+# The segment brings aclk to the partition's pin later than rclk, by about
+# 71 ps at the slow corner, because the mean aclk register must lie at least
+# 53 ps after the mean rclk register. Paths from rclk to aclk lose that much
+# hold. The setup that paths from aclk to rclk lose is left to the segment's
+# flat timing, where those paths met on the earlier routes.
+set_clock_uncertainty -from [get_clocks rclk] -to [get_clocks aclk] -hold 90
+
 # =============================================================================
 # Mode
 # =============================================================================
@@ -54,8 +61,25 @@ set agent [at_mean_arrival aclk]
 # Ring links
 # =============================================================================
 
-set_input_delay  {*}$ring  -max 341   [get_ports {ring_east_in_* ring_west_in_*}]
+set_input_delay  {*}$ring  -max 405   [get_ports {ring_east_in_* ring_west_in_*}]
 set_input_delay  {*}$ring  -min 0     [get_ports {ring_east_in_* ring_west_in_*}]
+
+# The source and sequence fields feed the in-order decision as well as the
+# slot register, and the lap field the lap count. Their arcs span up to
+# 377 ps at the slow corner, more than the end stops' link leaves between
+# setup and hold, so these inputs are closed to an earlier minimum.
+set order_inputs {}
+set lap_inputs {}
+foreach lane {east west} {
+  for {set bit 292} {$bit <= 302} {incr bit} {
+    lappend order_inputs "ring_${lane}_in_flit\[$bit\]"
+  }
+  for {set bit 304} {$bit <= 307} {incr bit} {
+    lappend lap_inputs "ring_${lane}_in_flit\[$bit\]"
+  }
+}
+set_input_delay  {*}$ring  -min -30   [get_ports $order_inputs]
+set_input_delay  {*}$ring  -min -15   [get_ports $lap_inputs]
 set_output_delay {*}$ring  -max 550.8 [get_ports {ring_east_out_* ring_west_out_*}]
 set_output_delay {*}$ring  -min 0     [get_ports {ring_east_out_* ring_west_out_*}]
 
@@ -92,6 +116,18 @@ set_input_delay  {*}$agent -max 400    [get_ports agent_reset]
 set_input_delay  {*}$agent -min 0      [get_ports {config_* agent_reset}]
 set_output_delay {*}$agent -max 1413.6 [get_ports release_credit]
 set_output_delay {*}$agent -min 0      [get_ports release_credit]
+
+# =============================================================================
+# Egress half-0 stage into aclk
+# =============================================================================
+
+# The stage that holds half 0 of a released packet loads only in ring cycles
+# with aclk_phase 0, which end on no aclk edge (stop_egress asserts that
+# aclk_phase is 1 at every aclk edge). It never changes at the aclk edge that
+# writes it into the FIFO, so its hold is checked one ring cycle earlier.
+set_multicycle_path -hold 1 -start \
+  -from [get_cells {u_egress.first_data* u_egress.first_parity* u_egress.first_valid*}] \
+  -to [get_clocks aclk]
 
 # =============================================================================
 # Scan

@@ -97,16 +97,29 @@ set_output_delay {*}$power -max 1956 [get_ports power_occupancy*]
 set_output_delay {*}$power -min 0    [get_ports power_occupancy*]
 
 # =============================================================================
+# Ring reset release on rclk
+# =============================================================================
+
+# The release of rst_ring_n is timed against rclk, so that every segment of
+# the ring takes it on the same edge and starts its divider in one phase. It
+# reaches only the clears of the reset synchronizers, where it is checked for
+# recovery and removal. Its assertion clears them at once, whatever the clock,
+# so the falling edge is not timed through them.
+set_input_delay  {*}$ring -max 444 [get_ports rst_ring_n]
+set_input_delay  {*}$ring -min 0   [get_ports rst_ring_n]
+set_false_path   -fall_from [get_ports rst_ring_n]
+
+# =============================================================================
 # Asynchronous inputs
 # =============================================================================
 
-# The resets reach only the clears of the reset synchronizers, and scan_in only
-# scan inputs, which are ignored while scan_en is low. Each is bounded to one
-# ring cycle from the port as an asynchronous input. The zero input delay only
-# gives the port a clock, at the clock's source rather than at the mean
-# register arrival, so that the bound is the port's own path and not one ring
-# cycle less the tree's insertion delay.
-set asynchronous [get_ports {rst_ring_n rst_agent_n rst_power_n scan_in*}]
+# rst_agent_n and rst_power_n enter two-stage synchronizers as data, and
+# scan_in reaches only scan inputs, which are ignored while scan_en is low.
+# Each is bounded to one ring cycle from the port as an asynchronous input.
+# The zero input delay only gives the port a clock, at the clock's source
+# rather than at the mean register arrival, so that the bound is the port's
+# own path and not one ring cycle less the tree's insertion delay.
+set asynchronous [get_ports {rst_agent_n rst_power_n scan_in*}]
 set_input_delay  -clock rclk 0 $asynchronous
 set_max_delay    888.8 -ignore_clock_latency -from $asynchronous
 set_false_path   -hold -from $asynchronous

@@ -38,22 +38,25 @@ module stop_egress
   // ---------------------------------------------------------------------------
 
   // Half 0 arrives in the ring cycle before the agent edge. The stage loads
-  // every ring cycle, and the FIFO takes it at the edge, before it is
-  // overwritten by half 1.
+  // only in ring cycles that end on no agent edge, so it never changes at the
+  // edge where the FIFO takes it, and that crossing has a whole ring cycle of
+  // hold.
   logic [FLIT_DATA-1:0]   first_data;
   logic [FLIT_PARITY-1:0] first_parity;
   logic                   first_valid;
 
   always_ff @(posedge rclk) begin
-    first_data   <= release_flit[DATA_LSB +: FLIT_DATA];
-    first_parity <= release_flit[PARITY_LSB +: FLIT_PARITY];
+    if (!aclk_phase) begin
+      first_data   <= release_flit[DATA_LSB +: FLIT_DATA];
+      first_parity <= release_flit[PARITY_LSB +: FLIT_PARITY];
+    end
   end
 
   always_ff @(posedge rclk) begin
     if (ring_reset) begin
       first_valid <= 1'b0;
-    end else begin
-      first_valid <= release_valid & ~aclk_phase;
+    end else if (!aclk_phase) begin
+      first_valid <= release_valid;
     end
   end
 
@@ -69,7 +72,9 @@ module stop_egress
   logic [DEPTH-1:0] write_select;
   logic [DEPTH-1:0] read_select;
 
-  assign write           = first_valid & release_valid;
+  // Half 1 always follows half 0 in the next ring cycle, so the held valid of
+  // half 0 alone marks a write, and release_valid does not cross into aclk.
+  assign write           = first_valid;
   assign agent_out_valid = valid_q & ~agent_reset;
   assign transfer        = agent_out_valid & agent_out_ready;
   assign count_next      = count + {2'b00, write} - {2'b00, transfer};
@@ -155,6 +160,16 @@ module stop_egress
   always @(posedge aclk) begin
     if (!agent_reset) begin
       assert (!(write && !transfer && count == 3'(DEPTH)));
+    end
+  end
+
+  // The half-0 stage's multicycle hold rests on these
+  always @(posedge aclk) begin
+    if (!scan_mode) begin
+      assert (aclk_phase);
+    end
+    if (!scan_mode && !ring_reset) begin
+      assert (!(first_valid && !release_valid));
     end
   end
 

@@ -164,9 +164,19 @@ module reorder_table
   logic [SEQ_WIDTH-1:0]     grant_next_seq;
   logic                     credit_returned;
 
+  // The agent reset changes only after an agent edge, and decisions fall only
+  // in the ring cycle before the next one, so a copy one ring cycle late is
+  // read at the same decisions. It takes the crossing from the synchronizer's
+  // far end off the decision logic.
+  logic agent_reset_ring;
+
+  always_ff @(posedge clock) begin
+    agent_reset_ring <= agent_reset;
+  end
+
   // Decisions fall in the ring cycles that end with an agent edge, so half 0
   // reaches the partition in a cycle with aclk_phase 0.
-  assign decide = aclk_phase & ~agent_reset & (release_credits != '0) & (|complete);
+  assign decide = aclk_phase & ~agent_reset_ring & (release_credits != '0) & (|complete);
   assign complete = have_first & have_second;
 
   // The partition holds release_credit for a whole agent cycle, so it is
@@ -214,7 +224,7 @@ module reorder_table
   end
 
   always_ff @(posedge clock) begin
-    if (reset || agent_reset) begin
+    if (reset || agent_reset_ring) begin
       release_credits <= CREDIT_WIDTH'(EGRESS_DEPTH);
     end else begin
       release_credits <= release_credits + CREDIT_WIDTH'(credit_returned) - CREDIT_WIDTH'(decide);
@@ -328,7 +338,7 @@ module reorder_table
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clock) begin
-    if (!reset && !agent_reset) begin
+    if (!reset && !agent_reset_ring) begin
       assert (release_credits <= CREDIT_WIDTH'(EGRESS_DEPTH));
     end
   end

@@ -168,10 +168,21 @@ module slot_manager
   assign used_kept = {1'b0, used} - {6'd0, returned_count};
   assign used_taken = used_kept + 8'd1;
 
-  assign inorder_kept = used_kept < {1'b0, credit_limit};
-  assign inorder_taken = used_taken < {1'b0, credit_limit};
-  assign any_kept = (used_kept + {1'b0, admit_floor}) < {1'b0, credit_limit};
-  assign any_taken = (used_taken + {1'b0, admit_floor}) < {1'b0, credit_limit};
+  // Ring-clock copies of the two limits, with the admit floor already taken
+  // off, keep the register file's aclk registers and an adder off the credit
+  // path. A write takes effect one ring cycle later.
+  logic [7:0] inorder_limit;
+  logic [7:0] any_limit;
+
+  always_ff @(posedge clock) begin
+    inorder_limit <= {1'b0, credit_limit};
+    any_limit <= {1'b0, credit_limit} - {1'b0, admit_floor};
+  end
+
+  assign inorder_kept = used_kept < inorder_limit;
+  assign inorder_taken = used_taken < inorder_limit;
+  assign any_kept = ~any_limit[7] & (used_kept < any_limit);
+  assign any_taken = ~any_limit[7] & (used_taken < any_limit);
 
   always_ff @(posedge clock) begin
     if (reset) begin

@@ -116,6 +116,7 @@ module updraft_ring
   logic ring_clock;
   logic agent_clock;
   logic power_clock;
+  logic divider_reset;
   logic ring_reset;
   logic [SEGMENT_STOPS-1:0] aclk_phase;
 
@@ -130,7 +131,7 @@ module updraft_ring
     .SEGMENT_STOPS (SEGMENT_STOPS)
   ) u_clock_divider (
     .ring_clock  (ring_clock),
-    .ring_reset  (ring_reset),
+    .ring_reset  (divider_reset),
     .scan_mode   (scan_mode),
     .agent_clock (agent_clock),
     .power_clock (power_clock),
@@ -145,38 +146,61 @@ module updraft_ring
   logic configuration_reset;
   logic agent_reset;
   logic power_reset;
-  logic agent_reset_in_n;
-  logic power_reset_in_n;
 
-  // The agent reset never reaches the AXI4-Lite slave and the registers, so
-  // that a write in flight still gets its response.
-  assign agent_reset_in_n = rst_ring_n & rst_agent_n;
-  assign power_reset_in_n = rst_ring_n & rst_power_n;
-
-  reset_sync u_ring_reset_sync (
+  // rst_ring_n clears every stage at once. Its release is a timed input, taken
+  // by the divider's synchronizer on one known rclk edge.
+  reset_sync u_divider_reset_sync (
     .clock      (ring_clock),
     .reset_in_n (rst_ring_n),
+    .request_n  (1'b1),
+    .scan_mode  (scan_mode),
+    .reset_out  (divider_reset)
+  );
+
+  // The rest of the rclk logic leaves reset six edges after the divider, once
+  // aclk and pclk have cleared registers that held a value while they were
+  // stopped, such as a release credit.
+  reset_sync #(
+    .STAGES (6)
+  ) u_ring_reset_delay (
+    .clock      (ring_clock),
+    .reset_in_n (rst_ring_n),
+    .request_n  (~divider_reset),
     .scan_mode  (scan_mode),
     .reset_out  (ring_reset)
   );
 
+  // The agent reset never reaches the AXI4-Lite slave and the registers, so
+  // that a write in flight still gets its response.
   reset_sync u_configuration_reset_sync (
     .clock      (agent_clock),
     .reset_in_n (rst_ring_n),
+    .request_n  (1'b1),
     .scan_mode  (scan_mode),
     .reset_out  (configuration_reset)
   );
 
-  reset_sync u_agent_reset_sync (
+  // rst_agent_n and rst_power_n are taken as data, so that their resets change
+  // only on their own clock's edges. Each holds for at least three edges, which
+  // covers a release already on its way to the egress FIFO.
+  reset_sync #(
+    .STAGES  (4),
+    .STRETCH (3)
+  ) u_agent_reset_sync (
     .clock      (agent_clock),
-    .reset_in_n (agent_reset_in_n),
+    .reset_in_n (rst_ring_n),
+    .request_n  (rst_agent_n),
     .scan_mode  (scan_mode),
     .reset_out  (agent_reset)
   );
 
-  reset_sync u_power_reset_sync (
+  reset_sync #(
+    .STAGES  (4),
+    .STRETCH (3)
+  ) u_power_reset_sync (
     .clock      (power_clock),
-    .reset_in_n (power_reset_in_n),
+    .reset_in_n (rst_ring_n),
+    .request_n  (rst_power_n),
     .scan_mode  (scan_mode),
     .reset_out  (power_reset)
   );
