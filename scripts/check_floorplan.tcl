@@ -89,7 +89,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Only the members of a fence lie inside it, and all of them do.
+# Only the members of a fence lie inside it, and all of them do. An inclusive
+# region admits other cells too.
 set intruders 0
 set strays 0
 foreach region [$block getRegions] {
@@ -99,7 +100,8 @@ foreach region [$block getRegions] {
       dict set members $inst 1
     }
   }
-  foreach fence_box [$region getBoundaries] {
+  set exclusive [expr {[$region getRegionType] eq "EXCLUSIVE"}]
+  foreach fence_box [expr {$exclusive ? [$region getBoundaries] : {}}] {
     foreach inst [$block getInsts] {
       set box [$inst getBBox]
       if {![$inst isPlaced] || [dict exists $members $inst] || [[$inst getMaster] isBlock] ||
@@ -126,7 +128,29 @@ foreach region [$block getRegions] {
     }
   }
 }
-puts "cells outside the core $outside, in macro halos $in_halo, in foreign fences $intruders, outside their own $strays"
+
+# No cell stands on a full placement blockage, such as a pin keep-out strip
+set blocked 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} {
+    continue
+  }
+  set keep [$blockage getBBox]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {![$inst isPlaced] || [[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP}} {
+      continue
+    }
+    if {[$box xMin] < [$keep xMax] && [$keep xMin] < [$box xMax] &&
+        [$box yMin] < [$keep yMax] && [$keep yMin] < [$box yMax]} {
+      incr blocked
+    }
+  }
+}
+puts "cells outside the core $outside, in macro halos $in_halo, in foreign fences $intruders, outside their own $strays, on blockages $blocked"
+if {$blocked} {
+  fail "$blocked cells stand on placement blockages"
+}
 if {$intruders} {
   fail "$intruders cells lie in fences they do not belong to"
 }

@@ -17,12 +17,12 @@ END = "# power sources: end"
 # Segment M7 straps (flow/scripts/pdn_updraft_ring.tcl), centres in um
 STRAP_PITCH = 10.8
 FIRST_STRAP = {"VDD": 4.104, "VSS": 3.080}
-LAST_X = 612.0
+LAST_X = 631.0
 
 # Chip M8 straps above the segment, one of each rail every ROW_PITCH um
 ROW_PITCH = 10.8
 FIRST_ROW = 5.4
-LAST_Y = 114.0
+LAST_Y = 120.0
 
 
 def points(rail):

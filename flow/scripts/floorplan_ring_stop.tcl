@@ -43,4 +43,20 @@ check_all_pins_placed
 
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
 
+# =============================================================================
+# Pin keep-out
+# =============================================================================
+
+# The strips start inside the row-end caps, which a blockage must not cover
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set cap [[[ord::get_db] findMaster $tap_cell] getWidth]
+set core_left [expr {round($core_margin * $units) + $cap}]
+set core_right [expr {round(($die_width - $core_margin) * $units) - $cap}]
+set keepout [expr {round($pin_keepout * $units)}]
+set bottom [expr {round($core_margin * $units)}]
+set top [expr {round(($die_height - $core_margin) * $units)}]
+odb::dbBlockage_create $block $core_left $bottom [expr {$core_left + $keepout}] $top
+odb::dbBlockage_create $block [expr {$core_right - $keepout}] $bottom $core_right $top
+
 write_db $::env(OUTPUT)
