@@ -387,10 +387,13 @@ Layout adds about 20% (port buffers, clock tree and repair), which gives
 segment's aclk offset (run R15). Closed for the offset, it carries hold cells
 on every rclk-to-aclk path that has no phase rule (section 16) and on the
 ring inputs with an earlier minimum, and it keeps strips of 2.16 um along the
-west and east core edges free of cells for the ring pins' vias. The outline is
-therefore 150.12 x 75.06 um (11,268 um2, within the die-area goal of
-11,270 um2), twice as wide as tall, with a core margin of 1.08 um for the
-pins.
+west and east core edges free of cells for the ring pins' vias. A first
+build so closed, in 150.12 x 75.06 um, routed at 51.65% (run R17): the phase
+rule and the ring-input minimum on 30 pins left 3,463 hold cells, against
+the 7,930 of a trial that put the minimum on every ring input. Its 5,571 um2
+of cells need a core of 10,317 um2 at 54%. The outline is therefore
+146.88 x 73.44 um (10,787 um2, within the die-area goal of 11,270 um2),
+twice as wide as tall, with a core margin of 1.08 um for the pins.
 
 The eastbound lane enters on the west edge and leaves on the east edge, and
 the westbound lane mirrors it. The ring pins of one lane sit at the same

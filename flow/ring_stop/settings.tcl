@@ -6,8 +6,8 @@
 # Floorplan
 # =============================================================================
 
-set die_width           150.12
-set die_height          75.06
+set die_width           146.88
+set die_height          73.44
 set core_margin         1.08
 set site                asap7sc7p5t
 set tap_cell            TAPCELL_ASAP7_75t_L
@@ -30,13 +30,13 @@ set pin_depth                   0.3
 # micrometres, and its port patterns in order. Ring pins of one lane sit at the
 # same heights on both edges, so that abutted copies line up.
 set pin_groups {
-  {west  38.61  72.90 {ring_east_in_valid ring_east_in_flit*}}
-  {east  38.61  72.90 {ring_east_out_valid ring_east_out_flit*}}
-  {east   2.16  36.45 {ring_west_in_valid ring_west_in_flit*}}
-  {west   2.16  36.45 {ring_west_out_valid ring_west_out_flit*}}
-  {north  2.16  72.90 {agent_in_*}}
-  {north 77.22 147.96 {agent_out_*}}
-  {south 29.43 120.69 {reorder_expected* eject_* resv_claim_* credit_* rclk aclk
+  {west  37.80  71.28 {ring_east_in_valid ring_east_in_flit*}}
+  {east  37.80  71.28 {ring_east_out_valid ring_east_out_flit*}}
+  {east   2.16  35.64 {ring_west_in_valid ring_west_in_flit*}}
+  {west   2.16  35.64 {ring_west_out_valid ring_west_out_flit*}}
+  {north  2.16  71.28 {agent_in_*}}
+  {north 75.60 144.72 {agent_out_*}}
+  {south 28.89 117.99 {reorder_expected* eject_* resv_claim_* credit_* rclk aclk
                        ring_reset agent_reset aclk_phase scan_* config_* event_*
                        occupancy_* release_*}}
 }

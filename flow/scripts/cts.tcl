@@ -122,7 +122,7 @@ for {set index $scan_first_port} {$index < $scan_first_port + $scan_chains} {inc
       set gate_input $iterm
     }
   }
-  lassign [chain_source $gate_input] last tail
+  set last [lindex [chain_source $gate_input] 0]
 
   set members [list $first]
   while {[lindex $members end] ne $last} {
@@ -150,6 +150,12 @@ for {set index $scan_first_port} {$index < $scan_first_port + $scan_chains} {inc
   }
   set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 
+  # The last register keeps its place. The pin that joins it to the chain's
+  # output gate can be a buffer that also drives functional loads, and
+  # moving that buffer onto another register's output changed the logic of
+  # R17's first build (two registers failed equivalence).
+  set order [concat [lsearch -all -inline -not -exact $order $last] [list $last]]
+
   set previous $input_net
   foreach inst $order {
     set scan_input [$inst findITerm SI]
@@ -157,8 +163,6 @@ for {set index $scan_first_port} {$index < $scan_first_port + $scan_chains} {inc
     $scan_input connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
-  $tail disconnect
-  $tail connect $previous
 
   set changes_before 0
   set changes_after 0
@@ -205,8 +209,13 @@ foreach port [get_ports scan_out*] {
     -location [list [expr {double([$pin xMin]) / $units}] [expr {double([$pin yMin]) / $units}]]
 }
 
+# repair_design passes over a net that case analysis holds constant, which
+# left scan_mode at 391 ps of slew on the clock gates' test enables (R17's
+# first build), so that net is repaired with scan_mode free.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 
 # A hold cell on ring_reset or config_throttle sits ahead of clock-gate enables
 # that have little setup slack, so setup is repaired after each hold pass.

@@ -40,6 +40,33 @@ proc report_slack {stage} {
 report_slack routed
 
 # =============================================================================
+# Clock gates
+# =============================================================================
+
+# A clock gate whose enable misses setup takes its super-low-threshold twin,
+# whose enable setup is shorter. On R17 the injection queues' gates missed by
+# up to 18.2 ps at the slow corner, behind a decision path that was all
+# super-low-threshold already, and their twins met with 14.8 ps. The registers
+# behind a swapped gate see their clock a few ps earlier, which the timing
+# session after this stage checks for hold.
+set db [ord::get_db]
+set gates {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1                     -slack_max 0 -corner slow] {
+  set pin [get_property $path_end endpoint]
+  if {[get_property $pin is_port]} {
+    continue
+  }
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {[regexp {^(ICGx[0-9p]+_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> stem]} {
+    lappend gates $inst [$db findMaster ${stem}SL]
+  }
+}
+foreach {inst twin} $gates {
+  $inst swapMaster $twin
+}
+puts "clock gates swapped to SLVT: [expr {[llength $gates] / 2}]"
+
+# =============================================================================
 # Swaps
 # =============================================================================
 
@@ -48,7 +75,6 @@ report_slack routed
 # cell whose output has less than the margin of hold slack is left alone.
 # Registers and the clock tree, whose buffers the paths also list, keep
 # their cells.
-set db [ord::get_db]
 set margin 10.0
 set swapped 0
 for {set round 1} {$round <= 5} {incr round} {

@@ -11,6 +11,47 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # =============================================================================
+# Credit registers
+# =============================================================================
+
+# The credit loop leaves a stop's eject decision, passes the slot manager's
+# credit registers and returns to the stop within one ring cycle. Global
+# placement pulled some of these registers 130 um away from their stop's
+# credit pins (R16), so each slot manager's set is held in a region in the
+# rows under those pins. The regions are made here, after the scan swap,
+# which rebuilds every flip-flop and would empty a group made earlier.
+if {[info exists credit_region_width]} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  foreach stop {0 1 2 3} {
+    set inst [$block findInst u_stop$stop]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[string match credit_* [[$iterm getMTerm] getName]]} {
+        lappend pins [[$iterm getBBox] xCenter]
+      }
+    }
+    set middle [expr {([tcl::mathfunc::min {*}$pins] + [tcl::mathfunc::max {*}$pins]) / 2}]
+    set half_width [expr {round($credit_region_width * $units / 2)}]
+    set bottom [[$inst getBBox] yMin]
+    set region [odb::dbRegion_create $block credit_region$stop]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {$middle - $half_width}] [expr {$bottom - round($credit_region_height * $units)}] \
+      [expr {$middle + $half_width}] $bottom
+    set group [odb::dbGroup_create $region credit_group$stop]
+    set prefix "g_stop\\\[$stop\\\].u_slot_manager.credit_"
+    foreach register [$block getInsts] {
+      if {[string first $prefix [$register getName]] == 0 && [[$register getMaster] isSequential]} {
+        $group addInst $register
+      }
+    }
+    if {![llength [$group getInsts]]} {
+      error "no credit register of stop $stop was found"
+    }
+  }
+}
+
+# =============================================================================
 # Global placement
 # =============================================================================
 

@@ -65,7 +65,9 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 remove_fillers
 global_route -start_incremental
+unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
 
 # A hold cell that the repair puts at the root of a shared input, such as a
