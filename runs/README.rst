@@ -39,7 +39,13 @@ after the ECO stage, with the sign-off command's figures. Their areas are the ro
 partitions, register files and tap cells. The stops rebuilt
 with the segment's aclk offset are in *ring_stop: the segment's aclk
 offset* and have no row, since they were built in a separate checkout and
-are not part of the project.
+are not part of the project. R17, in *ring_stop R17: first build for the
+segment*, is the stop closed for the segment's aclk offset and ring-input
+window; its setup is the flow's own timing of the final database, its hold
+the sign-off command's, and its sign-off run was stopped on an equivalence
+failure. The trials of an ECO stage that routes only changed nets are in
+*updraft_ring: trials of an ECO stage on changed nets*, and the reset and
+clock changes in *Reset and clock plan after the first pass*.
 
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============
 Run    Level         Stage         rclk WNS     TNS         Hold WNS    Overflow   DRC     Area (um2)
@@ -65,4 +71,5 @@ R14    updraft_ring  sign-off      -54.6 ps     -1091 ps    +4.9 ps     0       
 R15    ring_stop     sign-off      +0.2 ps      0           +3.6 ps     0          0       5,515
 R16    updraft_ring  routed        -357.4 ps    -2101 ps    -15.4 ps    0          0       54,905
 R16    updraft_ring  sign-off      -99.2 ps     -2836 ps    -20.5 ps    0          0       54,927
+R17    ring_stop     sign-off      +12.6 ps     0           +4.3 ps     0          0       5,571
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============
