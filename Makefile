@@ -82,20 +82,48 @@ layout-check:
 	done; \
 	exit $$status
 
-HANDOFF := $(BUILD)/handoff
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
 
+HANDOFF            := $(BUILD)/handoff
+ABSTRACT_TOLERANCE := 10
+
+# The flow's Liberty views are copied with a header comment on the register
+# file model, and the segment's are then checked against its flat timing at
+# each corner. Every file is collected before the check, and the target
+# fails when the check fails at any corner.
 handoff:
 	$(MAKE) ring_stop-gds ring_stop-views
 	$(MAKE) $(ROUTED_STOP) updraft_ring-gds updraft_ring-views
-	mkdir -p $(HANDOFF)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/abstract_check
 	for level in $(LEVELS); do \
 	  cp $(BUILD)/flow/$$level/final.gds $(HANDOFF)/$$level.gds; \
 	  cp $(BUILD)/flow/$$level/final.v $(HANDOFF)/$$level.v; \
 	  cp $(BUILD)/flow/$$level/final.spef $(HANDOFF)/$$level.spef; \
-	  cp $(BUILD)/flow/$$level/$$level.lef $(BUILD)/flow/$$level/$$level\_*.lib $(HANDOFF)/; \
-	  cp constraints/$$level/func.sdc $(HANDOFF)/$$level.func.sdc; \
-	  cp constraints/$$level/shift.sdc $(HANDOFF)/$$level.shift.sdc; \
+	  cp $(BUILD)/flow/$$level/$$level.lef $(HANDOFF)/$$level.lef; \
+	  for mode in func shift; do \
+	    cp constraints/$$level/$$mode.sdc $(HANDOFF)/$$level.$$mode.sdc; \
+	  done; \
+	  for corner in $(CORNERS); do \
+	    tclsh scripts/mark_abstract.tcl $(BUILD)/flow/$$level/$${level}_$$corner.lib \
+	      $(BUILD)/flow/$$level/final.v constraints/$$level/func.sdc $$corner \
+	      $(HANDOFF)/$${level}_$$corner.lib; \
+	  done; \
 	done
+	status=0; \
+	for corner in $(CORNERS); do \
+	  CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) TOLERANCE=$(ABSTRACT_TOLERANCE) \
+	    LIBERTY=$(HANDOFF)/updraft_ring_$$corner.lib SDC=$(TOP_BACKEND)/views.sdc \
+	    TOP_NETLIST=$(TOP_BUILD)/final.v TOP_SPEF=$(TOP_BUILD)/final.spef \
+	    STOP_NETLIST=$(STOP_BUILD)/final.v STOP_SPEF=$(STOP_BUILD)/final.spef \
+	    REPORT=$(HANDOFF)/abstract_check/updraft_ring_$$corner.txt \
+	    sta -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/check_abstract.tcl \
+	    > $(HANDOFF)/abstract_check/updraft_ring_$$corner.log 2>&1 || status=1; \
+	  grep -E "^($$corner|check_abstract)" $(HANDOFF)/abstract_check/updraft_ring_$$corner.log || status=1; \
+	done; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Layout pictures of the run records

@@ -245,7 +245,12 @@ carry arcs only on the ports timed to ``rclk``. Its agent, AXI4-Lite and
 power ports are timed to clocks generated inside the block and have no arcs,
 so the chip times them by their budgets or flat. Each level has
 one SPEF, extracted with the platform's single set of rules, which serves
-every corner. The SDC files source the sign-off command's Tcl helpers, whose
+every corner; the 5% wire derates of the constraints stand for the spread
+of wire resistance and capacitance. Each Liberty model carries a comment in
+its header on whether it rests on the typical-only register-file model. The
+segment's models are checked against flat timing of both levels' netlists
+and SPEF at each corner (``scripts/check_abstract.tcl``, 10 ps tolerance),
+with reports in ``abstract_check/``; the check fails while ports have no arc. The SDC files source the sign-off command's Tcl helpers, whose
 ``at_mean_arrival`` picks the reference pin of each budget, so a timer that
 reads them needs that command installed or those pins set by hand. The run
 records stay in the repository.
