@@ -3,7 +3,7 @@
 # =============================================================================
 
 # The tree is built and balanced with the slow corner alone, at which its
-# targets are set. Timing repair follows in a session with both corners.
+# targets are set. Timing repair follows in sessions of one corner each.
 source $::env(FLOW_DIR)/updraft_ring/settings.tcl
 source $::env(FLOW_DIR)/scripts/libraries.tcl
 read_db $::env(INPUT)
@@ -25,44 +25,36 @@ file mkdir $reports
 # =============================================================================
 
 # Mean insertion delay aimed at, from the rclk port at the slow corner (ps).
-# The specification's windows are 565 to 625 ps for rclk and 678 to 750 ps
-# for aclk and pclk, and a crossing pair may be 100 ps apart at most. Inside
-# a partition the aclk tree is 10 ps shorter than the rclk tree, and its
-# crossing pairs add up to 21 ps to the 75 ps between its aclk and rclk
-# pins that these aims give. The segment's own crossing registers are set apart
-# and aimed near each other, rclk late and aclk early in its window. Every
-# pclk register crosses, so pclk sits at the early end of its window. The
-# credit registers launch early into the partitions and stay within 70 ps of
-# the aclk crossing registers that they read.
+# The partitions hold three quarters of the rclk registers and nearly all of
+# the aclk ones, so their pins set the domain means. The windows are 565 to
+# 625 ps for rclk and 678 to 750 ps for aclk and pclk. A partition's own
+# rclk-to-aclk pairs lie up to 14 ps further apart than its two pins, so its
+# aclk pin may trail its rclk pin by 86 ps at most, and the aclk mean can sit
+# only about 60 to 70 ps above the rclk mean. The aims below put the
+# partitions' registers at about 621 and 682 ps and their pins 78 ps apart.
+#
+# A partition point counts its pin arrival plus the middle of the Liberty
+# tree paths. Flat timing of R15's netlist and parasitics on this tree, at
+# the placement estimate, put its registers 8.7 ps (rclk) and 3.7 ps (aclk)
+# later than that, so those two aims sit lower by as much.
+#
+# pclk has no partition register, and its throttle reaches partition rclk
+# registers about 20 ps before their mean, so pclk stays near the low end of
+# its window. The segment's own crossing registers are aimed toward the
+# other domain, and the credit registers early because they launch into the
+# partitions' one-cycle eject loop. They also capture from the aclk limit
+# registers, which keeps them within about 15 ps of the rclk mean. A trial
+# tree on R16's placement had such a pair at -93.7 ps, with a credit tap 8
+# ps under an aim of 592 ps.
 set aim [dict create \
-  rclk           619 \
-  rclk_crossing  645 \
-  rclk_credit    585 \
-  aclk           684 \
-  aclk_crossing  655 \
+  rclk_partition 612 \
+  aclk_partition 678 \
+  rclk           614 \
+  rclk_crossing  630 \
+  rclk_credit    600 \
+  aclk           683 \
+  aclk_crossing  664 \
   pclk           685]
-
-# Routed arrival less the placement estimate that the points are balanced
-# on (ps), measured on the routed segment of run R11 at the slow corner. A
-# partition's figure is the mean of its registers in flat timing, against
-# its pin's estimate and the middle of its Liberty tree paths. Each point is
-# aimed early by its own figure, and a clock gate behind a tap by the tap's.
-set routed_shift [dict create \
-  u_stop0/rclk 24.6  u_stop1/rclk 21.2  u_stop2/rclk  7.3  u_stop3/rclk 15.7 \
-  u_stop0/aclk 46.2  u_stop1/aclk 37.2  u_stop2/aclk 10.1  u_stop3/aclk 14.8 \
-  clock_rclk_registers0/A 18.2 clock_rclk_registers1/A 22.0 \
-  clock_rclk_registers2/A  7.5 clock_rclk_registers3/A  4.0 \
-  clock_rclk_crossing0/A  18.2 clock_rclk_crossing1/A  24.1 \
-  clock_rclk_crossing2/A   8.1 clock_rclk_crossing3/A   2.2 \
-  clock_rclk_credit0/A    17.0 clock_rclk_credit1/A    18.9 \
-  clock_rclk_credit2/A     0.0 clock_rclk_credit3/A     6.7 \
-  clock_rclk_gates0/A     14.6 clock_rclk_gates1/A     14.6 \
-  clock_rclk_gates2/A      0.3 clock_rclk_gates3/A      8.3 \
-  clock_rclk_crossing_gates0/A 19.5 clock_rclk_crossing_gates1/A 15.1 \
-  clock_rclk_crossing_gates2/A  1.7 clock_rclk_crossing_gates3/A  5.1 \
-  clock_aclk_registers1/A 25.7 clock_aclk_registers2/A  6.4 \
-  clock_aclk_crossing1/A  28.4 clock_aclk_crossing2/A   8.0 \
-  clock_aclk_gates1/A     27.9]
 
 set trunk_buffer BUFx12_ASAP7_75t_L
 set delay_buffer BUFx2_ASAP7_75t_L
@@ -223,8 +215,8 @@ foreach bterm [$block getBTerms] {
 
 # rclk enters in the middle of the south edge and passes the clock mux. The
 # divider gates are the ICGx1 cells of u_clock_divider, each known by the
-# generated clock on its output. They are moved beside the mux, so that
-# aclk and pclk leave the root one gate delay after rclk.
+# generated clock on its output. They are moved beside the mux, and the
+# offset of each divided clock is a delay chain after its gate.
 set mux [[lindex [[[$block findBTerm rclk] getNet] getITerms] 0] getInst]
 set rclk_root [[$mux findITerm Y] getNet]
 set mux_box [$mux getBBox]
@@ -250,24 +242,6 @@ dict for {clock gate} $gates {
 }
 set aclk_root [[[dict get $gates aclk] findITerm GCLK] getNet]
 set pclk_root [[[dict get $gates pclk] findITerm GCLK] getNet]
-
-# =============================================================================
-# Register files off the tree
-# =============================================================================
-
-# The tree builder puts register files and partitions on one macro tree that
-# runs early of the registers. Their clock pins are taken off here and joined
-# to the nearest leaf of the register tree once it is built.
-set sram_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
-    foreach name {wclk rclk} {
-      set iterm [$inst findITerm $name]
-      lappend sram_pins $iterm
-      $iterm disconnect
-    }
-  }
-}
 
 # =============================================================================
 # Trunks
@@ -300,8 +274,13 @@ set center_x [expr {([lindex $stop_pin_x 1] + [lindex $stop_pin_x 2]) / 2.0}]
 
 # Each trunk leaves the root, climbs to the channel and splits twice, so that
 # every stop is three buffers and about 230 um of wire from the centre. The
-# aclk trunk runs beside the rclk trunk, one row lower.
+# aclk trunk runs beside the rclk trunk, one row lower. Below the last split
+# each stop has two branches: one that drives its pin alone, and one for the
+# segment's own sinks near it. The segment's aclk sinks lie under the two
+# middle stops only, and on one shared branch they made those stops' aclk
+# pins 13 ps later than the outer ones.
 set ends [dict create]
+set splits [dict create]
 foreach {clock source_net row} [list rclk $rclk_root 0 aclk $aclk_root 1] {
   set y [expr {$channel_y - 0.27 * $row}]
   set spine [add_buffer clock_${clock}_root $trunk_buffer [expr {$root_x + 2 * $row}] [expr {$root_y + 1.0}] $source_net]
@@ -314,8 +293,19 @@ foreach {clock source_net row} [list rclk $rclk_root 0 aclk $aclk_root 1] {
     foreach index $pair {
       dict set ends $clock $index \
         [add_buffer clock_${clock}_stop$index $trunk_buffer [lindex $stop_pin_x $index] $y $middle]
+      dict set splits $clock $index $middle
     }
   }
+}
+
+# Branch for the segment's own sinks near a stop, made on first use
+proc sink_branch {clock index} {
+  global ends splits stop_pin_x channel_y trunk_buffer
+  if {![dict exists $ends sinks_$clock $index]} {
+    dict set ends sinks_$clock $index [add_buffer clock_${clock}_sinks$index $trunk_buffer \
+      [lindex $stop_pin_x $index] [expr {$channel_y - 0.54}] [dict get $splits $clock $index]]
+  }
+  return [dict get $ends sinks_$clock $index]
 }
 
 # =============================================================================
@@ -323,8 +313,8 @@ foreach {clock source_net row} [list rclk $rclk_root 0 aclk $aclk_root 1] {
 # =============================================================================
 
 # Each stop's clock pin has a tap buffer of its own at its trunk end. The
-# segment's own registers go to the trunk end nearest to them, on up to five
-# taps: registers clocked directly, clock gates, the same two for the
+# segment's own registers go to the sink branch of the nearest stop, on up
+# to five taps: registers clocked directly, clock gates, the same two for the
 # crossing registers, and the credit registers, so that each group can be
 # balanced to its own aim.
 proc nearest_stop {x} {
@@ -350,6 +340,7 @@ proc gate_crosses {gate} {
 
 set taps {}
 set stop_pins [dict create]
+set register_files [dict create]
 foreach clock {rclk aclk} source [list $rclk_root $aclk_root] {
   set sinks [dict create]
   foreach iterm [$source getITerms] {
@@ -358,6 +349,10 @@ foreach clock {rclk aclk} source [list $rclk_root $aclk_root] {
       continue
     }
     set master [[$inst getMaster] getName]
+    if {$master eq "fakeregfile_64x64"} {
+      dict lappend register_files $inst $iterm
+      continue
+    }
     if {$master eq "ring_stop"} {
       set index [lsearch $stops $inst]
       set pin_x [expr {double([[$iterm getBBox] xMin]) / $units}]
@@ -380,7 +375,7 @@ foreach clock {rclk aclk} source [list $rclk_root $aclk_root] {
   dict for {key iterms} $sinks {
     lassign $key index kind
     set tap [add_buffer clock_${clock}_${kind}$index $trunk_buffer \
-               [lindex $stop_pin_x $index] [expr {$channel_y - 1.08}] [dict get $ends $clock $index]]
+               [lindex $stop_pin_x $index] [expr {$channel_y - 1.08}] [sink_branch $clock $index]]
     foreach iterm $iterms {
       $iterm disconnect
       $iterm connect $tap
@@ -393,6 +388,37 @@ foreach clock {rclk aclk} source [list $rclk_root $aclk_root] {
 # pclk has only the power sideband's registers, and its tree starts at the
 # gate.
 lappend taps [list $pclk_root pclk]
+
+# =============================================================================
+# Register file taps
+# =============================================================================
+
+# A register file's two clock pins load about 50 fF. Each register file gets
+# a buffer beside its pins, and the five below a stop share a tap on its
+# sink branch, so that each can be delayed to the register aim on its own.
+# Left to the tree builder, they joined the leaves of the register tree one
+# buffer late and ended 85 to 125 ps after the rclk mean on the routed R16.
+set sram_taps [dict create]
+set sram_points {}
+set index 0
+dict for {inst iterms} $register_files {
+  set box [$inst getBBox]
+  set stop [nearest_stop [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]]
+  if {![dict exists $sram_taps $stop]} {
+    dict set sram_taps $stop [add_buffer clock_rclk_sram_tap$stop $trunk_buffer \
+      [lindex $stop_pin_x $stop] [expr {$channel_y - 2.16}] [sink_branch rclk $stop]]
+  }
+  set pin_box [[lindex $iterms 0] getBBox]
+  set net [add_buffer clock_rclk_sram$index $sram_buffer [expr {double([$pin_box xCenter]) / $units}] \
+             [expr {double([$pin_box yCenter]) / $units}] [dict get $sram_taps $stop]]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend sram_points [list clock_rclk_sram$index $iterms]
+  incr index
+}
+puts "register files: [llength $sram_points] on [dict size $sram_taps] taps"
 
 # =============================================================================
 # Leaf trees
@@ -423,85 +449,6 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -apply_ndr none
 set_propagated_clock [all_clocks]
-
-# =============================================================================
-# Register files on the register tree
-# =============================================================================
-
-# Leaf buffers of the direct rclk register taps, by location
-set leaves {}
-set pending [lmap tap $taps {
-  expr {[string match clock_rclk_registers* [[lindex $tap 0] getName]] ? [lindex $tap 0] : [continue]}
-}]
-while {[llength $pending]} {
-  set pending [lassign $pending net]
-  set registers 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set master [[$inst getMaster] getName]
-    if {[string match BUF* $master]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend pending $output
-      }
-    } elseif {[is_register $master]} {
-      incr registers
-    }
-  }
-  if {$registers > 0} {
-    lappend leaves [list $net {*}[[[$net getFirstOutput] getInst] getLocation]]
-  }
-}
-
-# A register file's clock pins load about 50 fF, so each register file gets
-# a buffer of its own beside its pins, fed from the nearest leaf. A leaf that
-# no other register file uses is preferred when it lies within
-# sram_leaf_slack of the nearest. The nearest leaves of two register files of
-# u_stop0 lie 72 and 76 um away, and that wire on the leaf put the 23
-# register clock pins beside its driver at a slew of 198 ps at the typical
-# corner (run R13c). Beyond sram_feed_distance a trunk buffer beside the
-# leaf's driver takes the long wire off the leaf.
-set sram_leaf_slack    10.0
-set sram_feed_distance 20.0
-set used {}
-set index 0
-foreach {write_pin read_pin} $sram_pins {
-  set box [$write_pin getBBox]
-  set ranked {}
-  foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
-    set distance [expr {(abs($leaf_x - [$box xCenter]) + abs($leaf_y - [$box yCenter])) / double($units)}]
-    lappend ranked [list $distance $net $leaf_x $leaf_y]
-  }
-  set ranked [lsort -real -index 0 $ranked]
-  set nearest [lindex $ranked 0 0]
-  set chosen [lindex $ranked 0]
-  foreach entry $ranked {
-    if {[lindex $entry 0] > $nearest + $sram_leaf_slack} {
-      break
-    }
-    if {[lindex $entry 1] ni $used} {
-      set chosen $entry
-      break
-    }
-  }
-  lassign $chosen distance feed leaf_x leaf_y
-  lappend used $feed
-  puts [format "register file clock %-44s leaf %-44s %6.1f um" [[$write_pin getInst] getName] \
-          [$feed getName] $distance]
-  if {$distance > $sram_feed_distance} {
-    set feed [add_buffer clock_rclk_sram_feed$index $trunk_buffer \
-                [expr {double($leaf_x) / $units}] [expr {double($leaf_y) / $units}] $feed]
-  }
-  set net [add_buffer clock_rclk_sram$index $sram_buffer \
-             [expr {double([$box xCenter]) / $units}] [expr {double([$box yCenter]) / $units}] $feed]
-  $write_pin connect $net
-  $read_pin connect $net
-  incr index
-}
 
 # =============================================================================
 # Balance
@@ -551,14 +498,17 @@ proc input_pins {net} {
 }
 
 # Each balanced point is a group of load pins that a delay chain drives, the
-# register clock pins whose mean arrival it sets, its aim, and the insertion
-# delay that lies behind the loads.
-set points {}
+# clock pins whose mean arrival it sets, its aim, and the insertion delay
+# that lies behind them.
+set stop_points [dict create rclk {} aclk {}]
 foreach clock {rclk aclk} {
   dict for {index iterm} [dict get $stop_pins $clock] {
-    lappend points [list $clock [list [pin_of $iterm]] [list [pin_of $iterm]] [dict get $insertion $clock]]
+    dict lappend stop_points $clock \
+      [list ${clock}_partition [list [pin_of $iterm]] [list [pin_of $iterm]] [dict get $insertion $clock]]
   }
 }
+
+set points {}
 foreach tap $taps {
   lassign $tap net target
   if {$target eq "pclk"} {
@@ -567,6 +517,10 @@ foreach tap $taps {
     set loads [list [pin_of [[[$net getFirstOutput] getInst] findITerm A]]]
   }
   lappend points [list $target $loads [registers_behind $net] 0.0]
+}
+foreach entry $sram_points {
+  lassign $entry name iterms
+  lappend points [list rclk [list [get_pins $name/A]] [lmap iterm $iterms {pin_of $iterm}] 0.0]
 }
 
 proc point_arrival {point} {
@@ -578,22 +532,52 @@ proc point_arrival {point} {
   return [expr {$total / [llength $pins] + $offset}]
 }
 
+proc mean_arrival {points} {
+  return [expr {[tcl::mathop::+ {*}[lmap point $points {point_arrival $point}]] / [llength $points]}]
+}
+
 proc aim_of {point} {
-  global aim routed_shift
-  lassign $point target loads
-  set label [get_full_name [lindex $loads 0]]
-  set shift [expr {[dict exists $routed_shift $label] ? [dict get $routed_shift $label] : 0.0}]
-  return [expr {[dict get $aim $target] - $shift}]
+  global aim
+  return [dict get $aim [lindex $point 0]]
 }
 
 proc insert_chain {name count loads} {
   global delay_buffer units chain_buffers
   set box [[sta::sta_to_db_pin [lindex $loads 0]] getBBox]
   set location [list [expr {double([$box xCenter]) / $units}] [expr {double([$box yCenter]) / $units}]]
+  set inserted {}
   for {set index 0} {$index < $count} {incr index} {
     insert_buffer -buffer_cell $delay_buffer -load_pins $loads -location $location \
       -buffer_name ${name}_delay$chain_buffers -net_name ${name}_delay${chain_buffers}_net
+    lappend inserted [[[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput] getInst]
     incr chain_buffers
+  }
+  return $inserted
+}
+
+proc settle {} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# A chain of BUFx2 moves a mean in steps of about 18 ps. Its buffers are
+# then swapped one at a time to the regular or super-low threshold twin, a
+# few ps slower or faster, until the mean lies within 2 ps of its aim.
+proc trim_chain {buffers points aim} {
+  set db [ord::get_db]
+  foreach inst $buffers {
+    set error [expr {$aim - [mean_arrival $points]}]
+    if {abs($error) < 2.0} {
+      break
+    }
+    set original [$inst getMaster]
+    set twin [regsub {_L$} [$original getName] [expr {$error > 0 ? "_R" : "_SL"}]]
+    $inst swapMaster [$db findMaster $twin]
+    estimate_parasitics -placement
+    if {abs($aim - [mean_arrival $points]) >= abs($error)} {
+      $inst swapMaster $original
+      estimate_parasitics -placement
+    }
   }
 }
 
@@ -603,7 +587,8 @@ proc insert_chain {name count loads} {
 set step 25.0
 set chain_buffers 0
 proc grow_chains {points rounds} {
-  global aim step
+  global step
+  set chains [dict create]
   for {set round 1} {$round <= $rounds} {incr round} {
     set inserted 0
     set grown {}
@@ -613,7 +598,8 @@ proc grow_chains {points rounds} {
       set count [expr {int(floor(([aim_of $point] - $before) / $step + ($round == $rounds ? 0.5 : 0.0)))}]
       set count [expr {min($count, 30)}]
       if {$count > 0} {
-        insert_chain clock_[lindex [split $target _] 0] $count $loads
+        dict lappend chains [get_full_name [lindex $loads 0]] \
+          {*}[insert_chain clock_[lindex [split $target _] 0] $count $loads]
         lappend grown [list $point $before $count]
         incr inserted $count
       }
@@ -621,8 +607,7 @@ proc grow_chains {points rounds} {
     if {$inserted == 0} {
       continue
     }
-    detailed_placement
-    estimate_parasitics -placement
+    settle
     set gained 0.0
     foreach entry $grown {
       lassign $entry point before count
@@ -631,36 +616,63 @@ proc grow_chains {points rounds} {
     set step [expr {$gained / $inserted}]
     puts [format "balance round %d: %d delay buffers, %.1f ps each" $round $inserted $step]
   }
+  return $chains
 }
 
-# The delay that every point lacks goes into one chain at the root, ahead of
-# the divider gates. All trees share it, so that the timer removes its
-# variation from every path between them.
-set common ""
+# A chain at a clock root, sized on the mean of the partition pins behind it
+# and trimmed to their aim. One buffer is measured first.
+proc root_chain {name net points aim} {
+  set loads [input_pins $net]
+  set before [mean_arrival $points]
+  if {$aim - $before < 10.0} {
+    puts [format "%s: partition pins %.1f ps, no room under the aim of %.1f ps" $name $before $aim]
+    return
+  }
+  set buffers [insert_chain $name 1 $loads]
+  settle
+  set unit [expr {[mean_arrival $points] - $before}]
+  set count [expr {int(round(($aim - $before) / $unit)) - 1}]
+  if {$count > 0} {
+    lappend buffers {*}[insert_chain $name $count $loads]
+    settle
+  }
+  trim_chain $buffers $points $aim
+  puts [format "%s: %d delay buffers, partition pins from %.1f to %.1f ps, aim %.1f ps" $name \
+    [llength $buffers] $before [mean_arrival $points] $aim]
+}
+
+# =============================================================================
+# Root delay and divided clock offset
+# =============================================================================
+
+# The trunks bring all four partitions' pins to one arrival. The delay that
+# they lack goes into one chain at the root, ahead of the divider gates, so
+# that the timer removes its variation from every path between the domains.
+# The aclk offset is a chain between the agent gate and the aclk trunk, and
+# the pclk offset the chain that the pclk point grows at its gate.
+root_chain clock_root $rclk_root [dict get $stop_points rclk] [dict get $aim rclk_partition]
+
+# The aclk pins are aimed from the rclk pins as built, because the distance
+# between the two decides the partitions' crossing pairs.
+set aclk_aim [expr {[mean_arrival [dict get $stop_points rclk]] + [dict get $aim aclk_partition] -
+                    [dict get $aim rclk_partition]}]
+root_chain clock_aclk_offset $aclk_root [dict get $stop_points aclk] $aclk_aim
+
+# =============================================================================
+# Segment sinks
+# =============================================================================
+
+set chains [grow_chains $points 4]
+
+# pclk and the credit registers each sit behind one short chain, and their
+# crossing pairs leave no room for a whole step of it
 foreach point $points {
-  lassign $point target
-  set short [expr {[aim_of $point] - [point_arrival $point]}]
-  if {$common eq "" || $short < $common} {
-    set common $short
+  lassign $point target loads
+  set key [get_full_name [lindex $loads 0]]
+  if {$target in {pclk rclk_credit} && [dict exists $chains $key]} {
+    trim_chain [dict get $chains $key] [list $point] [aim_of $point]
   }
 }
-set root_loads [input_pins $rclk_root]
-
-# One buffer is measured first, then the rest of the chain follows.
-if {$common > $step} {
-  set before [point_arrival [lindex $points 0]]
-  insert_chain clock_root 1 $root_loads
-  detailed_placement
-  estimate_parasitics -placement
-  set root_step [expr {[point_arrival [lindex $points 0]] - $before}]
-  set root_count [expr {int(floor(($common - $root_step) / $root_step))}]
-  insert_chain clock_root $root_count $root_loads
-  detailed_placement
-  estimate_parasitics -placement
-  puts [format "root chain: %d delay buffers of %.1f ps for %.1f ps" [expr {$root_count + 1}] $root_step $common]
-}
-
-grow_chains $points 4
 
 # The gates of one tap drive leaf trees of different depth. Each gate whose
 # registers are early gets a chain of its own ahead of its clock input.
@@ -670,8 +682,6 @@ foreach tap $taps {
   if {![string match clock_*gates* [$net getName]]} {
     continue
   }
-  set tap_label "[[[$net getFirstOutput] getInst] getName]/A"
-  set tap_shift [expr {[dict exists $routed_shift $tap_label] ? [dict get $routed_shift $tap_label] : 0.0}]
   set pending [list $net]
   while {[llength $pending]} {
     set pending [lassign $pending current]
@@ -685,7 +695,6 @@ foreach tap $taps {
         set registers [registers_behind [[$inst findITerm GCLK] getNet]]
         if {[llength $registers]} {
           lappend gate_points [list $target [list [pin_of [$inst findITerm CLK]]] $registers 0.0]
-          dict set routed_shift "[$inst getName]/CLK" $tap_shift
         }
       } elseif {[string match BUF* $master]} {
         lappend pending [[$inst findITerm Y] getNet]
@@ -699,24 +708,32 @@ grow_chains $gate_points 3
 # Balance report
 # =============================================================================
 
+foreach clock {rclk aclk} {
+  foreach point [dict get $stop_points $clock] {
+    lassign $point target loads pins offset
+    puts [format "%-14s %-36s pin %6.1f ps  registers %6.1f ps  aim %5.1f ps" $target \
+      [get_full_name [lindex $loads 0]] [latency [lindex $loads 0]] [point_arrival $point] [aim_of $point]]
+  }
+}
 foreach point $points {
   lassign $point target loads pins offset
-  puts [format "%-14s %-36s %5d registers  mean %6.1f ps  aim %5.1f ps" $target [get_full_name [lindex $loads 0]] \
+  puts [format "%-14s %-36s %5d pins  mean %6.1f ps  aim %5.1f ps" $target [get_full_name [lindex $loads 0]] \
     [llength $pins] [point_arrival $point] [aim_of $point]]
 }
 
 set gate_means [lsort -real [lmap point $gate_points {point_arrival $point}]]
 puts [format "gate groups: %d, means %.1f to %.1f ps" [llength $gate_means] [lindex $gate_means 0] [lindex $gate_means end]]
 
-# The segment's own registers by domain, partitions left out
+# The segment's own registers and register files by domain
 set by_clock [dict create]
 foreach pin [all_registers -clock_pins] {
-  if {[is_register [get_property [get_cells -of_objects $pin] ref_name]]} {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {[is_register $master] || $master eq "fakeregfile_64x64"} {
     dict lappend by_clock [domain $pin] [latency $pin]
   }
 }
 dict for {clock values} $by_clock {
-  puts [format "%-5s %5d segment registers  mean %6.1f ps  minimum %6.1f ps  maximum %6.1f ps" $clock \
+  puts [format "%-5s %5d segment clock pins  mean %6.1f ps  minimum %6.1f ps  maximum %6.1f ps" $clock \
     [llength $values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
