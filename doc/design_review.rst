@@ -156,7 +156,7 @@ DR-27   low       The multicycle hold on the half-0       Applied in functional 
                   stage is not true at the assertion of   the assertion is off in scan mode     ``aclk_phase`` is 1 at every aclk
                   ``rst_ring_n`` or in shift mode                                               edge, seen to fail with the phase
                                                                                                 flag inverted
-DR-28   low       The crossing paths had no list         Specification section 16             Crossing report of both levels
+DR-28   low       The crossing paths had no list          Specification section 16              Crossing report of both levels
 DR-29   low       A timed ``rst_ring_n`` would also time  The falling edge is a false path in   The segment's sign-off (exceptions
                   its assertion through the clear arcs    the segment's constraints; every      and slack)
                   into every register behind them         stage of the ring reset carries the

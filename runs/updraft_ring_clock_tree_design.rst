@@ -1,6 +1,6 @@
-===========================================
+================================================
 updraft_ring: the segment's clock tree by design
-===========================================
+================================================
 
 1 Cause
 =======
