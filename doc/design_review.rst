@@ -157,9 +157,10 @@ DR-27   low       The multicycle hold on the half-0       Applied in functional 
                   ``rst_ring_n`` or in shift mode                                               edge, seen to fail with the phase
                                                                                                 flag inverted
 DR-28   low       The crossing paths had no list          Specification section 16              Crossing report of both levels
-DR-29   low       A timed ``rst_ring_n`` would also time  The falling edge is a false path in   The segment's sign-off (exceptions
-                  its assertion through the clear arcs    the segment's constraints; every      and slack)
-                  into every register behind them         stage of the ring reset carries the
+DR-29   low       A timed ``rst_ring_n`` would also time  The timer follows no clear-to-output  The segment's early sign-off run
+                  its assertion through the clear arcs    arc, so the assertion is not timed    (exceptions: a false path on the
+                  into every register behind them         and needs no exception; every stage   falling edge matched no path)
+                                                          of the ring reset carries the
                                                           asynchronous clear
 DR-30   low       A tagged flit deflected at its          Interface section 6.4 states that it  Bench ``starve`` and ``phase``
                   destination, and tags placed before a   passes unchanged and that earlier

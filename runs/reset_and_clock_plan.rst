@@ -53,8 +53,10 @@ delayed by six rclk stages. The egress half-0 stage loads only in ring
 cycles with ``aclk_phase`` 0, and the FIFO write follows its held valid
 alone. The reorder tables read a one-cycle rclk copy of the agent reset, and
 the slot managers rclk copies of the credit limits. The release of
-``rst_ring_n`` is a timed rclk input of the segment (0 to 444 ps), with its
-falling edge a false path.
+``rst_ring_n`` is a timed rclk input of the segment (0 to 444 ps). A false
+path on its falling edge, meant to keep the assertion out of timing, was
+dropped when the segment's early sign-off run found that it matched no
+path: the timer follows no clear-to-output arc.
 
 The assertion behind the half-0 stage's multicycle hold (``aclk_phase`` is 1
 at every aclk edge) was seen to fail with the divider's phase flag inverted

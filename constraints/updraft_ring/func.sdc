@@ -103,11 +103,10 @@ set_output_delay {*}$power -min 0    [get_ports power_occupancy*]
 # The release of rst_ring_n is timed against rclk, so that every segment of
 # the ring takes it on the same edge and starts its divider in one phase. It
 # reaches only the clears of the reset synchronizers, where it is checked for
-# recovery and removal. Its assertion clears them at once, whatever the clock,
-# so the falling edge is not timed through them.
+# recovery and removal. The timer follows no clear-to-output arc, so its
+# assertion, which clears them at once, is not timed through them.
 set_input_delay  {*}$ring -max 444 [get_ports rst_ring_n]
 set_input_delay  {*}$ring -min 0   [get_ports rst_ring_n]
-set_false_path   -fall_from [get_ports rst_ring_n]
 
 # =============================================================================
 # Asynchronous inputs
