@@ -411,9 +411,13 @@ mirrored pairs facing channels with cell rows, where the slot manager,
 reorder table and hold buffers are placed. The register file, dividers,
 reset synchronizers and sideband sit along the south edge near the middle,
 with the AXI4-Lite, power, scan, reset and clock ports. The top's own logic
-is twice the first estimate, so the segment is 616.68 x 119.34 um rather than
-the first estimate of 525 x 110 um. A strip of rows 2.70 um wide along the
-west, north and east edges holds the top's port buffers.
+is twice the first estimate, so the segment was 616.68 x 119.34 um (R16)
+rather than the first estimate of 525 x 110 um. With the partition at
+146.88 x 73.44 um, the segment is 621.00 x 119.88 um (74,446 um2, within the
+die-area goal of 77,030 um2), with a partition pitch of 155.52 um. A strip of
+rows 2.70 um wide along the west, north and east edges holds the top's port
+buffers. Each slot manager's credit registers are held in a region of
+16.0 x 4.32 um under its partition's credit pins.
 
 14 Protocol model results
 =========================

@@ -17,7 +17,7 @@ END = "# power sources: end"
 # Segment M7 straps (flow/scripts/pdn_updraft_ring.tcl), centres in um
 STRAP_PITCH = 10.8
 FIRST_STRAP = {"VDD": 4.104, "VSS": 3.080}
-LAST_X = 631.0
+LAST_X = 620.0
 
 # Chip M8 straps above the segment, one of each rail every ROW_PITCH um
 ROW_PITCH = 10.8

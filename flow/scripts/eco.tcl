@@ -40,31 +40,43 @@ proc report_slack {stage} {
 report_slack routed
 
 # =============================================================================
-# Clock gates
+# Capture cells
 # =============================================================================
 
-# A clock gate whose enable misses setup takes its super-low-threshold twin,
-# whose enable setup is shorter. On R17 the injection queues' gates missed by
-# up to 18.2 ps at the slow corner, behind a decision path that was all
-# super-low-threshold already, and their twins met with 14.8 ps. The registers
-# behind a swapped gate see their clock a few ps earlier, which the timing
-# session after this stage checks for hold.
+# A clock gate or register that captures a path within the margin takes its
+# super-low-threshold twin, whose setup time is shorter. On R17 the injection
+# queues' gates missed by up to 18.2 ps at the slow corner, behind a decision
+# path that was all super-low-threshold already, and their twins met with
+# 12.6 ps; on R18 two lane registers behind the in-order decision missed by
+# 2.8 ps. A register is swapped only where its own outputs keep the margin of
+# hold, and the registers behind a swapped gate see their clock a few ps
+# earlier, which the timing session after this stage checks.
 set db [ord::get_db]
-set gates {}
-foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1                     -slack_max 0 -corner slow] {
+set margin 10.0
+set endpoints {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                    -slack_max $margin -corner slow] {
   set pin [get_property $path_end endpoint]
-  if {[get_property $pin is_port]} {
-    continue
-  }
-  set inst [[sta::sta_to_db_pin $pin] getInst]
-  if {[regexp {^(ICGx[0-9p]+_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> stem]} {
-    lappend gates $inst [$db findMaster ${stem}SL]
+  if {![get_property $pin is_port]} {
+    lappend endpoints [[sta::sta_to_db_pin $pin] getInst]
   }
 }
-foreach {inst twin} $gates {
+set captures {}
+foreach inst $endpoints {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(ICGx[0-9p]+_ASAP7_75t_)(L|R)$} $master -> stem]} {
+    lappend captures $inst [$db findMaster ${stem}SL]
+  } elseif {[regexp {^(SDFHx[0-9]_ASAP7_75t_)(L|R)$} $master -> stem]} {
+    set outputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+    if {[get_property $outputs slack_min] >= $margin} {
+      lappend captures $inst [$db findMaster ${stem}SL]
+    }
+  }
+}
+foreach {inst twin} $captures {
   $inst swapMaster $twin
 }
-puts "clock gates swapped to SLVT: [expr {[llength $gates] / 2}]"
+puts "capture cells swapped to SLVT: [expr {[llength $captures] / 2}]"
 
 # =============================================================================
 # Swaps
@@ -75,7 +87,6 @@ puts "clock gates swapped to SLVT: [expr {[llength $gates] / 2}]"
 # cell whose output has less than the margin of hold slack is left alone.
 # Registers and the clock tree, whose buffers the paths also list, keep
 # their cells.
-set margin 10.0
 set swapped 0
 for {set round 1} {$round <= 5} {incr round} {
 

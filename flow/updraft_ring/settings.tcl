@@ -6,8 +6,8 @@
 # Floorplan
 # =============================================================================
 
-set die_width           633.96
-set die_height          121.50
+set die_width           621.00
+set die_height          119.88
 set core_margin         1.08
 set site                asap7sc7p5t
 set tap_cell            TAPCELL_ASAP7_75t_L
@@ -25,7 +25,7 @@ set utilization_max     80
 # between them and the die's west, north and east edges holds the buffers of
 # the ring and agent ports.
 set port_strip          2.70
-set stop_pitch          158.76
+set stop_pitch          155.52
 
 # Below each stop its five register files: two mirrored pairs, each facing a
 # shared channel, and a fifth facing its own channel. Offsets are from the
@@ -66,7 +66,7 @@ set pin_depth                   0.3
 # Ring and agent ports are placed level with the pins of the stop they reach.
 # The rest share the middle of the south edge.
 set pin_groups {
-  {south 266.64 366.64 {axi_* power_* rst_* rclk scan_* clock_phase*}}
+  {south 260.16 360.16 {axi_* power_* rst_* rclk scan_* clock_phase*}}
 }
 set pin_edges {
   west  {ring_east_in_* ring_west_out_*}

@@ -1,0 +1,54 @@
+=====================================
+ring_stop R18: the stop at 54% again
+=====================================
+
+1 Run
+=====
+
+R18 rebuilt the stop by ``make`` from synthesis, with the fixes of R17
+(*ring_stop R17: first build for the segment*): the outline of 146.88 x
+73.44 um sized from R17's cell area, the tree stage keeping each scan
+chain's last register in place, and ``scan_mode`` repaired for slew with its
+case analysis lifted. Flow of commit ``640ed8a`` with the ECO stage change
+described below.
+
+2 Build
+=======
+
+======================  ==================  ==================  ==================
+Stage                   Setup SS (ps)       Hold FF (ps)        Hold cells added
+======================  ==================  ==================  ==================
+Tree and repair         +3.8                +3.9                3,469
+Global route            -19.2               -11.7               118
+Extracted route         -14.9               -12.0
+Repaired route          +4.0                +12.0               18
+Routed again            -79.6               +4.8
+ECO swaps               +9.0                +3.9
+======================  ==================  ==================  ==================
+
+The route of every net again after the repair once more cost most of the
+setup: -79.6 ps, on the ring inputs' in-order decision and the queue gates.
+The ECO stage's swaps of logic cells and clock gates left two lane
+registers behind the in-order decision at -2.8 ps (``ring_west_in_flit[292]``
+to ``u_lane_west.slot_general_in_order``, an input buffer driving 33.9 fF).
+The stage now also swaps a capture register within 10 ps of setup to its
+super-low-threshold twin, where its own outputs keep 10 ps of hold: 22
+capture cells and 40 logic cells, and the final database met with +9.0 ps
+at SS and +3.9 ps of hold at FF (the flow's own timing of the final
+database and its SPEF).
+
+Routed utilization is 54.00% of the core (``scripts/check_layout.tcl``:
+PASS), SLVT 6.9% of 30,935 cells. The clock report met every limit at every
+corner and mode; at SS rclk has a mean of 237.0 ps and a skew of 37.6 ps,
+aclk 230.8 ps and 33.1 ps, and the worst crossing pair is 28.6 ps.
+
+.. image:: images/ring_stop_r18_final.png
+
+The picture shows the routed stop: flip-flops red, logic green, buffers
+orange. The strips along the west and east edges hold no cell.
+
+3 Sign-off
+==========
+
+The sign-off run with ``--record`` is summed up in the README's table of
+targets; its verdict is given there and in the runs table.
