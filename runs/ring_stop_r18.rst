@@ -50,5 +50,19 @@ orange. The strips along the west and east edges hold no cell.
 3 Sign-off
 ==========
 
-The sign-off run with ``--record`` is summed up in the README's table of
-targets; its verdict is given there and in the runs table.
+The sign-off run with ``--record`` (its figures are in ``runs/signoff.csv``)
+ended as follows.
+
+::
+
+    PASS  slack        30 of 30 items passed
+    PASS  ir           2 of 2 items passed
+          drop/VDD 0.43986 % (at most 1), drop/VSS 0.33714 % (at most 1)
+    PASS  goals        1 of 1 items passed
+    SIGNOFF PASS ring_stop: 27 passed; not applicable: frozen, macros, antenna,
+    rebuilt, levels, faults, record
+
+Setup slack was +7.6 ps and hold slack +3.2 ps over every corner and mode,
+the die area 10,786.9 um2 against the goal of 11,270 um2, and the cell area
+5,570.6 um2. Equivalence, the RTL check and gate-level simulation, which
+failed on R17, passed.

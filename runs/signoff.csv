@@ -1,8 +1,8 @@
 name,figure,value
 ring_stop,bench_buffer_peak_slots,64
 ring_stop,bench_cycles,5829
-ring_stop,bench_first_edge_after_reset,4
-ring_stop,bench_held_flits,150
+ring_stop,bench_first_edge_after_reset,3
+ring_stop,bench_held_flits,144
 ring_stop,bench_inject_burst_packets,5
 ring_stop,bench_inject_packets_per_kcycle,500
 ring_stop,bench_max_lap,0
@@ -10,22 +10,25 @@ ring_stop,bench_reservation_chances,1323
 ring_stop,bench_sink_flits_per_kcycle,1000
 ring_stop,bench_split_packets,0
 ring_stop,bench_starved_inject_wait_cycles,50
-ring_stop,bench_throttled_queue_flits,38
+ring_stop,bench_throttle_all_least_inject,1000
+ring_stop,bench_throttle_one_least_inject,20
+ring_stop,bench_throttled_queue_flits,32
 ring_stop,bench_workload_end_ns,4803
 ring_stop,bench_workload_start_ns,1248
-ring_stop,cell_area_um2,5515.23
-ring_stop,core_area_um2,10161.1
-ring_stop,die_area_um2,10628.8
-ring_stop,excepted_endpoints,16
-ring_stop,exceptions,6
-ring_stop,hold_slack_ns,0.003618
+ring_stop,cell_area_um2,5570.64
+ring_stop,core_area_um2,10315.6
+ring_stop,die_area_um2,10786.9
+ring_stop,excepted_endpoints,1180
+ring_stop,exceptions,7
+ring_stop,hold_slack_ns,0.00322
 ring_stop,max_delays_ns,0.8888
+ring_stop,multicycles,1
 ring_stop,period_ns,0.8888
-ring_stop,power_mw,16.6887
-ring_stop,setup_slack_ns,0.000184
-ring_stop,synth_cells,20742
-ring_stop,timed_endpoints,40140
-ring_stop,wire_length_um,307092
+ring_stop,power_mw,16.4915
+ring_stop,setup_slack_ns,0.007633
+ring_stop,synth_cells,20766
+ring_stop,timed_endpoints,40142
+ring_stop,wire_length_um,321667
 updraft_ring,bench_buffer_peak_slots,64
 updraft_ring,bench_cycles,5829
 updraft_ring,bench_first_edge_after_reset,4

@@ -70,9 +70,15 @@ stop 2, pulled there by the register file's one shared ``credit_limit``
 register. The RTL now gives each slot manager ring-clock copies of its
 limits. Placement of the segment with that RTL (R17 trial, commit
 ``bfd695b``) still put the slot managers' median register 110 to 220 um
-from their stop's credit pins, toward the middle of the segment, so the
-next step is a region for each slot manager over the wide channel under
-its stop's credit pins.
+from their stop's credit pins, toward the middle of the segment. A trial
+placement of that build with every slot-manager register held in a region
+over the channel between the register files under its stop's credit pins
+(about 45 um wide) kept them there (medians 91.6, 238.8, 376.2 and 556.7 um,
+within each channel), but the placement's timing estimate fell from -92.7
+ps (TNS -4,517 ps) to -189.6 ps (TNS -24,832 ps) at SS, on the slot
+managers' own paths, whose logic was left outside the region. It is not in
+the flow; a region that holds the slot managers' logic as well, judged
+after the tree stage's repair, is the next trial.
 
 5 What is open
 ==============

@@ -9,80 +9,84 @@ SRAMs of the top level (`updraft_ring`).
 
 ![Routed segment (R16): partitions grey, SRAMs blue, flip-flops red, logic green, buffers orange](runs/images/updraft_ring_r16_final.png)
 
+The stop partition is signed off (R18, SIGNOFF PASS). The segment is not
+signed off: its last sign-off run (R16) is SIGNOFF OPEN, and it has not yet
+been rebuilt on the signed-off stop. Release 1.0 has not been made.
+
 ## Targets and results
 
 The targets of the statement of work are listed below with the latest
-measured figure. Stop figures are from its sign-off run R15 (the stop
-rebuilt by `make` from an empty build folder on commit `4566a40`, with the
-flow of R10), segment figures from R16 (the segment rebuilt on R15's views
-from an empty build folder, with the flow changes of commits `4dcef20` and
-`ff986c8` on the way and the ECO stage of commit `b66598d`; *Both levels
-rebuilt from the committed flow*),
-placement figures from R04 (commit `cb63db5`). The SRAM timing rests on a typical-only model, so
-every figure through an SRAM is an estimate.
+measured figure and the run that gave it. Stop figures are from R18 (the
+stop rebuilt by `make` from synthesis on commit `bdfbe4b`, with the RTL of
+commit `04c05c5`; *ring_stop R18: the stop at 54% again*). Segment figures
+are from R16 (*Both levels rebuilt from the committed flow*), the last
+segment built to sign-off, on the RTL of commit `cb63db5` and the stop of
+R15; the segment has not yet been rebuilt on R18. The SRAM timing rests on a
+typical-only model, so every figure through an SRAM is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | `ring_stop`: **SIGNOFF PASS** (27 checks, R15). `updraft_ring`: **SIGNOFF OPEN** (R16: 27 checks pass, among them IR, DRC, routing, LVS, clocks, the RTL check, equivalence, gate-level simulation and mutants; slack (-99.2 ps setup, -20.5 ps hold) and electrical (slew on 49 pins at SS) are open, each with its pending row) | R15, R16 |
-| Ring clock at SS, 0.63 V, 100 C | 888.8 ps | stop setup +0.2 ps; segment -99.2 ps (182 endpoints; worst on stop 3's credit logic at the top level) | R15, R16 |
-| Hold, every corner and mode | 0 ps | stop +3.6 ps (shift, FF); segment -20.5 ps (FF, both modes); flat timing -105.9 ps (SS), -73.4 ps (FF) on the stop's rclk-to-aclk registers | R15, R16 |
+| Sign-off | SIGNOFF PASS at both levels | `ring_stop`: **SIGNOFF PASS** (R18: 27 checks pass, setup +7.6 ps, hold +3.2 ps). `updraft_ring`: **SIGNOFF OPEN** (R16: 27 checks pass; slack and electrical open, each with its pending row) | R18, R16 |
+| Ring clock at SS, 0.63 V, 100 C | 888.8 ps | stop +7.6 ps; segment -99.2 ps (182 endpoints, stop 3's credit loop at the top level) | R18, R16 |
+| Hold, every corner and mode | 0 ps | stop +3.2 ps; segment -20.5 ps (FF); flat timing -105.9 ps (SS) on R15's rclk-to-aclk registers, which R18 now closes with the segment's aclk offset | R18, R16 |
 | Sink rate, sustained workload | at least 995 flits per 1000 ring cycles | 1000 at each of the four stops | bench `workload` |
 | Injection into an empty ring | one packet per agent cycle | 500 packets per 1000 ring cycles | bench `workload` |
-| Cells of the stop | about 21,000 | 20,742 synthesized at a queue depth of 6 | R01, R15 |
-| Partition utilization, routed | 54% | 54.28% (`scripts/check_layout.tcl`) | R15 |
+| Cells of the stop | about 21,000 | 20,742 synthesized at a queue depth of 6 (R01); 30,935 placed with scan, tree, hold and repair cells (R18) | R01, R18 |
+| Partition utilization, routed | 54% | 54.00% (`scripts/check_layout.tcl`) | R18 |
+| Die area | stop at most 11,270 um2, segment at most 77,030 um2 | stop 10,787 um2 (146.88 x 73.44 um); segment 73,595 um2 (R16, 616.68 x 119.34 um), planned 74,446 um2 (621.00 x 119.88 um) | R18, R16 |
 | Top channels between partitions | 10 um at most | 8.57 to 8.71 um | `check_layout`, R16 |
-| SLVT share | 32% of cells at most | 4.9% of 30,181 (stop), 13.8% of 57,546 (segment) | R15, R16 |
-| Routing layers | M1 to M6 (stop), up to M7 (segment) | stop on M2 to M6, segment to M7, no router violation at either level | R15, R16 |
-| Insertion delay (SS) | rclk 595 ps, aclk and pclk 714 ps, each within 5% | rclk 620.1 ps (met), aclk 672.0 ps and pclk 666.6 ps (6 and 11 ps under their window) | R16 flat timing |
-| Skew in a domain, crossing pairs | 100 ps at most | stop alone: 32.2 ps, pairs 28.0 ps; segment: rclk skew 178.3 ps and the crossing pairs aclk to rclk (-100.4 ps) and rclk to aclk (114.0 ps) missed, aclk skew 69.5 ps met | R15, R16 flat timing |
-| Static IR drop | 1% stop, 2% segment | stop 0.63% VDD, 0.46% VSS; segment 1.82% VDD, 1.87% VSS | R15, R16 |
+| SLVT share | 32% of cells at most | 6.9% of 30,935 (stop), 13.8% of 57,546 (segment) | R18, R16 |
+| Routing layers | M1 to M6 (stop), up to M7 (segment) | stop on M2 to M6, segment to M7, no router violation at either level | R18, R16 |
+| Insertion delay (SS) | rclk 595 ps, aclk and pclk 714 ps, each within 5% | routed R16: rclk 620.1 ps, aclk 672.0 ps and pclk 666.6 ps (6 and 11 ps under); the designed tree at the placement estimate on R16's placement: 618.2, 681.2 and 686.1 ps, not yet routed | R16 flat timing, *the segment's clock tree by design* |
+| Skew in a domain, crossing pairs | 100 ps at most | stop alone: rclk 37.6 ps, aclk 33.1 ps, pairs 28.6 ps (R18); routed segment: rclk 178.3 ps, pairs -100.4 and 114.0 ps (R16); designed tree at the estimate: rclk 46.6 ps, aclk 37.1 ps, pairs within 94.8 ps | R18, R16 |
+| Static IR drop | 1% stop, 2% segment | stop 0.44% VDD, 0.34% VSS; segment 1.82% VDD, 1.87% VSS | R18, R16 |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | function run |
 
 ## Status
 
-Closed: the specification, interface and review table; the protocol models;
-the RTL of both levels, frozen at commit `cb63db5` with four later changes
-that sign-off reports called for (specification section 15); the
-self-checking testbench (with the counter-write edge between cleared and
-counted events), with coverage and mutants at both levels and
-every surviving mutant either killed or shown invisible at the ports
-(*Bench: surviving mutants*); constraints by mode; the stop from synthesis
-to GDS, views and SIGNOFF PASS; the segment to a routed database with no
-router violation, GDS, LEF and Liberty views (R16); sign-off runs of the segment (R11, R12,
-R13 with its ECO layouts R13b and R13c, R14, *updraft_ring: fourth
-routed segment*, and R16, *Both levels rebuilt from the committed flow*); scan shift simulation of both levels; the project's own checks
-(`scripts/check_layout.tcl`, `scripts/flat_timing.tcl`,
-`scripts/clock_report.tcl`, scan and reset simulations) in `make signoff`.
+Closed: the specification, interface and review table, with the review of
+the revised reset and clock plan (DR-19 to DR-31); the protocol models; the
+RTL of both levels, frozen at commit `cb63db5` with the later changes that
+reviews and reports called for (specification section 15), among them the
+agent and power resets taken on their own clock's edges, the ring reset
+released after the divider's, the timed release of `rst_ring_n` and the
+egress half-0 stage under a phase rule; the self-checking testbench, whose
+new checks failed on the RTL before those changes (*Reset and clock plan
+after the first pass*), with coverage and mutants at both levels; constraints
+by mode, with shift-mode inputs at 1 to 4 ns and every crossing group of
+both levels in specification section 16; the stop from synthesis to GDS,
+views and sign-off at 54% (R18); the project's own checks (`scripts/check_layout.tcl`,
+`scripts/flat_timing.tcl`, `scripts/clock_report.tcl`,
+`scripts/crossing_report.tcl`, `scripts/check_abstract.tcl`, scan and reset
+simulations) in `make signoff` and `make handoff`.
 
-Open: the segment's sign-off, with each miss and its figure in
-`signoff/pending`. R16, the segment rebuilt on the rebuilt stop (R15), now
-runs through its ECO stage to a final database, GDS, views and a full
-sign-off run: setup -99.2 ps at SS on 182 endpoints, hold -20.5 ps at FF,
-and slew over the limit on 49 pins at SS. The ECO stage routes every
-signal net again from a new global route, since an incremental route of
-the changed nets stopped at 88 router violations; each such route moves
-hold by about 13 ps, so each ECO round leaves a miss of that size
-(*Both levels rebuilt from the committed flow*, sections 6 and 7). The
-ring input ports into the end stops have no window between setup and hold
-at SS: on R16's route the two slacks add up to -10.8 ps before any delay
-cell is added, because the stop's own setup and hold arcs on those pins
-span 375 ps and the 5% derates on the 420 ps and 635 ps of clock path
-ahead of the stop pin and of the port budgets' reference take 175 ps more
-(section 4 there). The window can only be widened inside the stop, by a
-ring input budget whose minimum lies below 0. The stop must also be
-closed again with the segment's aclk offset (R16's flat timing: -105.9 ps
-of hold at SS on its own rclk-to-aclk registers). A trial stop with both,
-the ring-input minimum at -70 ps and the offset as a 90 ps hold
-uncertainty from rclk to aclk, in an outline of 150.12 x 75.06 um, stood
-at 53.7% of its core after the tree stage and met setup and hold after its
-repair after routing, but its last route stopped at 5 violations among the west ring
-input pins and their hold cells (section 8 there); it is outside the
-project, and the next stop build must spread those cells. The divided
-clocks' mean insertion (aclk 672.0 ps, pclk 666.6 ps) lies 6 and 11 ps
-under its window, and rclk's skew (178.3 ps) and two crossing pairs
-(-100.4 and 114.0 ps) miss (R16 flat timing). The segment's supply feed assumes the chip's M8 straps cross its
-M7 straps every 10.8 um (`scripts/power_sources.py`), an integration
-requirement of the hand-off.
+Open, each with its figure in `signoff/pending`:
+
+- The segment has not been rebuilt on the R18 stop. Its last sign-off (R16)
+  missed setup by 99.2 ps and hold by 20.5 ps, with slew over the limit on
+  49 pins. A trial build on the R17 stop met setup after its tree stage
+  (+7.8 ps at SS) but its global route overflowed after the route stage's
+  hold pass, and its slot managers still sat 110 to 220 um from their
+  stop's credit pins. A region per slot manager over the wide channel under
+  its stop kept the registers there in a trial placement but lost 97 ps of
+  setup at the placement estimate, so it is not in the flow yet.
+- The segment's ECO stage still routes every signal net again, which moved
+  hold by about 13 ps a route on R16. Three trials of a route of only the
+  changed nets stopped on `DRT-1231` or on the channels' density
+  (*updraft_ring: trials of an ECO stage on changed nets*).
+- The clock targets of the segment: the designed tree meets them at the
+  placement estimate, with margins of 3 to 7 ps at SS, and has not been
+  routed.
+- Flat timing of the segment with the R18 stop, the crossing report and the
+  skew report on the final layouts of both levels, and release 1.0.
+- The hand-off: the segment's Liberty views have no arc on the ports that
+  aclk and pclk time, since those clocks are made inside the block, and the
+  abstract check fails on that (R16). The kit's extraction rules hold one
+  corner, so each level has one SPEF for every corner.
+
+The segment's supply feed assumes the chip's M8 straps cross its M7 straps
+every 10.8 um (`scripts/power_sources.py`), an integration requirement of
+the hand-off (*updraft-ring integration notes*).
 
 ## Use
 
@@ -96,8 +100,9 @@ package) is needed only for `make model`.
 | `make test`    | The continuous-integration test: lock, design and bench sign-off checks at both levels, the partition through global placement with its floorplan check, and the early sign-off run of both levels |
 | `make model`   | The Murphi models of the ring protocol                                      |
 | `make signoff` | Every level from a clean checkout to GDS, then `signoff run` and the project's own checks |
+| `make handoff` | GDS, LEF, Liberty views at SS, TT and FF, netlist, SPEF and SDC of both levels in `build/handoff/`, with the segment's views checked against its flat timing |
 
-`make test` took 12 minutes on a clean clone of commit `298f028` with an
+`make test` took CI_TIME minutes on a clean clone of commit CI_COMMIT with an
 empty home folder, on 15 cores shared with a sign-off run. `make layout-check` runs the utilization,
 channel and SLVT checks on both final layouts.
 
