@@ -9,9 +9,10 @@ four copies of the hardened partition ``ring_stop`` (``u_stop0`` to
 top level. The behaviour at its ports is given in the document *updraft-ring
 interface*, and its structure in *updraft-ring specification*.
 
-The segment is being rebuilt in a wider outline that is planned but not yet
-built, so every figure below that names R15 (the stop) or R16 (the segment)
-will change with the new build. The segment is not signed off. R16 ended SIGNOFF OPEN, with setup at -99.2 ps
+The segment is being rebuilt around the stop of run R18, in an outline that
+is planned but not yet built, so every segment figure below that names R16
+will change with the new build. The stop of R18 is signed off; the segment
+is not. R16 ended SIGNOFF OPEN, with setup at -99.2 ps
 (SS), hold at -20.5 ps (FF) and slew over the limit on 49 pins, each listed
 with its figure among the sign-off's pending items.
 
@@ -25,12 +26,12 @@ outline and that of R16 are given in the table below.
 =========================  ====================  ====================
 Item                       Planned               R16
 =========================  ====================  ====================
-Segment outline            633.96 x 121.50 um    616.68 x 119.34 um
-Segment area               77,026 um2            73,595 um2
-Stop outline               150.12 x 75.06 um     145.80 x 72.90 um
-Stop pitch                 158.76 um             154.44 um
+Segment outline            621.00 x 119.88 um    616.68 x 119.34 um
+Segment area               74,446 um2            73,595 um2
+Stop outline               146.88 x 73.44 um     145.80 x 72.90 um
+Stop pitch                 155.52 um             154.44 um
 Channel between stops      8.64 um               8.64 um
-Stops, south to north      y = 42.66 to 117.72   y = 42.66 to 115.56
+Stops, south to north      y = 42.66 to 116.10   y = 42.66 to 115.56
 =========================  ====================  ====================
 
 The first stop begins 3.78 um from the west edge. The segment routes signals
@@ -49,12 +50,12 @@ below.
 =============================  =====  ===========  ====================  ====================
 Ports                          Edge   Layers       Planned span          R16 pin centres
 =============================  =====  ===========  ====================  ====================
-``ring_east_in_*``             west   M4, M6       y = 81.27 to 115.56   y = 80.22 to 113.29
-``ring_west_out_*``            west   M4, M6       y = 44.82 to 79.11    y = 44.84 to 77.96
+``ring_east_in_*``             west   M4, M6       y = 80.46 to 113.94   y = 80.22 to 113.29
+``ring_west_out_*``            west   M4, M6       y = 44.82 to 78.30    y = 44.84 to 77.96
 ``ring_east_out_*``            east   M4, M6       as ``ring_east_in``   as ``ring_east_in``
 ``ring_west_in_*``             east   M4, M6       as ``ring_west_out``  as ``ring_west_out``
-``agentN_*`` (1,164 a stop)    north  M3, M5       x = 5.94 to 151.74    x = 5.95 to 147.32
-``axi_*``, ``power_*``,        south  M3, M5       x = 266.64 to 366.64  x = 258.24 to 357.76
+``agentN_*`` (1,164 a stop)    north  M3, M5       x = 5.94 to 148.50    x = 5.95 to 147.32
+``axi_*``, ``power_*``,        south  M3, M5       x = 260.16 to 360.16  x = 258.24 to 357.76
 ``rst_*``, ``rclk``,
 ``scan_*``, ``clock_phase*``
 ``VDD``, ``VSS``               top    M7           straps, section 6     straps, section 6
@@ -185,8 +186,8 @@ which are the ``VDD`` and ``VSS`` pins of the LEF. The chip must run its
 M8 straps, one of each rail every 10.8 um, across the whole outline and drop
 vias at every crossing with an M7 strap of the same rail. The sign-off
 configuration models each such crossing as an ideal feed point, with rows at
-y = 5.4 to 113.4 um over R16's M7 straps. The feed points will be written
-again for the wider outline.
+y = 5.4 to 113.4 um over the M7 straps of the planned outline (x = 3.08 to
+619.70 um).
 
 The static IR limit of 3% per rail is shared between the levels, because
 their drops add. It is given, with the latest figures, in the table below.
@@ -195,7 +196,7 @@ Each register file is taken to draw 2 mW.
 =========================  ==========  ======================  ======
 Level                      Budget      Drop (VDD, VSS)         Run
 =========================  ==========  ======================  ======
-``ring_stop``              1%          0.63%, 0.46%            R15
+``ring_stop``              1%          0.44%, 0.34%            R18
 ``updraft_ring``           2%          1.82%, 1.87%            R16
 =========================  ==========  ======================  ======
 
