@@ -300,6 +300,32 @@ about 30,000 cells, twice the first estimate of 15,000, most of it in the
 four reorder tables (about 5,400 cells each) and the event counters. The
 specification's estimate for the top is corrected to 30,000 cells.
 
+The placed cells of the final layouts, by kind, are given in the table
+below (``scripts/cell_table.tcl``; fillers and decaps left out). The stop's
+figures are from R18. The segment's own cells are from R16, which was built
+on the RTL before the changes of section 15 and on R15's stop, so its column
+will change when the segment is rebuilt. The block counts the segment's own
+cells and four stops.
+
+==========================  ==========  ==============  ============
+Kind                        Stop (R18)  Segment (R16)   Block
+==========================  ==========  ==============  ============
+Logic                            8,660          20,262        54,902
+Flip-flops                       9,239           7,797        44,753
+Clock gates                         37             465           613
+Clock tree buffers               1,176           2,332         7,036
+Hold cells                       4,512          12,789        30,837
+Port and repair buffers          7,311          13,901        43,145
+Taps and end caps                1,193           8,647        13,419
+Total                           32,128          66,193       194,705
+==========================  ==========  ==============  ============
+
+The statement of work estimates about 99,000 placed cells. Synthesis gives
+about 113,000 (four stops of 20,766 and the segment's 30,000), and the
+block holds about 195,000 placed cells: scan, the clock trees, hold repair
+(about 31,000 hold cells) and port and repair buffers (about 43,000) come on
+top of the logic, and taps add about 13,000.
+
 10 Egress FIFO depth
 ====================
 
@@ -389,8 +415,8 @@ on every rclk-to-aclk path that has no phase rule (section 16) and on the
 ring inputs with an earlier minimum, and it keeps strips of 2.16 um along the
 west and east core edges free of cells for the ring pins' vias. A first
 build so closed, in 150.12 x 75.06 um, routed at 51.65% (run R17): the phase
-rule and the ring-input minimum on 30 pins left 3,463 hold cells, against
-the 7,930 of a trial that put the minimum on every ring input. Its 5,571 um2
+rule and the ring-input minimum on 30 pins left 3,134 hold cells at the tree
+stage, against the 7,930 of a trial that put the minimum on every ring input. Its 5,571 um2
 of cells need a core of 10,317 um2 at 54%. The outline is therefore
 146.88 x 73.44 um (10,787 um2, within the die-area goal of 11,270 um2),
 twice as wide as tall, with a core margin of 1.08 um for the pins.

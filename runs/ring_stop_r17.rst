@@ -83,7 +83,8 @@ Slew. The clock gates' test enables and the scan-out gates sit on
 over a net that case analysis holds constant, and left it at 392 ps. The
 tree and post-route stages now repair design with ``scan_mode`` free.
 
-Utilization. The phase rule and the ring-input minimum on 30 pins left 3,463
-hold cells, far fewer than the 7,930 of the trial from which the outline
-was taken, so the core was too large for 54%. The next build uses 146.88 x
+Utilization. The phase rule and the ring-input minimum on 30 pins left 3,134
+hold cells at the tree stage (4,537 in the final layout, by
+``scripts/cell_table.tcl``), far fewer than the 7,930 that the trial from
+which the outline was taken had at its tree stage, so the core was too large for 54%. The next build uses 146.88 x
 73.44 um, sized from R17's 5,571 um2 of cells.
