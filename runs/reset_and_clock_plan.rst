@@ -90,3 +90,31 @@ agent reset (setup -41.5 ps at SS on R16) and the copies of the credit
 limits (setup -14.6 ps at SS on R16). It was seen to fail on three bad
 inputs, among them an SDC that defines rclk alone (``crossing_report: FAIL
 ring_stop slow, no divided clock is defined``).
+
+5 Divider phase after reset
+===========================
+
+The bench run ``clock`` releases the ring reset nine times, at the test step
+and 0.02 ns on either side of an rclk edge, checks ``clock_phase`` after
+every release (0 through R1, then 1, 2, 3, 0 from R2), and checks that no
+slot taken before R8 leaves the segment. Its output on the RTL of commit
+``04c05c5``, in the CI run on a clean clone of commit ``0d9a57f``:
+
+::
+
+    ring reset of 4 cycles released at the test step: first aclk and pclk edge at R3
+    ring reset of 5 cycles released 0.02 ns after an rclk edge: first aclk and pclk edge at R3
+    ring reset of 6 cycles released 0.02 ns before an rclk edge: first aclk and pclk edge at R3
+    ring reset of 7 cycles released at the test step: first aclk and pclk edge at R3
+    ring reset of 8 cycles released 0.02 ns after an rclk edge: first aclk and pclk edge at R3
+    ring reset of 9 cycles released 0.02 ns before an rclk edge: first aclk and pclk edge at R3
+    ring reset of 10 cycles released at the test step: first aclk and pclk edge at R3
+    ring reset of 11 cycles released 0.02 ns after an rclk edge: first aclk and pclk edge at R3
+    ring reset of 12 cycles released 0.02 ns before an rclk edge: first aclk and pclk edge at R3
+    BENCH PASS
+
+In zero-delay simulation a release on either side of an edge is taken at
+the edge after it, so these runs show the counting, not a race at the
+release; the release's setup and hold are the segment's timing of the
+``rst_ring_n`` port (0 to 444 ps).
+

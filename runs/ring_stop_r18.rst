@@ -42,6 +42,19 @@ PASS), SLVT 6.9% of 30,935 cells. The clock report met every limit at every
 corner and mode; at SS rclk has a mean of 237.0 ps and a skew of 37.6 ps,
 aclk 230.8 ps and 33.1 ps, and the worst crossing pair is 28.6 ps.
 
+The clock report (``make ring_stop-clock-report``) gave these figures, the
+same in both modes, in ps; a pair is capture less launch, worst of each
+direction over 18,476 (aclk to rclk) and 1,164 (rclk to aclk) register
+pairs:
+
+======  ================  ================  ===========  ===========
+Corner  rclk mean, skew   aclk mean, skew   aclk->rclk   rclk->aclk
+======  ================  ================  ===========  ===========
+SS      237.0, 37.6       230.8, 33.1       28.6         -30.3
+TT      174.0, 24.9       167.5, 26.3       21.9         -23.3
+FF      138.9, 17.8       132.1, 23.5       17.8         -19.5
+======  ================  ================  ===========  ===========
+
 .. image:: images/ring_stop_r18_final.png
 
 The picture shows the routed stop: flip-flops red, logic green, buffers
