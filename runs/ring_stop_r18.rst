@@ -55,6 +55,26 @@ TT      174.0, 24.9       167.5, 26.3       21.9         -23.3
 FF      138.9, 17.8       132.1, 23.5       17.8         -19.5
 ======  ================  ================  ===========  ===========
 
+The crossing report (``scripts/crossing_report.tcl``) on the final layout
+counts every crossing path group of specification section 16, with the 90
+ps rclk-to-aclk hold uncertainty of the constraints:
+
+::
+
+    Crossing report, ring_stop, corner slow (ps)
+    Crossing      Groups Endpoints  Worst setup   Worst hold Setup<0  Hold<0
+    rclk>aclk         12      2336        129.5         89.3       0       0
+    aclk>rclk         57      7364         10.8         39.6       0       0
+
+    Crossing report, ring_stop, corner fast (ps)
+    rclk>aclk         12      2336        371.5          3.2       0       0
+    aclk>rclk         57      7364        206.5         14.4       0       0
+
+The half-0 stage's groups (``u_egress.first_data``, ``first_parity`` and
+``first_valid`` into the FIFO) have a hold relation of -888.8 ps and 845 ps
+or more of hold at SS; ``release_flit`` into the FIFO keeps its relation of
+0 and met with 89.3 ps at SS and the margin above at FF.
+
 .. image:: images/ring_stop_r18_final.png
 
 The picture shows the routed stop: flip-flops red, logic green, buffers
