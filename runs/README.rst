@@ -44,7 +44,10 @@ segment*, is the stop closed for the segment's aclk offset and ring-input
 window; its setup is the flow's own timing of the final database, its hold
 the sign-off command's, and its sign-off run was stopped on an equivalence
 failure. R18, in *ring_stop R18: the stop at 54% again*, is the stop
-rebuilt with R17's fixes, and its figures are the sign-off command's. The
+rebuilt with R17's fixes, and its figures are the sign-off command's. R19,
+in *updraft_ring R19: the segment routed on the R18 stop*, is the segment's
+route stage on R18's views, with the flat timing of that route before any
+repair after routing (both at SS). The
 trials of an ECO stage that routes only changed nets are in
 *updraft_ring: trials of an ECO stage on changed nets*, and the reset and
 clock changes in *Reset and clock plan after the first pass*.
@@ -75,4 +78,5 @@ R16    updraft_ring  routed        -357.4 ps    -2101 ps    -15.4 ps    0       
 R16    updraft_ring  sign-off      -99.2 ps     -2836 ps    -20.5 ps    0          0       54,927
 R17    ring_stop     sign-off      +12.6 ps     0           +4.3 ps     0          0       5,571
 R18    ring_stop     sign-off      +7.6 ps      0           +3.2 ps     0          0       5,571
+R19    updraft_ring  routed        -136.4 ps    -229116 ps  -150.4 ps   0          0       not read
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============

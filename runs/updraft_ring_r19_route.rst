@@ -1,0 +1,59 @@
+====================================================
+updraft_ring R19: the segment routed on the R18 stop
+====================================================
+
+1 Run
+=====
+
+R19 is the segment built by ``make`` through its route stage on the views of
+the signed-off stop R18, on commit ``9d811d2`` (RTL of ``04c05c5``, the
+designed clock tree of ``567775e``, the credit registers held under their
+stop's credit pins, outline 621.00 x 119.88 um). The build went on after
+this record was written; its later stages are not part of it.
+
+2 Stages
+========
+
+==================================  ==================  ==================
+Stage                               Setup SS (ps)       Hold FF (ps)
+==================================  ==================  ==================
+Placement (ideal clocks)            -94.0
+Tree stage, before repair           -164.7              -143.3
+Repair after the tree               +9.4                +7.6
+Route stage, setup pass             -185.9              -25.9 (SS)
+Route stage, hold pass                                  -15.5
+Route stage, route pass             -48.1               -13.0 (SS)
+Detailed route                      0 violations
+==================================  ==================  ==================
+
+The route stage's setup pass repaired to +10.1 ps on its global route, and
+the placement legalized and routed again from the start left -185.9 ps, as
+R16's stages did: a repair is undone by the route that follows it. The tree
+stage placed the four stops' rclk pins at 388.8 to 390.3 ps and their aclk
+pins at 471.2 to 474.8 ps on its estimate, 82 to 85 ps apart.
+
+3 Flat timing of the route
+==========================
+
+``scripts/flat_timing.tcl`` on the routed segment (its netlist written from
+the route stage's database and its SPEF) with R18's netlist and SPEF in each
+stop, functional mode:
+
+::
+
+    func slow aclk          14951    709.8    666.3    764.8     98.5  678 to 750
+    func slow pclk             17    700.9    700.4    701.6      1.2  678 to 750
+    func slow rclk          29831    614.7    589.6    668.8     79.1  565 to 625
+    func slow aclk to rclk  74796   -171.0    -23.1  u_stop3/u_ingress... -> u_stop3/u_queue_east... (-171.0)
+    func slow rclk to aclk   9488     22.2    163.1  u_stop3/u_egress.first_valid -> u_stop3/u_egress.write_select[0] (163.1)
+    func slow pclk to rclk    260   -107.5    -71.0  u_power_sideband.throttle[3] -> u_stop3/u_lane_east.out_valid (-107.5)
+    flat_timing: FAIL func slow, setup slack -136.4 ps
+    flat_timing: FAIL func slow, hold slack -150.4 ps
+
+The three means now lie in their windows at SS (rclk 614.7 ps, aclk 709.8
+ps, pclk 700.9 ps), and the skew within each domain is under 100 ps (rclk
+79.1, aclk 98.5). The crossing pairs miss, all inside stop 3: its aclk
+registers lie up to 163 ps after its rclk registers, against the 78 ps
+aimed between its pins and the 90 ps that the stop is closed for. At FF the
+same pairs are -115.4 and 108.3 ps. The routed arrival at each stop's pins
+has not yet been read; it is the next step, with the stage's aims.

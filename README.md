@@ -62,7 +62,11 @@ simulations) in `make signoff` and `make handoff`.
 
 Open, each with its figure in `signoff/pending`:
 
-- The segment has not been rebuilt on the R18 stop. Its last sign-off (R16)
+- The segment is being rebuilt on the R18 stop (R19, *updraft_ring R19: the
+  segment routed on the R18 stop*): routed with no router violation, its
+  flat timing before repair puts the three clock means in their windows and
+  each domain's skew under 100 ps, but stop 3's crossing pairs reach 163 ps
+  and setup and hold miss by 136 and 150 ps at SS. Its last sign-off (R16)
   missed setup by 99.2 ps and hold by 20.5 ps, with slew over the limit on
   49 pins. A trial build on the R17 stop met setup after its tree stage
   (+7.8 ps at SS) but its global route overflowed after the route stage's
