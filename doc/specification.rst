@@ -540,6 +540,13 @@ stop   aclk to rclk  ``config_*``, ingress entries and     Lanes, queues, arbite
                      ``release_credit``
 top    rclk to aclk  Release registers                     Stop ``release_flit``,                0         None; the stop's own hold arcs carry
                                                            ``release_valid``                               the offset
+top    rclk to aclk  Port ``rst_ring_n`` (release)         Clears of the aclk and pclk           none      False path for hold (removal). aclk
+       and pclk                                            synchronizers                                   and pclk are stopped from the
+                                                                                                           assertion until R3, so the release
+                                                                                                           meets no edge of theirs; the bench
+                                                                                                           run ``clock`` checks the first aclk
+                                                                                                           and pclk edge at R3 after every
+                                                                                                           release
 top    rclk to aclk  Event and counter registers,          Register file counters, AXI4-Lite     0         None
                      slot manager ``used``                 read data
 top    aclk to rclk  ``u_agent_reset_sync`` output         ``agent_reset_ring`` of each          0         None. The copy is read only at the

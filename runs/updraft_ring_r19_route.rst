@@ -57,3 +57,12 @@ registers lie up to 163 ps after its rclk registers, against the 78 ps
 aimed between its pins and the 90 ps that the stop is closed for. At FF the
 same pairs are -115.4 and 108.3 ps. The routed arrival at each stop's pins
 has not yet been read; it is the next step, with the stage's aims.
+
+The worst hold at SS was the removal check of the ``rst_ring_n`` release at
+the reset synchronizers' clears. At the aclk and pclk synchronizers that
+check is not real, since those clocks are stopped from the assertion to
+R3; the segment's constraints now hold it as a false path for hold, with
+that reason. At the divider's own synchronizer on rclk it is real, and it
+still misses by 150.4 ps at SS: the flow's hold repair leaves removal
+checks alone, so the release needs delay of its own on the port's path.
+

@@ -108,6 +108,14 @@ set_output_delay {*}$power -min 0    [get_ports power_occupancy*]
 set_input_delay  {*}$ring -max 444 [get_ports rst_ring_n]
 set_input_delay  {*}$ring -min 0   [get_ports rst_ring_n]
 
+# aclk and pclk stop while rst_ring_n is low and restart only at the third
+# rclk edge after its release is taken (the bench run clock checks the first
+# aclk and pclk edge at R3 after every release), so the release never meets
+# an aclk or pclk edge at the clears of their synchronizers. The removal
+# check against those clocks, which the aclk offset fails by up to 150 ps,
+# is not a real one.
+set_false_path -hold -from [get_ports rst_ring_n] -to [get_clocks {aclk pclk}]
+
 # =============================================================================
 # Asynchronous inputs
 # =============================================================================
