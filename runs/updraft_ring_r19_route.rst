@@ -55,8 +55,27 @@ ps, pclk 700.9 ps), and the skew within each domain is under 100 ps (rclk
 79.1, aclk 98.5). The crossing pairs miss, all inside stop 3: its aclk
 registers lie up to 163 ps after its rclk registers, against the 78 ps
 aimed between its pins and the 90 ps that the stop is closed for. At FF the
-same pairs are -115.4 and 108.3 ps. The routed arrival at each stop's pins
-has not yet been read; it is the next step, with the stage's aims.
+same pairs are -115.4 and 108.3 ps.
+
+The arrival at each stop's clock pins on the routed database (its SPEF, at
+SS, read from the clock path of a path launched by the stop) explains the
+pairs. It is compared in the table below with the tree stage's estimate, in
+ps.
+
+======  ===============  ===============  ==========  ==========  ==============
+Stop    rclk, estimate   aclk, estimate   rclk, SPEF  aclk, SPEF  aclk less rclk
+======  ===============  ===============  ==========  ==========  ==============
+0       390.3            473.3            427.5       509.5       82.0
+1       390.2            474.8            433.1       525.2       92.0
+2       389.3            473.4            418.4       548.4       130.0
+3       388.8            471.2            414.7       578.7       164.0
+======  ===============  ===============  ==========  ==========  ==============
+
+The rclk pins moved by 25 to 43 ps from the estimate, the aclk pins by 35
+to 107 ps, more the further east. The aclk trunk, which runs one row below
+the rclk trunk, routed slower than its estimate toward the east, so the two
+trunks need the same routing (layers and rule) or a balance of the stop
+pins after routing.
 
 The worst hold at SS was the removal check of the ``rst_ring_n`` release at
 the reset synchronizers' clears. At the aclk and pclk synchronizers that
