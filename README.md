@@ -106,8 +106,8 @@ package) is needed only for `make model`.
 | `make signoff` | Every level from a clean checkout to GDS, then `signoff run` and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty views at SS, TT and FF, netlist, SPEF and SDC of both levels in `build/handoff/`, with the segment's views checked against its flat timing |
 
-`make test` took 12 minutes on a clean clone of commit `0d9a57f` with an
-empty home folder, on 15 cores shared with a segment build; later commits change only documents and records, and add `scripts/cell_table.tcl`, which `make test` does not run. `make layout-check` runs the utilization,
+`make test` took 12 minutes on a clean clone of commit `7b71296` with an
+empty home folder, on 15 cores. `make layout-check` runs the utilization,
 channel and SLVT checks on both final layouts.
 
 The documents are in `doc/`: the specification, the interface, the design
