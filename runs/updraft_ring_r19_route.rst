@@ -72,10 +72,24 @@ Stop    rclk, estimate   aclk, estimate   rclk, SPEF  aclk, SPEF  aclk less rclk
 ======  ===============  ===============  ==========  ==========  ==============
 
 The rclk pins moved by 25 to 43 ps from the estimate, the aclk pins by 35
-to 107 ps, more the further east. The aclk trunk, which runs one row below
-the rclk trunk, routed slower than its estimate toward the east, so the two
-trunks need the same routing (layers and rule) or a balance of the stop
-pins after routing.
+to 107 ps, more the further east. The clock paths to stop 3's two pins
+share the root chain, and their trunk stages compare as below (SS, ps):
+
+========================  ======  ======
+Trunk stage               rclk    aclk
+========================  ======  ======
+Centre                    40.8    41.3
+East repeater             55.4    87.5
+East split                53.2    55.5
+Stop 3 end                55.2    92.6
+Stop 3 pin                27.6    30.3
+========================  ======  ======
+
+Two aclk stages are 32 and 37 ps slower than their rclk twins, and their
+nets carry 11 to 12 fF more in the SPEF (``clock_aclk_centre_net`` 42.8 fF
+against 31.6 fF, ``clock_aclk_east_net`` 40.8 fF against 28.8 fF), though
+the buffers stand within 1 um of each other. The two trunks need the same
+routing (layers and rule) or a balance of the stop pins after routing.
 
 The worst hold at SS was the removal check of the ``rst_ring_n`` release at
 the reset synchronizers' clears. At the aclk and pclk synchronizers that
