@@ -78,5 +78,5 @@ R16    updraft_ring  routed        -357.4 ps    -2101 ps    -15.4 ps    0       
 R16    updraft_ring  sign-off      -99.2 ps     -2836 ps    -20.5 ps    0          0       54,927
 R17    ring_stop     sign-off      +12.6 ps     0           +4.3 ps     0          0       5,571
 R18    ring_stop     sign-off      +7.6 ps      0           +3.2 ps     0          0       5,571
-R19    updraft_ring  routed        -136.4 ps    -229116 ps  -150.4 ps   0          0       not read
+R19    updraft_ring  routed        -136.4 ps    -229116 ps  -11.4 ps    0          0       not read
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============

@@ -91,11 +91,15 @@ against 31.6 fF, ``clock_aclk_east_net`` 40.8 fF against 28.8 fF), though
 the buffers stand within 1 um of each other. The two trunks need the same
 routing (layers and rule) or a balance of the stop pins after routing.
 
-The worst hold at SS was the removal check of the ``rst_ring_n`` release at
-the reset synchronizers' clears. At the aclk and pclk synchronizers that
-check is not real, since those clocks are stopped from the assertion to
-R3; the segment's constraints now hold it as a false path for hold, with
-that reason. At the divider's own synchronizer on rclk it is real, and it
-still misses by 150.4 ps at SS: the flow's hold repair leaves removal
-checks alone, so the release needs delay of its own on the port's path.
+The hold figure above was read without the stop's own multicycle hold on
+its egress half-0 stage, which ``scripts/flat_timing.tcl`` now applies to
+each stop: its -150.4 ps was that stage in stop 3. With it, the route's
+flat hold is -11.4 ps at SS (TNS -319.0 ps) and -33.5 ps at FF (TNS
+-28,216 ps), on stop 3's agent inputs into its ingress, whose aclk pin
+arrives late; setup stays -136.4 ps at SS.
 
+The removal check of the ``rst_ring_n`` release at the aclk and pclk
+synchronizers' clears is not a real one, since those clocks are stopped
+from the assertion to R3; the segment's constraints now hold it as a false
+path for hold, with that reason. At the divider's own synchronizer on rclk
+it is real, and it met with 54.6 ps at SS on this route.

@@ -69,6 +69,17 @@ set ::clock_tree_built 1
 read_sdc constraints/updraft_ring/$mode.sdc
 set_propagated_clock [all_clocks]
 
+# The partition's own exception, for each copy: its egress half-0 stage loads
+# only in ring cycles that end on no aclk edge (the partition's functional
+# constraints give the reason and the assertion behind it).
+if {$mode eq "func"} {
+  foreach stop $stops {
+    set_multicycle_path -hold 1 -start \
+      -from [get_cells "$stop/u_egress.first_data* $stop/u_egress.first_parity* $stop/u_egress.first_valid*"] \
+      -to [get_clocks aclk]
+  }
+}
+
 # =============================================================================
 # Setup and hold
 # =============================================================================

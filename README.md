@@ -66,11 +66,10 @@ Open, each with its figure in `signoff/pending`:
   segment routed on the R18 stop*): routed with no router violation, its
   flat timing before repair puts the three clock means in their windows and
   each domain's skew under 100 ps, but stop 3's crossing pairs reach 163 ps
-  and setup and hold miss by 136 and 150 ps at SS. Two stages of the aclk
-  trunk routed 32 and 37 ps slower than their rclk twins, and the worst hold
-  is the removal check of the `rst_ring_n` release at the divider's own
-  synchronizer, which the flow's hold repair leaves alone; both are the next
-  changes. Its last sign-off (R16)
+  and, before any repair after routing, setup misses by 136 ps at SS and
+  hold by 11 ps at SS and 34 ps at FF. Two stages of the aclk trunk routed
+  32 and 37 ps slower than their rclk twins, which makes stop 3's aclk pin
+  late; routing both trunks alike is the next change. Its last sign-off (R16)
   missed setup by 99.2 ps and hold by 20.5 ps, with slew over the limit on
   49 pins. A trial build on the R17 stop met setup after its tree stage
   (+7.8 ps at SS) but its global route overflowed after the route stage's
