@@ -251,7 +251,8 @@ of wire resistance and capacitance. Each Liberty model carries a comment in
 its header on whether it rests on the typical-only register-file model. The
 segment's models are checked against flat timing of both levels' netlists
 and SPEF at each corner (``scripts/check_abstract.tcl``, 10 ps tolerance),
-with reports in ``abstract_check/``; the check fails while ports have no arc. The SDC files source the sign-off command's Tcl helpers, whose
+with reports in ``abstract_check/``; the check fails while ports have no arc.
+The SDC files source the sign-off command's Tcl helpers, whose
 ``at_mean_arrival`` picks the reference pin of each budget, so a timer that
 reads them needs that command installed or those pins set by hand. The run
 records stay in the repository.
