@@ -91,6 +91,15 @@ against 31.6 fF, ``clock_aclk_east_net`` 40.8 fF against 28.8 fF), though
 the buffers stand within 1 um of each other. The two trunks need the same
 routing (layers and rule) or a balance of the stop pins after routing.
 
+A trial routed R19's repaired tree again by hand, with every trunk net of
+both clocks (34 nets) under a rule of double width and spacing on M4 to M7.
+Its detailed route stopped converging: after 32 passes 30 violations were
+left, all of type "Rect Only" on the aclk trunk's nets
+(``clock_aclk_centre_net`` 9, ``clock_aclk_west_net`` and its repeater's 6
+each), whose buffers stand one row below the rclk trunk's. It was stopped
+and is not in the flow; the trunks need more room between them before such
+a rule.
+
 The hold figure above was read without the stop's own multicycle hold on
 its egress half-0 stage, which ``scripts/flat_timing.tcl`` now applies to
 each stop: its -150.4 ps was that stage in stop 3. With it, the route's
