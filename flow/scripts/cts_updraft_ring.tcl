@@ -274,7 +274,8 @@ set center_x [expr {([lindex $stop_pin_x 1] + [lindex $stop_pin_x 2]) / 2.0}]
 
 # Each trunk leaves the root, climbs to the channel and splits twice, so that
 # every stop is three buffers and about 230 um of wire from the centre. The
-# aclk trunk runs beside the rclk trunk, one row lower. Below the last split
+# aclk trunk runs beside the rclk trunk, one row lower and offset along the
+# channel, so that the two trunks' pins do not share their access. Below the last split
 # each stop has two branches: one that drives its pin alone, and one for the
 # segment's own sinks near it. The segment's aclk sinks lie under the two
 # middle stops only, and on one shared branch they made those stops' aclk
@@ -283,20 +284,39 @@ set ends [dict create]
 set splits [dict create]
 foreach {clock source_net row} [list rclk $rclk_root 0 aclk $aclk_root 1] {
   set y [expr {$channel_y - 0.27 * $row}]
+  set dx [expr {$aclk_trunk_offset * $row}]
   set spine [add_buffer clock_${clock}_root $trunk_buffer [expr {$root_x + 2 * $row}] [expr {$root_y + 1.0}] $source_net]
-  set trunk [add_buffer clock_${clock}_centre $trunk_buffer $center_x $y $spine]
+  set trunk [add_buffer clock_${clock}_centre $trunk_buffer [expr {$center_x + $dx}] $y $spine]
   foreach side {west east} pair {{0 1} {2 3}} {
     set middle_x [expr {([lindex $stop_pin_x [lindex $pair 0]] + [lindex $stop_pin_x [lindex $pair 1]]) / 2.0}]
     set repeater [add_buffer clock_${clock}_${side}_repeater $trunk_buffer \
-                    [expr {($center_x + $middle_x) / 2.0}] $y $trunk]
-    set middle [add_buffer clock_${clock}_${side} $trunk_buffer $middle_x $y $repeater]
+                    [expr {($center_x + $middle_x) / 2.0 + $dx}] $y $trunk]
+    set middle [add_buffer clock_${clock}_${side} $trunk_buffer [expr {$middle_x + $dx}] $y $repeater]
     foreach index $pair {
       dict set ends $clock $index \
-        [add_buffer clock_${clock}_stop$index $trunk_buffer [lindex $stop_pin_x $index] $y $middle]
+        [add_buffer clock_${clock}_stop$index $trunk_buffer [expr {[lindex $stop_pin_x $index] + $dx}] $y $middle]
       dict set splits $clock $index $middle
     }
   }
 }
+
+# The trunk nets of both clocks take one rule of double width and spacing on
+# M4 to M7, so that they route alike. Without it, run R19's aclk trunk took
+# 50 to 60 um more wire than its rclk twin on two nets (detours on M3 to M5)
+# and reached stop 3's aclk pin 164 ps after its rclk pin, against 82 ps
+# at the estimate. With the rule and the offset above, a global route of
+# R19's placement put all four stops' pins 93 to 97 ps apart. An earlier
+# trial of the rule, with the aclk buffers one row under the rclk ones at
+# the same x, did not route clean at their pins.
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[regexp {^clock_(rclk|aclk)_(root|centre|west|east|west_repeater|east_repeater|stop[0-3])_net$} [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_nets
+  }
+}
+puts "trunk nets under the double rule: $trunk_nets"
 
 # Branch for the segment's own sinks near a stop, made on first use
 proc sink_branch {clock index} {
@@ -703,6 +723,70 @@ foreach tap $taps {
   }
 }
 grow_chains $gate_points 3
+
+# =============================================================================
+# aclk offset on a global route
+# =============================================================================
+
+# The placement estimate does not see the trunks' rule. On R19's placement a
+# global route put the aclk pins 93 to 97 ps after the rclk pins, against
+# 82 to 85 ps at the estimate. The aclk offset chain is trimmed once more, on
+# the parasitics of a global route, by threshold-voltage swaps, which change
+# no route: each of its buffers may step one or two flavours either way.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+global_route -congestion_report_file $reports/congestion_cts.rpt
+estimate_parasitics -global_routing
+
+proc stop_pin_report {stage} {
+  global stop_pins
+  foreach index [lsort [dict keys [dict get $stop_pins rclk]]] {
+    set rclk [latency [pin_of [dict get $stop_pins rclk $index]]]
+    set aclk [latency [pin_of [dict get $stop_pins aclk $index]]]
+    puts [format "%s: stop %d rclk pin %6.1f ps, aclk pin %6.1f ps, apart %5.1f ps" $stage $index $rclk $aclk \
+      [expr {$aclk - $rclk}]]
+  }
+}
+stop_pin_report "global route, before the trim"
+
+proc trim_flavours {buffers points aim} {
+  set db [ord::get_db]
+  set flavours {SL L R}
+  foreach round {1 2} {
+    foreach inst $buffers {
+      set error [expr {$aim - [mean_arrival $points]}]
+      if {abs($error) < 2.0} {
+        return
+      }
+      set original [$inst getMaster]
+      if {![regexp {^(.*_)(SL|L|R)$} [$original getName] -> stem flavour]} {
+        continue
+      }
+      set next [expr {[lsearch $flavours $flavour] + ($error > 0 ? 1 : -1)}]
+      if {$next < 0 || $next >= [llength $flavours]} {
+        continue
+      }
+      $inst swapMaster [$db findMaster $stem[lindex $flavours $next]]
+      estimate_parasitics -global_routing
+      if {abs($aim - [mean_arrival $points]) >= abs($error)} {
+        $inst swapMaster $original
+        estimate_parasitics -global_routing
+      }
+    }
+  }
+}
+set offset_chain {}
+foreach inst [$block getInsts] {
+  if {[string match clock_aclk_offset_delay* [$inst getName]]} {
+    lappend offset_chain $inst
+  }
+}
+set aclk_aim [expr {[mean_arrival [dict get $stop_points rclk]] + [dict get $aim aclk_partition] -
+                    [dict get $aim rclk_partition]}]
+set before [mean_arrival [dict get $stop_points aclk]]
+trim_flavours $offset_chain [dict get $stop_points aclk] $aclk_aim
+puts [format "aclk offset on the global route: %d buffers, partition pins from %.1f to %.1f ps, aim %.1f ps" \
+  [llength $offset_chain] $before [mean_arrival [dict get $stop_points aclk]] $aclk_aim]
+stop_pin_report "global route, after the trim"
 
 # =============================================================================
 # Balance report

@@ -24,6 +24,13 @@ proc report_slack {stage} {
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
 }
 report_slack routed
+# Each stop's two clock pins, whose distance decides its crossing pairs
+foreach stop [lsort [lmap cell [get_cells -filter "ref_name == ring_stop" *] {get_full_name $cell}]] {
+  set rclk [get_property [get_pins $stop/rclk] arrival_max_rise]
+  set aclk [get_property [get_pins $stop/aclk] arrival_max_rise]
+  puts [format "clock pins %s %-5s: rclk %6.1f ps, aclk %6.1f ps, apart %5.1f ps" $stop $corner $rclk $aclk \
+    [expr {$aclk - $rclk}]]
+}
 
 set db [ord::get_db]
 set block [ord::get_db_block]

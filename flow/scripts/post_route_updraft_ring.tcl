@@ -60,6 +60,13 @@ if {$pass ne "route"} {
     }
   }
   report_slack "extracted $pass"
+  # Each stop's two clock pins, whose distance decides its crossing pairs
+  foreach stop [lsort [lmap cell [get_cells -filter "ref_name == ring_stop" *] {get_full_name $cell}]] {
+    set rclk [get_property [get_pins $stop/rclk] arrival_max_rise]
+    set aclk [get_property [get_pins $stop/aclk] arrival_max_rise]
+    puts [format "clock pins %s %-5s: rclk %6.1f ps, aclk %6.1f ps, apart %5.1f ps" $stop $corner $rclk $aclk \
+      [expr {$aclk - $rclk}]]
+  }
 
   # The incremental global route gives the changed nets their parasitics.
   remove_fillers

@@ -42,6 +42,9 @@ set sram_banks {
 
 set macro_halo          0.54
 
+# The aclk clock trunk's buffers stand this far east of their rclk twins (um)
+set aclk_trunk_offset   3.0
+
 # Region of each slot manager's credit registers, centred under its stop's
 # credit pins, in the rows between the stop and its register files (um)
 set credit_region_width  16.0
