@@ -129,12 +129,15 @@ $(TOP_BUILD)/post_route.odb: $(TOP_BUILD)/post_route.sha256
 # margin of 15 ps the first round added 3,261 delay cells, legalization
 # moved cells by up to 21 um, and the incremental global route of the moved
 # nets had not finished after 80 minutes (R14); at 5 ps it added 161.
+# Last, each stop's aclk pin is set from its rclk pin on the parasitics of
+# the last route, by threshold-voltage swaps on the aclk trunk.
 ECO_HOLD_MARGIN := 5
 ECO_HOLD_MARGIN2 := 5
 $(TOP_BUILD)/eco.sha256: FORCE $(TOP_BUILD)/post_route.odb
 	$(call content_hash,$(TOP_BUILD)/post_route.odb $(TOP_SDC) $(STOP_LIBS_ALL) \
 	  $(FLOW_DIR)/scripts/extract.tcl $(FLOW_DIR)/scripts/eco_updraft_ring.tcl \
-	  $(FLOW_DIR)/scripts/eco_fix_updraft_ring.tcl,$(ECO_HOLD_MARGIN) $(ECO_HOLD_MARGIN2))
+	  $(FLOW_DIR)/scripts/eco_fix_updraft_ring.tcl $(FLOW_DIR)/scripts/clock_trim_updraft_ring.tcl \
+	  $(FLOW_DIR)/updraft_ring/settings.tcl,$(ECO_HOLD_MARGIN) $(ECO_HOLD_MARGIN2))
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sha256
 	$(TOP_STAGE_ENV) INPUT=$(TOP_BUILD)/post_route.odb OUTPUT=$(@D)/post_route.spef \
@@ -161,9 +164,15 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sha256
 	  || { tail -20 $(@D)/eco_extract2.log; exit 1; }
 	rm -f $(@D)/eco_changed.txt
 	$(call TOP_CORNER_ENV,fast) PASS=hold HOLD_MARGIN=$(ECO_HOLD_MARGIN2) INPUT=$(@D)/eco_round1.odb \
-	  SPEF=$(@D)/eco_round1.spef OUTPUT=$@ \
+	  SPEF=$(@D)/eco_round1.spef OUTPUT=$(@D)/eco_round2.odb \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/eco_fix_updraft_ring.tcl > $(@D)/eco_fix_hold2.log 2>&1 \
 	  || { tail -20 $(@D)/eco_fix_hold2.log; exit 1; }
+	$(TOP_STAGE_ENV) INPUT=$(@D)/eco_round2.odb OUTPUT=$(@D)/eco_round2.spef \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/extract.tcl > $(@D)/eco_extract3.log 2>&1 \
+	  || { tail -20 $(@D)/eco_extract3.log; exit 1; }
+	$(call TOP_CORNER_ENV,slow) INPUT=$(@D)/eco_round2.odb SPEF=$(@D)/eco_round2.spef OUTPUT=$@ \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/clock_trim_updraft_ring.tcl > $(@D)/clock_trim.log 2>&1 \
+	  || { tail -20 $(@D)/clock_trim.log; exit 1; }
 
 # =============================================================================
 # Final database, GDS and picture

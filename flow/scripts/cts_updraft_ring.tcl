@@ -46,15 +46,22 @@ file mkdir $reports
 # registers, which keeps them within about 15 ps of the rclk mean. A trial
 # tree on R16's placement had such a pair at -93.7 ps, with a credit tap 8
 # ps under an aim of 592 ps.
+#
+# Flat timing of R20's route (trunks under their rule) put the rclk mean at
+# 589.8 ps and the aclk mean at 654.3 ps, 22 and 24 ps under these aims as
+# they then stood, and pclk at 699.9 ps, 15 ps over its aim; stop 2's rclk
+# registers then lay 129.5 ps before the pclk throttle registers. Every rclk
+# and aclk aim is now 29 ps later, and the pclk aim 14 ps earlier, for
+# means of about 619 ps (rclk), 683 ps (aclk) and 686 ps (pclk).
 set aim [dict create \
-  rclk_partition 612 \
-  aclk_partition 678 \
-  rclk           614 \
-  rclk_crossing  630 \
-  rclk_credit    600 \
-  aclk           683 \
-  aclk_crossing  664 \
-  pclk           685]
+  rclk_partition 641 \
+  aclk_partition 707 \
+  rclk           643 \
+  rclk_crossing  659 \
+  rclk_credit    629 \
+  aclk           712 \
+  aclk_crossing  693 \
+  pclk           671]
 
 set trunk_buffer BUFx12_ASAP7_75t_L
 set delay_buffer BUFx2_ASAP7_75t_L

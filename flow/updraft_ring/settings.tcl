@@ -45,6 +45,14 @@ set macro_halo          0.54
 # The aclk clock trunk's buffers stand this far east of their rclk twins (um)
 set aclk_trunk_offset   3.0
 
+# Distance aimed at between each stop's aclk and rclk pins, routed, at the
+# slow corner (ps). On R20 a stop's worst crossing pair lay 10.7 ps beyond
+# its pins' distance, and the aclk mean 19.4 ps closer to the rclk mean
+# than the pins' mean distance. At 84 ps the pairs stay within about 95 ps
+# of the 100 ps limit and the means 64.6 ps apart, the 53 ps that the two
+# insertion windows need and some margin.
+set aclk_pin_apart      84.0
+
 # Region of each slot manager's credit registers, centred under its stop's
 # credit pins, in the rows between the stop and its register files (um)
 set credit_region_width  16.0
