@@ -106,7 +106,7 @@ $(TOP_BUILD)/post_route.odb: $(TOP_BUILD)/post_route.sha256
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/post_route_updraft_ring.tcl > $(@D)/post_route_shift_slow.log 2>&1 \
 	  || { tail -20 $(@D)/post_route_shift_slow.log; exit 1; }
 	$(call TOP_CORNER_ENV,fast) PASS=shift_hold SDC=$(TOP_SHIFT_SDC) INPUT=$(@D)/post_route_shift_slow.odb \
-	  SPEF=$(TOP_BUILD)/route.spef OUTPUT=$(@D)/post_route_shift_fast.odb LAST_REPAIR=1 'HOLD_SKIP_PORTS=agent*' \
+	  SPEF=$(TOP_BUILD)/route.spef OUTPUT=$(@D)/post_route_shift_fast.odb LAST_REPAIR=1 HOLD_SKIP_PORTS='agent*' \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/post_route_updraft_ring.tcl > $(@D)/post_route_shift_fast.log 2>&1 \
 	  || { tail -20 $(@D)/post_route_shift_fast.log; exit 1; }
 	$(call TOP_CORNER_ENV,slow) PASS=route INPUT=$(@D)/post_route_shift_fast.odb OUTPUT=$@ \
