@@ -1,6 +1,6 @@
-================================================================
+==================================================================
 updraft_ring R20: trunks under one rule, and the stops' setup loss
-================================================================
+==================================================================
 
 1 Run
 =====

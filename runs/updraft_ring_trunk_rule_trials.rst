@@ -23,16 +23,16 @@ read each stop's clock pin arrival at SS with the segment's constraints and
 R18's stop view. Trial B and C gave the 20 trunk nets of both clocks a
 non-default rule on M4 to M7.
 
-=====  ==========================  =====================  ====================  ==========
-Trial  Rule on the trunk nets      rclk pins, routed      aclk less rclk,       Router
-                                   (ps)                   routed (ps)           violations
-=====  ==========================  =====================  ====================  ==========
-R19    none, buffers in one column 414.7 to 433.1         82.0 to 164.0         0
-A      none                        420.3 to 456.7         53.7 to 80.2          0
-B      double width and spacing    (global route: 416.6   (global route: 93.4   9, stalled
-                                   to 417.5)              to 97.5)
-C      double spacing              398.2 to 405.6         85.0 to 93.3          0
-=====  ==========================  =====================  ====================  ==========
+=====  ==========================  ====================  ====================  ==========
+Trial  Rule on the trunk nets      rclk pins, routed     aclk less rclk,       Router
+                                   (ps)                  routed (ps)           violations
+=====  ==========================  ====================  ====================  ==========
+R19    none, one column            414.7 to 433.1        82.0 to 164.0         0
+A      none                        420.3 to 456.7        53.7 to 80.2          0
+B      double width and spacing    416.6 to 417.5        93.4 to 97.5          9, stalled
+                                   (global route)        (global route)
+C      double spacing              398.2 to 405.6        85.0 to 93.3          0
+=====  ==========================  ====================  ====================  ==========
 
 Trial B stopped converging at 9 violations, all of type "Rect Only" on M4
 and M5 at trunk buffer pins (every routing layer of the kit's technology
