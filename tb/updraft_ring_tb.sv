@@ -1811,7 +1811,10 @@ module updraft_ring_tb;
   longint longest_wait = 0;
 
   task automatic test_starve();
-    int tag_wait = 16;
+    // A wait of 20 cycles sets bit 2 of the stop's wait register, which no
+    // other run sets, so that the reference model's check of each tag against
+    // TAG_WAIT sees it (surviving mutant: tag_wait_q[2] stuck at 0)
+    int tag_wait = 20;
     int bound    = tag_wait + 32 + 12;
     program_segment(3, tag_wait);
 

@@ -20,12 +20,16 @@ set_clock_uncertainty -hold  10 [get_clocks rclk]
 set_clock_uncertainty -setup 53 [get_clocks aclk]
 set_clock_uncertainty -hold  10 [get_clocks aclk]
 
-# The segment brings aclk to the partition's pin later than rclk, by about
-# 71 ps at the slow corner, because the mean aclk register must lie at least
-# 53 ps after the mean rclk register. Paths from rclk to aclk lose that much
-# hold. The setup that paths from aclk to rclk lose is left to the segment's
-# flat timing, where those paths met on the earlier routes.
+# The segment brings aclk to the partition's pin later than rclk, by 84 ps
+# at the slow corner (its clock trim's aim), because the mean aclk register
+# must lie at least 53 ps after the mean rclk register and the partition's
+# own aclk tree is about 20 ps shorter than its rclk tree. Paths from rclk
+# to aclk lose that much hold. Paths from aclk to rclk lose it as setup,
+# with the 5% derates on the segment's two trunks after they part at the
+# root, which the partition alone does not see: 113 ps on R20's flat timing
+# at a distance of 92.8 ps, so 109 ps at 84 ps, on top of rclk's own 27 ps.
 set_clock_uncertainty -from [get_clocks rclk] -to [get_clocks aclk] -hold 90
+set_clock_uncertainty -from [get_clocks aclk] -to [get_clocks rclk] -setup 136
 
 # =============================================================================
 # Mode

@@ -106,6 +106,35 @@ module ring_stop
   end
 
   // ---------------------------------------------------------------------------
+  // Configuration on rclk
+  // ---------------------------------------------------------------------------
+
+  // The configuration that the ring side reads is launched on aclk (and
+  // pclk) at the top, a segment away, and the segment's aclk registers lie
+  // well after its rclk registers. Read directly, the stop ID reached the
+  // inject queues' clock gates 83 ps late in the ring cycle that begins at an
+  // aclk edge (run R22). The stop ID, lap limit and tag wait are taken into
+  // rclk registers first, so a write of them takes effect one ring cycle
+  // later. config_enable is read on aclk only and stays direct, and so does
+  // config_throttle, since the bench checks the ring cycle from which a
+  // throttle stops injection.
+  logic [STOP_ID_WIDTH-1:0] stop_id_q;
+  logic [LAP_WIDTH-1:0]     lap_limit_q;
+  logic [7:0]               tag_wait_q;
+
+  always_ff @(posedge rclk) begin
+    if (ring_reset) begin
+      stop_id_q   <= '0;
+      lap_limit_q <= '0;
+      tag_wait_q  <= '0;
+    end else begin
+      stop_id_q   <= config_stop_id;
+      lap_limit_q <= config_lap_limit;
+      tag_wait_q  <= config_tag_wait;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Ingress and split
   // ---------------------------------------------------------------------------
 
@@ -151,7 +180,7 @@ module ring_stop
     .ring_reset          (ring_reset),
     .aclk_phase          (aclk_phase),
     .agent_clock_running (agent_clock_running),
-    .stop_id             (config_stop_id),
+    .stop_id             (stop_id_q),
     .packet_valid        (packet_valid),
     .packet_dest         (packet_dest),
     .packet_data         (packet_data),
@@ -233,8 +262,8 @@ module ring_stop
   ring_lane u_lane_east (
     .rclk                  (rclk),
     .ring_reset            (ring_reset),
-    .stop_id               (config_stop_id),
-    .lap_limit             (config_lap_limit),
+    .stop_id               (stop_id_q),
+    .lap_limit             (lap_limit_q),
     .reorder_expected      (reorder_expected),
     .resv_valid            (credit_resv_valid),
     .resv_source           (credit_resv_source),
@@ -264,8 +293,8 @@ module ring_stop
   ring_lane u_lane_west (
     .rclk                  (rclk),
     .ring_reset            (ring_reset),
-    .stop_id               (config_stop_id),
-    .lap_limit             (config_lap_limit),
+    .stop_id               (stop_id_q),
+    .lap_limit             (lap_limit_q),
     .reorder_expected      (reorder_expected),
     .resv_valid            (credit_resv_valid),
     .resv_source           (credit_resv_source),
@@ -319,7 +348,7 @@ module ring_stop
     .credit_resv_ready     (credit_resv_ready),
     .head_valid            (head_valid),
     .throttle              (config_throttle),
-    .tag_wait              (config_tag_wait),
+    .tag_wait              (tag_wait_q),
     .eject                 (eject),
     .inject                (inject),
     .tag                   (tag),
