@@ -168,4 +168,11 @@ DR-30   low       A tagged flit deflected at its          Interface section 6.4 
 DR-31   low       A credit counted once when it rose      The top counts a credit in every      Bench ``workload`` (back-to-back
                   would lose one of two back-to-back      phase-0 ring cycle in which it is 1,  packets at full rate)
                   returns                                 as the RTL already did
+DR-32   high      With the segment's aclk offset on the   The stop's constraints carry the      Run R22 (every aclk-register path
+                  setup side, paths from aclk to rclk in  offset on the setup side (136 ps),    met at +22.9 ps); R23 with the
+                  the stop lose 109 ps; the stop ID, a    and the stop ID, lap limit and tag    register stage; bench, coverage and
+                  configuration input launched at the     wait pass through an rclk register    mutants at both levels, the
+                  top on aclk, then reached the inject    in the stop                           ``starve`` run setting bit 2 of the
+                  queues' clock gates 83.4 ps late                                              tag wait
+                  (run R22)
 ======  ========  ======================================  ====================================  ==================================

@@ -390,6 +390,19 @@ Every port in shift mode                       scan   4000    As at the segment;
                                                               than 1000 ps after the scan clock edge
 =============================================  =====  ======  ==================================================
 
+The segment brings the partition's aclk pin 84 ps after its rclk pin at the
+slow corner (the aim of its clock trim), because the insertion windows of
+section 8 put the mean aclk register at least 53 ps after the mean rclk
+register, and the partition's own aclk tree is about 20 ps shorter than its
+rclk tree. The partition's functional constraints carry that offset both
+ways: paths from rclk to aclk with a hold uncertainty of 90 ps, and paths
+from aclk to rclk with a setup uncertainty of 136 ps, which is rclk's own
+27 ps and the 109 ps that such a path lost in the segment's flat timing at
+84 ps between the pins, the 5% derates on the two trunks after the root
+included (run R20 lost 113 ps at 92.8 ps). The partition of run R18 was
+closed without the setup side, and the segment's flat timing then missed by
+63 ps on those paths.
+
 In shift mode every input has a window of 1000 ps to 4000 ps after the scan
 clock edge, at both levels. The tester changes its inputs no earlier than
 1000 ps after the ``scan_clk`` edge, and shift captures only ``scan_in``: with
@@ -508,6 +521,10 @@ Unit                        Change                                         Reaso
                             agent reset                                    from the agent reset synchronizer
 ``slot_manager``            The credit limits are rclk copies, with the    Crossing report of R16: setup -14.6 ps
                             admit floor taken off                          from the register file's limits
+``ring_stop``               The stop ID, lap limit and tag wait pass       Run R22, the partition closed with the
+                            through an rclk register each before the ring  aclk offset on the setup side: the stop
+                            side reads them; a write takes effect one      ID reached the inject queues' clock gates
+                            ring cycle later                               83.4 ps late; review row DR-32
 ==========================  =============================================  ==========================================
 
 16 Crossing paths
@@ -535,9 +552,10 @@ stop   rclk to aclk  ``release_flit`` (half 1)             ``u_egress.g_entry[*]
                                                                                                            so the hold is real: delay cells,
                                                                                                            repaired with the 90 ps offset
 stop   rclk to aclk  ``u_inject.second_half``              ``u_ingress`` count and pointers      0         None; hold repaired with the offset
-stop   aclk to rclk  ``config_*``, ingress entries and     Lanes, queues, arbiter, split         0         None
-                     pointers, ``accepted``,               registers, event registers
-                     ``release_credit``
+stop   aclk to rclk  ``config_*``, ingress entries and     Configuration stage (stop ID, lap     0         None. Setup carries the segment's
+                     pointers, ``accepted``,               limit, tag wait), lanes, queues,                aclk offset as a 136 ps uncertainty
+                     ``release_credit``                    arbiter, split registers, event                 (section 12)
+                                                           registers
 top    rclk to aclk  Release registers                     Stop ``release_flit``,                0         None; the stop's own hold arcs carry
                                                            ``release_valid``                               the offset
 top    rclk to aclk  Port ``rst_ring_n`` (release)         Clears of the aclk and pclk           none      False path for hold (removal). aclk

@@ -31,6 +31,31 @@ Mutant                                                Killed by           Check
 ``ring_lane.sv:83``, reservation match at 0            ``buffer``, seed 8  holder order with a westbound holder at stop 3
 ====================================================  ==================  ========================================================
 
+The configuration stage added to the stop after run R22 (specification
+section 15) brought one more survivor in the stop's sample, ``ring_stop.sv``,
+``tag_wait_q[2]`` stuck at 0, since every run programmed a tag wait of 64 or
+16 cycles, with bit 2 clear. The ``starve`` run now programs 20 cycles, and
+the reference model's check of each tag against the programmed wait kills
+it: the stop's ``mutants`` check on commit ``3b68d52`` lists three survivors,
+``stop_ingress.sv:135`` and ``eject_arbiter.sv:136`` of section 3 and
+``stop_egress.sv:49`` of *Reset and clock plan after the first pass*, as
+before the change.
+
+The segment's ``mutants`` check on the same commit passes and lists six
+survivors. Three of them are not traced in this record and have no test
+yet; they stay open:
+
+- ``slot_manager.sv:177``, ``inorder_limit[3]`` stuck at 0 (the rclk copy of
+  the in-order credit limit, stop 0);
+- ``lowest_slot.sv:31``, bit 2 of the slot index stuck at 0 in stop 0's
+  lowest-kept search;
+- ``slot_manager.sv:211``, a constant inverted in the reservation release
+  (``credit_resv_ready``, stop 2).
+
+The other three are ``clock_divider.sv:40`` and ``reorder_table.sv:126`` of
+section 3 and the priority rotation's decision (``reorder_table.sv:222``,
+listed in section 3 at its earlier line 212).
+
 3 Not visible at the ports
 ==========================
 
