@@ -18,18 +18,18 @@ could see it, a check or a directed scenario was added. The runs were
 The table below lists the mutants that the new checks kill, with the bench
 run and seed that fails first.
 
-====================================================  ==================  ========================================================
-Mutant                                                Killed by           Check
-====================================================  ==================  ========================================================
-``ring_lane.sv:101``, ``slot_valid`` without reset     ``enable``, seed 6  a full slot driven in the ring reset's two-edge release
-``eject_arbiter.sv:225``, ``head_waiting[0]`` at 1     ``enable``, seed 6  a tag only while the stop's own packet may wait, and only
-                                                                          more than TAG_WAIT cycles after its last fill
-``ring_lane.sv:83``, reservation match without source  ``buffer``, seed 8  holder order: a flit with the holder's sequence number
-``eject_arbiter.sv:168``, ``claim_east`` at 0          ``buffer``, seed 8  two claims in one cycle, east priority
-``eject_arbiter.sv:111``, ``eject_take_reserved`` at 0 ``buffer``, seed 8  the pair after the two claims
-``ring_lane.sv:77``, ``source_select[13]`` inverted    ``buffer``, seed 8  in-order admission from all 16 sources
-``ring_lane.sv:83``, reservation match at 0            ``buffer``, seed 8  holder order with a westbound holder at stop 3
-====================================================  ==================  ========================================================
+========================================================  ==================  ========================================================
+Mutant                                                    Killed by           Check
+========================================================  ==================  ========================================================
+``ring_lane.sv:101``, ``slot_valid`` without reset        ``enable``, seed 6  a full slot driven in the ring reset's two-edge release
+``eject_arbiter.sv:225``, ``head_waiting[0]`` at 1        ``enable``, seed 6  a tag only while the stop's own packet may wait, and only
+                                                                              more than TAG_WAIT cycles after its last fill
+``ring_lane.sv:83``, reservation match without source     ``buffer``, seed 8  holder order: a flit with the holder's sequence number
+``eject_arbiter.sv:168``, ``claim_east`` at 0             ``buffer``, seed 8  two claims in one cycle, east priority
+``eject_arbiter.sv:111``, ``eject_take_reserved`` at 0    ``buffer``, seed 8  the pair after the two claims
+``ring_lane.sv:77``, ``source_select[13]`` inverted       ``buffer``, seed 8  in-order admission from all 16 sources
+``ring_lane.sv:83``, reservation match at 0               ``buffer``, seed 8  holder order with a westbound holder at stop 3
+========================================================  ==================  ========================================================
 
 The configuration stage added to the stop after run R22 (specification
 section 15) brought one more survivor in the stop's sample, ``ring_stop.sv``,
