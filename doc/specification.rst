@@ -379,6 +379,9 @@ sequence) and 304 to 307 (lap)                                so that the segmen
 ``aclk_phase``
 ``ring_reset``, ``agent_reset``, ``config_*``  both   400     Synchronizers and registers near the middle of the
                                                               south edge, up to about 290 um away
+``config_throttle``                            aclk   150     The power sideband's throttle register of the
+                                                              stop, placed under the stop's pin by the
+                                                              segment's tree stage (pclk edges are aclk edges)
 ``eject_take``, ``eject_take_reserved``        rclk   250     The top's select ahead of its credit registers
 Other registered outputs                       rclk   550.8   311 ps inside the stop, as for the ring outputs
 ``release_credit``                             aclk   1413.6  311 ps inside the stop, counted at the next rclk

@@ -144,9 +144,15 @@ modes     = ["func"]
 input_ns  = [0.0, 0.250]
 
 [[timing.port]]
-name      = ["ring_reset", "agent_reset", "config_*"]
+name      = ["ring_reset", "agent_reset", "config_stop_id*", "config_enable", "config_lap_limit*",
+             "config_tag_wait*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.400]
+
+[[timing.port]]
+name      = ["config_throttle"]
+modes     = ["func"]
+input_ns  = [0.0, 0.150]
 
 [[timing.port]]
 name      = ["eject_take*"]

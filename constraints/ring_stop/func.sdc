@@ -114,8 +114,13 @@ set_output_delay {*}$ring  -min 0     [get_ports {eject_* resv_claim_* event_* o
 # =============================================================================
 
 # config_throttle is launched by pclk at the top, and every pclk edge is an
-# aclk edge, so it is timed against aclk.
-set_input_delay  {*}$agent -max 400    [get_ports config_*]
+# aclk edge, so it is timed against aclk. The segment places each stop's
+# throttle register under the stop's pin, as it does the credit registers:
+# from the sideband in the middle of the south edge it reached the pins 476
+# to 552 ps after their aclk pin (R20), and its paths to the inject queues'
+# clock gates missed by 67 ps after the tree stage of run R23.
+set_input_delay  {*}$agent -max 400    [get_ports {config_stop_id* config_enable config_lap_limit* config_tag_wait*}]
+set_input_delay  {*}$agent -max 150    [get_ports config_throttle]
 set_input_delay  {*}$agent -max 400    [get_ports agent_reset]
 set_input_delay  {*}$agent -min 0      [get_ports {config_* agent_reset}]
 set_output_delay {*}$agent -max 1413.6 [get_ports release_credit]

@@ -156,12 +156,14 @@ puts "crossing registers of the segment: [dict size $crossing]"
 # partition needs their value about 445 ps after its clock pin at the slow
 # corner. Placement left some of them a partition away from their pin, so
 # each register and the cells between it and its pin are moved under the pin.
-# They get a clock tap of their own, aimed a little early.
+# They get a clock tap of their own, aimed a little early. Each stop's
+# throttle register (pclk) is moved under its pin too, since the stop is
+# closed to a budget of 150 ps on that input; it stays on the pclk tree.
 set credit [dict create]
 foreach stop [get_cells -filter "ref_name == ring_stop" *] {
   set stop_inst [$block findInst [get_full_name $stop]]
   set below [expr {[[$stop_inst getBBox] yMin] - round(1.5 * $units)}]
-  foreach name {credit_any credit_inorder credit_resv_ready} {
+  foreach name {credit_any credit_inorder credit_resv_ready config_throttle} {
     set iterm [$stop_inst findITerm $name]
     set x [[$iterm getBBox] xCenter]
     set driver [[$iterm getNet] getFirstOutput]
