@@ -52,7 +52,9 @@ file mkdir $reports
 # they then stood, and pclk at 699.9 ps, 15 ps over its aim; stop 2's rclk
 # registers then lay 129.5 ps before the pclk throttle registers. Every rclk
 # and aclk aim is now 29 ps later, and the pclk aim 14 ps earlier, for
-# means of about 619 ps (rclk), 683 ps (aclk) and 686 ps (pclk).
+# means of about 619 ps (rclk), 683 ps (aclk) and 686 ps (pclk). R21's
+# final layout gave 618.9, 683.1 and 673.5 ps: pclk ended 2.5 ps over its
+# aim and 4.5 ps under its window, so its aim is 10 ps later again.
 set aim [dict create \
   rclk_partition 641 \
   aclk_partition 707 \
@@ -61,7 +63,7 @@ set aim [dict create \
   rclk_credit    629 \
   aclk           712 \
   aclk_crossing  693 \
-  pclk           671]
+  pclk           681]
 
 set trunk_buffer BUFx12_ASAP7_75t_L
 set delay_buffer BUFx2_ASAP7_75t_L

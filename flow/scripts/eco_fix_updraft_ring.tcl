@@ -78,6 +78,13 @@ if {$pass eq "setup"} {
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 } else {
+  # The hold cells of these passes are placed into full rows after the
+  # routes, some away from their loads, and nothing checks them for slew at
+  # the slow corner before sign-off: 13 of R21's 30 slew misses at SS (up to
+  # 393 ps against the 320 ps limit) were hold cells. These passes take the
+  # stronger HB2xp67 and HB3xp67 instead of HB1xp67.
+  set_dont_use {HB1xp67_ASAP7_75t_*}
+  unset_dont_use {HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_*}
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5 -verbose
 }
 
