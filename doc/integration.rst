@@ -9,30 +9,32 @@ four copies of the hardened partition ``ring_stop`` (``u_stop0`` to
 top level. The behaviour at its ports is given in the document *updraft-ring
 interface*, and its structure in *updraft-ring specification*.
 
-The segment is being rebuilt around the stop of run R18, in an outline that
-is planned but not yet built, so every segment figure below that names R16
-will change with the new build. The stop of R18 is signed off; the segment
-is not. R16 ended SIGNOFF OPEN, with setup at -99.2 ps
-(SS), hold at -20.5 ps (FF) and slew over the limit on 49 pins, each listed
-with its figure among the sign-off's pending items.
+The segment was last built in run R21, on the stop of run R18, in the
+outline below; every segment figure in these notes that names a run comes
+from that build unless it says otherwise. Neither level is signed off on
+the committed design: R21 ended with slew over the limit on 30 pins at its
+own level and with setup and shift-mode hold missed inside the stops in
+flat timing, and the stop has since been rebuilt to constraints that carry
+the segment's clock offset (run R23). Each open item is listed with its
+figure among the sign-off's pending items.
 
 1 Outline
 =========
 
 The stops sit in a row along the north edge, below a 2.70 um strip of rows
-for the port buffers, with their register files below them. The planned
-outline and that of R16 are given in the table below.
+for the port buffers, with their register files below them. The outline of
+R21 is given in the table below.
 
-=========================  ====================  ====================
-Item                       Planned               R16
-=========================  ====================  ====================
-Segment outline            621.00 x 119.88 um    616.68 x 119.34 um
-Segment area               74,446 um2            73,595 um2
-Stop outline               146.88 x 73.44 um     145.80 x 72.90 um
-Stop pitch                 155.52 um             154.44 um
-Channel between stops      8.64 um               8.64 um
-Stops, south to north      y = 42.66 to 116.10   y = 42.66 to 115.56
-=========================  ====================  ====================
+=========================  ====================
+Item                       R21
+=========================  ====================
+Segment outline            621.00 x 119.88 um
+Segment area               74,446 um2
+Stop outline               146.88 x 73.44 um
+Stop pitch                 155.52 um
+Channel between stops      8.64 um
+Stops, south to north      y = 42.66 to 116.10
+=========================  ====================
 
 The first stop begins 3.78 um from the west edge. The segment routes signals
 on M2 to M7, and its abstract LEF blocks M1 to M7 over the whole outline,
@@ -48,14 +50,14 @@ share the middle of the south edge. Their places are given in the table
 below.
 
 =============================  =====  ===========  ====================  ====================
-Ports                          Edge   Layers       Planned span          R16 pin centres
+Ports                          Edge   Layers       Planned span          R21 pin centres
 =============================  =====  ===========  ====================  ====================
-``ring_east_in_*``             west   M4, M6       y = 80.46 to 113.94   y = 80.22 to 113.29
-``ring_west_out_*``            west   M4, M6       y = 44.82 to 78.30    y = 44.84 to 77.96
+``ring_east_in_*``             west   M4, M6       y = 80.46 to 113.94   y = 80.46 to 113.87
+``ring_west_out_*``            west   M4, M6       y = 44.82 to 78.30    y = 44.84 to 78.20
 ``ring_east_out_*``            east   M4, M6       as ``ring_east_in``   as ``ring_east_in``
 ``ring_west_in_*``             east   M4, M6       as ``ring_west_out``  as ``ring_west_out``
-``agentN_*`` (1,164 a stop)    north  M3, M5       x = 5.94 to 148.50    x = 5.95 to 147.32
-``axi_*``, ``power_*``,        south  M3, M5       x = 260.16 to 360.16  x = 258.24 to 357.76
+``agentN_*`` (1,164 a stop)    north  M3, M5       x = 5.94 to 148.50    x = 5.95 to 148.43
+``axi_*``, ``power_*``,        south  M3, M5       x = 260.16 to 360.16  x = 260.40 to 359.92
 ``rst_*``, ``rclk``,
 ``scan_*``, ``clock_phase*``
 ``VDD``, ``VSS``               top    M7           straps, section 6     straps, section 6
@@ -63,7 +65,7 @@ Ports                          Edge   Layers       Planned span          R16 pin
 
 Each ring group of 321 pins runs from south to north in the order ``valid``,
 ``flit[0]``, ``flit[1]`` up to ``flit[319]``, about 0.107 um apart (0.104 um in
-R16). The layers alternate, so ``valid`` and the odd flit bits are on M4 and
+R16, 0.107 um in R21). The layers alternate, so ``valid`` and the odd flit bits are on M4 and
 the even flit bits on M6. The agent span in the table is that of stop 0, and
 each further stop adds one stop pitch. The ``agentN_in_*`` pins take the west
 half of the span and the ``agentN_out_*`` pins the east half. On the south
@@ -92,19 +94,23 @@ with ``clock_phase[0]`` at 1, and a ``pclk`` edge where ``clock_phase`` is 1.
 The chip must bring ``rclk`` to the ports of all four segments at the same
 time. The copies have the same tree, so any skew between their ports adds
 directly to every ring link. The slow-corner targets, counted from the
-``rclk`` port, are listed in the table below with R16's flat timing.
+``rclk`` port, are listed in the table below with R21's flat timing.
 
 =================================  ===================  ================
-Figure at SS, functional mode      Target               R16
+Figure at SS, functional mode      Target               R21
 =================================  ===================  ================
-Mean insertion, ``rclk``           595 ps (565 to 625)  620.1 ps
-Mean insertion, ``aclk``           714 ps (678 to 750)  672.0 ps
-Mean insertion, ``pclk``           714 ps (678 to 750)  666.6 ps
-Skew within ``rclk``               100 ps at most       178.3 ps
-Skew within ``aclk``               100 ps at most       69.5 ps
-Crossing pairs, ``aclk`` to rclk   100 ps at most       -100.4 ps
-Crossing pairs, rclk to ``aclk``   100 ps at most       114.0 ps
+Mean insertion, ``rclk``           595 ps (565 to 625)  618.9 ps
+Mean insertion, ``aclk``           714 ps (678 to 750)  683.1 ps
+Mean insertion, ``pclk``           714 ps (678 to 750)  673.5 ps
+Skew within ``rclk``               100 ps at most       96.1 ps
+Skew within ``aclk``               100 ps at most       50.1 ps
+Crossing pairs, ``aclk`` to rclk   100 ps at most       -96.8 ps
+Crossing pairs, rclk to ``aclk``   100 ps at most       88.8 ps
 =================================  ===================  ================
+
+Inside the block each stop's ``aclk`` pin trails its ``rclk`` pin by about
+84 ps at SS (80.2 to 85.1 ps on R21), which the windows require; the stop
+is closed to that offset, and the block's last layout step sets it.
 
 The port budgets of section 5 are counted from the mean arrival of their
 clock at the segment's registers, not from the ``rclk`` port. Agent,
@@ -186,7 +192,7 @@ which are the ``VDD`` and ``VSS`` pins of the LEF. The chip must run its
 M8 straps, one of each rail every 10.8 um, across the whole outline and drop
 vias at every crossing with an M7 strap of the same rail. The sign-off
 configuration models each such crossing as an ideal feed point, with rows at
-y = 5.4 to 113.4 um over the M7 straps of the planned outline (x = 3.08 to
+y = 5.4 to 113.4 um over the M7 straps of the outline (x = 3.08 to
 619.70 um).
 
 The static IR limit of 3% per rail is shared between the levels, because
@@ -241,7 +247,7 @@ File                           Content
 Each Liberty model is written in a session with only its own corner loaded,
 because with several corners loaded the fast model took the slow
 clock-to-output delays. The stop's models carry the functional and shift
-arcs. The segment's are written from its functional constraints, and R16's
+arcs. The segment's are written from its functional constraints, and R21's
 carry arcs only on the ports timed to ``rclk``. Its agent, AXI4-Lite and
 power ports are timed to clocks generated inside the block and have no arcs,
 so the chip times them by their budgets or flat. Each level has

@@ -302,29 +302,29 @@ specification's estimate for the top is corrected to 30,000 cells.
 
 The placed cells of the final layouts, by kind, are given in the table
 below (``scripts/cell_table.tcl``; fillers and decaps left out). The stop's
-figures are from R18. The segment's own cells are from R16, which was built
-on the RTL before the changes of section 15 and on R15's stop, so its column
-will change when the segment is rebuilt. The block counts the segment's own
-cells and four stops.
+figures are from R18, the segment's own cells from R21 (the segment built
+on R18's stop), and the block counts the segment's own cells and four
+stops. The configuration stage added to the stop after R22 (section 15)
+adds 16 flip-flops to each stop; the stop has not been counted again.
 
 ==========================  ==========  ==============  ============
-Kind                        Stop (R18)  Segment (R16)   Block
+Kind                        Stop (R18)  Segment (R21)   Block
 ==========================  ==========  ==============  ============
-Logic                            8,660          20,262        54,902
-Flip-flops                       9,239           7,797        44,753
+Logic                            8,660          20,007        54,647
+Flip-flops                       9,239           7,823        44,779
 Clock gates                         37             465           613
-Clock tree buffers               1,176           2,332         7,036
-Hold cells                       4,512          12,789        30,837
-Port and repair buffers          7,311          13,901        43,145
-Taps and end caps                1,193           8,647        13,419
-Total                           32,128          66,193       194,705
+Clock tree buffers               1,176           2,277         6,981
+Hold cells                       4,512           3,962        22,010
+Port and repair buffers          7,311          13,747        42,991
+Taps and end caps                1,193           8,667        13,439
+Total                           32,128          56,948       185,460
 ==========================  ==========  ==============  ============
 
 The statement of work estimates about 99,000 placed cells. Synthesis gives
 about 113,000 (four stops of 20,766 and the segment's 30,000), and the
-block holds about 195,000 placed cells: scan, the clock trees, hold repair
-(about 31,000 hold cells) and port and repair buffers (about 43,000) come on
-top of the logic, and taps add about 13,000.
+block holds about 185,000 placed cells: scan, the clock trees, hold repair
+(about 22,000 hold cells) and port and repair buffers (about 43,000)
+come on top of the logic, and taps add about 13,000.
 
 10 Egress FIFO depth
 ====================
