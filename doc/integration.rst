@@ -203,7 +203,7 @@ Each register file is taken to draw 2 mW.
 Level                      Budget      Drop (VDD, VSS)         Run
 =========================  ==========  ======================  ======
 ``ring_stop``              1%          0.44%, 0.34%            R18
-``updraft_ring``           2%          1.82%, 1.87%            R16
+``updraft_ring``           2%          1.82%, 2.01%            R21
 =========================  ==========  ======================  ======
 
 The segment's drop is measured from the feed points, so the drop in the

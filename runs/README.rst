@@ -50,7 +50,16 @@ route stage on R18's views, with the flat timing of that route before any
 repair after routing (both at SS). The
 trials of an ECO stage that routes only changed nets are in
 *updraft_ring: trials of an ECO stage on changed nets*, and the reset and
-clock changes in *Reset and clock plan after the first pass*.
+clock changes in *Reset and clock plan after the first pass*. R20, in
+*updraft_ring R20: trunks under one rule, and the stops' setup loss*, is
+the segment's route stage with the trunks of *updraft_ring: three route
+trials of the clock trunks*, with flat timing of that route as for R19.
+R21, in *updraft_ring R21: the segment on R18 to its final layout*, is the
+segment built to its final layout in a separate checkout; its figures are
+the sign-off command's, its area the placed cell area of its own level. R22,
+in *ring_stop R22: a trial of the aclk offset on the setup side*, is a stop
+built in a separate checkout to a trial constraint; its setup is ``sta`` on
+its final layout and its hold the flow's own figure after routing.
 
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============
 Run    Level         Stage         rclk WNS     TNS         Hold WNS    Overflow   DRC     Area (um2)
@@ -79,4 +88,7 @@ R16    updraft_ring  sign-off      -99.2 ps     -2836 ps    -20.5 ps    0       
 R17    ring_stop     sign-off      +12.6 ps     0           +4.3 ps     0          0       5,571
 R18    ring_stop     sign-off      +7.6 ps      0           +3.2 ps     0          0       5,571
 R19    updraft_ring  routed        -136.4 ps    -229116 ps  -11.4 ps    0          0       not read
+R20    updraft_ring  routed        -63.0 ps     -33428 ps   -11.4 ps    0          0       not read
+R21    updraft_ring  sign-off      +4.3 ps      0           +3.1 ps     0          0       6,916
+R22    ring_stop     final         -83.4 ps     not read    +6.2 ps     0          0       not read
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============
