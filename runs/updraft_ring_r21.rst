@@ -74,9 +74,22 @@ each stop, each mode and corner in a session of its own:
     func slow rclk to aclk   9488    -24.9     88.8  (stop 0, u_egress.first_valid to write_select[0])
     func slow rclk to pclk      9     28.4     36.8
     func  typical setup WNS    138.7 ps, hold WNS  -3.0 ps
-    func  fast    setup WNS    187.0 ps, hold WNS -11.0 ps  (AXI4-Lite inputs at the top, -6.5 ps and less)
+    func  fast    setup WNS    187.0 ps, hold WNS -11.0 ps
     shift slow    hold  WNS    -71.7 ps  TNS  -232842.7 ps
     shift fast    hold  WNS    -47.0 ps  TNS  -156052.3 ps
+
+The shift-mode misses were the functional D paths of scan flip-flops (the
+egress half-0 stage into the egress entries), which the kit's Liberty
+checks though scan_en holds every SDFH on SI in shift. The script now sets
+those D checks false in shift mode (the scan links and every other register
+stay timed); run again on R21:
+
+::
+
+    shift mode: D pins of scan flip-flops set false: 44761
+    shift slow    hold  WNS      9.8 ps  TNS        0.0 ps   flat_timing: PASS shift slow
+    shift typical hold  WNS     -3.0 ps  TNS      -12.0 ps
+    shift fast    hold  WNS    -11.0 ps  TNS     -483.0 ps
 
 Met at SS: the rclk mean (618.9 ps) and the aclk mean (683.1 ps) in their
 windows, the skew in each domain (rclk 96.1 ps, aclk 50.1 ps) and every
@@ -87,15 +100,16 @@ crossing pair (worst -96.8 ps) within 100 ps. Missed:
   (*updraft_ring R20*, section 5; *ring_stop R22*);
 - the pclk mean, 673.5 ps, 4.5 ps under its window (its aim is now 10 ps
   later, ``aecd6d9``);
-- hold at FF (-11.0 ps) and TT (-3.0 ps) on the AXI4-Lite inputs, which the
-  segment's own sign-off, with the stops' views, finds met: the inputs'
-  budget counts from the mean aclk register, which flat timing takes over
-  the stops' registers too;
-- hold in shift mode (-71.7 ps at SS, -47.0 ps at FF), inside the stops on
-  scan links from a register on the rclk tree to one on the aclk tree: in
-  shift mode both stop pins carry scan_clk, the stop is closed with them
-  equal, and the segment brings the aclk pin about 84 ps later, as in
-  functional mode.
+- hold at FF (-11.0 ps) and TT (-3.0 ps) in both modes, from the stops'
+  eject flit registers (``u_arbiter.eject_flit_q``) into the register files'
+  write data, and at FF on the AXI4-Lite inputs (-6.5 ps), all of which the
+  segment's own sign-off, with the stops' views, finds met (+3.1 ps at FF);
+  the difference between the views and flat timing on the stops' outputs is
+  not traced, and the AXI4-Lite inputs' budget counts from the mean aclk
+  register, which flat timing takes over the stops' registers too;
+- shift-mode hold at SS before the script's change above (-71.7 ps), which
+  was no real path: the stop has no scan link between its rclk and aclk
+  trees (on R18: 5,734 links within rclk, 3,497 within aclk, 8 from ports).
 
 5 Sign-off of the segment
 =========================

@@ -80,6 +80,24 @@ if {$mode eq "func"} {
   }
 }
 
+# In shift mode scan_en is held at 1 by the mode's case analysis, and every
+# scan flip-flop (SDFH) then takes SI: its Liberty function gives the next
+# state as SI when SE is 1, whatever D holds. The kit's Liberty puts no SE
+# condition on the D pin's setup and hold arcs, so the timer checks them all
+# the same, and in the segment the functional paths from a stop's rclk
+# registers into its aclk registers (the aclk pin 84 ps later) then showed
+# as shift-mode hold misses (R21: -71.7 ps at SS, u_egress.first_data to
+# the egress entries). Those D checks are set false in shift mode; the scan
+# links (SI) and every other register stay timed.
+if {$mode eq "shift"} {
+  set scan_d [get_pins -hierarchical -filter "lib_pin_name == D" *]
+  set scan_d [lsearch -all -inline -glob [lmap pin $scan_d {
+    expr {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]] ? $pin : [continue]}
+  }] *]
+  puts "shift mode: D pins of scan flip-flops set false: [llength $scan_d]"
+  set_false_path -to $scan_d
+}
+
 # =============================================================================
 # Setup and hold
 # =============================================================================

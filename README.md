@@ -27,7 +27,7 @@ run; the segment's come from commit `1a4d3f9` (R21), the stop's from
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS at both levels | `ring_stop`: R18 **SIGNOFF PASS** under its former constraints; the committed stop (R23) not yet judged. `updraft_ring`: R21 **SIGNOFF FAIL**: setup +4.3 ps and hold +3.1 ps at every corner and mode; open are slew on 30 pins at SS (worst 393.2 ps against 320 ps), one clock pin's slew at TT (72.2 ps against 60 ps) and the VSS drop (2.01% against 2%); the record file holds R16's figures | R18, R21 |
 | Ring clock at SS, 0.63 V, 100 C | 888.8 ps | stop: R18 +7.6 ps; segment with the stops' views: +4.3 ps (R21); flat: -57.7 ps inside the stops of R18 (aclk to rclk) | R18, R21 |
-| Hold, every corner and mode | 0 ps | stop: R18 +3.2 ps; segment with the stops' views: +3.1 ps (R21); flat: -11.0 ps (FF) on the AXI4-Lite inputs, -71.7 ps (SS) in shift mode inside the stops | R18, R21 |
+| Hold, every corner and mode | 0 ps | stop: R18 +3.2 ps; segment with the stops' views: +3.1 ps (R21); flat: -11.0 ps (FF) from the stops into the register files | R18, R21 |
 | Sink rate, sustained workload | at least 995 flits per 1000 ring cycles | 1000 at each of the four stops | bench `workload` |
 | Injection into an empty ring | one packet per agent cycle | 500 packets per 1000 ring cycles | bench `workload` |
 | Cells | about 99,000 placed in the block | stop 32,128 (R18), segment's own 56,948 (R21), block about 185,000 | `scripts/cell_table.tcl`, specification section 9 |
@@ -67,20 +67,18 @@ Open, each with its figure in `signoff/pending`:
   which the configuration stage and a 150 ps budget on `config_throttle`
   (its register placed under the stop's pin by the segment) answer. The
   stop is being built to them (R23); the segment has not been built on it.
-- Hold in shift mode inside the stops in flat timing (-71.7 ps at SS on
-  R21): both stop pins carry scan_clk, the stop is closed with them equal,
-  and the segment brings the aclk pin about 84 ps later in shift too. Not
-  yet answered; ordering each chain by clock tree with one crossing, or the
-  offset in the stop's shift constraints, are the candidates.
+- Flat hold at FF (-11.0 ps) and TT (-3.0 ps) from the stops' eject flit
+  registers into the register files, and at FF on the AXI4-Lite inputs
+  (-6.5 ps), which the segment's own sign-off with the stops' views finds
+  met (R21); the difference is not traced. The shift-mode misses first seen
+  (-71.7 ps) were D checks of scan flip-flops, which scan_en holds on SI;
+  `scripts/flat_timing.tcl` now sets those false in shift mode.
 - Slew at SS on 30 pins of the segment (R21), 13 of them hold cells of the
   repair after routing, and one clock pin's slew at TT; the ECO stage's
   hold passes now take HB2xp67 and HB3xp67 (`aecd6d9`), not yet built. The
   pclk mean (4.5 ps under its window) has its aim moved in the same commit.
 - The segment's VSS drop, 2.01% (R21), at a cluster of the clock tree's
   delay chain buffers under stop 2.
-- Flat hold at FF on the AXI4-Lite inputs (-11.0 ps), which the segment's
-  own sign-off finds met: the inputs' budget counts from the mean aclk
-  register, which flat timing takes over the stops' registers as well.
 - The hand-off: the segment's Liberty views have no arc on the ports that
   aclk and pclk time, since those clocks are made inside the block, and the
   abstract check fails on that (R21: 4,789 ports without an arc, and 40
