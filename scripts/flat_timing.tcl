@@ -81,8 +81,9 @@ if {$mode eq "func"} {
 }
 
 # In shift mode scan_en is held at 1 by the mode's case analysis, and every
-# scan flip-flop (SDFH) then takes SI: its Liberty function gives the next
-# state as SI when SE is 1, whatever D holds. The kit's Liberty puts no SE
+# scan flip-flop (SDFH) then takes SI: its Liberty function, next_state
+# "(!D * !SE) + (!D * !SI) + (SE * !SI)" of the inverted state, reduces to
+# !SI when SE is 1, whatever D holds. The kit's Liberty puts no SE
 # condition on the D pin's setup and hold arcs, so the timer checks them all
 # the same, and in the segment the functional paths from a stop's rclk
 # registers into its aclk registers (the aclk pin 84 ps later) then showed
