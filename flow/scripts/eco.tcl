@@ -88,7 +88,10 @@ puts "capture cells swapped to SLVT: [expr {[llength $captures] / 2}]"
 # Registers and the clock tree, whose buffers the paths also list, keep
 # their cells.
 set swapped 0
-for {set round 1} {$round <= 5} {incr round} {
+# R23's rounds swapped 20, 4, 4, 4 and 2 cells and stopped at a limit of
+# five with two endpoints 9.3 ps short at sign-off, so the rounds run until
+# nothing changes, up to 15.
+for {set round 1} {$round <= 15} {incr round} {
 
   # The cells are collected first, because a timing query ends the paths.
   set candidates [dict create]

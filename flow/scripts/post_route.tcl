@@ -66,7 +66,10 @@ set units [$block getDbUnitsPerMicron]
 remove_fillers
 global_route -start_incremental
 unset_case_analysis [get_ports scan_mode]
-repair_design
+# With no margin, R23 ended with 29 pins of one net 0.3 to 21 ps over the
+# 320 ps slew limit at FF once the route that follows was extracted, as the
+# segment's ECO stage found at SS (R13c); both levels now keep a margin.
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
 
