@@ -59,7 +59,10 @@ segment built to its final layout in a separate checkout; its figures are
 the sign-off command's, its area the placed cell area of its own level. R22,
 in *ring_stop R22: a trial of the aclk offset on the setup side*, is a stop
 built in a separate checkout to a trial constraint; its setup is ``sta`` on
-its final layout and its hold the flow's own figure after routing.
+its final layout and its hold the flow's own figure after routing. R23, in
+*ring_stop R23: the stop closed for the segment's offset both ways*, is the
+committed stop built in a separate checkout; its figures are the sign-off
+command's.
 
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============
 Run    Level         Stage         rclk WNS     TNS         Hold WNS    Overflow   DRC     Area (um2)
@@ -91,4 +94,5 @@ R19    updraft_ring  routed        -136.4 ps    -229116 ps  -11.4 ps    0       
 R20    updraft_ring  routed        -63.0 ps     -33428 ps   -11.4 ps    0          0       not read
 R21    updraft_ring  sign-off      +4.3 ps      0           +3.1 ps     0          0       6,916
 R22    ring_stop     final         -83.4 ps     not read    +6.2 ps     0          0       not read
+R23    ring_stop     sign-off      -9.3 ps      -18.5 ps    +2.2 ps     0          0       not read
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============
