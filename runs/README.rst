@@ -62,7 +62,10 @@ built in a separate checkout to a trial constraint; its setup is ``sta`` on
 its final layout and its hold the flow's own figure after routing. R23, in
 *ring_stop R23: the stop closed for the segment's offset both ways*, is the
 committed stop built in a separate checkout; its figures are the sign-off
-command's.
+command's. R24, in *updraft_ring R24: the segment on R23, route stage*, is
+the segment's route stage on R23's views, with flat timing of the route as
+for R19; R25, in *ring_stop R25: R23's route with the two flow changes*, is
+R23 rebuilt from its route stage, with the sign-off command's figures.
 
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============
 Run    Level         Stage         rclk WNS     TNS         Hold WNS    Overflow   DRC     Area (um2)
@@ -95,4 +98,6 @@ R20    updraft_ring  routed        -63.0 ps     -33428 ps   -11.4 ps    0       
 R21    updraft_ring  sign-off      +4.3 ps      0           +3.1 ps     0          0       6,916
 R22    ring_stop     final         -83.4 ps     not read    +6.2 ps     0          0       not read
 R23    ring_stop     sign-off      -9.3 ps      -18.5 ps    +2.2 ps     0          0       not read
+R24    updraft_ring  routed        -64.2 ps     -1944 ps    +2.0 ps     0          0       not read
+R25    ring_stop     sign-off      -5.6 ps      -11.1 ps    +2.5 ps     0          0       not read
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============

@@ -12,10 +12,9 @@ SRAMs of the top level (`updraft_ring`).
 **Not signed off.** Neither level is signed off on the committed design.
 The stop's layout R18 passed sign-off (SIGNOFF PASS) under the stop's
 constraints of that time, which did not carry the segment's clock offset on
-the setup side; the committed stop's RTL and constraints (after R22), built
-as R23, end SIGNOFF FAIL on setup at 2 endpoints (-9.3 ps) and on slew at
-FF on one net, two flow causes answered in `86a14fd` and being built as
-R25. The segment R21, built on R18,
+the setup side; the committed stop (RTL, constraints and flow after R22),
+built as R23 and R25, ends SIGNOFF FAIL on setup at 2 endpoints (-5.6 ps,
+R25), every other check passing. The segment R21, built on R18,
 meets setup and hold at every corner and mode at its own level but ends
 SIGNOFF FAIL on slew (30 pins at SS, one clock pin at TT) and on the VSS
 drop (2.01%), and its flat timing with the stops misses setup inside the
@@ -27,13 +26,13 @@ run; the segment's come from commit `1a4d3f9` (R21), the stop's from
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | `ring_stop`: R18 **SIGNOFF PASS** under its former constraints; R23 (the committed RTL and constraints) **SIGNOFF FAIL**: setup -9.3 ps on 2 endpoints, slew at FF on 29 pins of one net (340.9 ps), the record's starve figure (54 against 50), hold +2.2 ps. `updraft_ring`: R21 **SIGNOFF FAIL**: setup +4.3 ps and hold +3.1 ps at every corner and mode; open are slew on 30 pins at SS (worst 393.2 ps against 320 ps), one clock pin's slew at TT (72.2 ps against 60 ps) and the VSS drop (2.01% against 2%); the record file holds R16's figures | R18, R21 |
-| Ring clock at SS, 0.63 V, 100 C | 888.8 ps | stop: R18 +7.6 ps; segment with the stops' views: +4.3 ps (R21); flat: -57.7 ps inside the stops of R18 (aclk to rclk) | R18, R21 |
-| Hold, every corner and mode | 0 ps | stop: R18 +3.2 ps; segment with the stops' views: +3.1 ps (R21); flat: -11.0 ps (FF) from the stops into the register files | R18, R21 |
+| Sign-off | SIGNOFF PASS at both levels | `ring_stop`: R18 **SIGNOFF PASS** under its former constraints; R25 (the committed RTL, constraints and flow) **SIGNOFF FAIL**: setup -5.6 ps on 2 endpoints (a ring input into the in-order decision), every other check of the run passing, hold +2.5 ps. `updraft_ring`: R21 **SIGNOFF FAIL**: setup +4.3 ps and hold +3.1 ps at every corner and mode; open are slew on 30 pins at SS (worst 393.2 ps against 320 ps), one clock pin's slew at TT (72.2 ps against 60 ps) and the VSS drop (2.01% against 2%); the record file holds R16's figures | R18, R21 |
+| Ring clock at SS, 0.63 V, 100 C | 888.8 ps | stop: R18 +7.6 ps, R25 -5.6 ps; segment with the stops' views: +4.3 ps (R21); flat: -57.7 ps inside the stops of R18 (aclk to rclk) | R18, R21 |
+| Hold, every corner and mode | 0 ps | stop: R18 +3.2 ps, R25 +2.5 ps; segment with the stops' views: +3.1 ps (R21); flat: -11.0 ps (FF) from the stops into the register files | R18, R21 |
 | Sink rate, sustained workload | at least 995 flits per 1000 ring cycles | 1000 at each of the four stops | bench `workload` |
 | Injection into an empty ring | one packet per agent cycle | 500 packets per 1000 ring cycles | bench `workload` |
 | Cells | about 99,000 placed in the block | stop 32,128 (R18), segment's own 56,948 (R21), block about 185,000 | `scripts/cell_table.tcl`, specification section 9 |
-| Partition utilization, routed | 54% | 54.00% (R18), 53.77% (R23) | `scripts/check_layout.tcl` |
+| Partition utilization, routed | 54% | 54.00% (R18), 54.12% (R25) | `scripts/check_layout.tcl` |
 | Die area | stop at most 11,270 um2, segment at most 77,030 um2 | stop 10,787 um2 (146.88 x 73.44 um); segment 74,446 um2 (621.00 x 119.88 um) | R18, R21 |
 | Top channels between partitions | 10 um at most | 8.64 um | `check_layout`, R21 |
 | SLVT share | 32% of cells at most | 6.9% of 30,935 (stop), 14.4% of 48,281 (segment) | R18, R21 |
@@ -67,9 +66,14 @@ Open, each with its figure in `signoff/pending`:
   now carry it (136 ps of setup uncertainty from aclk to rclk); R22 showed
   every register path closing so, and the configuration inputs missing,
   which the configuration stage and a 150 ps budget on `config_throttle`
-  (its register placed under the stop's pin by the segment) answer. R23,
-  built to them, misses setup by 9.3 ps on 2 endpoints and slew at FF on
-  one net (*ring_stop R23*), and the segment has not been built on it.
+  (its register placed under the stop's pin by the segment) answer. R25,
+  built to them, misses setup by 5.6 ps on 2 endpoints (*ring_stop R25*).
+  The segment on R23 (R24), through its route stage, has no setup miss
+  inside the stops in flat timing: its worst flat path is its own credit
+  loop (-64.2 ps before the repair after routing, which took the same path
+  to +10.4 ps with the views); the pclk-to-rclk pairs reach -109.1 ps there,
+  since the throttle registers under the stops' pins join the pclk tree
+  late (*updraft_ring R24*).
 - Flat hold at FF (-11.0 ps) and TT (-3.0 ps) from the stops' eject flit
   registers into the register files, and at FF on the AXI4-Lite inputs
   (-6.5 ps), which the segment's own sign-off with the stops' views finds
