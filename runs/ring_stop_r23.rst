@@ -26,7 +26,7 @@ Tree stage, after its repair        +4.1                +3.3
 Route stage, global route           -28.7               +1.3
 Post-route, on the route's SPEF     -12.5 to +15.4      -7.2 to +12.0
 Post-route, route of every net      -47.8               +2.1
-ECO stage (8 capture and 34        -9.3 (sign-off)     +2.2 (sign-off)
+ECO stage (8 capture and 34         -9.3 (sign-off)     +2.2 (sign-off)
 other cells to SLVT, 5 rounds)
 ==================================  ==================  ==================
 
