@@ -15,7 +15,8 @@ from that build unless it says otherwise. Neither level is signed off on
 the committed design: R21 ended with slew over the limit on 30 pins at its
 own level and with setup and shift-mode hold missed inside the stops in
 flat timing, and the stop has since been rebuilt to constraints that carry
-the segment's clock offset (run R23). Each open item is listed with its
+the segment's clock offset (runs R23 and R25, the latter 5.6 ps short of
+setup on two endpoints). Each open item is listed with its
 figure among the sign-off's pending items.
 
 1 Outline
