@@ -20,7 +20,7 @@ SIGNOFF FAIL on slew (30 pins at SS, one clock pin at TT) and on the VSS
 drop (2.01%), and its flat timing with the stops misses setup inside the
 stops by 57.7 ps. Release 1.0 has not been made. Figures below name their
 run; the segment's come from commit `1a4d3f9` (R21), the stop's from
-`bdfbe4b` (R18).
+`bdfbe4b` (R18) and `86a14fd` (R25).
 
 ## Targets and results
 
@@ -93,8 +93,9 @@ Open, each with its figure in `signoff/pending`:
   rules hold one corner, so each level has one SPEF for every corner.
 - Three surviving mutants of the segment, not yet traced and without a
   test (*Bench: surviving mutants*, section 2).
-- `runs/signoff.csv` holds R16's figures, the last run recorded, so the
-  sign-off's record check fails on R21.
+- `runs/signoff.csv` holds R18's stop figures and R16's segment figures,
+  the last runs recorded with `--record` that the project keeps, so the
+  sign-off's record check fails on the committed design at both levels.
 - `make signoff` from a clean checkout and release 1.0.
 
 The segment's supply feed assumes the chip's M8 straps cross its M7 straps
