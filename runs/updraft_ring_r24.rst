@@ -58,3 +58,18 @@ flat TNS fell from -36,751 ps (R21's route, on R18) to -1,944 ps. The
 pclk registers now spread over 46.5 ps, since the four throttle registers
 sit under their stops' pins and reach the pclk tree late; the pclk-to-rclk
 pairs (-109.1 ps) need those registers balanced to the pclk aim.
+
+4 Post-route stage
+==================
+
+The post-route stage's repair passes ended at +10.4 ps setup at SS and +8.0
+ps hold at FF on the route's SPEF, and its route of every net ended with no
+violation. The ECO stage's first reading of that route then gave setup
+-1377.1 ps and hold -261.4 ps at SS. ``sta`` on the post-route database
+with its SPEF shows the worst path, ``g_stop[2].u_slot_manager.credit_resv_ready``
+to ``credit_inorder``, through two nets with routes far longer than their
+placement: ``u_stop2/eject_take`` (71.4 fF, 424.9 ps of wire) and the net of
+``_53411_/Y`` (85.8 fF, 574.4 ps). The cause is not traced. The one change
+from R21 near these nets is the tree stage's move of each stop's throttle
+register into the rows under the stop's pins, beside the credit registers.
+The build was still in its ECO stage when this record was written.

@@ -73,7 +73,9 @@ Open, each with its figure in `signoff/pending`:
   loop (-64.2 ps before the repair after routing, which took the same path
   to +10.4 ps with the views); the pclk-to-rclk pairs reach -109.1 ps there,
   since the throttle registers under the stops' pins join the pclk tree
-  late (*updraft_ring R24*).
+  late, and its post-route route left two nets of stop 2's credit loop with
+  routes far longer than their placement (setup -1377 ps on the ECO stage's
+  first reading, not traced) (*updraft_ring R24*).
 - Flat hold at FF (-11.0 ps) and TT (-3.0 ps) from the stops' eject flit
   registers into the register files, and at FF on the AXI4-Lite inputs
   (-6.5 ps), which the segment's own sign-off with the stops' views finds
