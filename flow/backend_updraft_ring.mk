@@ -90,7 +90,8 @@ $(TOP_BUILD)/route.spef: $(TOP_BUILD)/route.odb
 
 $(TOP_BUILD)/post_route.sha256: FORCE $(TOP_BUILD)/route.odb
 	$(call content_hash,$(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef $(TOP_SDC) $(TOP_SHIFT_SDC) $(STOP_LIBS_ALL) \
-	  $(FLOW_DIR)/updraft_ring/settings.tcl $(FLOW_DIR)/scripts/post_route_updraft_ring.tcl)
+	  $(FLOW_DIR)/updraft_ring/settings.tcl $(FLOW_DIR)/scripts/post_route_updraft_ring.tcl \
+	  $(FLOW_DIR)/scripts/detours.tcl)
 
 $(TOP_BUILD)/post_route.odb: $(TOP_BUILD)/post_route.sha256
 	$(call TOP_CORNER_ENV,slow) PASS=setup INPUT=$(TOP_BUILD)/route.odb SPEF=$(TOP_BUILD)/route.spef \
@@ -137,6 +138,7 @@ $(TOP_BUILD)/eco.sha256: FORCE $(TOP_BUILD)/post_route.odb
 	$(call content_hash,$(TOP_BUILD)/post_route.odb $(TOP_SDC) $(STOP_LIBS_ALL) \
 	  $(FLOW_DIR)/scripts/extract.tcl $(FLOW_DIR)/scripts/eco_updraft_ring.tcl \
 	  $(FLOW_DIR)/scripts/eco_fix_updraft_ring.tcl $(FLOW_DIR)/scripts/clock_trim_updraft_ring.tcl \
+	  $(FLOW_DIR)/scripts/detours.tcl \
 	  $(FLOW_DIR)/updraft_ring/settings.tcl,$(ECO_HOLD_MARGIN) $(ECO_HOLD_MARGIN2))
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sha256

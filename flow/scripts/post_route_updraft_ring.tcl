@@ -125,6 +125,8 @@ detailed_route \
   -output_drc $reports/post_route_drc.rpt \
   -drc_report_iter_step 10 \
   -verbose 1
+source $::env(FLOW_DIR)/scripts/detours.tcl
+reroute_detours $reports/post_route_detours_drc.rpt
 check_antennas -report_file $reports/antenna_post_route.rpt
 
 # =============================================================================
