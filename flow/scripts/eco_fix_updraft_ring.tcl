@@ -85,6 +85,17 @@ if {$pass eq "setup"} {
   # stronger HB2xp67 and HB3xp67 instead of HB1xp67.
   set_dont_use {HB1xp67_ASAP7_75t_*}
   unset_dont_use {HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_*}
+  # Flat timing with the stops' netlists and parasitics read hold 9 to 14 ps
+  # worse than this stage's timing with the stops' views at two groups of
+  # capture pins: the register files' write side (R21: -11.0 ps at FF, from
+  # the stops' eject flit registers) and the AXI4-Lite input registers
+  # (-6.5 ps), where the segment's sign-off found +3.1 ps. The write clock
+  # pins of the register files and the clock pins of the AXI4-Lite
+  # registers take 15 ps more hold uncertainty in these passes, so that the
+  # repair leaves that margin there only.
+  set flat_pins [concat [get_pins *u_macro/wclk] [get_pins u_axi_lite_slave.*/CLK]]
+  puts "capture pins with the flat-timing hold margin: [llength $flat_pins]"
+  set_clock_uncertainty -hold [expr {10 + 15}] $flat_pins
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5 -verbose
 }
 
