@@ -103,5 +103,90 @@ foreach inst $buffers {
 }
 puts "aclk trunk swaps: $swaps"
 report "after the trim"
+
+# =============================================================================
+# pclk root chain
+# =============================================================================
+
+# The ECO's setup pass put two delay buffers ahead of the power sideband's
+# registers on each pclk leaf, so that the root chain can be taken earlier
+# and the throttle registers under the stops' pins with it. The chain's
+# buffers step through the flavours as above until the mean of the pclk
+# registers lies within 1 ps of its aim. The aim is 6 ps above the window's
+# low end (678 ps), since flat timing read R21's pclk mean 2.5 ps from the
+# segment's own figure.
+set pclk_pins [all_registers -clock pclk -clock_pins]
+# A register's insertion delay as scripts/clock_report.tcl reads it: its rising
+# clock arrival midway between the early and late derated values, from the
+# clock's edge (pclk's first rising edge lies at 0).
+proc insertion_delay {pin} {
+  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0 -
+                1e12 * [[sta::find_clock pclk] time rise]}]
+}
+proc pclk_mean {} {
+  global pclk_pins
+  set sum 0.0
+  foreach pin $pclk_pins {
+    set sum [expr {$sum + [insertion_delay $pin]}]
+  }
+  return [expr {$sum / [llength $pclk_pins]}]
+}
+proc pclk_report {stage} {
+  global pclk_pins corner
+  set arrivals [lmap pin $pclk_pins {insertion_delay $pin}]
+  puts [format "%s: pclk %-5s %d registers, mean %6.1f ps, from %6.1f to %6.1f ps" $stage $corner \
+    [llength $arrivals] [pclk_mean] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  foreach pin $pclk_pins {
+    if {[string match *throttle* [get_full_name $pin]]} {
+      puts [format "%s: %s %6.1f ps" $stage [get_full_name $pin] [insertion_delay $pin]]
+    }
+  }
+}
+set pclk_aim 684.0
+set chain {}
+foreach inst [$block getInsts] {
+  if {[string match clock_pclk_delay* [$inst getName]]} {
+    lappend chain $inst
+    $inst setDoNotTouch 0
+  }
+}
+pclk_report "before the pclk trim"
+set pclk_swaps 0
+while {abs([pclk_mean] - $pclk_aim) > 1.0} {
+  set error [expr {[pclk_mean] - $pclk_aim}]
+  set best {}
+  set best_error [expr {abs($error)}]
+  foreach inst $chain {
+    set original [$inst getMaster]
+    if {![regexp {^(.*_)(SL|L|R)$} [$original getName] -> stem flavour]} {
+      continue
+    }
+    # Faster (R to L to SL) when late, slower when early
+    set next [lindex $flavours [expr {[lsearch $flavours $flavour] + ($error > 0 ? -1 : 1)}]]
+    if {$next eq "" || [lsearch $flavours $flavour] + ($error > 0 ? -1 : 1) < 0} {
+      continue
+    }
+    set twin [$db findMaster $stem$next]
+    $inst swapMaster $twin
+    set trial [expr {abs([pclk_mean] - $pclk_aim)}]
+    $inst swapMaster $original
+    if {$trial < $best_error - 0.2} {
+      set best_error $trial
+      set best [list $inst $twin]
+    }
+  }
+  if {![llength $best]} {
+    break
+  }
+  lassign $best inst twin
+  puts [format "swap %s %s -> %s" [$inst getName] [[$inst getMaster] getName] [$twin getName]]
+  $inst swapMaster $twin
+  incr pclk_swaps
+}
+foreach inst $chain {
+  $inst setDoNotTouch 1
+}
+puts "pclk chain swaps: $pclk_swaps"
+pclk_report "after the pclk trim"
 puts [format "after the trim: setup WNS %.1f ps, hold WNS %.1f ps" [worst_slack -max] [worst_slack -min]]
 write_db $::env(OUTPUT)

@@ -66,6 +66,46 @@ foreach net [$block getNets] {
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 global_route -start_incremental
 if {$pass eq "setup"} {
+  # pclk clocks the power sideband's registers in the middle of the segment
+  # and the four throttle registers, which the tree stage puts under the
+  # stops' pins, up to 230 um from the pclk root on the leaves of the
+  # sideband's own tree. On R24's route the throttle registers ended 16 to
+  # 33 ps after the sideband's (flat pclk spread 46.5 ps), and the pclk-to-
+  # rclk pairs from them into the stops reached -109.1 ps. The sideband's
+  # registers get two delay buffers ahead of their clock pins on each leaf,
+  # and the clock trim then takes the pclk root chain earlier by as much, to
+  # the pclk aim: the throttle registers move earlier, the mean stays.
+  set sideband [dict create]
+  foreach pin [all_registers -clock pclk -clock_pins] {
+    if {![string match *throttle* [get_full_name $pin]]} {
+      dict lappend sideband [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  set units [$block getDbUnitsPerMicron]
+  dict for {net pins} $sideband {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set x [expr {$x + double([$box xCenter]) / $units / [llength $pins]}]
+      set y [expr {$y + double([$box yCenter]) / $units / [llength $pins]}]
+    }
+    # Two regular-threshold BUFx2, about 28 ps at SS: with the mean of the 17
+    # registers held at its aim, the chain then gives about 21 ps back.
+    foreach index {0 1} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pins -location [list $x $y] \
+        -buffer_name clock_pclk_sideband_delay -net_name clock_pclk_sideband_delay_net
+    }
+    puts [format "pclk sideband delay buffers on %s: %d clock pins at (%.1f, %.1f)" $net [llength $pins] $x $y]
+  }
+  # Supply pins first: global_connect skips a cell marked dont_touch.
+  global_connect
+  foreach inst [$block getInsts] {
+    if {[string match clock_pclk_sideband_delay* [$inst getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
+    }
+  }
+
   # The hold delay cells are for the hold pass only: as wire buffers they
   # drove 36 fF at 0.83 ns of slew (R13b).
   set_dont_use {HB*}
