@@ -61,18 +61,22 @@ $(STOP_BUILD)/post_route.odb: $(STOP_BUILD)/post_route.sha256
 # =============================================================================
 
 # Threshold-voltage swaps on the paths that the new route left short, timed
-# on the routed database's own parasitics.
+# on the routed database's own parasitics; then, in a session of its own, a
+# slower twin for the leaf clock buffer of a register that still misses.
 $(STOP_BUILD)/eco.sha256: FORCE $(STOP_BUILD)/post_route.odb
 	$(call content_hash,$(STOP_BUILD)/post_route.odb $(STOP_SDC) $(FLOW_DIR)/scripts/extract.tcl \
-	  $(FLOW_DIR)/scripts/eco.tcl)
+	  $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/eco_clock.tcl)
 
 $(STOP_BUILD)/eco.odb: $(STOP_BUILD)/eco.sha256
 	$(STOP_ENV) INPUT=$(STOP_BUILD)/post_route.odb OUTPUT=$(@D)/post_route.spef \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/extract.tcl > $(@D)/eco_extract.log 2>&1 \
 	  || { tail -20 $(@D)/eco_extract.log; exit 1; }
-	$(STOP_ENV) INPUT=$(STOP_BUILD)/post_route.odb SPEF=$(@D)/post_route.spef OUTPUT=$@ \
+	$(STOP_ENV) INPUT=$(STOP_BUILD)/post_route.odb SPEF=$(@D)/post_route.spef OUTPUT=$(@D)/eco_swap.odb \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/eco.tcl > $(@D)/eco.log 2>&1 \
 	  || { tail -20 $(@D)/eco.log; exit 1; }
+	$(STOP_ENV) INPUT=$(@D)/eco_swap.odb SPEF=$(@D)/post_route.spef OUTPUT=$@ \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/eco_clock.tcl > $(@D)/eco_clock.log 2>&1 \
+	  || { tail -20 $(@D)/eco_clock.log; exit 1; }
 
 # =============================================================================
 # Final database, GDS and picture
