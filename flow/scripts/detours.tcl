@@ -110,13 +110,21 @@ proc find_detours {} {
   return $detours
 }
 
-# Routes the detoured nets again; fails if the route keeps a violation.
-proc reroute_detours {drc_report} {
+# Routes the detoured nets again on the global route's own guides, which the
+# caller wrote before the detailed route; fails if the route keeps a
+# violation. The router writes its detours back into the nets' guides, so a
+# route on those repeats them (R26: 122 of 123 came back as long), and an
+# incremental global route with the other nets' guides so widened took two
+# of them around a stop again. On the guides from before the detailed route,
+# 106 of R26's 122 ended within the limit, and the longest of them, a credit
+# loop net of stop 2, fell from 388 to 100 um of wire.
+proc reroute_detours {drc_report guide_file} {
   set detours [find_detours]
   puts "detoured nets: [llength $detours]"
   if {[llength $detours] == 0} {
     return
   }
+  read_guides $guide_file
   foreach net $detours {
     odb::dbWire_destroy [$net getWire]
   }

@@ -234,6 +234,7 @@ if {[dict size $rerouted] == 0} {
   }
   global_connect
   global_route -congestion_report_file $reports/congestion_eco.rpt
+  write_guides $::env(BUILD)/eco_global.guide
   utl::teeFileBegin $reports/eco_hold_route.log
   detailed_route \
     -output_drc $reports/eco_hold_drc.rpt \
@@ -248,7 +249,7 @@ if {[dict size $rerouted] == 0} {
     error "the hold ECO's route ends with $count violations"
   }
   source $::env(FLOW_DIR)/scripts/detours.tcl
-  reroute_detours $reports/eco_detours_drc.rpt
+  reroute_detours $reports/eco_detours_drc.rpt $::env(BUILD)/eco_global.guide
 }
 
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R
