@@ -106,6 +106,55 @@ if {$pass eq "setup"} {
     }
   }
 
+  # The tree stage puts each delay chain, and an SRAM's clock buffer with its
+  # chain, at one spot, and those cells then draw their current from one
+  # stretch of rail: R21's VSS drop peaked at 2.01% (limit 2%) on a stack of
+  # five such cells beside stop 2's register files, the SRAM clock buffer
+  # clock_rclk_sram7 and four chain buffers. Every stack of three or more
+  # clock cells within 2 um across and 0.6 um up and down is spread over the
+  # rows around it, two rows apart in turn above and below; the route of
+  # every net in the hold pass then connects them.
+  set clock_cells {}
+  foreach inst [$block getInsts] {
+    if {[string match clock_* [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      lappend clock_cells $inst
+    }
+  }
+  set row_height [[lindex [$block getRows] 0] getSite]
+  set row_height [$row_height getHeight]
+  set taken [dict create]
+  set spread 0
+  foreach inst $clock_cells {
+    if {[dict exists $taken [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set stack [list $inst]
+    foreach other $clock_cells {
+      if {$other eq $inst || [dict exists $taken [$other getName]]} {
+        continue
+      }
+      lassign [$other getLocation] ox oy
+      if {abs($ox - $x) <= 2 * $units && abs($oy - $y) <= 0.6 * $units} {
+        lappend stack $other
+      }
+    }
+    if {[llength $stack] < 3} {
+      continue
+    }
+    set index 0
+    foreach cell $stack {
+      dict set taken [$cell getName] 1
+      lassign [$cell getLocation] cx cy
+      # 0, +2, -2, +4, -4 ... rows
+      set step [expr {(($index + 1) / 2) * 2 * ($index % 2 ? 1 : -1)}]
+      $cell setLocation $cx [expr {$cy + $step * $row_height}]
+      incr index
+    }
+    incr spread [llength $stack]
+  }
+  puts "clock cells spread over rows: $spread"
+
   # The hold delay cells are for the hold pass only: as wire buffers they
   # drove 36 fF at 0.83 ns of slew (R13b).
   set_dont_use {HB*}
