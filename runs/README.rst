@@ -66,6 +66,10 @@ command's. R24, in *updraft_ring R24: the segment on R23, route stage*, is
 the segment's route stage on R23's views, with flat timing of the route as
 for R19; R25, in *ring_stop R25: R23's route with the two flow changes*, is
 R23 rebuilt from its route stage, with the sign-off command's figures.
+R26, in *ring_stop R26: the capture clock of the last two misses*, is R25
+rebuilt from its ECO stage with the capture-clock step, the stop's first
+SIGNOFF PASS on the committed RTL, constraints and flow; its figures are the
+sign-off command's.
 
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============
 Run    Level         Stage         rclk WNS     TNS         Hold WNS    Overflow   DRC     Area (um2)
@@ -100,4 +104,5 @@ R22    ring_stop     final         -83.4 ps     not read    +6.2 ps     0       
 R23    ring_stop     sign-off      -9.3 ps      -18.5 ps    +2.2 ps     0          0       not read
 R24    updraft_ring  routed        -64.2 ps     -1944 ps    +2.0 ps     0          0       not read
 R25    ring_stop     sign-off      -5.6 ps      -11.1 ps    +2.5 ps     0          0       not read
+R26    ring_stop     sign-off      +1.2 ps      0           +2.6 ps     0          0       5,548
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============
