@@ -138,14 +138,18 @@ $(TOP_BUILD)/eco.sha256: FORCE $(TOP_BUILD)/post_route.odb
 	$(call content_hash,$(TOP_BUILD)/post_route.odb $(TOP_SDC) $(STOP_LIBS_ALL) \
 	  $(FLOW_DIR)/scripts/extract.tcl $(FLOW_DIR)/scripts/eco_updraft_ring.tcl \
 	  $(FLOW_DIR)/scripts/eco_fix_updraft_ring.tcl $(FLOW_DIR)/scripts/clock_trim_updraft_ring.tcl \
-	  $(FLOW_DIR)/scripts/detours.tcl \
+	  $(FLOW_DIR)/scripts/detours.tcl $(FLOW_DIR)/scripts/detours_updraft_ring.tcl \
 	  $(FLOW_DIR)/updraft_ring/settings.tcl,$(ECO_HOLD_MARGIN) $(ECO_HOLD_MARGIN2))
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sha256
-	$(TOP_STAGE_ENV) INPUT=$(TOP_BUILD)/post_route.odb OUTPUT=$(@D)/post_route.spef \
+	$(TOP_STAGE_ENV) INPUT=$(TOP_BUILD)/post_route.odb GUIDES=$(@D)/post_route_global.guide \
+	  OUTPUT=$(@D)/post_route_rerouted.odb \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/detours_updraft_ring.tcl > $(@D)/eco_detours.log 2>&1 \
+	  || { tail -20 $(@D)/eco_detours.log; exit 1; }
+	$(TOP_STAGE_ENV) INPUT=$(@D)/post_route_rerouted.odb OUTPUT=$(@D)/post_route.spef \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/extract.tcl > $(@D)/eco_extract.log 2>&1 \
 	  || { tail -20 $(@D)/eco_extract.log; exit 1; }
-	$(call TOP_CORNER_ENV,slow) PASS=swap INPUT=$(TOP_BUILD)/post_route.odb SPEF=$(@D)/post_route.spef \
+	$(call TOP_CORNER_ENV,slow) PASS=swap INPUT=$(@D)/post_route_rerouted.odb SPEF=$(@D)/post_route.spef \
 	  OUTPUT=$(@D)/eco_swap.odb \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/eco_updraft_ring.tcl > $(@D)/eco_swap.log 2>&1 \
 	  || { tail -20 $(@D)/eco_swap.log; exit 1; }
@@ -161,6 +165,9 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sha256
 	  SPEF=$(@D)/post_route.spef OUTPUT=$(@D)/eco_round1.odb \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/eco_fix_updraft_ring.tcl > $(@D)/eco_fix_hold.log 2>&1 \
 	  || { tail -20 $(@D)/eco_fix_hold.log; exit 1; }
+	$(TOP_STAGE_ENV) INPUT=$(@D)/eco_round1.odb GUIDES=$(@D)/eco_global.guide OUTPUT=$(@D)/eco_round1.odb \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/detours_updraft_ring.tcl > $(@D)/eco_detours1.log 2>&1 \
+	  || { tail -20 $(@D)/eco_detours1.log; exit 1; }
 	$(TOP_STAGE_ENV) INPUT=$(@D)/eco_round1.odb OUTPUT=$(@D)/eco_round1.spef \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/extract.tcl > $(@D)/eco_extract2.log 2>&1 \
 	  || { tail -20 $(@D)/eco_extract2.log; exit 1; }
@@ -169,6 +176,9 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sha256
 	  SPEF=$(@D)/eco_round1.spef OUTPUT=$(@D)/eco_round2.odb \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/eco_fix_updraft_ring.tcl > $(@D)/eco_fix_hold2.log 2>&1 \
 	  || { tail -20 $(@D)/eco_fix_hold2.log; exit 1; }
+	$(TOP_STAGE_ENV) INPUT=$(@D)/eco_round2.odb GUIDES=$(@D)/eco_global.guide OUTPUT=$(@D)/eco_round2.odb \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/detours_updraft_ring.tcl > $(@D)/eco_detours2.log 2>&1 \
+	  || { tail -20 $(@D)/eco_detours2.log; exit 1; }
 	$(TOP_STAGE_ENV) INPUT=$(@D)/eco_round2.odb OUTPUT=$(@D)/eco_round2.spef \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/extract.tcl > $(@D)/eco_extract3.log 2>&1 \
 	  || { tail -20 $(@D)/eco_extract3.log; exit 1; }

@@ -298,7 +298,7 @@ if {[dict size $rerouted] == 0} {
     error "the hold ECO's route ends with $count violations"
   }
   source $::env(FLOW_DIR)/scripts/detours.tcl
-  reroute_detours $reports/eco_detours_drc.rpt $::env(BUILD)/eco_global.guide
+  puts "detoured nets: [llength [find_detours]]"
 }
 
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R
