@@ -2645,6 +2645,45 @@ module updraft_ring_tb;
     reference.log_arrivals = 0;
   endtask
 
+  // A stop fills to a CREDIT_LIMIT of 40 exactly, one packet at a time, so
+  // that its buffer is idle in the cycle before each first half. 40 is the
+  // lowest legal limit above 32 with bit 3 set, and the other fills pass
+  // slot 32 only in bursts. Eleven packets of one source take 22 slots, the
+  // most that the floor admits as whole packets, and the first packets of
+  // nine fresh sources are in order and take the other 18.
+  localparam int FILL_LIMIT   = 40;
+  localparam int FILL_SOURCE  = 2;
+  localparam int FILL_PACKETS = 11;
+
+  task automatic fill_to_limit(int target);
+    string       what = $sformatf("fill to CREDIT_LIMIT %0d at stop %0d", FILL_LIMIT, target);
+    int unsigned uid;
+    reference.log_arrivals = 1;
+    write_register(12'h014, 32'(FILL_LIMIT));
+    fill_egress(target, FILL_SOURCE, what);
+
+    for (int index = 0; index < FILL_PACKETS; index++) begin
+      uid = send_from(FILL_SOURCE, target);
+      wait_packet(uid, 1, what);
+      expect_fate(uid, 0, 0, 1, {what, ", below the floor"});
+      expect_fate(uid, 1, 0, 1, {what, ", below the floor"});
+    end
+
+    for (int model_stop = FILL_SOURCE + 1; model_stop < MODEL_STOPS; model_stop++) begin
+      uid = send_from(model_stop, target);
+      wait_packet(uid, 1, what);
+      expect_fate(uid, 0, 0, 1, {what, ", in order above the floor"});
+      expect_fate(uid, 1, 0, 1, {what, ", in order above the floor"});
+    end
+    wait_used(target, FILL_LIMIT, what);
+
+    ready_mode[target] = READY_ALWAYS;
+    wait_idle(what);
+    wait_used(target, 0, what);
+    write_register(12'h014, 32'd64);
+    reference.log_arrivals = 0;
+  endtask
+
   // Leads of 0 to 7 ring cycles set the winner's slot aside after, in and
   // before the cycle of the holder's eject
   localparam int RACE_LEAD_FIRST = 0;
@@ -2755,6 +2794,12 @@ module updraft_ring_tb;
     end
     if (most[2] != 19) begin
       fail($sformatf("CREDIT_USED of stop 2 peaked at %0d with CREDIT_LIMIT 19", most[2]));
+    end
+    drain();
+
+    // Fill to a limit of 40 at every stop
+    for (int target = 0; target < SEGMENT_STOPS; target++) begin
+      fill_to_limit(target);
     end
     end_run();
   endtask
