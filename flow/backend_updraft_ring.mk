@@ -142,8 +142,10 @@ $(TOP_BUILD)/eco.sha256: FORCE $(TOP_BUILD)/post_route.odb
 	  $(FLOW_DIR)/updraft_ring/settings.tcl,$(ECO_HOLD_MARGIN) $(ECO_HOLD_MARGIN2))
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sha256
-	$(TOP_STAGE_ENV) INPUT=$(TOP_BUILD)/post_route.odb GUIDES=$(@D)/post_route_global.guide \
-	  OUTPUT=$(@D)/post_route_rerouted.odb \
+	$(TOP_STAGE_ENV) STEP=guides INPUT=$(TOP_BUILD)/post_route.odb GUIDES=$(@D)/detours.guide \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/detours_updraft_ring.tcl > $(@D)/eco_detours_guides.log 2>&1 \
+	  || { tail -20 $(@D)/eco_detours_guides.log; exit 1; }
+	$(TOP_STAGE_ENV) STEP=route INPUT=$(TOP_BUILD)/post_route.odb GUIDES=$(@D)/detours.guide OUTPUT=$(@D)/post_route_rerouted.odb \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/detours_updraft_ring.tcl > $(@D)/eco_detours.log 2>&1 \
 	  || { tail -20 $(@D)/eco_detours.log; exit 1; }
 	$(TOP_STAGE_ENV) INPUT=$(@D)/post_route_rerouted.odb OUTPUT=$(@D)/post_route.spef \
@@ -165,7 +167,10 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sha256
 	  SPEF=$(@D)/post_route.spef OUTPUT=$(@D)/eco_round1.odb \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/eco_fix_updraft_ring.tcl > $(@D)/eco_fix_hold.log 2>&1 \
 	  || { tail -20 $(@D)/eco_fix_hold.log; exit 1; }
-	$(TOP_STAGE_ENV) INPUT=$(@D)/eco_round1.odb GUIDES=$(@D)/eco_global.guide OUTPUT=$(@D)/eco_round1.odb \
+	$(TOP_STAGE_ENV) STEP=guides INPUT=$(@D)/eco_round1.odb GUIDES=$(@D)/detours.guide \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/detours_updraft_ring.tcl > $(@D)/eco_detours1_guides.log 2>&1 \
+	  || { tail -20 $(@D)/eco_detours1_guides.log; exit 1; }
+	$(TOP_STAGE_ENV) STEP=route INPUT=$(@D)/eco_round1.odb GUIDES=$(@D)/detours.guide OUTPUT=$(@D)/eco_round1.odb \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/detours_updraft_ring.tcl > $(@D)/eco_detours1.log 2>&1 \
 	  || { tail -20 $(@D)/eco_detours1.log; exit 1; }
 	$(TOP_STAGE_ENV) INPUT=$(@D)/eco_round1.odb OUTPUT=$(@D)/eco_round1.spef \
@@ -176,7 +181,10 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sha256
 	  SPEF=$(@D)/eco_round1.spef OUTPUT=$(@D)/eco_round2.odb \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/eco_fix_updraft_ring.tcl > $(@D)/eco_fix_hold2.log 2>&1 \
 	  || { tail -20 $(@D)/eco_fix_hold2.log; exit 1; }
-	$(TOP_STAGE_ENV) INPUT=$(@D)/eco_round2.odb GUIDES=$(@D)/eco_global.guide OUTPUT=$(@D)/eco_round2.odb \
+	$(TOP_STAGE_ENV) STEP=guides INPUT=$(@D)/eco_round2.odb GUIDES=$(@D)/detours.guide \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/detours_updraft_ring.tcl > $(@D)/eco_detours2_guides.log 2>&1 \
+	  || { tail -20 $(@D)/eco_detours2_guides.log; exit 1; }
+	$(TOP_STAGE_ENV) STEP=route INPUT=$(@D)/eco_round2.odb GUIDES=$(@D)/detours.guide OUTPUT=$(@D)/eco_round2.odb \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/detours_updraft_ring.tcl > $(@D)/eco_detours2.log 2>&1 \
 	  || { tail -20 $(@D)/eco_detours2.log; exit 1; }
 	$(TOP_STAGE_ENV) INPUT=$(@D)/eco_round2.odb OUTPUT=$(@D)/eco_round2.spef \
