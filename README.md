@@ -91,11 +91,11 @@ Open, each with its figure in `signoff/pending`:
   abstract check fails on that (R21: 4,789 ports without an arc, and 40
   scan_in figures over its 10 ps tolerance, not traced). The kit's extraction
   rules hold one corner, so each level has one SPEF for every corner.
-- One surviving mutant of the segment (``slot_manager.sv:211``) rests on an
+- One surviving mutant of the segment (`slot_manager.sv:211`) rests on an
   argument that no port or readable register sees it, since the sign-off
   command's proof of it ended at its time limit (*Bench: surviving mutants*,
   sections 2 and 3); the other two of the three that were untraced are
-  killed by the ``buffer`` run's fill to a limit of 40.
+  killed by the `buffer` run's fill to a limit of 40.
 - `runs/signoff.csv` holds R26's stop figures and R16's segment figures;
   the segment's record check fails until a passing run records it.
 - `make signoff` from a clean checkout and release 1.0.
