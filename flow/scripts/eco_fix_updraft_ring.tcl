@@ -217,7 +217,11 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-global_route -end_incremental
+# The incremental route only gives the repaired nets their parasitics: the
+# hold pass then routes every net from scratch. In R26's second hold pass it
+# stopped on congestion (GRT-0116) after 7 hold buffers, on the guides that
+# the detour step had read back.
+global_route -end_incremental -allow_congestion
 report_slack "repaired $pass"
 
 # Every net on a cell that this pass added, resized or moved, every net
