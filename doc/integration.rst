@@ -11,13 +11,12 @@ interface*, and its structure in *updraft-ring specification*.
 
 The segment was last built in run R21, on the stop of run R18, in the
 outline below; every segment figure in these notes that names a run comes
-from that build unless it says otherwise. Neither level is signed off on
-the committed design: R21 ended with slew over the limit on 30 pins at its
-own level and with setup and shift-mode hold missed inside the stops in
-flat timing, and the stop has since been rebuilt to constraints that carry
-the segment's clock offset (runs R23 and R25, the latter 5.6 ps short of
-setup on two endpoints). Each open item is listed with its
-figure among the sign-off's pending items.
+from that build unless it says otherwise. The stop is signed off on the
+committed design (run R26, rebuilt to constraints that carry the segment's
+clock offset); the segment is not. R21 ended with slew over the limit on 30
+pins at its own level and with setup and shift-mode hold missed inside the
+stops of R18 in flat timing. Each open item is listed with its figure among
+the sign-off's pending items.
 
 1 Outline
 =========
@@ -203,7 +202,7 @@ Each register file is taken to draw 2 mW.
 =========================  ==========  ======================  ======
 Level                      Budget      Drop (VDD, VSS)         Run
 =========================  ==========  ======================  ======
-``ring_stop``              1%          0.44%, 0.34%            R18
+``ring_stop``              1%          0.45%, 0.36%            R26
 ``updraft_ring``           2%          1.82%, 2.01%            R21
 =========================  ==========  ======================  ======
 
