@@ -170,10 +170,12 @@ if {$pass eq "setup"} {
   # The hold cells of these passes are placed into full rows after the
   # routes, some away from their loads, and nothing checks them for slew at
   # the slow corner before sign-off: 13 of R21's 30 slew misses at SS (up to
-  # 393 ps against the 320 ps limit) were hold cells. These passes take the
-  # stronger HB2xp67 and HB3xp67 instead of HB1xp67.
-  set_dont_use {HB1xp67_ASAP7_75t_*}
-  unset_dont_use {HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_*}
+  # 393 ps against the 320 ps limit) were hold cells. Stronger hold cells
+  # are no answer, since this pass sees no setup at SS: on R26 an HB3xp67
+  # (90 ps at SS) behind a reorder-table register left a clock gate's enable
+  # 85.4 ps short. The passes take HB1xp67 and hold every slew to 160 ps,
+  # half the limit, as slews at FF run about half those at SS.
+  set_max_transition 160 [current_design]
   # Flat timing with the stops' netlists and parasitics read hold 9 to 14 ps
   # worse than this stage's timing with the stops' views at two groups of
   # capture pins: the register files' write side (R21: -11.0 ps at FF, from
