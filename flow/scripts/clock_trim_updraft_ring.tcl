@@ -51,6 +51,64 @@ proc report {stage} {
 }
 report "before the trim"
 
+# =============================================================================
+# Root chain
+# =============================================================================
+
+# Flat timing of R26 read the aclk mean 0.1 ps under its window (678.2
+# against 678.3 ps) with the rclk mean at 617.4 ps, 7.6 ps inside its upper
+# bound. The root chain ahead of the divider gates moves every clock alike,
+# so its buffers step to slower flavours, one at a time, until the stops'
+# rclk pins arrive 5 ps later.
+proc rclk_pin_mean {} {
+  global stops
+  set sum 0.0
+  foreach stop $stops {
+    set sum [expr {$sum + [get_property [get_pins $stop/rclk] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $stops]}]
+}
+set root_chain {}
+foreach inst [$block getInsts] {
+  if {[string match clock_root_delay* [$inst getName]]} {
+    lappend root_chain $inst
+    $inst setDoNotTouch 0
+  }
+}
+set root_target [expr {[rclk_pin_mean] + 5.0}]
+puts [format "root chain: %d buffers, stop rclk pins at %.1f ps, aim %.1f ps" [llength $root_chain] \
+  [rclk_pin_mean] $root_target]
+set root_swaps 0
+while {[rclk_pin_mean] < $root_target - 0.5} {
+  set best {}
+  set best_error [expr {abs([rclk_pin_mean] - $root_target)}]
+  foreach inst $root_chain {
+    set original [$inst getMaster]
+    if {![regexp {^(.*_)(SL|L|R)$} [$original getName] -> stem flavour] || $flavour eq "R"} {
+      continue
+    }
+    set twin [$db findMaster $stem[expr {$flavour eq "SL" ? "L" : "R"}]]
+    $inst swapMaster $twin
+    set trial [expr {abs([rclk_pin_mean] - $root_target)}]
+    $inst swapMaster $original
+    if {$trial < $best_error - 0.1} {
+      set best_error $trial
+      set best [list $inst $twin]
+    }
+  }
+  if {![llength $best]} {
+    break
+  }
+  lassign $best inst twin
+  puts [format "swap %s %s -> %s" [$inst getName] [[$inst getMaster] getName] [$twin getName]]
+  $inst swapMaster $twin
+  incr root_swaps
+}
+foreach inst $root_chain {
+  $inst setDoNotTouch 1
+}
+puts [format "root chain swaps: %d, stop rclk pins at %.1f ps" $root_swaps [rclk_pin_mean]]
+
 # The aclk trunk from its root buffer to each stop's pin buffer
 set buffers {}
 foreach inst [$block getInsts] {
@@ -108,7 +166,7 @@ report "after the trim"
 # pclk root chain
 # =============================================================================
 
-# The ECO's setup pass put two delay buffers ahead of the power sideband's
+# The ECO's setup pass put a delay buffer ahead of the power sideband's
 # registers on each pclk leaf, so that the root chain can be taken earlier
 # and the throttle registers under the stops' pins with it. The chain's
 # buffers step through the flavours as above until the mean of the pclk

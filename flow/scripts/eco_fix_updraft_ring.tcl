@@ -72,7 +72,7 @@ if {$pass eq "setup"} {
   # sideband's own tree. On R24's route the throttle registers ended 16 to
   # 33 ps after the sideband's (flat pclk spread 46.5 ps), and the pclk-to-
   # rclk pairs from them into the stops reached -109.1 ps. The sideband's
-  # registers get two delay buffers ahead of their clock pins on each leaf,
+  # registers get a delay buffer ahead of their clock pins on each leaf,
   # and the clock trim then takes the pclk root chain earlier by as much, to
   # the pclk aim: the throttle registers move earlier, the mean stays.
   set sideband [dict create]
@@ -90,12 +90,11 @@ if {$pass eq "setup"} {
       set x [expr {$x + double([$box xCenter]) / $units / [llength $pins]}]
       set y [expr {$y + double([$box yCenter]) / $units / [llength $pins]}]
     }
-    # Two regular-threshold BUFx2, about 28 ps at SS: with the mean of the 17
-    # registers held at its aim, the chain then gives about 21 ps back.
-    foreach index {0 1} {
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pins -location [list $x $y] \
-        -buffer_name clock_pclk_sideband_delay -net_name clock_pclk_sideband_delay_net
-    }
+    # One BUFx2. With two of the regular threshold, R26's sideband registers
+    # ended near 737 ps after the trim had taken the whole root chain to
+    # SLVT, and their pairs from the rclk occupancy registers at 95.2 ps.
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+      -buffer_name clock_pclk_sideband_delay -net_name clock_pclk_sideband_delay_net
     puts [format "pclk sideband delay buffers on %s: %d clock pins at (%.1f, %.1f)" $net [llength $pins] $x $y]
   }
   # Supply pins first: global_connect skips a cell marked dont_touch.
