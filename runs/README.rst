@@ -70,6 +70,10 @@ R26, in *ring_stop R26: the capture clock of the last two misses*, is R25
 rebuilt from its ECO stage with the capture-clock step, the stop's first
 SIGNOFF PASS on the committed RTL, constraints and flow; its figures are the
 sign-off command's.
+R26 of the segment, in *updraft_ring R26: the segment on the committed stop,
+final layout*, is the segment built from R24's route stage to its final
+layout on R23's views, timed with R26's stop; its figures are the sign-off
+command's.
 
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============
 Run    Level         Stage         rclk WNS     TNS         Hold WNS    Overflow   DRC     Area (um2)
@@ -105,4 +109,5 @@ R23    ring_stop     sign-off      -9.3 ps      -18.5 ps    +2.2 ps     0       
 R24    updraft_ring  routed        -64.2 ps     -1944 ps    +2.0 ps     0          0       not read
 R25    ring_stop     sign-off      -5.6 ps      -11.1 ps    +2.5 ps     0          0       not read
 R26    ring_stop     sign-off      +1.2 ps      0           +2.6 ps     0          0       5,548
+R26    updraft_ring  sign-off      -85.4 ps     -3248 ps    -6.9 ps     0          0       not read
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============
