@@ -9,9 +9,10 @@ four copies of the hardened partition ``ring_stop`` (``u_stop0`` to
 top level. The behaviour at its ports is given in the document *updraft-ring
 interface*, and its structure in *updraft-ring specification*.
 
-The segment was last built in run R21, on the stop of run R18, in the
-outline below; every segment figure in these notes that names a run comes
-from that build unless it says otherwise. The stop is signed off on the
+The segment figures in these notes come from run R21, built on the stop of
+run R18, in the outline below, unless they name another run. The latest
+segment layout, R26, has the same outline and pin plan; its figures are in
+its run record and in the IR table of section 6. The stop is signed off on the
 committed design (run R26, rebuilt to constraints that carry the segment's
 clock offset); the segment is not. R21 ended with slew over the limit on 30
 pins at its own level and with setup and shift-mode hold missed inside the
@@ -203,7 +204,7 @@ Each register file is taken to draw 2 mW.
 Level                      Budget      Drop (VDD, VSS)         Run
 =========================  ==========  ======================  ======
 ``ring_stop``              1%          0.45%, 0.36%            R26
-``updraft_ring``           2%          1.82%, 2.01%            R21
+``updraft_ring``           2%          1.95%, 1.97%            R26
 =========================  ==========  ======================  ======
 
 The segment's drop is measured from the feed points, so the drop in the
