@@ -73,7 +73,9 @@ sign-off command's.
 R26 of the segment, in *updraft_ring R26: the segment on the committed stop,
 final layout*, is the segment built from R24's route stage to its final
 layout on R23's views, timed with R26's stop; its figures are the sign-off
-command's.
+command's. R27, in *updraft_ring R27: R26's ECO stage with HB1 hold cells*,
+is R26's post-route database through a later ECO stage, with the sign-off
+command's figures.
 
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============
 Run    Level         Stage         rclk WNS     TNS         Hold WNS    Overflow   DRC     Area (um2)
@@ -110,4 +112,5 @@ R24    updraft_ring  routed        -64.2 ps     -1944 ps    +2.0 ps     0       
 R25    ring_stop     sign-off      -5.6 ps      -11.1 ps    +2.5 ps     0          0       not read
 R26    ring_stop     sign-off      +1.2 ps      0           +2.6 ps     0          0       5,548
 R26    updraft_ring  sign-off      -85.4 ps     -3248 ps    -6.9 ps     0          0       not read
+R27    updraft_ring  sign-off      -44.3 ps     -936 ps     -3.9 ps     0          0       not read
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============

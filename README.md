@@ -63,9 +63,12 @@ Open, each with its figure in `signoff/pending`:
   slew over the limit on 63 pins at SS, both from hold cells of the ECO
   stage's hold passes, which load only the fast corner and took HB3xp67
   (90 ps at SS) since `aecd6d9`; hold -6.9 ps at FF at one scan input after
-  the last route of every net. Commit `c31cee9` takes those passes back to
-  HB1xp67 with every slew held to 160 ps at FF; R27 is being built with it
-  (*updraft_ring R26*, section 2).
+  the last route of every net (*updraft_ring R26*, section 2). R27, with
+  those passes back on HB1xp67 and slews held to 160 ps at FF (`c31cee9`),
+  misses setup by 44.3 ps on the credit loop, hold by 3.9 ps at FF and the
+  slew limit at SS on 80 pins, again hold cells: each route of every net in
+  the ECO stage still moves hold by up to 25 ps, and the hold passes see
+  neither setup nor slew at SS (*updraft_ring R27*).
 - Clock slew at TT on the four throttle registers (R26, 154.1 ps against
   60 ps): their pclk leaves run up to 150 um from the sideband's leaf
   buffers to the registers under the stops' pins; not yet answered.
