@@ -45,7 +45,35 @@ The sign-off run was still going when this record was first written; its
 setup, hold and electrical figures are in the pending list (``updraft_ring:slack``
 and ``updraft_ring:electrical``).
 
-4 Layout
+4 Flat timing
+=============
+
+``scripts/flat_timing.tcl`` on R27's final netlist and SPEF with R26's stop
+in each stop (4 threads, each mode and corner in a session of its own):
+
+::
+
+    func  slow    setup WNS    -44.3 ps  TNS    -855.0 ps
+    func  slow    hold  WNS      5.9 ps
+    func slow aclk          14951    684.8    671.5    710.4     38.8  678 to 750
+    func slow pclk             17    698.0    651.2    723.0     71.8  678 to 750
+    func slow rclk          29895    619.8    594.1    673.8     79.6  565 to 625
+    func slow aclk to rclk  74060    -83.6    -17.0
+    func slow pclk to aclk      4    -46.5     25.3
+    func slow pclk to rclk    260   -123.9    -35.4  (throttle[0] to stop 0's u_lane_east.out_valid)
+    func slow rclk to aclk   9488      1.8     86.5
+    func slow rclk to pclk      9     47.2     60.7
+    func  typical hold WNS  -8.3 ps;  func fast hold WNS -15.8 ps
+    shift slow hold WNS 6.6 ps;  shift typical -8.3 ps;  shift fast -15.8 ps
+
+The root chain's 5 ps put every mean in its window (aclk 684.8 ps against
+R26's 678.2 ps). The throttle register under stop 0 reached pclk 35.5 ps
+later than on R26, through its leaf's new route, and its pairs into stop 0
+went from -86.4 to -123.9 ps; the buffer beside each throttle register of
+``45bd11b`` shortens that leaf, but is not in R27. Hold at FF fell from
+-8.4 ps (R26) to -15.8 ps.
+
+5 Layout
 ========
 
 ``scripts/check_layout.tcl``: SLVT 14.2% of 48,887 cells, channels 8.64 um;

@@ -37,8 +37,8 @@ run; the segment's come from commit `b20cca0` (R26) unless they name R21
 | Top channels between partitions | 10 um at most | 8.64 um | `check_layout`, R26 |
 | SLVT share | 32% of cells at most | 7.3% of 30,608 (stop), 14.2% of 48,842 (segment) | R26 |
 | Routing layers | M1 to M6 (stop), up to M7 (segment) | stop on M2 to M6, segment to M7, no router violation at either level | R26 |
-| Insertion delay (SS) | rclk 595 ps, aclk and pclk 714 ps, each within 5% | rclk 617.4 ps, pclk 717.5 ps met; aclk 678.2 ps, 0.1 ps under its window | R26 flat timing |
-| Skew in a domain, crossing pairs | 100 ps at most | rclk 87.1 ps, aclk 45.6 ps, pclk 93.4 ps, pairs -86.4 to 95.2 ps (SS); stop alone: rclk 35.8 ps, aclk 26.3 ps, pairs -22.4 to 29.0 ps | R26 flat timing, R26 stop |
+| Insertion delay (SS) | rclk 595 ps, aclk and pclk 714 ps, each within 5% | rclk 619.8 ps, aclk 684.8 ps, pclk 698.0 ps, all met (R26: aclk 0.1 ps under) | R27 flat timing |
+| Skew in a domain, crossing pairs | 100 ps at most | R26: rclk 87.1 ps, aclk 45.6 ps, pclk 93.4 ps, pairs -86.4 to 95.2 ps (SS); R27: pairs from throttle[0] to -123.9 ps (over); stop alone: rclk 35.8 ps, aclk 26.3 ps, pairs -22.4 to 29.0 ps | R26, R27 flat timing, R26 stop |
 | Static IR drop | 1% stop, 2% segment | stop 0.45% VDD, 0.36% VSS; segment 1.95% VDD, 1.97% VSS | R26 |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | function run |
 
@@ -72,11 +72,13 @@ Open, each with its figure in `signoff/pending`:
 - Clock slew at TT on the four throttle registers (R26, 154.1 ps against
   60 ps): their pclk leaves run up to 150 um from the sideband's leaf
   buffers to the registers under the stops' pins; not yet answered.
-- Flat timing of R26 with R26's stop: no miss inside the stops (R21 with
-  R18: -57.7 ps); hold -8.4 ps at FF and -1.2 ps at TT on segment paths and
-  register-file write pins; the aclk mean 678.2 ps, 0.1 ps under its
-  window, which the clock trim of `4878fad` moves 5 ps later. Every
-  crossing pair lies within 100 ps (-86.4 to 95.2 ps).
+- Flat timing with R26's stop: no miss inside the stops on R26 or R27 (R21
+  with R18: -57.7 ps). R27 misses setup by 44.3 ps (its credit loop) and
+  hold by 15.8 ps at FF and 8.3 ps at TT on segment paths; its clock means
+  all lie in their windows (rclk 619.8, aclk 684.8, pclk 698.0 ps), but the
+  pairs from the throttle register under stop 0 reach -123.9 ps, its pclk
+  leaf lengthened by the last route (R26: -86.4 ps, every pair within
+  100 ps, the aclk mean 0.1 ps under its window).
 - The post-route stage's full route left 123 nets looped around stop 2 on
   R24 and R26, from loops already in its global route's guides, which a
   global route in a session of its own does not make (not traced); the ECO
