@@ -98,7 +98,8 @@ repeats it after each of its hold passes' full routes. On R26 the
 credit-loop net then had 100 um of wire, stop 2's ``eject_take`` 70 um, and
 the pclk leaf to ``throttle[0]`` 295 um (528 um before, for a spanning tree
 of 278 um). The post-route stage's own attempt in its session, on
-``130b9be``, still runs and changes nothing; it is to be taken out.
+``130b9be``, ran in R26 and R27 and changed nothing; ``db9eb0e`` takes it
+out.
 
 4 Sign-off
 ==========
