@@ -41,9 +41,33 @@ on R26, its leaf routed differently by the last route.
 3 Sign-off
 ==========
 
-The sign-off run was still going when this record was first written; its
-setup, hold and electrical figures are in the pending list (``updraft_ring:slack``
-and ``updraft_ring:electrical``).
+``signoff run signoff/updraft_ring.toml -j 8`` on commit ``cb41183`` in
+the project's checkout, its build folder the run's: SIGNOFF FAIL, 25 checks
+passed, 50 minutes.
+
+::
+
+    FAIL  slack       setup/func/SS: -0.044293 ns, g_stop[3].u_slot_manager.credit_resv_ready
+                      to allocation_index[0]; 96 of 24263 endpoints miss, by 0.9359 ns in all
+                      hold/func/FF: -0.00391 ns, to g_stop[1].u_slot_manager.free_map[58]/SI;
+                      3 of 24225 endpoints miss
+    FAIL  electrical  slew/func/SS: 80 pins over; worst hold17202/Y 0.4087 ns (at most 0.32)
+                      slew/func/FF: 20 pins over; worst _51217_/B 0.3338 ns
+    FAIL  levels      ring_stop: no run of its own has judged this GDS
+    OPEN  clocks      slew/func/TT: 247.9 ps (at most 60), u_power_sideband.throttle[0] CLK;
+                      3 of 7823 pins over
+    OPEN  record      runs/signoff.csv holds R16's figures for the segment
+    PASS  ir          VDD 1.95%, VSS 1.96% (at most 2%), worst beside clock_rclk_sram7
+
+The levels check failed because R27's build folder took a copy of the
+stop's build and of its sign-off report from R26's folder, and the command
+found no run of the stop's own that judged the copied GDS; R26's run, in
+the folder where the stop was signed off, passed it. This is a fault of
+how R27 was set up, not of the layout. Every other check passed as on
+R26. The setup miss moved from the hold cell of R26 to the segment's credit
+loop, after two routes of every net; the slew misses are still hold cells,
+so holding slews to 160 ps at FF did not keep them under 320 ps at SS.
+
 
 4 Flat timing
 =============
