@@ -12,15 +12,17 @@ SRAMs of the top level (`updraft_ring`).
 **Partly signed off.** The stop partition `ring_stop` is signed off on the
 committed RTL, constraints and flow: R26 (commit `777bc80`) ends SIGNOFF PASS
 at every check, with setup met by 1.2 ps and hold by 2.6 ps. The segment
-`updraft_ring` is not. Its latest layout, R26 (built on R23's views, timed
-with R26's stop), ends SIGNOFF FAIL on setup (-85.4 ps at SS), hold (-6.9 ps
-at FF) and slew (63 pins at SS), all three from the hold cells of its ECO
-stage, and on the clock slew at TT of the four throttle registers (154.1 ps
+`updraft_ring` is not. Its layout R26 (built on R23's views, timed with
+R26's stop) ends SIGNOFF FAIL on setup (-85.4 ps at SS), hold (-6.9 ps at
+FF) and slew (63 pins at SS), all three from the hold cells of its ECO
+stage, and on the clock slew at TT of the throttle registers (154.1 ps
 against 60 ps); its IR drop (1.95% VDD, 1.97% VSS), DRC, LVS, routing and
-the checks on RTL and netlist pass. The fix of the hold cells (`c31cee9`) is
-being built as R27. Release 1.0 has not been made. Figures below name their
-run; the segment's come from commit `b20cca0` (R26) unless they name R21
-(`1a4d3f9`), the stop's from `777bc80` (R26).
+the checks on RTL and netlist pass. R27, the same post-route database
+through a revised ECO stage, misses setup by 44.3 ps on the credit loop,
+hold by 3.9 ps and the slew limit on 80 hold-cell pins. Release 1.0 has not
+been made. Figures below name their run; the segment's come from commits
+`b20cca0` (R26) and `4878fad` (R27) unless they name R21 (`1a4d3f9`), the
+stop's from `777bc80` (R26).
 
 ## Targets and results
 
@@ -69,9 +71,10 @@ Open, each with its figure in `signoff/pending`:
   slew limit at SS on 80 pins, again hold cells: each route of every net in
   the ECO stage still moves hold by up to 25 ps, and the hold passes see
   neither setup nor slew at SS (*updraft_ring R27*).
-- Clock slew at TT on the four throttle registers (R26, 154.1 ps against
-  60 ps): their pclk leaves run up to 150 um from the sideband's leaf
-  buffers to the registers under the stops' pins; not yet answered.
+- Clock slew at TT on the throttle registers (R26 154.1 ps, R27 247.9 ps,
+  against 60 ps): their pclk leaves run up to 150 um from the sideband's
+  leaf buffers to the registers under the stops' pins; `45bd11b` puts a
+  clock buffer beside each, not yet built.
 - Flat timing with R26's stop: no miss inside the stops on R26 or R27 (R21
   with R18: -57.7 ps). R27 misses setup by 44.3 ps (its credit loop) and
   hold by 15.8 ps at FF and 8.3 ps at TT on segment paths; its clock means
@@ -116,8 +119,8 @@ package) is needed only for `make model`.
 | `make signoff` | Every level from a clean checkout to GDS, then `signoff run` and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty views at SS, TT and FF, netlist, SPEF and SDC of both levels in `build/handoff/`, with the segment's views checked against its flat timing |
 
-`make test` passed on a clean clone of commit `73892e1` with an empty home
-folder in 15 minutes, on 15 cores shared with layout runs. `make
+`make test` passed on a clean clone of commit `0f16ddc` with an empty home
+folder in 14 minutes, on 15 cores shared with a sign-off run. `make
 layout-check` runs the utilization, channel and SLVT checks on both final
 layouts.
 
