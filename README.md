@@ -42,7 +42,7 @@ stop's from `777bc80` (R26).
 | Insertion delay (SS) | rclk 595 ps, aclk and pclk 714 ps, each within 5% | rclk 619.8 ps, aclk 684.8 ps, pclk 698.0 ps, all met (R26: aclk 0.1 ps under) | R27 flat timing |
 | Skew in a domain, crossing pairs | 100 ps at most | R26: rclk 87.1 ps, aclk 45.6 ps, pclk 93.4 ps, pairs -86.4 to 95.2 ps (SS); R27: pairs from throttle[0] to -123.9 ps (over); stop alone: rclk 35.8 ps, aclk 26.3 ps, pairs -22.4 to 29.0 ps | R26, R27 flat timing, R26 stop |
 | Static IR drop | 1% stop, 2% segment | stop 0.45% VDD, 0.36% VSS; segment 1.95% VDD, 1.97% VSS | R26 |
-| Coverage | 90% lines and branches | 100% and 100% at both levels | function run |
+| Coverage | 90% lines and branches | stop 100% and 100%; segment 100% of lines and 276 of 277 branches (99.6%) | function run, mutant check on `52a1769` and after |
 
 ## Status
 
