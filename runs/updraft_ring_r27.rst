@@ -66,7 +66,13 @@ the folder where the stop was signed off, passed it. This is a fault of
 how R27 was set up, not of the layout. Every other check passed as on
 R26. The setup miss moved from the hold cell of R26 to the segment's credit
 loop, after two routes of every net; the slew misses are still hold cells,
-so holding slews to 160 ps at FF did not keep them under 320 ps at SS.
+so holding slews to 160 ps at FF did not keep them under 320 ps at SS. The
+two worst, ``hold17202`` and ``hold17163``, are HB1xp67 cells between stop
+3's eject flit outputs and the write data of a register file in stop 3's
+bank 1, each placed about 22 um above the register file's pin and driving
+it alone: the register-file write pins are where the hold passes now keep
+15 ps more margin (``0d77f61``), and an HB1xp67 is too weak to drive a
+register-file pin over that distance at SS.
 
 
 4 Flat timing
