@@ -195,14 +195,66 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sha256
 	  || { tail -20 $(@D)/clock_trim.log; exit 1; }
 
 # =============================================================================
+# Last ECO: threshold-voltage swaps and a few routed nets
+# =============================================================================
+
+# Setup and slew at the slow corner, then hold at the fast corner, by swaps
+# between the three threshold flavours of a cell, which share its layout;
+# the repeaters on the long pclk branches to the throttle registers are the
+# only new cells, and only their nets are routed again, on the guides of a
+# global route in a session of its own. The last three sessions report the
+# result at each corner.
+$(TOP_BUILD)/eco_last.sha256: FORCE $(TOP_BUILD)/eco.odb
+	$(call content_hash,$(TOP_BUILD)/eco.odb $(TOP_SDC) $(STOP_LIBS_ALL) $(STOP_VIEWS)/ring_stop_typical.lib \
+	  $(FLOW_DIR)/scripts/extract.tcl $(FLOW_DIR)/scripts/eco_last_updraft_ring.tcl \
+	  $(FLOW_DIR)/scripts/detours.tcl $(FLOW_DIR)/scripts/detours_updraft_ring.tcl \
+	  $(FLOW_DIR)/scripts/route_nets_updraft_ring.tcl $(FLOW_DIR)/updraft_ring/settings.tcl)
+
+$(TOP_BUILD)/eco_last.odb: $(TOP_BUILD)/eco_last.sha256
+	$(TOP_STAGE_ENV) INPUT=$(TOP_BUILD)/eco.odb OUTPUT=$(@D)/eco_last_in.spef \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/extract.tcl > $(@D)/eco_last_extract.log 2>&1 \
+	  || { tail -20 $(@D)/eco_last_extract.log; exit 1; }
+	$(call TOP_CORNER_ENV,slow) PASS=slow INPUT=$(TOP_BUILD)/eco.odb SPEF=$(@D)/eco_last_in.spef \
+	  OUTPUT=$(@D)/eco_last_slow.odb \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/eco_last_updraft_ring.tcl > $(@D)/eco_last_slow.log 2>&1 \
+	  || { tail -20 $(@D)/eco_last_slow.log; exit 1; }
+	$(TOP_STAGE_ENV) STEP=guides INPUT=$(@D)/eco_last_slow.odb GUIDES=$(@D)/eco_last.guide \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/detours_updraft_ring.tcl > $(@D)/eco_last_guides.log 2>&1 \
+	  || { tail -20 $(@D)/eco_last_guides.log; exit 1; }
+	$(TOP_STAGE_ENV) INPUT=$(@D)/eco_last_slow.odb GUIDES=$(@D)/eco_last.guide NETS=$(@D)/eco_last_nets.txt \
+	  OUTPUT=$(@D)/eco_last_routed.odb \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/route_nets_updraft_ring.tcl > $(@D)/eco_last_route.log 2>&1 \
+	  || { tail -20 $(@D)/eco_last_route.log; exit 1; }
+	$(TOP_STAGE_ENV) INPUT=$(@D)/eco_last_routed.odb OUTPUT=$(@D)/eco_last_routed.spef \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/extract.tcl > $(@D)/eco_last_extract2.log 2>&1 \
+	  || { tail -20 $(@D)/eco_last_extract2.log; exit 1; }
+	$(call TOP_CORNER_ENV,fast) PASS=fast INPUT=$(@D)/eco_last_routed.odb SPEF=$(@D)/eco_last_routed.spef \
+	  OUTPUT=$(@D)/eco_last_fast.odb \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/eco_last_updraft_ring.tcl > $(@D)/eco_last_fast.log 2>&1 \
+	  || { tail -20 $(@D)/eco_last_fast.log; exit 1; }
+	$(call TOP_CORNER_ENV,slow) PASS=report INPUT=$(@D)/eco_last_fast.odb SPEF=$(@D)/eco_last_routed.spef \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/eco_last_updraft_ring.tcl > $(@D)/eco_last_report_slow.log 2>&1 \
+	  || { tail -20 $(@D)/eco_last_report_slow.log; exit 1; }
+	grep -E '^(result|pins over|  slew miss|throttle)' $(@D)/eco_last_report_slow.log
+	$(call TOP_CORNER_ENV,typical) PASS=report INPUT=$(@D)/eco_last_fast.odb SPEF=$(@D)/eco_last_routed.spef \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/eco_last_updraft_ring.tcl > $(@D)/eco_last_report_typical.log 2>&1 \
+	  || { tail -20 $(@D)/eco_last_report_typical.log; exit 1; }
+	grep -E '^(result|pins over|  slew miss|throttle)' $(@D)/eco_last_report_typical.log
+	$(call TOP_CORNER_ENV,fast) PASS=report INPUT=$(@D)/eco_last_fast.odb SPEF=$(@D)/eco_last_routed.spef \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/eco_last_updraft_ring.tcl > $(@D)/eco_last_report_fast.log 2>&1 \
+	  || { tail -20 $(@D)/eco_last_report_fast.log; exit 1; }
+	grep -E '^(result|pins over|  slew miss|throttle)' $(@D)/eco_last_report_fast.log
+	cp $(@D)/eco_last_fast.odb $@
+
+# =============================================================================
 # Final database, GDS and picture
 # =============================================================================
 
-$(TOP_BUILD)/finish.sha256: FORCE $(TOP_BUILD)/eco.odb
-	$(call content_hash,$(TOP_BUILD)/eco.odb $(FLOW_DIR)/scripts/finish_updraft_ring.tcl)
+$(TOP_BUILD)/finish.sha256: FORCE $(TOP_BUILD)/eco_last.odb
+	$(call content_hash,$(TOP_BUILD)/eco_last.odb $(FLOW_DIR)/scripts/finish_updraft_ring.tcl)
 
 $(TOP_FINAL) &: $(TOP_BUILD)/finish.sha256
-	$(TOP_STAGE_ENV) INPUT=$(TOP_BUILD)/eco.odb \
+	$(TOP_STAGE_ENV) INPUT=$(TOP_BUILD)/eco_last.odb \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/finish_updraft_ring.tcl > $(@D)/finish.log 2>&1 \
 	  || { tail -20 $(@D)/finish.log; exit 1; }
 
@@ -282,13 +334,14 @@ updraft_ring-signoff: $(TOP_FINAL) $(TOP_BUILD)/final.gds
 # Targets
 # =============================================================================
 
-.PHONY: updraft_ring-cts updraft_ring-route updraft_ring-post-route updraft_ring-eco updraft_ring-final updraft_ring-gds \
+.PHONY: updraft_ring-cts updraft_ring-route updraft_ring-post-route updraft_ring-eco updraft_ring-eco-last updraft_ring-final updraft_ring-gds \
         updraft_ring-views updraft_ring-image updraft_ring-flat-timing updraft_ring-signoff
 
 updraft_ring-cts:    $(TOP_BUILD)/cts.odb
 updraft_ring-route:  $(TOP_BUILD)/route.odb
 updraft_ring-post-route: $(TOP_BUILD)/post_route.odb
 updraft_ring-eco:    $(TOP_BUILD)/eco.odb
+updraft_ring-eco-last: $(TOP_BUILD)/eco_last.odb
 updraft_ring-final:  $(TOP_FINAL)
 updraft_ring-gds:    $(TOP_BUILD)/final.gds
 updraft_ring-views:  $(TOP_VIEWS)

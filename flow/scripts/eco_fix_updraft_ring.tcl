@@ -97,24 +97,10 @@ if {$pass eq "setup"} {
       -buffer_name clock_pclk_sideband_delay -net_name clock_pclk_sideband_delay_net
     puts [format "pclk sideband delay buffers on %s: %d clock pins at (%.1f, %.1f)" $net [llength $pins] $x $y]
   }
-  # The throttle registers hang on those leaves too, up to 150 um away under
-  # the stops' pins, and their clock slew at TT reached 154.1 ps on R26
-  # against the 60 ps limit. Each gets a clock buffer of its own beside it.
-  foreach pin [all_registers -clock pclk -clock_pins] {
-    if {![string match *throttle* [get_full_name $pin]]} {
-      continue
-    }
-    set box [[sta::sta_to_db_pin $pin] getBBox]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $pin] \
-      -location [list [expr {double([$box xCenter]) / $units}] [expr {double([$box yCenter]) / $units}]] \
-      -buffer_name clock_pclk_throttle -net_name clock_pclk_throttle_net
-    puts "pclk buffer beside [get_full_name $pin]"
-  }
-
   # Supply pins first: global_connect skips a cell marked dont_touch.
   global_connect
   foreach inst [$block getInsts] {
-    if {[string match clock_pclk_sideband_delay* [$inst getName]] || [string match clock_pclk_throttle* [$inst getName]]} {
+    if {[string match clock_pclk_sideband_delay* [$inst getName]]} {
       set_dont_touch [get_cells [$inst getName]]
     }
   }

@@ -121,15 +121,13 @@ foreach net [$block getNets] {
   }
 }
 global_route -congestion_report_file $reports/congestion_post_route.rpt
+write_guides $::env(BUILD)/post_route_global.guide
 detailed_route \
   -output_drc $reports/post_route_drc.rpt \
   -drc_report_iter_step 10 \
   -verbose 1
-# Nets that the route looped far around their pins are routed again at the
-# start of the ECO stage, on guides from a session of its own: in this
-# session, on its own guides, 122 of R26's 123 came back as long.
 source $::env(FLOW_DIR)/scripts/detours.tcl
-puts "detoured nets: [llength [find_detours]]"
+reroute_detours $reports/post_route_detours_drc.rpt $::env(BUILD)/post_route_global.guide
 check_antennas -report_file $reports/antenna_post_route.rpt
 
 # =============================================================================
