@@ -198,12 +198,14 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sha256
 # Last ECO: threshold-voltage swaps and a few routed nets
 # =============================================================================
 
-# Setup and slew at the slow corner, then hold at the fast corner, by swaps
-# between the three threshold flavours of a cell, which share its layout;
-# the repeaters on the long pclk branches to the throttle registers are the
-# only new cells, and only their nets are routed again, on the guides of a
-# global route in a session of its own. The last three sessions report the
-# result at each corner.
+# Setup and slew at the slow corner, slew at the fast corner, then, after
+# the route, setup and slew again and hold at the fast corner, by swaps
+# between the three threshold flavours of a cell, which share its layout,
+# and by sizing up where a swap cannot help. The clock buffers beside the
+# throttle registers and one buffer for far loads are the only new cells. Only the nets
+# of sized and added cells are routed again, on the guides of a global
+# route in a session of its own. The last three sessions report the result
+# at each corner.
 $(TOP_BUILD)/eco_last.sha256: FORCE $(TOP_BUILD)/eco.odb
 	$(call content_hash,$(TOP_BUILD)/eco.odb $(TOP_SDC) $(STOP_LIBS_ALL) $(STOP_VIEWS)/ring_stop_typical.lib \
 	  $(FLOW_DIR)/scripts/extract.tcl $(FLOW_DIR)/scripts/eco_last_updraft_ring.tcl \
@@ -218,17 +220,25 @@ $(TOP_BUILD)/eco_last.odb: $(TOP_BUILD)/eco_last.sha256
 	  OUTPUT=$(@D)/eco_last_slow.odb \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/eco_last_updraft_ring.tcl > $(@D)/eco_last_slow.log 2>&1 \
 	  || { tail -20 $(@D)/eco_last_slow.log; exit 1; }
-	$(TOP_STAGE_ENV) STEP=guides INPUT=$(@D)/eco_last_slow.odb GUIDES=$(@D)/eco_last.guide \
+	$(call TOP_CORNER_ENV,fast) PASS=fast_slew INPUT=$(@D)/eco_last_slow.odb SPEF=$(@D)/eco_last_in.spef \
+	  OUTPUT=$(@D)/eco_last_fast_slew.odb \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/eco_last_updraft_ring.tcl > $(@D)/eco_last_fast_slew.log 2>&1 \
+	  || { tail -20 $(@D)/eco_last_fast_slew.log; exit 1; }
+	$(TOP_STAGE_ENV) STEP=guides INPUT=$(@D)/eco_last_fast_slew.odb GUIDES=$(@D)/eco_last.guide \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/detours_updraft_ring.tcl > $(@D)/eco_last_guides.log 2>&1 \
 	  || { tail -20 $(@D)/eco_last_guides.log; exit 1; }
-	$(TOP_STAGE_ENV) INPUT=$(@D)/eco_last_slow.odb GUIDES=$(@D)/eco_last.guide NETS=$(@D)/eco_last_nets.txt \
+	$(TOP_STAGE_ENV) INPUT=$(@D)/eco_last_fast_slew.odb GUIDES=$(@D)/eco_last.guide NETS=$(@D)/eco_last_nets.txt \
 	  OUTPUT=$(@D)/eco_last_routed.odb \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/route_nets_updraft_ring.tcl > $(@D)/eco_last_route.log 2>&1 \
 	  || { tail -20 $(@D)/eco_last_route.log; exit 1; }
 	$(TOP_STAGE_ENV) INPUT=$(@D)/eco_last_routed.odb OUTPUT=$(@D)/eco_last_routed.spef \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/extract.tcl > $(@D)/eco_last_extract2.log 2>&1 \
 	  || { tail -20 $(@D)/eco_last_extract2.log; exit 1; }
-	$(call TOP_CORNER_ENV,fast) PASS=fast INPUT=$(@D)/eco_last_routed.odb SPEF=$(@D)/eco_last_routed.spef \
+	$(call TOP_CORNER_ENV,slow) PASS=slow_swap INPUT=$(@D)/eco_last_routed.odb SPEF=$(@D)/eco_last_routed.spef \
+	  OUTPUT=$(@D)/eco_last_slow_swap.odb \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/eco_last_updraft_ring.tcl > $(@D)/eco_last_slow_swap.log 2>&1 \
+	  || { tail -20 $(@D)/eco_last_slow_swap.log; exit 1; }
+	$(call TOP_CORNER_ENV,fast) PASS=fast INPUT=$(@D)/eco_last_slow_swap.odb SPEF=$(@D)/eco_last_routed.spef \
 	  OUTPUT=$(@D)/eco_last_fast.odb \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/eco_last_updraft_ring.tcl > $(@D)/eco_last_fast.log 2>&1 \
 	  || { tail -20 $(@D)/eco_last_fast.log; exit 1; }

@@ -8,15 +8,20 @@
 # -44.3 ps on 96 endpoints, hold -3.9 ps, slew over the limit on 80 pins at
 # SS, most of them HB1xp67 hold cells of the regular threshold). This stage
 # repairs what is left with threshold-voltage swaps, whose three flavours
-# share one layout and need no new route, and routes only the nets of the
-# few cells that it adds. Each pass has one corner loaded:
-#   slow: setup by threshold-voltage swaps only, then every pin over the
-#     slew aim takes a faster flavour of its driver, then a repeater on each
-#     long pclk branch to a throttle register; writes the slack of every
-#     cell's output at the slow corner for the fast pass;
+# share one layout and need no new route, sizes up the few cells that swaps
+# cannot help, and routes only the nets of the cells that it sizes or adds.
+# Each pass has one corner loaded:
+#   slow: setup by swaps and sizing up, then every pin over the slew aim
+#     takes a faster flavour of its driver, then a clock
+#     buffer beside each throttle register's clock pin;
+#   fast_slew: slew at FF, where input capacitances are higher, by a faster
+#     flavour of the driver, or a buffer for the far loads of a net;
+#   (the nets of sized and added cells are routed here, in other scripts)
+#   slow_swap: setup and slew again on the new route, by swaps only; writes
+#     the slack of every cell at the slow corner for the fast pass;
 #   fast: each hold miss takes a slower flavour of a cell on its path, one
-#     whose slow-corner slack has room for it and that the slow pass did not
-#     swap for slew;
+#     whose slow-corner slack has room for it and that was not taken faster
+#     for slew;
 #   report (slow, typical or fast): the figures of the result.
 suppress_message STA 1111
 source $::env(FLOW_DIR)/updraft_ring/settings.tcl
@@ -37,6 +42,7 @@ set build $::env(BUILD)
 set swaps_file $build/eco_last_swaps.txt
 set slack_file $build/eco_last_slack.txt
 set nets_file $build/eco_last_nets.txt
+set slew_file $build/eco_last_slew.txt
 
 proc report_slack {stage} {
   global corner
@@ -130,13 +136,15 @@ set swaps {}
 report_slack "start $pass"
 
 # =============================================================================
-# Slow corner: setup, slew, throttle repeaters
+# Slow corner: setup, slew, throttle clock buffers
 # =============================================================================
 
-if {$pass eq "slow"} {
+if {$pass eq "slow" || $pass eq "slow_swap"} {
   # An edit by the resizer reaches the global router's callbacks, which need
   # the router's state.
-  remove_fillers
+  if {$pass eq "slow"} {
+    remove_fillers
+  }
   set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
   global_route -start_incremental
   set before [dict create]
@@ -150,8 +158,10 @@ if {$pass eq "slow"} {
   # flits into clock gates' enables. A cell sized up is legalized and its
   # nets are routed again; the resizer's buffering, cloning and pin swaps,
   # which change nets, stay out.
+  # The pass after the route (slow_swap) only swaps flavours.
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-  repair_timing -setup -sequence vt_swap,sizeup -setup_margin 5 -skip_last_gasp -skip_pin_swap \
+  repair_timing -setup -sequence [expr {$pass eq "slow" ? "vt_swap,sizeup" : "vt_swap"}] \
+    -setup_margin 5 -skip_last_gasp -skip_pin_swap \
     -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -verbose
   set sized 0
   foreach inst [$block getInsts] {
@@ -230,7 +240,18 @@ if {$pass eq "slow"} {
   # regular threshold, up to 408.7 ps where they drive a register file's
   # write pins from about 22 um away. Each miss takes a faster flavour of
   # the net's driver, up to two steps, and the fast pass then checks hold.
+  # The cells taken faster for slew, by this pass and the one before the
+  # route, which the fast pass leaves alone.
   set slew_swapped [dict create]
+  if {$pass eq "slow_swap" && [file exists $slew_file]} {
+    set channel [open $slew_file]
+    foreach name [split [read $channel] "\n"] {
+      if {$name ne ""} {
+        dict set slew_swapped $name 1
+      }
+    }
+    close $channel
+  }
   for {set round 0} {$round < 2} {incr round} {
     set misses [slew_misses $slew_aim]
     puts "round $round: [llength $misses] pins over the slew aim of $slew_aim ps"
@@ -269,6 +290,9 @@ if {$pass eq "slow"} {
       }
     }
   }
+  set channel [open $slew_file w]
+  puts $channel [join [dict keys $slew_swapped] "\n"]
+  close $channel
   set misses [slew_misses $slew_limit]
   puts "pins over the slew limit of $slew_limit ps after the swaps: [llength $misses]"
   foreach miss [lrange $misses 0 19] {
@@ -276,94 +300,87 @@ if {$pass eq "slow"} {
   }
   report_slack "slew swaps"
 
-  # Throttle registers. The tree stage hangs them on the pclk leaves of the
-  # power sideband, whose buffers stand near the segment's middle rows, and
-  # R27's branches ran about 150 um to throttle[0] and throttle[3] under the
-  # stops' pins: clock slew 247.9 and 187.3 ps at TT against the limit of
-  # 60 ps. A BUFx12 repeater halfway along each branch over 60 um splits its
-  # wire; only the leaf net and the new net are routed again.
-  set repeaters {}
-  foreach pin [all_registers -clock pclk -clock_pins] {
-    if {![string match *throttle* [get_full_name $pin]]} {
-      continue
+  if {$pass eq "slow"} {
+    # Throttle registers. The tree stage hangs them on the pclk leaves of the
+    # power sideband, whose leaf nets run from the segment's middle rows to
+    # the stops' pins and 80 um the other way to the sideband's delay
+    # buffers: on R27 the clock slew at TT reached 247.9 ps at throttle[0]
+    # and 187.3 ps at throttle[3], 150 um from their leaf buffers, against
+    # the limit of 60 ps. A BUFx12 repeater halfway along those two branches
+    # (a trial of this stage) left 85.2 ps at throttle[3] and 70.0 ps at
+    # throttle[2], 20 um from its leaf buffer but on the same 160 um net,
+    # and took throttle[3]'s clock 50 ps later. Each throttle register now
+    # gets a BUFx4 of its own beside its clock pin, which sets the pin's
+    # slew whatever the leaf's wire; only the leaf net and the new net are
+    # routed again.
+    foreach pin [all_registers -clock pclk -clock_pins] {
+      if {![string match *throttle* [get_full_name $pin]]} {
+        continue
+      }
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set x [expr {double([$box xCenter]) / $units}]
+      set y [expr {double([$box yCenter]) / $units}]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [list $pin] -location [list $x $y] \
+        -buffer_name clock_pclk_throttle -net_name clock_pclk_throttle_net
+      puts [format "throttle clock buffer for %s at (%.1f, %.1f)" [get_full_name $pin] $x $y]
     }
-    set net [get_nets -of_objects $pin]
-    set driver [get_pins -of_objects $net -filter "direction == output"]
-    set dbox [[sta::sta_to_db_pin $driver] getBBox]
-    set lbox [[sta::sta_to_db_pin $pin] getBBox]
-    set dx [expr {double([$dbox xCenter]) / $units}]
-    set dy [expr {double([$dbox yCenter]) / $units}]
-    set lx [expr {double([$lbox xCenter]) / $units}]
-    set ly [expr {double([$lbox yCenter]) / $units}]
-    set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
-    if {$distance < 60} {
-      puts [format "throttle clock branch %s: %.1f um, kept" [get_full_name $pin] $distance]
-      continue
-    }
-    set x [expr {($dx + $lx) / 2}]
-    set y [expr {($dy + $ly) / 2}]
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list $pin] -location [list $x $y] \
-      -buffer_name clock_pclk_throttle_repeater -net_name clock_pclk_throttle_repeater_net
-    puts [format "throttle clock branch %s: %.1f um from %s, repeater at (%.1f, %.1f)" \
-      [get_full_name $pin] $distance [get_full_name $driver] $x $y]
-    lappend repeaters [get_full_name $pin]
-  }
 
-  # New and sized cells are legalized, every other one is locked. Their
-  # nets, and the nets of any cell that legalization moved, are routed
-  # again; a change of flavour alone keeps the route.
-  proc base_master {name} {
-    return [regsub {_(L|R|SL)$} $name {}]
-  }
-  set movable [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] ||
-        [base_master [lindex [dict get $before $name] 0]] ne [base_master [[$inst getMaster] getName]]} {
-      dict set movable $name 1
+    # New and sized cells are legalized, every other one is locked. Their
+    # nets, and the nets of any cell that legalization moved, are routed
+    # again; a change of flavour alone keeps the route.
+    proc base_master {name} {
+      return [regsub {_(L|R|SL)$} $name {}]
     }
-  }
-  global_connect
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  set nets [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && ![dict exists $movable $name] &&
-        [lrange [dict get $before $name] 1 2] eq [$inst getLocation]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    puts [format "changed %s %s at (%.2f, %.2f)" $name [[$inst getMaster] getName] \
-      [expr {double($x) / $units}] [expr {double($y) / $units}]]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] 1
+    set movable [dict create]
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $before $name] ||
+          [base_master [lindex [dict get $before $name] 0]] ne [base_master [[$inst getMaster] getName]]} {
+        dict set movable $name 1
       }
     }
+    global_connect
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $before $name] && ![dict exists $movable $name] &&
+          [lrange [dict get $before $name] 1 2] eq [$inst getLocation]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      puts [format "changed %s %s at (%.2f, %.2f)" $name [[$inst getMaster] getName] \
+        [expr {double($x) / $units}] [expr {double($y) / $units}]]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets [$net getName] 1
+        }
+      }
+    }
+    set channel [open $nets_file w]
+    puts $channel [join [dict keys $nets] "\n"]
+    close $channel
+    puts "nets to route again: [dict size $nets]"
   }
-  set channel [open $nets_file w]
-  puts $channel [join [dict keys $nets] "\n"]
-  close $channel
-  puts "nets to route again: [dict size $nets]"
-  write_swaps slow
+  write_swaps $pass
 
   # The slow corner's worst slack at every cell, for the fast pass, and the
   # cells swapped for slew, which the fast pass leaves alone.
   set channel [open $slack_file w]
   foreach cell [get_cells *] {
     set inst [sta::sta_to_db_inst $cell]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+    if {$inst eq "NULL" || [[$inst getMaster] getName] eq "ring_stop"} {
       continue
     }
     set worst ""
@@ -381,6 +398,115 @@ if {$pass eq "slow"} {
     }
   }
   close $channel
+  report_slack "end $pass"
+  write_db $::env(OUTPUT)
+  exit
+}
+
+# =============================================================================
+# Fast corner before the route: slew
+# =============================================================================
+
+# Input capacitances run higher at FF than at SS, and R27's high-fanout
+# nets (89 loads on a BUFx10 SLVT) read up to 333.8 ps at FF against the
+# limit of 320 ps while the slow corner stayed under it. Each driver of a
+# miss first takes a faster flavour. Where it has none, the far loads that
+# still miss get a buffer of their own at their centre: on R27's net the
+# wire's resistance set the slew, and the driver sized up to BUFx16f left it
+# at 307 ps. New cells are legalized and their nets join the list to route.
+if {$pass eq "fast_slew"} {
+  global_route -start_incremental
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  set misses [slew_misses $slew_aim]
+  puts "[llength $misses] pins over the slew aim of $slew_aim ps"
+  set drivers [dict create]
+  foreach miss $misses {
+    lassign $miss name slew
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    if {[get_property $pin direction] eq "output"} {
+      set driver $pin
+    } else {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    foreach d $driver {
+      dict set drivers [get_full_name [get_cells -of_objects $d]] [format "%s %.1f" $name $slew]
+    }
+  }
+  dict for {name why} $drivers {
+    set inst [db_inst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [clock_cell $name]} {
+      puts "slew: no change for the driver $name ($why)"
+      continue
+    }
+    if {[swap_flavour $inst faster]} {
+      puts "slew: $name to [[$inst getMaster] getName] ($why)"
+    }
+  }
+  set loads [dict create]
+  foreach miss [slew_misses $slew_aim] {
+    lassign $miss name slew
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      puts "slew: left $name [format %.1f $slew] ps"
+      continue
+    }
+    dict lappend loads [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  dict for {net pins} $loads {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set x [expr {$x + double([$box xCenter]) / $units / [llength $pins]}]
+      set y [expr {$y + double([$box yCenter]) / $units / [llength $pins]}]
+    }
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+      -buffer_name slew_split -net_name slew_split_net
+    puts [format "slew: buffer for %d loads of %s at (%.1f, %.1f)" [llength $pins] $net $x $y]
+  }
+  global_connect
+  set movable [dict create]
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      dict set movable [$inst getName] 1
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set channel [open $nets_file a]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $movable $name] && [lrange [dict get $before $name] 1 2] eq [$inst getLocation]} {
+      continue
+    }
+    puts "changed $name [[$inst getMaster] getName]"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        puts $channel [$net getName]
+      }
+    }
+  }
+  close $channel
+  # The new nets have no parasitics yet: the pass after the route reads them.
+  set misses [slew_misses $slew_limit]
+  puts "pins over the slew limit of $slew_limit ps after the changes, new nets without wires: [llength $misses]"
+  write_swaps $pass
   report_slack "end $pass"
   write_db $::env(OUTPUT)
   exit
@@ -449,7 +575,61 @@ if {$pass eq "fast"} {
       }
     }
   }
+  # A miss at a register file's data pin straight from a stop's output has
+  # no cell to swap (R27's layout after this stage's route: -0.1 ps at a
+  # write-data pin of stop 3's bank 1). The register file's clock then comes
+  # earlier: the last delay buffers of its clock branch, each of fanout one,
+  # take a faster flavour, one at a time, while every register file on the
+  # branch keeps 15 ps of slow-corner slack for each swap.
+  foreach path [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 \
+                  -slack_max [expr {$hold_aim / 1000.0 * 1000.0}]] {
+    set end [get_property $path endpoint]
+    set macro [get_cells -quiet -of_objects $end]
+    if {$macro eq "" || [get_property $macro ref_name] ne "fakeregfile_64x64"} {
+      continue
+    }
+    set clock_pin [get_pins -quiet [get_full_name $macro]/wclk]
+    set branch [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+    set sinks [get_pins -of_objects [get_nets -of_objects $branch] -filter "direction == input"]
+    set least 1e9
+    foreach sink $sinks {
+      set name [get_full_name [get_cells -of_objects $sink]]
+      if {[dict exists $room $name]} {
+        set least [expr {min($least, [lindex [dict get $room $name] 0])}]
+      } else {
+        set least -1e9
+      }
+    }
+    set driver [get_cells -of_objects $branch]
+    set fixed 0
+    for {set step 0} {$step < 4 && !$fixed} {incr step} {
+      set input [get_pins -of_objects $driver -filter "direction == input"]
+      set previous [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+      set driver [get_cells -of_objects $previous]
+      set inst [sta::sta_to_db_inst $driver]
+      if {![string match clock_rclk_delay* [$inst getName]] || $least < 15.0} {
+        break
+      }
+      # The tree's cells are marked dont_touch; the mark stays.
+      set touch [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      set swapped [swap_flavour $inst faster]
+      $inst setDoNotTouch $touch
+      if {$swapped} {
+        set least [expr {$least - 15.0}]
+        set slack [get_property [lindex [find_timing_paths -path_delay min -to $end] 0] slack]
+        puts [format "hold: clock buffer %s to %s for %s, now %.1f ps" [$inst getName] \
+          [[$inst getMaster] getName] [get_full_name $end] $slack]
+        set fixed [expr {$slack >= $hold_aim}]
+      }
+    }
+    if {!$fixed} {
+      puts "hold: left [get_full_name $end] at [format %.1f [get_property $path slack]] ps"
+    }
+  }
   write_swaps fast
+  set misses [slew_misses $slew_limit]
+  puts "pins over the slew limit of $slew_limit ps: [llength $misses]"
   report_slack "end $pass"
   write_db $::env(OUTPUT)
   exit
