@@ -187,7 +187,9 @@ if {$pass eq "slow" || $pass eq "slow_swap"} {
     if {[llength $paths] == 0} {
       break
     }
-    set count 0
+    # Every path is read before any swap: a swap updates the timing, and a
+    # path found before it may no longer be read.
+    set found {}
     foreach path $paths {
       set stages {}
       set previous ""
@@ -202,13 +204,22 @@ if {$pass eq "slow" || $pass eq "slow_swap"} {
         }
         set previous $arrival
       }
-      set need [expr {5.0 - [get_property $path slack]}]
+      set end_cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+      set gate ""
+      if {$end_cell ne "" && [string match ICG* [get_property $end_cell ref_name]]} {
+        set gate [get_full_name $end_cell]
+      }
+      lappend found [list [get_property $path slack] $gate $stages]
+    }
+    set count 0
+    foreach entry $found {
+      lassign $entry slack gate stages
+      set need [expr {5.0 - $slack}]
       # A clock gate's enable: the gate's faster flavour has less setup
       # time (R27: ICGx1 R to SL gave the enables from stop 0's eject flit
       # 293, on paths all SLVT already, from -9.6 to +0.9 ps).
-      set end_cell [get_cells -quiet -of_objects [get_property $path endpoint]]
-      if {$end_cell ne "" && [string match ICG* [get_property $end_cell ref_name]]} {
-        set inst [sta::sta_to_db_inst $end_cell]
+      if {$gate ne ""} {
+        set inst [db_inst $gate]
         if {$inst ne "NULL" && ![clock_cell [$inst getName]] && [swap_flavour $inst faster]} {
           set need [expr {$need - 20.0}]
           incr count
@@ -537,23 +548,28 @@ if {$pass eq "fast"} {
     if {[llength $paths] == 0} {
       break
     }
+    # Every path is read before any swap (see the setup rounds).
+    set found {}
     foreach path $paths {
-      set done 0
+      set cells {}
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
         if {[get_property $pin direction] ne "output" || [get_property $pin is_clock]} {
           continue
         }
         set cell [get_cells -quiet -of_objects $pin]
-        if {$cell eq ""} {
-          continue
+        if {$cell ne ""} {
+          lappend cells [get_full_name $cell]
         }
-        set inst [sta::sta_to_db_inst $cell]
-        if {$inst eq "NULL"} {
-          continue
-        }
-        set name [get_full_name $cell]
-        if {[[$inst getMaster] isBlock] || [clock_cell $name] ||
+      }
+      lappend found [list [get_full_name [get_property $path endpoint]] [get_property $path slack] $cells]
+    }
+    foreach entry $found {
+      lassign $entry end end_slack cells
+      set done 0
+      foreach name $cells {
+        set inst [db_inst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [clock_cell $name] ||
             ![dict exists $room $name]} {
           continue
         }
@@ -564,14 +580,13 @@ if {$pass eq "fast"} {
         if {[swap_flavour $inst slower]} {
           dict set room $name [list [expr {$slack - 15.0}] 0]
           puts [format "hold: %s to %s for %s (%.1f ps; slow-corner room %.1f ps)" $name \
-            [[$inst getMaster] getName] [get_full_name [get_property $path endpoint]] \
-            [get_property $path slack] $slack]
+            [[$inst getMaster] getName] $end $end_slack $slack]
           set done 1
           break
         }
       }
       if {!$done} {
-        puts "hold: no cell to swap for [get_full_name [get_property $path endpoint]]"
+        puts "hold: no cell to swap for $end"
       }
     }
   }
@@ -581,9 +596,13 @@ if {$pass eq "fast"} {
   # earlier: the last delay buffers of its clock branch, each of fanout one,
   # take a faster flavour, one at a time, while every register file on the
   # branch keeps 15 ps of slow-corner slack for each swap.
+  set ends {}
   foreach path [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 \
                   -slack_max [expr {$hold_aim / 1000.0 * 1000.0}]] {
-    set end [get_property $path endpoint]
+    lappend ends [get_full_name [get_property $path endpoint]]
+  }
+  foreach end_name $ends {
+    set end [get_pins $end_name]
     set macro [get_cells -quiet -of_objects $end]
     if {$macro eq "" || [get_property $macro ref_name] ne "fakeregfile_64x64"} {
       continue
@@ -601,7 +620,7 @@ if {$pass eq "fast"} {
       }
     }
     set driver [get_cells -of_objects $branch]
-    set fixed 0
+    set fixed [expr {[get_property [lindex [find_timing_paths -path_delay min -to $end] 0] slack] >= $hold_aim}]
     for {set step 0} {$step < 4 && !$fixed} {incr step} {
       set input [get_pins -of_objects $driver -filter "direction == input"]
       set previous [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
@@ -624,7 +643,8 @@ if {$pass eq "fast"} {
       }
     }
     if {!$fixed} {
-      puts "hold: left [get_full_name $end] at [format %.1f [get_property $path slack]] ps"
+      set slack [get_property [lindex [find_timing_paths -path_delay min -to $end] 0] slack]
+      puts "hold: left $end_name at [format %.1f $slack] ps"
     }
   }
   write_swaps fast
