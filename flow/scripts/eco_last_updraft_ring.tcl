@@ -27,15 +27,24 @@ suppress_message STA 1111
 source $::env(FLOW_DIR)/updraft_ring/settings.tcl
 source $::env(FLOW_DIR)/scripts/libraries.tcl
 
+set pass $::env(PASS)
+# The passes ahead of the route edit through the resizer, whose edits reach
+# the global router, and set up its layers and wire resistance. The passes
+# after the route change flavours in the database alone: with the router's
+# incremental state, the resizer's swaps there took the wires off each net
+# of a swapped cell (a trial of this stage: 32 nets left open, found by the
+# sign-off command's routing and LVS checks).
+set routed_passes {slow_swap fast report}
 read_db $::env(INPUT)
-source $platform_dir/setRC.tcl
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+if {[lsearch -exact $routed_passes $pass] < 0} {
+  source $platform_dir/setRC.tcl
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+}
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-set pass $::env(PASS)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set build $::env(BUILD)
@@ -43,6 +52,30 @@ set swaps_file $build/eco_last_swaps.txt
 set slack_file $build/eco_last_slack.txt
 set nets_file $build/eco_last_nets.txt
 set slew_file $build/eco_last_slew.txt
+
+# Signal nets of two pins or more that have no wire
+proc unrouted_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      incr count
+    }
+  }
+  return $count
+}
+# A routed pass must not leave a net without its wires.
+proc check_wires {} {
+  global pass routed_passes unrouted_before
+  if {[lsearch -exact $routed_passes $pass] >= 0} {
+    set after [unrouted_nets]
+    puts "signal nets without wires: $unrouted_before before this pass, $after after it"
+    if {$after > $unrouted_before} {
+      error "the $pass pass left [expr {$after - $unrouted_before}] nets without wires"
+    }
+  }
+}
+set unrouted_before [unrouted_nets]
 
 proc report_slack {stage} {
   global corner
@@ -101,7 +134,12 @@ proc swap_flavour {inst direction} {
   if {$name eq ""} {
     return 0
   }
-  replace_cell [get_cells [$inst getName]] $name
+  global pass routed_passes
+  if {[lsearch -exact $routed_passes $pass] < 0} {
+    replace_cell [get_cells [$inst getName]] $name
+  } else {
+    $inst swapMaster [[ord::get_db] findMaster $name]
+  }
   lappend swaps [list [$inst getName] $master $name]
   return 1
 }
@@ -144,9 +182,9 @@ if {$pass eq "slow" || $pass eq "slow_swap"} {
   # the router's state.
   if {$pass eq "slow"} {
     remove_fillers
+    set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+    global_route -start_incremental
   }
-  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-  global_route -start_incremental
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -158,11 +196,13 @@ if {$pass eq "slow" || $pass eq "slow_swap"} {
   # flits into clock gates' enables. A cell sized up is legalized and its
   # nets are routed again; the resizer's buffering, cloning and pin swaps,
   # which change nets, stay out.
-  # The pass after the route (slow_swap) only swaps flavours.
+  # The pass after the route (slow_swap) swaps flavours by the rounds below
+  # only.
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-  repair_timing -setup -sequence [expr {$pass eq "slow" ? "vt_swap,sizeup" : "vt_swap"}] \
-    -setup_margin 5 -skip_last_gasp -skip_pin_swap \
-    -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -verbose
+  if {$pass eq "slow"} {
+    repair_timing -setup -sequence vt_swap,sizeup -setup_margin 5 -skip_last_gasp -skip_pin_swap \
+      -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -verbose
+  }
   set sized 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -410,6 +450,7 @@ if {$pass eq "slow" || $pass eq "slow_swap"} {
   }
   close $channel
   report_slack "end $pass"
+  check_wires
   write_db $::env(OUTPUT)
   exit
 }
@@ -519,6 +560,7 @@ if {$pass eq "fast_slew"} {
   puts "pins over the slew limit of $slew_limit ps after the changes, new nets without wires: [llength $misses]"
   write_swaps $pass
   report_slack "end $pass"
+  check_wires
   write_db $::env(OUTPUT)
   exit
 }
@@ -528,7 +570,6 @@ if {$pass eq "fast_slew"} {
 # =============================================================================
 
 if {$pass eq "fast"} {
-  global_route -start_incremental
   set room [dict create]
   set channel [open $slack_file]
   foreach line [split [read $channel] "\n"] {
@@ -651,6 +692,7 @@ if {$pass eq "fast"} {
   set misses [slew_misses $slew_limit]
   puts "pins over the slew limit of $slew_limit ps: [llength $misses]"
   report_slack "end $pass"
+  check_wires
   write_db $::env(OUTPUT)
   exit
 }
