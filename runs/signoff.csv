@@ -31,28 +31,30 @@ ring_stop,timed_endpoints,40206
 ring_stop,wire_length_um,322797
 updraft_ring,bench_buffer_peak_slots,64
 updraft_ring,bench_cycles,5829
-updraft_ring,bench_first_edge_after_reset,4
-updraft_ring,bench_held_flits,150
+updraft_ring,bench_first_edge_after_reset,3
+updraft_ring,bench_held_flits,144
 updraft_ring,bench_inject_burst_packets,5
 updraft_ring,bench_inject_packets_per_kcycle,500
 updraft_ring,bench_max_lap,0
 updraft_ring,bench_reservation_chances,1323
 updraft_ring,bench_sink_flits_per_kcycle,1000
 updraft_ring,bench_split_packets,0
-updraft_ring,bench_starved_inject_wait_cycles,50
-updraft_ring,bench_throttled_queue_flits,38
+updraft_ring,bench_starved_inject_wait_cycles,54
+updraft_ring,bench_throttle_all_least_inject,1000
+updraft_ring,bench_throttle_one_least_inject,20
+updraft_ring,bench_throttled_queue_flits,32
 updraft_ring,bench_workload_end_ns,4803
 updraft_ring,bench_workload_start_ns,1248
-updraft_ring,cell_area_um2,7477.57
-updraft_ring,core_area_um2,72009.5
-updraft_ring,die_area_um2,73594.6
-updraft_ring,excepted_endpoints,88
-updraft_ring,exceptions,7
-updraft_ring,hold_slack_ns,-0.020489
+updraft_ring,cell_area_um2,6958.67
+updraft_ring,core_area_um2,72849.8
+updraft_ring,die_area_um2,74445.5
+updraft_ring,excepted_endpoints,86
+updraft_ring,exceptions,8
+updraft_ring,hold_slack_ns,0.002165
 updraft_ring,max_delays_ns,0.8888
 updraft_ring,period_ns,0.8888
-updraft_ring,power_mw,254.369
-updraft_ring,setup_slack_ns,-0.099193
-updraft_ring,synth_cells,32600
-updraft_ring,timed_endpoints,54486
-updraft_ring,wire_length_um,450692
+updraft_ring,power_mw,252.398
+updraft_ring,setup_slack_ns,0.005025
+updraft_ring,synth_cells,32422
+updraft_ring,timed_endpoints,54582
+updraft_ring,wire_length_um,441167
