@@ -75,7 +75,11 @@ final layout*, is the segment built from R24's route stage to its final
 layout on R23's views, timed with R26's stop; its figures are the sign-off
 command's. R27, in *updraft_ring R27: R26's ECO stage with HB1 hold cells*,
 is R26's post-route database through a later ECO stage, with the sign-off
-command's figures.
+command's figures. R28, in *updraft_ring R28: a last ECO stage of swaps on
+R27's ECO database*, is R27's ECO database through the new last ECO stage,
+the segment's first SIGNOFF PASS; its figures are the sign-off command's.
+R29, a trial in the same record (section 4), is R28's stage with more hold
+margin in its fast pass; it has flat timing only, and no row.
 
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============
 Run    Level         Stage         rclk WNS     TNS         Hold WNS    Overflow   DRC     Area (um2)
@@ -113,4 +117,5 @@ R25    ring_stop     sign-off      -5.6 ps      -11.1 ps    +2.5 ps     0       
 R26    ring_stop     sign-off      +1.2 ps      0           +2.6 ps     0          0       5,548
 R26    updraft_ring  sign-off      -85.4 ps     -3248 ps    -6.9 ps     0          0       not read
 R27    updraft_ring  sign-off      -44.3 ps     -936 ps     -3.9 ps     0          0       not read
+R28    updraft_ring  sign-off      +5.0 ps      0           +2.2 ps     0          0       6,959
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============
