@@ -9,14 +9,14 @@ four copies of the hardened partition ``ring_stop`` (``u_stop0`` to
 top level. The behaviour at its ports is given in the document *updraft-ring
 interface*, and its structure in *updraft-ring specification*.
 
-The segment figures in these notes come from run R21, built on the stop of
-run R18, in the outline below, unless they name another run. The latest
-segment layout, R26, has the same outline and pin plan; its figures are in
-its run record and in the IR table of section 6. The stop is signed off on the
-committed design (run R26, rebuilt to constraints that carry the segment's
-clock offset); the segment is not. R21 ended with slew over the limit on 30
-pins at its own level and with setup and shift-mode hold missed inside the
-stops of R18 in flat timing. Each open item is listed with its figure among
+The segment figures in these notes come from run R28, unless they name
+another run; R28 has the outline and pin plan of R21, whose tables below
+still name R21 where R28 did not change them. Both levels are signed off:
+the stop as run R26, the segment as run R28 (SIGNOFF PASS, setup +5.0 ps at
+SS, hold +2.2 ps at FF). The project's flat timing of both levels together
+still misses setup by 7.0 ps at SS and hold by 13.7 ps at FF, and the pairs
+from the throttle registers into the stops exceed the 100 ps bound (run
+record *updraft_ring R28*); each open item is listed with its figure among
 the sign-off's pending items.
 
 1 Outline
@@ -95,23 +95,26 @@ with ``clock_phase[0]`` at 1, and a ``pclk`` edge where ``clock_phase`` is 1.
 The chip must bring ``rclk`` to the ports of all four segments at the same
 time. The copies have the same tree, so any skew between their ports adds
 directly to every ring link. The slow-corner targets, counted from the
-``rclk`` port, are listed in the table below with R21's flat timing.
+``rclk`` port, are listed in the table below with R28's flat timing.
 
 =================================  ===================  ================
-Figure at SS, functional mode      Target               R21
+Figure at SS, functional mode      Target               R28
 =================================  ===================  ================
-Mean insertion, ``rclk``           595 ps (565 to 625)  618.9 ps
-Mean insertion, ``aclk``           714 ps (678 to 750)  683.1 ps
-Mean insertion, ``pclk``           714 ps (678 to 750)  673.5 ps
-Skew within ``rclk``               100 ps at most       96.1 ps
-Skew within ``aclk``               100 ps at most       50.1 ps
-Crossing pairs, ``aclk`` to rclk   100 ps at most       -96.8 ps
-Crossing pairs, rclk to ``aclk``   100 ps at most       88.8 ps
+Mean insertion, ``rclk``           595 ps (565 to 625)  619.4 ps
+Mean insertion, ``aclk``           714 ps (678 to 750)  685.0 ps
+Mean insertion, ``pclk``           714 ps (678 to 750)  712.5 ps
+Skew within ``rclk``               100 ps at most       79.2 ps
+Skew within ``aclk``               100 ps at most       38.9 ps
+Skew within ``pclk``               100 ps at most       85.5 ps
+Crossing pairs, ``aclk`` to rclk   100 ps at most       -83.8 ps
+Crossing pairs, rclk to ``aclk``   100 ps at most       86.8 ps
+Crossing pairs, ``pclk`` to rclk   100 ps at most       -158.7 ps (over)
 =================================  ===================  ================
 
 Inside the block each stop's ``aclk`` pin trails its ``rclk`` pin by about
-84 ps at SS (80.2 to 85.1 ps on R21), which the windows require; the stop
-is closed to that offset, and the block's last layout step sets it.
+84 ps at SS (80.2 to 85.1 ps on R21, 80.9 to 85.0 ps on R27 and R28),
+which the windows require; the stop is closed to that offset, and the
+block's last layout step sets it.
 
 The port budgets of section 5 are counted from the mean arrival of their
 clock at the segment's registers, not from the ``rclk`` port. Agent,
@@ -204,7 +207,7 @@ Each register file is taken to draw 2 mW.
 Level                      Budget      Drop (VDD, VSS)         Run
 =========================  ==========  ======================  ======
 ``ring_stop``              1%          0.45%, 0.36%            R26
-``updraft_ring``           2%          1.95%, 1.97%            R26
+``updraft_ring``           2%          1.95%, 1.97%            R28
 =========================  ==========  ======================  ======
 
 The segment's drop is measured from the feed points, so the drop in the
