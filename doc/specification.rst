@@ -302,22 +302,20 @@ specification's estimate for the top is corrected to 30,000 cells.
 
 The placed cells of the final layouts, by kind, are given in the table
 below (``scripts/cell_table.tcl``; fillers and decaps left out). The stop's
-figures are from R18, the segment's own cells from R21 (the segment built
-on R18's stop), and the block counts the segment's own cells and four
-stops. The configuration stage added to the stop after R22 (section 15)
-adds 16 flip-flops to each stop; the stop has not been counted again.
+figures are from R26 and the segment's own cells from R28, the two signed-off
+layouts, and the block counts the segment's own cells and four stops.
 
 ==========================  ==========  ==============  ============
-Kind                        Stop (R18)  Segment (R21)   Block
+Kind                        Stop (R26)  Segment (R28)   Block
 ==========================  ==========  ==============  ============
-Logic                            8,660          20,007        54,647
-Flip-flops                       9,239           7,823        44,779
+Logic                            8,652          19,993        54,601
+Flip-flops                       9,255           7,823        44,843
 Clock gates                         37             465           613
-Clock tree buffers               1,176           2,277         6,981
-Hold cells                       4,512           3,962        22,010
-Port and repair buffers          7,311          13,747        42,991
+Clock tree buffers               1,155           2,285         6,905
+Hold cells                       4,309           4,536        21,772
+Port and repair buffers          7,200          13,790        42,590
 Taps and end caps                1,193           8,667        13,439
-Total                           32,128          56,948       185,460
+Total                           31,801          57,559       184,763
 ==========================  ==========  ==============  ============
 
 The statement of work estimates about 99,000 placed cells. Synthesis gives

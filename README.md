@@ -39,7 +39,7 @@ the segment's come from commit `f1067b7` (R28) unless they name R21
 | Hold, every corner and mode | 0 ps | stop: +2.6 ps (R26); segment with the stops' views: +2.2 ps (R28, FF); flat: -13.7 ps (FF), -4.3 ps (TT), at the register files' write data from the stops | R26, R28 |
 | Sink rate, sustained workload | at least 995 flits per 1000 ring cycles | 1000 at each of the four stops | bench `workload` |
 | Injection into an empty ring | one packet per agent cycle | 500 packets per 1000 ring cycles | bench `workload` |
-| Cells | about 99,000 placed in the block | stop 32,128 (R18), segment's own 56,948 (R21), block about 185,000 | `scripts/cell_table.tcl`, specification section 9 |
+| Cells | about 99,000 placed in the block | stop 31,801 (R26), segment's own 57,559 (R28), block 184,763 | `scripts/cell_table.tcl`, specification section 9 |
 | Partition utilization, routed | 54% | 53.78% (R26, `scripts/check_layout.tcl`; 54.12% by the sign-off command) | `scripts/check_layout.tcl`, R26 |
 | Die area | stop at most 11,270 um2, segment at most 77,030 um2 | stop 10,787 um2 (146.88 x 73.44 um); segment 74,445 um2 (621.00 x 119.88 um) | R26, R28 |
 | Top channels between partitions | 10 um at most | 8.64 um | `check_layout`, R28 |
