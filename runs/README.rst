@@ -79,7 +79,10 @@ command's figures. R28, in *updraft_ring R28: a last ECO stage of swaps on
 R27's ECO database*, is R27's ECO database through the new last ECO stage,
 the segment's first SIGNOFF PASS; its figures are the sign-off command's.
 R29, a trial in the same record (section 4), is R28's stage with more hold
-margin in its fast pass; it has flat timing only, and no row.
+margin in its fast pass, and R30, a trial with the throttle registers moved
+beside their clock leaves; they have their stage's reports or flat timing
+only, and no row. The release runs of both levels are in *Release 1.0: the
+release runs*.
 
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============
 Run    Level         Stage         rclk WNS     TNS         Hold WNS    Overflow   DRC     Area (um2)

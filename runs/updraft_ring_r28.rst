@@ -29,25 +29,21 @@ threshold-voltage swaps, whose three flavours of a cell share one layout
 routes only what it must. Each pass has one corner loaded; figures are each
 pass's own, with the stops' views (ps).
 
-==========================================  =============  ===========  ==================
-Pass                                        Setup SS       Hold FF      Slew over 320 ps
-==========================================  =============  ===========  ==================
-Start (R27's ECO database)                  -44.3          -3.9         80 (SS), 20 (FF)
-slow: resizer, swaps and sizing only        -9.6                        (154 cells, 54 sized)
-slow: rounds on each missing path           +5.2                        (25 swaps, clock
-                                                                        gates' enables)
-slow: faster driver of each pin over 305                                0 (SS; 87 swaps)
-slow: BUFx4 beside each throttle register   +3.1
-fast_slew: buffer for 28 far loads of one                               0 (FF)
-net (89 loads, 333.8 ps at FF)
-route: 713 nets, 0 violations, 6 minutes
-slow_swap: rounds and slew again            -6.6 to +5.0                0 (SS; 19 swaps)
-fast: slower flavour on six paths, two                   -3.9 to +2.3   0 (FF)
-delay buffers of one register file's
-clock branch faster
-Report at SS / TT / FF                      +5.0           +2.3 (FF),   0 at each corner
-                                                           +8.9 (TT)
-==========================================  =============  ===========  ==================
+::
+
+    Pass                                           Setup SS       Hold FF        Slew over 320 ps
+    Start (R27's ECO database)                     -44.3          -3.9           80 (SS), 20 (FF)
+    slow: resizer, swaps and sizing only           -9.6                          154 cells, 54 sized
+    slow: rounds on each missing path              +5.2                          25 swaps (clock gates)
+    slow: faster driver of each pin over 305 ps                                  0 (SS), 87 swaps
+    slow: BUFx4 beside each throttle register      +3.1
+    fast_slew: buffer for 28 far loads of one net                                0 (FF)
+    route: 713 nets, 0 violations, 6 minutes
+    slow_swap: rounds and slew again               -6.6 to +5.0                  0 (SS), 19 swaps
+    fast: slower flavour on six paths, two delay                  -3.9 to +2.3   0 (FF)
+      buffers of one register file's clock faster
+    Report at SS / TT / FF                         +5.0           +2.3 (FF)      0 at each corner
+                                                                  +8.9 (TT)
 
 Of the 713 nets routed, 142 belong to the sized and added cells; the other
 571 lost their wires when the slow pass's resizer swapped their cells'
@@ -140,6 +136,18 @@ and at 15 ps more at the register files' write clocks, which took up to
 eight delay buffers of each register file's clock branch faster), took flat
 hold to -6.3 ps at FF and +3.5 ps at TT; flat setup stayed at -7.0 ps, and
 its sign-off was not run.
+
+A second trial, R30 (R28's stage with each throttle register more than
+60 um from its leaf buffer moved beside it, and a BUFx4 halfway on its
+output net, in place of the clock buffer), brought the four throttle
+clocks to 676.9 to 685.4 ps at SS (R28: 716.2 to 806.3 ps) with 34 ps of
+slew, but missed setup by 96.1 ps at SS on the stage's own report:
+``throttle[0]`` into stop 0's ``config_throttle``, whose view asks 301.2 ps
+of setup (the stop's clock gating behind it), now over 150 um of data wire
+(167.5 ps from the register, 100.3 ps through the repeater). The registers
+must stay by the stops; what is left for the pairs is a faster clock wire
+to them (a wider rule or a higher layer on the leaf's long branch) or an
+earlier tap of the pclk tree. Its sign-off was not run.
 
 5 Layout
 ========

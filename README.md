@@ -24,7 +24,9 @@ clock buffers, and a route of the nets that those change
 -7.0 ps at SS, hold -13.7 ps at FF and -4.3 ps at TT) and the 100 ps
 bound on crossing pairs (pclk to rclk -158.7 ps from a throttle register),
 both from the project's own scripts, which the sign-off command does not
-judge. Neither level has been rebuilt from a clean checkout by one `make
+judge. Release 1.0 is these two databases: `signoff run --release` passed at
+both levels on commit `839389d`, tagged `v1.0` (*Release 1.0: the release runs*).
+Neither level has been rebuilt from a clean checkout by one `make
 signoff`: the segment's layout rests on R23's stop views and on R24's
 route stage (*updraft_ring R28*, section 1). Figures below name their run;
 the segment's come from commit `f1067b7` (R28) unless they name R21
