@@ -19,13 +19,13 @@ figures. The segment `updraft_ring` is signed off as R28 (commit
 2.2 ps at FF in both modes, slew and clock slew within their limits, IR
 drop 1.95% (VDD) and 1.97% (VSS) against 2%. R28 is R27's ECO database
 through a last ECO stage of threshold-voltage swaps, a few sized cells and
-clock buffers, and a route of the nets that those change
-(*updraft_ring R28*). Not met: flat timing of both levels together (setup
--7.0 ps at SS, hold -13.7 ps at FF and -4.3 ps at TT) and the 100 ps
-bound on crossing pairs (pclk to rclk -158.7 ps from a throttle register),
-both from the project's own scripts, which the sign-off command does not
-judge. Release 1.0 is these two databases: `signoff run --release` passed at
-both levels on commit `839389d`, tagged `v1.0` (*Release 1.0: the release runs*).
+clock buffers, and a route of the nets that those change (*updraft_ring
+R28*). Not met: flat timing of both levels together (setup -7.0 ps at SS,
+hold -13.7 ps at FF and -4.3 ps at TT) and the 100 ps bound on crossing
+pairs (pclk to rclk -158.7 ps from a throttle register), both from the
+project's own scripts, which the sign-off command does not judge. Release
+1.0 is these two databases: `signoff run --release` passed at both levels
+on commit `839389d`, tagged `v1.0` (*Release 1.0: the release runs*).
 Neither level has been rebuilt from a clean checkout by one `make
 signoff`: the segment's layout rests on R23's stop views and on R24's
 route stage (*updraft_ring R28*, section 1). Figures below name their run;
@@ -36,7 +36,7 @@ the segment's come from commit `f1067b7` (R28) unless they name R21
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | `ring_stop`: R26 **SIGNOFF PASS** (27 checks passed; again on `efcdc3c`). `updraft_ring`: R28 **SIGNOFF PASS** (29 checks passed) | R26, R28 |
+| Sign-off | SIGNOFF PASS at both levels | `ring_stop`: R26 **SIGNOFF PASS** (27 checks passed; again on `efcdc3c`). `updraft_ring`: R28 **SIGNOFF PASS** (29 checks passed). Both with `--release` on `839389d` (release 1.0): SIGNOFF PASS | R26, R28, release 1.0 |
 | Ring clock at SS, 0.63 V, 100 C | 888.8 ps | stop: +1.2 ps (R26); segment with the stops' views: +5.0 ps (R28); flat: -7.0 ps, from `throttle[0]` into stop 0 | R26, R28 |
 | Hold, every corner and mode | 0 ps | stop: +2.6 ps (R26); segment with the stops' views: +2.2 ps (R28, FF); flat: -13.7 ps (FF), -4.3 ps (TT), at the register files' write data from the stops | R26, R28 |
 | Sink rate, sustained workload | at least 995 flits per 1000 ring cycles | 1000 at each of the four stops | bench `workload` |
