@@ -120,6 +120,12 @@ in each stop (4 threads, each mode and corner in a session of its own):
     func slow aclk to rclk  -83.8 to -17.8;  rclk to aclk 2.5 to 86.8;  rclk to pclk 63.7 to 76.3
     func slow pclk to aclk  -79.9 to 5.7;    pclk to rclk -158.7 to -53.1 (throttle[0] into stop 0)
     shift slow passes; shift typical and fast hold as in functional mode
+    func typical means rclk 459.6, aclk 504.8, pclk 526.4; skew 61.3, 31.1, 82.1
+    func typical pairs aclk to rclk -55.5 to -11.2, rclk to aclk -5.1 to 61.1,
+                       pclk to rclk -125.5 to -30.0, pclk to aclk -68.8 to 13.4
+    func fast    means rclk 368.5, aclk 401.8, pclk 420.2; skew 53.8, 26.5, 79.3
+    func fast    pairs aclk to rclk -41.9 to -6.7, rclk to aclk -9.2 to 47.6,
+                       pclk to rclk -106.7 to -15.3, pclk to aclk -63.9 to 15.4
 
 The flat hold misses at FF are the stops' eject flit registers into the
 register files' write data (-13.7 ps at stop 3's bank 1, where the views
