@@ -80,8 +80,9 @@ R27's ECO database*, is R27's ECO database through the new last ECO stage,
 the segment's first SIGNOFF PASS; its figures are the sign-off command's.
 R29, a trial in the same record (section 4), is R28's stage with more hold
 margin in its fast pass, and R30, a trial with the throttle registers moved
-beside their clock leaves; they have their stage's reports or flat timing
-only, and no row. The release runs of both levels are in *Release 1.0: the
+beside their clock leaves, and R31, a trial with a wider rule on the
+throttle registers' clock leaves that did not route; they have their
+stage's reports or flat timing only, and no row. The release runs of both levels are in *Release 1.0: the
 release runs*.
 
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============

@@ -155,6 +155,12 @@ must stay by the stops; what is left for the pairs is a faster clock wire
 to them (a wider rule or a higher layer on the leaf's long branch) or an
 earlier tap of the pclk tree. Its sign-off was not run.
 
+A third trial, R31 (R28's stage with a rule of double width and spacing,
+``create_ndr -spacing *2 -width *2``, on the two leaf nets that feed the
+throttle registers' clock buffers), did not route: the detailed route of
+its nets stopped in its third iteration on DRT-1231 (no access point for a
+scan input pin of stop 0's reorder table), with 321 violations left.
+
 5 Layout
 ========
 
