@@ -11,9 +11,10 @@
 # share one layout and need no new route, sizes up the few cells that swaps
 # cannot help, and routes only the nets of the cells that it sizes or adds.
 # Each pass has one corner loaded:
-#   slow: setup by swaps and sizing up, then every pin over the slew aim
-#     takes a faster flavour of its driver, then a clock
-#     buffer beside each throttle register's clock pin;
+#   slow: first a clock buffer beside each throttle register's clock pin,
+#     and for a register far from its leaf a branch of its own from one
+#     level up the pclk tree; then setup by swaps and sizing up, then every
+#     pin over the slew aim takes a faster flavour of its driver;
 #   fast_slew: slew at FF, where input capacitances are higher, by a faster
 #     flavour of the driver, or a buffer for the far loads of a net;
 #   (the nets of sized and added cells are routed here, in other scripts)
@@ -190,6 +191,100 @@ if {$pass eq "slow" || $pass eq "slow_swap"} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
 
+  if {$pass eq "slow"} {
+    # Throttle registers. The tree stage hangs them on the pclk leaves of the
+    # power sideband, whose leaf nets run from the segment's middle rows to
+    # the stops' pins and 80 um the other way to the sideband's delay
+    # buffers: on R27 the clock slew at TT reached 247.9 ps at throttle[0]
+    # and 187.3 ps at throttle[3], 150 um from their leaf buffers, against
+    # the limit of 60 ps. A BUFx4 beside each clock pin (R28) set the slew,
+    # but at throttle[0] it came 123.8 ps after its leaf buffer at SS, most
+    # of it the leaf's 150 um of wire, and flat timing then read the pclk-to-
+    # rclk pairs from throttle[0] into stop 0 at -158.7 ps against the
+    # target of 100 ps. Each throttle register now leaves its leaf: it is
+    # fed through repeaters at most $hop um apart, along the line from a tap
+    # on the pclk tree above its leaf, the last one beside the tap's driver,
+    # and a BUFx4 beside its clock pin. A branch from one level up the tree
+    # (a trial of this stage, R33, for the two far registers) took 150 to
+    # 164 ps over about 218 um at SS, with a detour on one repeater net, and
+    # left throttle[0] at 790.6 ps (flat pair -141.9 ps), and the two near
+    # registers, on their leaves, at 721 to 724 ps, which left flat setup at
+    # -2.7 ps from throttle[2] into stop 2's clock gates. The tap is
+    # therefore taken as far up the tree and its root delay chain as the
+    # branch allows: the latest net whose arrival lies $per_um ps a um of
+    # branch length before the aim. The aim, 700 ps at SS, is the stops'
+    # earliest rclk registers (598 ps at the midpoint of the early and late
+    # arrivals on R28, about 645 ps late) and the pair target of 100 ps,
+    # less about 45 ps for the route.
+    set hop 90.0
+    set per_um 0.75
+    set throttle_aim 700.0
+    set leaf_nets {}
+    foreach pin [all_registers -clock pclk -clock_pins] {
+      if {![string match *throttle* [get_full_name $pin]]} {
+        continue
+      }
+      set dbpin [sta::sta_to_db_pin $pin]
+      set box [$dbpin getBBox]
+      set x [expr {double([$box xCenter]) / $units}]
+      set y [expr {double([$box yCenter]) / $units}]
+      set leaf [[[$dbpin getNet] getFirstOutput] getInst]
+      # Up the tree from the leaf, one driver at a time, to the divider's
+      # clock gate; the chosen tap is the last net that still leaves the
+      # branch its time.
+      set tap_net ""
+      set driver $leaf
+      while {1} {
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+          break
+        }
+        set net [$input getNet]
+        set up [[$net getFirstOutput] getInst]
+        set up_name [$up getName]
+        if {![string match clkbuf_* $up_name] && ![string match clock_pclk_delay* $up_name]} {
+          break
+        }
+        lassign [$up getLocation] ux uy
+        set length [expr {abs($x - double($ux) / $units) + abs($y - double($uy) / $units)}]
+        set arrival [get_property [get_pins -of_objects [get_cells [$up getName]] -filter "direction == output"] arrival_max_rise]
+        set tap_net $net
+        set tx [expr {double($ux) / $units}]
+        set ty [expr {double($uy) / $units}]
+        if {$arrival + $per_um * $length <= $throttle_aim} {
+          break
+        }
+        set driver $up
+      }
+      puts [format "throttle clock %s: leaf %s, fed from %s at (%.1f, %.1f), %.1f ps there, branch %.1f um" \
+        [get_full_name $pin] [$leaf getName] [$tap_net getName] $tx $ty $arrival $length]
+      # The leaf loses a load and no new cell sits on it: its net is
+      # routed again too, or its old branch would stay on the pin.
+      lappend leaf_nets [[$dbpin getNet] getName]
+      $dbpin disconnect
+      $dbpin connect $tap_net
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [list $pin] -location [list $x $y] \
+        -buffer_name clock_pclk_throttle -net_name clock_pclk_throttle_net
+      puts [format "throttle clock buffer for %s at (%.1f, %.1f)" [get_full_name $pin] $x $y]
+      # Repeaters from the register back toward the tap, each driving the
+      # stage inserted before it, the last one beside the tap's driver, so
+      # that a delay buffer of the root chain drives no long wire.
+      set length [expr {abs($x - $tx) + abs($y - $ty)}]
+      set hops [expr {int(ceil($length / $hop))}]
+      set load [get_pins -of_objects [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] \
+                  -filter "direction == output"]] -filter "direction == input"]
+      for {set i [expr {$hops - 1}]} {$i >= 0} {incr i -1} {
+        set rx [expr {$tx + ($x - $tx) * $i / $hops}]
+        set ry [expr {$ty + ($y - $ty) * $i / $hops}]
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list $load] -location [list $rx $ry] \
+          -buffer_name clock_pclk_throttle_repeater -net_name clock_pclk_throttle_repeater_net
+        set load [get_pins -of_objects [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $load] \
+                    -filter "direction == output"]] -filter "direction == input"]
+        puts [format "throttle clock repeater at (%.1f, %.1f), %d of %d hops" $rx $ry $i $hops]
+      }
+    }
+  }
+
   # Setup. Swaps and sizing up only: on R27's final database the swaps
   # alone took the slow corner from -44.3 ps to -9.6 ps with 188 swaps, and
   # the rest lies on paths that are SLVT already, from the stops' eject
@@ -206,6 +301,9 @@ if {$pass eq "slow" || $pass eq "slow_swap"} {
   set sized 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {![dict exists $before $name]} {
+      continue
+    }
     set old [lindex [dict get $before $name] 0]
     set new [[$inst getMaster] getName]
     if {$old ne $new} {
@@ -352,30 +450,6 @@ if {$pass eq "slow" || $pass eq "slow_swap"} {
   report_slack "slew swaps"
 
   if {$pass eq "slow"} {
-    # Throttle registers. The tree stage hangs them on the pclk leaves of the
-    # power sideband, whose leaf nets run from the segment's middle rows to
-    # the stops' pins and 80 um the other way to the sideband's delay
-    # buffers: on R27 the clock slew at TT reached 247.9 ps at throttle[0]
-    # and 187.3 ps at throttle[3], 150 um from their leaf buffers, against
-    # the limit of 60 ps. A BUFx12 repeater halfway along those two branches
-    # (a trial of this stage) left 85.2 ps at throttle[3] and 70.0 ps at
-    # throttle[2], 20 um from its leaf buffer but on the same 160 um net,
-    # and took throttle[3]'s clock 50 ps later. Each throttle register now
-    # gets a BUFx4 of its own beside its clock pin, which sets the pin's
-    # slew whatever the leaf's wire; only the leaf net and the new net are
-    # routed again.
-    foreach pin [all_registers -clock pclk -clock_pins] {
-      if {![string match *throttle* [get_full_name $pin]]} {
-        continue
-      }
-      set box [[sta::sta_to_db_pin $pin] getBBox]
-      set x [expr {double([$box xCenter]) / $units}]
-      set y [expr {double([$box yCenter]) / $units}]
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [list $pin] -location [list $x $y] \
-        -buffer_name clock_pclk_throttle -net_name clock_pclk_throttle_net
-      puts [format "throttle clock buffer for %s at (%.1f, %.1f)" [get_full_name $pin] $x $y]
-    }
-
     # New and sized cells are legalized, every other one is locked. Their
     # nets, and the nets of any cell that legalization moved, are routed
     # again; a change of flavour alone keeps the route.
@@ -403,6 +477,9 @@ if {$pass eq "slow" || $pass eq "slow_swap"} {
       $inst setPlacementStatus PLACED
     }
     set nets [dict create]
+    foreach net $leaf_nets {
+      dict set nets $net 1
+    }
     foreach inst [$block getInsts] {
       set name [$inst getName]
       if {[dict exists $before $name] && ![dict exists $movable $name] &&
@@ -453,6 +530,98 @@ if {$pass eq "slow" || $pass eq "slow_swap"} {
   check_wires
   write_db $::env(OUTPUT)
   exit
+}
+
+# =============================================================================
+# Hold at the register files' write pins (fast corner)
+# =============================================================================
+
+# Used by the fast pass after the route, and by the fast_slew pass ahead of
+# it, so that a miss that swaps cannot mend gets a delay buffer that the
+# route then takes in.
+proc register_file_hold {} {
+  global slack_file room setup_room hold_aim
+  set room [dict create]
+  set channel [open $slack_file]
+  foreach line [split [read $channel] "\n"] {
+    if {[llength $line] == 3} {
+      dict set room [lindex $line 0] [lrange $line 1 2]
+    }
+  }
+  close $channel
+  # A slower flavour costs up to about 15 ps at the slow corner on a
+  # flip-flop's clock-to-output; a cell is taken only with 30 ps of room.
+  set setup_room 30.0
+  # Flat timing, with the stops' netlists and parasitics, reads hold a few
+  # ps worse than this pass does with the stops' views (R28: flat -13.7 ps
+  # at FF where the views gave +2.3 ps, at a register file's write data
+  # from stop 3's eject flit register; -2.9 ps from a ring input into stop
+  # 3). Every endpoint is taken to 6 ps, and the register files' write
+  # clocks take 15 ps more hold uncertainty, as in the ECO stage's passes.
+  set hold_aim 6.0
+  set_clock_uncertainty -hold [expr {10 + 15}] [get_pins *u_macro/wclk]
+  # A miss at a register file's data pin straight from a stop's output has
+  # no cell to swap (R27's layout after this stage's route: -0.1 ps at a
+  # write-data pin of stop 3's bank 1). The register file's clock then comes
+  # earlier: the last delay buffers of its clock branch, each of fanout one,
+  # take a faster flavour, one at a time and up to eight, while every
+  # register file on the branch keeps 15 ps of slow-corner slack for each
+  # swap. This comes first, so that the rounds below repair any path from
+  # the register files that the earlier clock leaves short.
+  set left {}
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+                  -slack_max [expr {$hold_aim / 1000.0 * 1000.0}]] {
+    lappend ends [get_full_name [get_property $path endpoint]]
+  }
+  foreach end_name $ends {
+    set end [get_pins $end_name]
+    set macro [get_cells -quiet -of_objects $end]
+    if {$macro eq "" || [get_property $macro ref_name] ne "fakeregfile_64x64"} {
+      continue
+    }
+    set clock_pin [get_pins -quiet [get_full_name $macro]/wclk]
+    set branch [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+    set sinks [get_pins -of_objects [get_nets -of_objects $branch] -filter "direction == input"]
+    set least 1e9
+    foreach sink $sinks {
+      set name [get_full_name [get_cells -of_objects $sink]]
+      if {[dict exists $room $name]} {
+        set least [expr {min($least, [lindex [dict get $room $name] 0])}]
+      } else {
+        set least -1e9
+      }
+    }
+    set driver [get_cells -of_objects $branch]
+    set fixed [expr {[get_property [lindex [find_timing_paths -path_delay min -to $end] 0] slack] >= $hold_aim}]
+    for {set step 0} {$step < 8 && !$fixed} {incr step} {
+      set input [get_pins -of_objects $driver -filter "direction == input"]
+      set previous [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+      set driver [get_cells -of_objects $previous]
+      set inst [sta::sta_to_db_inst $driver]
+      if {![string match clock_rclk_delay* [$inst getName]] || $least < 15.0} {
+        break
+      }
+      # The tree's cells are marked dont_touch; the mark stays.
+      set touch [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      set swapped [swap_flavour $inst faster]
+      $inst setDoNotTouch $touch
+      if {$swapped} {
+        set least [expr {$least - 15.0}]
+        set slack [get_property [lindex [find_timing_paths -path_delay min -to $end] 0] slack]
+        puts [format "hold: clock buffer %s to %s for %s, now %.1f ps" [$inst getName] \
+          [[$inst getMaster] getName] [get_full_name $end] $slack]
+        set fixed [expr {$slack >= $hold_aim}]
+      }
+    }
+    if {!$fixed} {
+      set slack [get_property [lindex [find_timing_paths -path_delay min -to $end] 0] slack]
+      puts "hold: left $end_name at [format %.1f $slack] ps"
+      lappend left [list $end_name $slack]
+    }
+  }
+  return $left
 }
 
 # =============================================================================
@@ -522,6 +691,39 @@ if {$pass eq "fast_slew"} {
       -buffer_name slew_split -net_name slew_split_net
     puts [format "slew: buffer for %d loads of %s at (%.1f, %.1f)" [llength $pins] $net $x $y]
   }
+  # Hold at the register files' write pins, ahead of the route. The clock
+  # branch swaps of the fast pass are made here first; a write pin that
+  # still misses the aim and that a stop's output drives straight, with no
+  # cell between them to take slower, gets a delay buffer beside the pin,
+  # or two, if the register file keeps 40 ps of slow-corner slack (R29, a
+  # trial of the fast pass alone: stop 3's bank 1 left at -5.3 ps after
+  # eight clock swaps, and flat timing -6.3 ps at FF).
+  set hold_buffers 0
+  foreach entry [register_file_hold] {
+    lassign $entry end_name slack
+    set pin [get_pins $end_name]
+    set macro [get_full_name [get_cells -of_objects $pin]]
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {![[$driver_inst getMaster] isBlock]} {
+      continue
+    }
+    if {![dict exists $room $macro] || [lindex [dict get $room $macro] 0] < 40.0} {
+      puts "hold: no buffer for $end_name, slow-corner slack of $macro under 40 ps"
+      continue
+    }
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr {double([$box xCenter]) / $units}]
+    set y [expr {double([$box yCenter]) / $units}]
+    for {set i 0} {$i < 2 && $slack < $hold_aim} {incr i} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] -location [list $x $y] \
+        -buffer_name hold_register_file -net_name hold_register_file_net
+      incr hold_buffers
+      set slack [get_property [lindex [find_timing_paths -path_delay min -to $pin] 0] slack]
+      puts [format "hold: delay buffer for %s, now %.1f ps" $end_name $slack]
+    }
+  }
+  puts "hold: $hold_buffers delay buffers at the register files' write pins"
   global_connect
   set movable [dict create]
   foreach inst [$block getInsts] {
@@ -570,22 +772,30 @@ if {$pass eq "fast_slew"} {
 # =============================================================================
 
 if {$pass eq "fast"} {
-  set room [dict create]
-  set channel [open $slack_file]
-  foreach line [split [read $channel] "\n"] {
-    if {[llength $line] == 3} {
-      dict set room [lindex $line 0] [lrange $line 1 2]
+  register_file_hold
+  # A path that starts or ends at a stop's pins is timed here through the
+  # stop's view, and flat timing read such paths up to 8 ps worse (R33:
+  # -1.7 ps at FF from agent1_in_data[261] into stop 1's ingress, and -1.6
+  # ps from stop 1's event_packet_in into a register of the register file
+  # block, where this pass had them at 6 ps or more). Those paths are taken
+  # to the aim plus that gap.
+  set boundary_aim [expr {$hold_aim + 8.0}]
+  proc at_stop {pin} {
+    if {[catch {get_cells -quiet -of_objects $pin} cell]} {
+      return 0
     }
+    return [expr {$cell ne "" && [get_property $cell ref_name] eq "ring_stop"}]
   }
-  close $channel
-  # A slower flavour costs up to about 15 ps at the slow corner on a
-  # flip-flop's clock-to-output; a cell is taken only with 30 ps of room.
-  set setup_room 30.0
-  set hold_aim 2.0
-  for {set round 0} {$round < 4} {incr round} {
-    set paths [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
-                 -slack_max [expr {$hold_aim / 1000.0 * 1000.0}]]
-    puts "round $round: [llength $paths] hold endpoints under $hold_aim ps"
+  for {set round 0} {$round < 6} {incr round} {
+    set paths {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+                    -slack_max [expr {$boundary_aim / 1000.0 * 1000.0}]] {
+      if {[get_property $path slack] < $hold_aim || [at_stop [get_property $path startpoint]] ||
+          [at_stop [get_property $path endpoint]]} {
+        lappend paths $path
+      }
+    }
+    puts "round $round: [llength $paths] hold endpoints under $hold_aim ps, or under $boundary_aim ps at a stop"
     if {[llength $paths] == 0} {
       break
     }
@@ -629,63 +839,6 @@ if {$pass eq "fast"} {
       if {!$done} {
         puts "hold: no cell to swap for $end"
       }
-    }
-  }
-  # A miss at a register file's data pin straight from a stop's output has
-  # no cell to swap (R27's layout after this stage's route: -0.1 ps at a
-  # write-data pin of stop 3's bank 1). The register file's clock then comes
-  # earlier: the last delay buffers of its clock branch, each of fanout one,
-  # take a faster flavour, one at a time, while every register file on the
-  # branch keeps 15 ps of slow-corner slack for each swap.
-  set ends {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 \
-                  -slack_max [expr {$hold_aim / 1000.0 * 1000.0}]] {
-    lappend ends [get_full_name [get_property $path endpoint]]
-  }
-  foreach end_name $ends {
-    set end [get_pins $end_name]
-    set macro [get_cells -quiet -of_objects $end]
-    if {$macro eq "" || [get_property $macro ref_name] ne "fakeregfile_64x64"} {
-      continue
-    }
-    set clock_pin [get_pins -quiet [get_full_name $macro]/wclk]
-    set branch [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
-    set sinks [get_pins -of_objects [get_nets -of_objects $branch] -filter "direction == input"]
-    set least 1e9
-    foreach sink $sinks {
-      set name [get_full_name [get_cells -of_objects $sink]]
-      if {[dict exists $room $name]} {
-        set least [expr {min($least, [lindex [dict get $room $name] 0])}]
-      } else {
-        set least -1e9
-      }
-    }
-    set driver [get_cells -of_objects $branch]
-    set fixed [expr {[get_property [lindex [find_timing_paths -path_delay min -to $end] 0] slack] >= $hold_aim}]
-    for {set step 0} {$step < 4 && !$fixed} {incr step} {
-      set input [get_pins -of_objects $driver -filter "direction == input"]
-      set previous [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
-      set driver [get_cells -of_objects $previous]
-      set inst [sta::sta_to_db_inst $driver]
-      if {![string match clock_rclk_delay* [$inst getName]] || $least < 15.0} {
-        break
-      }
-      # The tree's cells are marked dont_touch; the mark stays.
-      set touch [$inst isDoNotTouch]
-      $inst setDoNotTouch 0
-      set swapped [swap_flavour $inst faster]
-      $inst setDoNotTouch $touch
-      if {$swapped} {
-        set least [expr {$least - 15.0}]
-        set slack [get_property [lindex [find_timing_paths -path_delay min -to $end] 0] slack]
-        puts [format "hold: clock buffer %s to %s for %s, now %.1f ps" [$inst getName] \
-          [[$inst getMaster] getName] [get_full_name $end] $slack]
-        set fixed [expr {$slack >= $hold_aim}]
-      }
-    }
-    if {!$fixed} {
-      set slack [get_property [lindex [find_timing_paths -path_delay min -to $end] 0] slack]
-      puts "hold: left $end_name at [format %.1f $slack] ps"
     }
   }
   write_swaps fast
