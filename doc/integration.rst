@@ -9,15 +9,16 @@ four copies of the hardened partition ``ring_stop`` (``u_stop0`` to
 top level. The behaviour at its ports is given in the document *updraft-ring
 interface*, and its structure in *updraft-ring specification*.
 
-The segment figures in these notes come from run R28, unless they name
-another run; R28 has the outline and pin plan of R21, whose tables below
-still name R21 where R28 did not change them. Both levels are signed off:
-the stop as run R26, the segment as run R28 (SIGNOFF PASS, setup +5.0 ps at
-SS, hold +2.2 ps at FF). The project's flat timing of both levels together
-still misses setup by 7.0 ps at SS and hold by 13.7 ps at FF, and the pairs
-from the throttle registers into the stops exceed the 100 ps bound (run
-record *updraft_ring R28*); each open item is listed with its figure among
-the sign-off's pending items.
+The segment figures in these notes come from run R35, unless they name
+another run; R35 has the outline and pin plan of R21, whose tables below
+still name R21 where R35 did not change them. Both levels are signed off:
+the stop as run R26, the segment as run R35 (SIGNOFF PASS, setup +5.6 ps at
+SS, hold +3.5 ps at FF). The project's flat timing of both levels together
+meets setup and every clock target and still misses hold by 1.8 ps at FF
+at the stops' pins (run record *updraft_ring R33 to R35*); each open item is
+listed with its figure among the sign-off's pending items. Release 1.0 is
+the segment's earlier layout R28, with the same outline, pins and views'
+ports.
 
 1 Outline
 =========
@@ -95,24 +96,25 @@ with ``clock_phase[0]`` at 1, and a ``pclk`` edge where ``clock_phase`` is 1.
 The chip must bring ``rclk`` to the ports of all four segments at the same
 time. The copies have the same tree, so any skew between their ports adds
 directly to every ring link. The slow-corner targets, counted from the
-``rclk`` port, are listed in the table below with R28's flat timing.
+``rclk`` port, are listed in the table below with R35's flat timing.
 
 =================================  ===================  ================
-Figure at SS, functional mode      Target               R28
+Figure at SS, functional mode      Target               R35
 =================================  ===================  ================
-Mean insertion, ``rclk``           595 ps (565 to 625)  619.4 ps
-Mean insertion, ``aclk``           714 ps (678 to 750)  685.0 ps
-Mean insertion, ``pclk``           714 ps (678 to 750)  712.5 ps
-Skew within ``rclk``               100 ps at most       79.2 ps
+Mean insertion, ``rclk``           595 ps (565 to 625)  619.7 ps
+Mean insertion, ``aclk``           714 ps (678 to 750)  685.1 ps
+Mean insertion, ``pclk``           714 ps (678 to 750)  690.3 ps
+Skew within ``rclk``               100 ps at most       85.8 ps
 Skew within ``aclk``               100 ps at most       38.9 ps
-Skew within ``pclk``               100 ps at most       85.5 ps
-Crossing pairs, ``aclk`` to rclk   100 ps at most       -83.8 ps
-Crossing pairs, rclk to ``aclk``   100 ps at most       86.8 ps
-Crossing pairs, ``pclk`` to rclk   100 ps at most       -158.7 ps (over)
+Skew within ``pclk``               100 ps at most       53.4 ps
+Crossing pairs, ``aclk`` to rclk   100 ps at most       -83.6 ps
+Crossing pairs, rclk to ``aclk``   100 ps at most       86.6 ps
+Crossing pairs, ``pclk`` to rclk   100 ps at most       -68.6 ps
 =================================  ===================  ================
 
 Inside the block each stop's ``aclk`` pin trails its ``rclk`` pin by about
-84 ps at SS (80.2 to 85.1 ps on R21, 80.9 to 85.0 ps on R27 and R28),
+84 ps at SS (80.2 to 85.1 ps on R21, 80.9 to 85.0 ps on R27 and R28; not
+measured again on R35, whose last ECO stage leaves the trunks as they were),
 which the windows require; the stop is closed to that offset, and the
 block's last layout step sets it.
 
@@ -207,7 +209,7 @@ Each register file is taken to draw 2 mW.
 Level                      Budget      Drop (VDD, VSS)         Run
 =========================  ==========  ======================  ======
 ``ring_stop``              1%          0.45%, 0.36%            R26
-``updraft_ring``           2%          1.95%, 1.97%            R28
+``updraft_ring``           2%          1.95%, 1.97%            R35
 =========================  ==========  ======================  ======
 
 The segment's drop is measured from the feed points, so the drop in the

@@ -84,6 +84,12 @@ beside their clock leaves, and R31, a trial with a wider rule on the
 throttle registers' clock leaves that did not route; they have their
 stage's reports or flat timing only, and no row. The release runs of both levels are in *Release 1.0: the
 release runs*.
+R33 to R35, in *updraft_ring R33 to R35: the throttle clocks and hold at
+the stops' pins*, are R28's ECO database through later versions of the last
+ECO stage; R33 and R34 are trials with the stage's reports and flat timing
+only, and no row; R35 is signed off, with the sign-off command's figures.
+R36, a trial in the same record, has its stage's reports and flat timing
+only.
 
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============
 Run    Level         Stage         rclk WNS     TNS         Hold WNS    Overflow   DRC     Area (um2)
@@ -122,4 +128,5 @@ R26    ring_stop     sign-off      +1.2 ps      0           +2.6 ps     0       
 R26    updraft_ring  sign-off      -85.4 ps     -3248 ps    -6.9 ps     0          0       not read
 R27    updraft_ring  sign-off      -44.3 ps     -936 ps     -3.9 ps     0          0       not read
 R28    updraft_ring  sign-off      +5.0 ps      0           +2.2 ps     0          0       6,959
+R35    updraft_ring  sign-off      +5.6 ps      0           +3.5 ps     0          0       6,961
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============
