@@ -142,3 +142,45 @@ The layout check (``scripts/check_layout.tcl``) passes: SLVT 7,160 of
 and 4,540 hold cells (R28: 2,285 and 4,536).
 
 .. image:: images/updraft_ring_r35_final.png
+
+5 Trial R36: the sign-off's stop views and a higher aim at the stops' pins
+==========================================================================
+
+R35's flat hold misses sit at the stops' pins, which the segment's own
+timing reads 8 to 22 ps better than flat timing does (section 3). R36 ran
+the last ECO stage on R28's ECO database by hand: the commands of ``make``'s
+recipe, with the stops' views of R26 (the views that the sign-off command
+and a clean ``make signoff`` read) in place of R23's, so that every stage
+before it stays as it was. Its script aims 22 ps higher on paths at a stop's
+pins (28 ps against 6), and the pass before the route puts a BUFx2 delay
+buffer at the last segment pin of such a path under that aim when no cell
+of the path can take a slower flavour, if the pin's driver keeps 40 ps of
+slow-corner slack.
+
+The first attempt stopped in the pass before the route with a segmentation
+fault in ``Properties::getProperty``: it read path points after the delay
+buffers at the register files' pins had changed the netlist. The paths are
+now read before that pass changes anything, and the run went on from that
+pass.
+
+Results (stage reports with R26's views; flat timing as in section 3)::
+
+    Pass / check                          Figure
+    fast_slew                             3 buffers at write pins, 3 at the stops' pins
+                                          (batch[1], batch[0], stop 2's credit_resv_valid)
+    route                                 0 violations
+    fast: endpoints under the aims        429, then 209 that no swap could mend
+    Report SS / TT / FF                   setup +5.2, hold +3.5 (FF), +11.1 (TT)
+    Throttle clocks at SS                 708.0, 709.6, 709.9, 752.0 ps
+    Flat SS                               setup +7.1, hold +14.0, pclk to rclk -106.9 (FAIL)
+    Flat TT                               hold +7.2 (PASS)
+    Flat FF                               hold -0.5 on one endpoint (FAIL)
+    Flat shift SS                         PASS
+
+The one FF miss is stop 3's ``u_lane_west.slot_flit[217]`` from
+``ring_west_in_flit[217]``, whose only segment cell, its input buffer, the
+fast pass took to the regular threshold; flat timing wants 0.5 ps more. The
+pair miss is throttle[3]: the same branch as R35's (three repeaters from
+the root chain's ``clock_pclk_delay231`` net) came 40.6 ps later than on
+R35 after its route, and its pairs into stop 3 reached -106.9 ps. R36 is not
+signed off.
