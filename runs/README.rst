@@ -88,6 +88,9 @@ R33 to R35, in *updraft_ring R33 to R35: the throttle clocks and hold at
 the stops' pins*, are R28's ECO database through later versions of the last
 ECO stage; R33 and R34 are trials with the stage's reports and flat timing
 only, and no row; R35 is signed off, with the sign-off command's figures.
+*Clean build 1: make signoff from a clean checkout* is the first run of
+``make signoff`` on a clone with an empty build folder; its stop repeats
+R26 and has no row of its own.
 R36, a trial in the same record, has its stage's reports and flat timing
 only.
 

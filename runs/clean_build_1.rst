@@ -1,0 +1,58 @@
+=================================================
+Clean build 1: make signoff from a clean checkout
+=================================================
+
+1 Run
+=====
+
+A clone of commit ``bd528e6`` with an empty build folder of its own (a
+link to a new folder under ``/var/cache``), and one command::
+
+    make signoff FLOW_THREADS=8
+
+started at 00:32:32 UTC on 2026-12-27. ``make signoff`` builds the stop
+from its RTL to GDS and its views, runs the sign-off command and the clock
+report on it, then builds the segment on the stop's own views, signs it
+off, and runs flat timing, the layout check and the scan and reset
+simulations (``Makefile``, target ``signoff``). The clone sits outside the
+folder that holds the specification's lock, so the sign-off command's lock
+check reads "not applicable" there, as it does in continuous integration.
+At ``bd528e6`` the segment's last ECO stage is R28's; R35's (``2bf5742``) came
+later, and the segment's part of this run therefore rebuilds R28's stage on
+the stop's own views.
+
+2 The stop
+==========
+
+Stage end times (UTC, from the files the stages wrote)::
+
+    floorplan, power grid, scan     00:33:16 to 00:33:40
+    placement                       00:34:34
+    clock tree and repair           00:35:59
+    global route                    00:41:12
+    detailed route                  01:26:21
+    post-route                      02:12:29
+    ECO, final database, GDS        02:14:36
+    sign-off                        02:32:55 (report)
+    clock report                    02:35:39
+    views at SS, TT and FF          02:36:11 to 02:37:23
+
+The stop's sign-off: **SIGNOFF PASS ring_stop: 27 passed**; not applicable:
+lock (see above), frozen, macros, antenna, rebuilt, levels, faults. Its
+record check compared its 32 figures with ``runs/signoff.csv`` (R26's) and
+passed; read for this record, setup slack 1.218 ps, hold slack 2.605 ps,
+wire length 322,797 um and cell area 5,548.0 um2 equal R26's. The final
+DEF and netlist are byte for byte R26's, the SPEF differs only in its date
+line, and the views at SS are identical; the GDS differs in 1,048 bytes of
+its 57,062,940, its time stamps. The clock report repeats R26's: rclk
+skew 35.8 ps, aclk 26.3 ps, pairs -22.4 to 29.0 ps at SS, every limit met.
+
+The stop is therefore reproduced by the committed flow from a clean
+checkout at 8 threads, in 1 hour 42 minutes to GDS.
+
+3 The segment
+=============
+
+The segment's stages began at 02:39 (synthesis on the new views) and had
+reached detailed routing by 03:23 (placement 02:44, tree and repair 03:00,
+global route 03:23). Its result is to be added here.

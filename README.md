@@ -27,9 +27,10 @@ rclk), and misses hold at FF by 1.8 ps on 13 endpoints at the stops' pins,
 which the stops' views read 8 to 22 ps better than flat timing does.
 Release 1.0 (tag `v1.0` on `839389d`, *Release 1.0: the release runs*) is
 R26 and R28, the segment before this change. Neither level has been
-rebuilt from a clean checkout by one `make signoff`: such a run began on
-commit `bd528e6` in a build folder of its own and had built the stop when
-these figures were written (see Status). Figures below name their run; the
+rebuilt from a clean checkout by one `make signoff` to the end: such a run
+began on commit `bd528e6` in a build folder of its own and had rebuilt the
+stop exactly as R26, signed off, when these figures were written (see
+Status). Figures below name their run; the
 segment's come from commit `2bf5742` (R35) unless they name R21 (`1a4d3f9`)
 or R28 (`f1067b7`), the stop's from `777bc80` (R26).
 
@@ -112,10 +113,12 @@ Open, each with its figure in `signoff/pending`:
   killed by the `buffer` run's fill to a limit of 40.
 - `make signoff` from a clean checkout, at a pinned thread count (8): one
   run began at 00:32 UTC on 2026-12-27 on commit `bd528e6`, whose last ECO
-  stage is R28's, in an empty build folder of its own; it had built and
-  routed the stop when these figures were written. R35 rests on R23's stop
-  views and on R24's route stage, each stage up to date by the content of
-  its inputs.
+  stage is R28's, in an empty build folder of its own (*Clean build 1*).
+  Its stop repeats R26 exactly (SIGNOFF PASS, 27 checks, the same DEF,
+  netlist and figures, 1 hour 42 minutes to GDS); its segment was still
+  being built when these figures were written. R35 itself rests on R23's
+  stop views and on R24's route stage, each stage up to date by the content
+  of its inputs.
 - Release: R35 has not been through `signoff run --release`; release 1.0 is
   R26 and R28.
 
