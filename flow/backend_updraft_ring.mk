@@ -201,56 +201,65 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sha256
 # Setup and slew at the slow corner, slew at the fast corner, then, after
 # the route, setup and slew again and hold at the fast corner, by swaps
 # between the three threshold flavours of a cell, which share its layout,
-# and by sizing up where a swap cannot help. The clock buffers beside the
-# throttle registers and one buffer for far loads are the only new cells. Only the nets
-# of sized and added cells are routed again, on the guides of a global
-# route in a session of its own. The last three sessions report the result
-# at each corner.
+# and by sizing up where a swap cannot help. The throttle registers' clock
+# branches, a buffer for far loads and delay buffers where swaps cannot mend
+# hold are the only new cells. Only the nets of sized and added cells are
+# routed again, on the guides of a global route in a session of its own.
+# The last three sessions report the result at each corner.
+# The stage times the stops through ECO_LAST_VIEWS, by default the views
+# that the segment was built on. In a clean `make signoff` these are the
+# routed stop's own views, which the sign-off command reads too; a build on
+# older stop views can name the routed stop's here, for this stage alone.
+ECO_LAST_VIEWS     ?= $(STOP_VIEWS)
+ECO_LAST_LIBS       = $(foreach corner,slow typical fast,$(ECO_LAST_VIEWS)/ring_stop_$(corner).lib)
+ECO_LAST_STAGE_ENV  = $(TOP_STAGE_ENV) MACRO_LIBS='$(MACRO_LIB) $(ECO_LAST_VIEWS)/ring_stop_slow.lib'
+ECO_LAST_ENV        = $(TOP_STAGE_ENV) CORNER=$(1) MACRO_LIBS='$(MACRO_LIB) $(ECO_LAST_VIEWS)/ring_stop_$(1).lib'
+
 $(TOP_BUILD)/eco_last.sha256: FORCE $(TOP_BUILD)/eco.odb
-	$(call content_hash,$(TOP_BUILD)/eco.odb $(TOP_SDC) $(STOP_LIBS_ALL) $(STOP_VIEWS)/ring_stop_typical.lib \
+	$(call content_hash,$(TOP_BUILD)/eco.odb $(TOP_SDC) $(ECO_LAST_LIBS) \
 	  $(FLOW_DIR)/scripts/extract.tcl $(FLOW_DIR)/scripts/eco_last_updraft_ring.tcl \
 	  $(FLOW_DIR)/scripts/detours.tcl $(FLOW_DIR)/scripts/detours_updraft_ring.tcl \
 	  $(FLOW_DIR)/scripts/route_nets_updraft_ring.tcl $(FLOW_DIR)/updraft_ring/settings.tcl)
 
 $(TOP_BUILD)/eco_last.odb: $(TOP_BUILD)/eco_last.sha256
-	$(TOP_STAGE_ENV) INPUT=$(TOP_BUILD)/eco.odb OUTPUT=$(@D)/eco_last_in.spef \
+	$(ECO_LAST_STAGE_ENV) INPUT=$(TOP_BUILD)/eco.odb OUTPUT=$(@D)/eco_last_in.spef \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/extract.tcl > $(@D)/eco_last_extract.log 2>&1 \
 	  || { tail -20 $(@D)/eco_last_extract.log; exit 1; }
-	$(call TOP_CORNER_ENV,slow) PASS=slow INPUT=$(TOP_BUILD)/eco.odb SPEF=$(@D)/eco_last_in.spef \
+	$(call ECO_LAST_ENV,slow) PASS=slow INPUT=$(TOP_BUILD)/eco.odb SPEF=$(@D)/eco_last_in.spef \
 	  OUTPUT=$(@D)/eco_last_slow.odb \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/eco_last_updraft_ring.tcl > $(@D)/eco_last_slow.log 2>&1 \
 	  || { tail -20 $(@D)/eco_last_slow.log; exit 1; }
-	$(call TOP_CORNER_ENV,fast) PASS=fast_slew INPUT=$(@D)/eco_last_slow.odb SPEF=$(@D)/eco_last_in.spef \
+	$(call ECO_LAST_ENV,fast) PASS=fast_slew INPUT=$(@D)/eco_last_slow.odb SPEF=$(@D)/eco_last_in.spef \
 	  OUTPUT=$(@D)/eco_last_fast_slew.odb \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/eco_last_updraft_ring.tcl > $(@D)/eco_last_fast_slew.log 2>&1 \
 	  || { tail -20 $(@D)/eco_last_fast_slew.log; exit 1; }
-	$(TOP_STAGE_ENV) STEP=guides INPUT=$(@D)/eco_last_fast_slew.odb GUIDES=$(@D)/eco_last.guide \
+	$(ECO_LAST_STAGE_ENV) STEP=guides INPUT=$(@D)/eco_last_fast_slew.odb GUIDES=$(@D)/eco_last.guide \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/detours_updraft_ring.tcl > $(@D)/eco_last_guides.log 2>&1 \
 	  || { tail -20 $(@D)/eco_last_guides.log; exit 1; }
-	$(TOP_STAGE_ENV) INPUT=$(@D)/eco_last_fast_slew.odb GUIDES=$(@D)/eco_last.guide NETS=$(@D)/eco_last_nets.txt \
+	$(ECO_LAST_STAGE_ENV) INPUT=$(@D)/eco_last_fast_slew.odb GUIDES=$(@D)/eco_last.guide NETS=$(@D)/eco_last_nets.txt \
 	  OUTPUT=$(@D)/eco_last_routed.odb \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/route_nets_updraft_ring.tcl > $(@D)/eco_last_route.log 2>&1 \
 	  || { tail -20 $(@D)/eco_last_route.log; exit 1; }
-	$(TOP_STAGE_ENV) INPUT=$(@D)/eco_last_routed.odb OUTPUT=$(@D)/eco_last_routed.spef \
+	$(ECO_LAST_STAGE_ENV) INPUT=$(@D)/eco_last_routed.odb OUTPUT=$(@D)/eco_last_routed.spef \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/extract.tcl > $(@D)/eco_last_extract2.log 2>&1 \
 	  || { tail -20 $(@D)/eco_last_extract2.log; exit 1; }
-	$(call TOP_CORNER_ENV,slow) PASS=slow_swap INPUT=$(@D)/eco_last_routed.odb SPEF=$(@D)/eco_last_routed.spef \
+	$(call ECO_LAST_ENV,slow) PASS=slow_swap INPUT=$(@D)/eco_last_routed.odb SPEF=$(@D)/eco_last_routed.spef \
 	  OUTPUT=$(@D)/eco_last_slow_swap.odb \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/eco_last_updraft_ring.tcl > $(@D)/eco_last_slow_swap.log 2>&1 \
 	  || { tail -20 $(@D)/eco_last_slow_swap.log; exit 1; }
-	$(call TOP_CORNER_ENV,fast) PASS=fast INPUT=$(@D)/eco_last_slow_swap.odb SPEF=$(@D)/eco_last_routed.spef \
+	$(call ECO_LAST_ENV,fast) PASS=fast INPUT=$(@D)/eco_last_slow_swap.odb SPEF=$(@D)/eco_last_routed.spef \
 	  OUTPUT=$(@D)/eco_last_fast.odb \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/eco_last_updraft_ring.tcl > $(@D)/eco_last_fast.log 2>&1 \
 	  || { tail -20 $(@D)/eco_last_fast.log; exit 1; }
-	$(call TOP_CORNER_ENV,slow) PASS=report INPUT=$(@D)/eco_last_fast.odb SPEF=$(@D)/eco_last_routed.spef \
+	$(call ECO_LAST_ENV,slow) PASS=report INPUT=$(@D)/eco_last_fast.odb SPEF=$(@D)/eco_last_routed.spef \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/eco_last_updraft_ring.tcl > $(@D)/eco_last_report_slow.log 2>&1 \
 	  || { tail -20 $(@D)/eco_last_report_slow.log; exit 1; }
 	grep -E '^(result|pins over|  slew miss|throttle)' $(@D)/eco_last_report_slow.log
-	$(call TOP_CORNER_ENV,typical) PASS=report INPUT=$(@D)/eco_last_fast.odb SPEF=$(@D)/eco_last_routed.spef \
+	$(call ECO_LAST_ENV,typical) PASS=report INPUT=$(@D)/eco_last_fast.odb SPEF=$(@D)/eco_last_routed.spef \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/eco_last_updraft_ring.tcl > $(@D)/eco_last_report_typical.log 2>&1 \
 	  || { tail -20 $(@D)/eco_last_report_typical.log; exit 1; }
 	grep -E '^(result|pins over|  slew miss|throttle)' $(@D)/eco_last_report_typical.log
-	$(call TOP_CORNER_ENV,fast) PASS=report INPUT=$(@D)/eco_last_fast.odb SPEF=$(@D)/eco_last_routed.spef \
+	$(call ECO_LAST_ENV,fast) PASS=report INPUT=$(@D)/eco_last_fast.odb SPEF=$(@D)/eco_last_routed.spef \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/eco_last_updraft_ring.tcl > $(@D)/eco_last_report_fast.log 2>&1 \
 	  || { tail -20 $(@D)/eco_last_report_fast.log; exit 1; }
 	grep -E '^(result|pins over|  slew miss|throttle)' $(@D)/eco_last_report_fast.log

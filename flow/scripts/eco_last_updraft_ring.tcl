@@ -212,13 +212,14 @@ if {$pass eq "slow" || $pass eq "slow_swap"} {
     # -2.7 ps from throttle[2] into stop 2's clock gates. The tap is
     # therefore taken as far up the tree and its root delay chain as the
     # branch allows: the latest net whose arrival lies $per_um ps a um of
-    # branch length before the aim. The aim, 700 ps at SS, is the stops'
+    # branch length before the aim. The aim, 680 ps at SS, is the stops'
     # earliest rclk registers (598 ps at the midpoint of the early and late
     # arrivals on R28, about 645 ps late) and the pair target of 100 ps,
-    # less about 45 ps for the route.
+    # less about 65 ps for the route: the same branches, routed again in
+    # another trial (R36), put throttle[3] at 752.0 ps where R35 had 711.4.
     set hop 90.0
     set per_um 0.75
-    set throttle_aim 700.0
+    set throttle_aim 680.0
     set leaf_nets {}
     foreach pin [all_registers -clock pclk -clock_pins] {
       if {![string match *throttle* [get_full_name $pin]]} {
@@ -532,6 +533,32 @@ if {$pass eq "slow" || $pass eq "slow_swap"} {
   exit
 }
 
+# A path that starts or ends at a stop's pins is timed in this stage through
+# the stop's view, and flat timing, with the stops' netlists and parasitics,
+# reads its hold worse. On R35's layout at FF, with the views of the same
+# stop, the gap was 20.4 to 21.1 ps from agent1_in_data into stop 1's
+# ingress, 14.9 ps from stop 1's event_packet_in into a register of the
+# register file block, and 8.2 to 8.6 ps on ring flit inputs (R35 aimed 8 ps
+# higher at a stop's pins and left flat hold at -1.8 ps). Those paths are
+# taken to the hold aim plus 22 ps.
+proc stop_boundary_aim {} {
+  global hold_aim
+  return [expr {$hold_aim + 22.0}]
+}
+proc at_stop {pin} {
+  if {[catch {get_cells -quiet -of_objects $pin} cell]} {
+    return 0
+  }
+  return [expr {$cell ne "" && [get_property $cell ref_name] eq "ring_stop"}]
+}
+# The register files' write pins, which register_file_hold takes care of
+proc at_register_file {pin} {
+  if {[catch {get_cells -quiet -of_objects $pin} cell]} {
+    return 0
+  }
+  return [expr {$cell ne "" && [get_property $cell ref_name] eq "fakeregfile_64x64"}]
+}
+
 # =============================================================================
 # Hold at the register files' write pins (fast corner)
 # =============================================================================
@@ -641,6 +668,62 @@ if {$pass eq "fast_slew"} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
+  set hold_aim 6.0
+  # A path at a stop's pins under $tight ps that slower flavours of its
+  # segment cells cannot take to the boundary aim, at about $step_gain ps a
+  # step at FF, gets a delay buffer at its last pin in the segment: the
+  # stop's input pin, or the endpoint. Paths with more slack are left to
+  # the swaps of the fast pass, so that no row of buffers fills the pin
+  # strips. (R35: 20 of 885 such paths had no cell left to
+  # take slower, among them a ring input buffer of regular threshold into
+  # stop 3 and an AND3x1 into the register file block's batch counter; a
+  # trial that buffered only those, R36, left that ring input at -0.5 ps
+  # flat, after a swap of its buffer to the regular threshold.) The cell that
+  # drives that pin must keep 40 ps of slow-corner slack. The paths are read
+  # before this pass changes anything: after the buffers at the register
+  # files' pins, reading path points stopped the timer (a trial of this
+  # pass, R36: segmentation fault in Properties::getProperty).
+  set boundary_aim [stop_boundary_aim]
+  set step_gain 4.0
+  set tight [expr {$hold_aim + 10.0}]
+  set boundary_pins [dict create]
+  foreach path [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 \
+                  -slack_max [expr {$boundary_aim / 1000.0 * 1000.0}]] {
+    set end [get_property $path endpoint]
+    if {(![at_stop [get_property $path startpoint]] && ![at_stop $end]) || [at_register_file $end]} {
+      continue
+    }
+    set steps 0
+    set last ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} {
+        continue
+      }
+      set ref [get_property $cell ref_name]
+      set direction [get_property $pin direction]
+      if {$direction eq "output"} {
+        if {![get_property $pin is_clock] && $ref ne "ring_stop" && ![clock_cell [get_full_name $cell]]} {
+          set master $ref
+          while {[set master [flavour_master $master slower]] ne ""} {
+            incr steps
+          }
+        }
+      } elseif {$direction eq "input" && $last eq ""} {
+        # The first input pin at a stop, or else the endpoint, is the pin
+        # to buffer.
+        if {$ref eq "ring_stop" || [get_full_name $pin] eq [get_full_name $end]} {
+          set last $pin
+        }
+      }
+    }
+    set slack [get_property $path slack]
+    if {$last eq "" || $slack >= $tight || ($boundary_aim - $slack <= $step_gain * $steps)} {
+      continue
+    }
+    dict set boundary_pins [get_full_name $last] [get_property $path slack]
+  }
   set misses [slew_misses $slew_aim]
   puts "[llength $misses] pins over the slew aim of $slew_aim ps"
   set drivers [dict create]
@@ -724,6 +807,24 @@ if {$pass eq "fast_slew"} {
     }
   }
   puts "hold: $hold_buffers delay buffers at the register files' write pins"
+  set boundary_buffers 0
+  dict for {name slack} $boundary_pins {
+    set pin [get_pins $name]
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    set driver_name [get_full_name $driver]
+    if {![dict exists $room $driver_name] || [lindex [dict get $room $driver_name] 0] < 40.0} {
+      puts [format "hold: no buffer at %s (%.1f ps), slow-corner slack of its driver under 40 ps" $name $slack]
+      continue
+    }
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr {double([$box xCenter]) / $units}]
+    set y [expr {double([$box yCenter]) / $units}]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] -location [list $x $y] \
+      -buffer_name hold_stop_pin -net_name hold_stop_pin_net
+    incr boundary_buffers
+    puts [format "hold: delay buffer at %s (%.1f ps)" $name $slack]
+  }
+  puts "hold: $boundary_buffers delay buffers at paths at the stops' pins"
   global_connect
   set movable [dict create]
   foreach inst [$block getInsts] {
@@ -773,25 +874,15 @@ if {$pass eq "fast_slew"} {
 
 if {$pass eq "fast"} {
   register_file_hold
-  # A path that starts or ends at a stop's pins is timed here through the
-  # stop's view, and flat timing read such paths up to 8 ps worse (R33:
-  # -1.7 ps at FF from agent1_in_data[261] into stop 1's ingress, and -1.6
-  # ps from stop 1's event_packet_in into a register of the register file
-  # block, where this pass had them at 6 ps or more). Those paths are taken
-  # to the aim plus that gap.
-  set boundary_aim [expr {$hold_aim + 8.0}]
-  proc at_stop {pin} {
-    if {[catch {get_cells -quiet -of_objects $pin} cell]} {
-      return 0
-    }
-    return [expr {$cell ne "" && [get_property $cell ref_name] eq "ring_stop"}]
-  }
+  # Paths at a stop's pins go to the boundary aim (see stop_boundary_aim).
+  set boundary_aim [stop_boundary_aim]
   for {set round 0} {$round < 6} {incr round} {
     set paths {}
     foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
                     -slack_max [expr {$boundary_aim / 1000.0 * 1000.0}]] {
-      if {[get_property $path slack] < $hold_aim || [at_stop [get_property $path startpoint]] ||
-          [at_stop [get_property $path endpoint]]} {
+      if {[get_property $path slack] < $hold_aim ||
+          (([at_stop [get_property $path startpoint]] || [at_stop [get_property $path endpoint]]) &&
+           ![at_register_file [get_property $path endpoint]])} {
         lappend paths $path
       }
     }
