@@ -9,16 +9,15 @@ four copies of the hardened partition ``ring_stop`` (``u_stop0`` to
 top level. The behaviour at its ports is given in the document *updraft-ring
 interface*, and its structure in *updraft-ring specification*.
 
-The segment figures in these notes come from run R35, unless they name
-another run; R35 has the outline and pin plan of R21, whose tables below
-still name R21 where R35 did not change them. Both levels are signed off:
-the stop as run R26, the segment as run R35 (SIGNOFF PASS, setup +5.6 ps at
-SS, hold +3.5 ps at FF). The project's flat timing of both levels together
-meets setup and every clock target and still misses hold by 1.8 ps at FF
-at the stops' pins (run record *updraft_ring R33 to R35*); each open item is
-listed with its figure among the sign-off's pending items. Release 1.0 is
-the segment's earlier layout R28, with the same outline, pins and views'
-ports.
+The segment figures in these notes come from run R37, unless they name
+another run; R37 has the outline and pin plan of R21, whose tables below
+still name R21 where R37 did not change them. Both levels are signed off:
+the stop as run R26, the segment as run R37 (SIGNOFF PASS, setup +5.4 ps at
+SS, hold +3.5 ps at FF), and the project's flat timing of both levels
+together passes in every mode and corner (run record *updraft_ring R37*);
+each open item is listed with its figure among the sign-off's pending
+items. Release 1.1 is the segment's earlier layout R35, with the same
+outline, pins and ports.
 
 1 Outline
 =========
@@ -96,25 +95,26 @@ with ``clock_phase[0]`` at 1, and a ``pclk`` edge where ``clock_phase`` is 1.
 The chip must bring ``rclk`` to the ports of all four segments at the same
 time. The copies have the same tree, so any skew between their ports adds
 directly to every ring link. The slow-corner targets, counted from the
-``rclk`` port, are listed in the table below with R35's flat timing.
+``rclk`` port, are listed in the table below with R37's flat timing.
 
 =================================  ===================  ================
-Figure at SS, functional mode      Target               R35
+Figure at SS, functional mode      Target               R37
 =================================  ===================  ================
 Mean insertion, ``rclk``           595 ps (565 to 625)  619.7 ps
-Mean insertion, ``aclk``           714 ps (678 to 750)  685.1 ps
-Mean insertion, ``pclk``           714 ps (678 to 750)  690.3 ps
-Skew within ``rclk``               100 ps at most       85.8 ps
-Skew within ``aclk``               100 ps at most       38.9 ps
-Skew within ``pclk``               100 ps at most       53.4 ps
-Crossing pairs, ``aclk`` to rclk   100 ps at most       -83.6 ps
-Crossing pairs, rclk to ``aclk``   100 ps at most       86.6 ps
-Crossing pairs, ``pclk`` to rclk   100 ps at most       -68.6 ps
+Mean insertion, ``aclk``           714 ps (678 to 750)  684.9 ps
+Mean insertion, ``pclk``           714 ps (678 to 750)  694.5 ps
+Skew within ``rclk``               100 ps at most       85.9 ps
+Skew within ``aclk``               100 ps at most       38.7 ps
+Skew within ``pclk``               100 ps at most       56.7 ps
+Crossing pairs, ``aclk`` to rclk   100 ps at most       -83.5 ps
+Crossing pairs, rclk to ``aclk``   100 ps at most       86.5 ps
+Crossing pairs, ``pclk`` to rclk   100 ps at most       -72.0 ps
 =================================  ===================  ================
 
 Inside the block each stop's ``aclk`` pin trails its ``rclk`` pin by about
 84 ps at SS (80.2 to 85.1 ps on R21, 80.9 to 85.0 ps on R27 and R28; not
-measured again on R35, whose last ECO stage leaves the trunks as they were),
+measured again on R35 or R37, whose last ECO stage leaves the trunks as
+they were),
 which the windows require; the stop is closed to that offset, and the
 block's last layout step sets it.
 
@@ -209,7 +209,7 @@ Each register file is taken to draw 2 mW.
 Level                      Budget      Drop (VDD, VSS)         Run
 =========================  ==========  ======================  ======
 ``ring_stop``              1%          0.45%, 0.36%            R26
-``updraft_ring``           2%          1.95%, 1.97%            R35
+``updraft_ring``           2%          1.95%, 1.97%            R37
 =========================  ==========  ======================  ======
 
 The segment's drop is measured from the feed points, so the drop in the

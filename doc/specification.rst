@@ -302,20 +302,20 @@ specification's estimate for the top is corrected to 30,000 cells.
 
 The placed cells of the final layouts, by kind, are given in the table
 below (``scripts/cell_table.tcl``; fillers and decaps left out). The stop's
-figures are from R26 and the segment's own cells from R35, the two signed-off
+figures are from R26 and the segment's own cells from R37, the two signed-off
 layouts, and the block counts the segment's own cells and four stops.
 
 ==========================  ==========  ==============  ============
-Kind                        Stop (R26)  Segment (R35)   Block
+Kind                        Stop (R26)  Segment (R37)   Block
 ==========================  ==========  ==============  ============
 Logic                            8,652          19,993        54,601
 Flip-flops                       9,255           7,823        44,843
 Clock gates                         37             465           613
-Clock tree buffers               1,155           2,293         6,913
-Hold cells                       4,309           4,540        21,776
+Clock tree buffers               1,155           2,294         6,914
+Hold cells                       4,309           4,630        21,866
 Port and repair buffers          7,200          13,790        42,590
 Taps and end caps                1,193           8,667        13,439
-Total                           31,801          57,571       184,775
+Total                           31,801          57,662       184,866
 ==========================  ==========  ==============  ============
 
 The statement of work estimates about 99,000 placed cells. Synthesis gives

@@ -88,6 +88,9 @@ R33 to R35, in *updraft_ring R33 to R35: the throttle clocks and hold at
 the stops' pins*, are R28's ECO database through later versions of the last
 ECO stage; R33 and R34 are trials with the stage's reports and flat timing
 only, and no row; R35 is signed off, with the sign-off command's figures.
+R37, in *updraft_ring R37: the last ECO stage on the sign-off's stop views*,
+is R28's ECO database through the last ECO stage of ``5f8844c``, timed on
+R26's stop views; its figures are the sign-off command's.
 *Clean build 1: make signoff from a clean checkout* is the first run of
 ``make signoff`` on a clone with an empty build folder; its stop repeats
 R26 and has no row of its own.
@@ -132,4 +135,5 @@ R26    updraft_ring  sign-off      -85.4 ps     -3248 ps    -6.9 ps     0       
 R27    updraft_ring  sign-off      -44.3 ps     -936 ps     -3.9 ps     0          0       not read
 R28    updraft_ring  sign-off      +5.0 ps      0           +2.2 ps     0          0       6,959
 R35    updraft_ring  sign-off      +5.6 ps      0           +3.5 ps     0          0       6,961
+R37    updraft_ring  sign-off      +5.4 ps      0           +3.5 ps     0          0       6,968
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============

@@ -53,6 +53,9 @@ checkout at 8 threads, in 1 hour 42 minutes to GDS.
 3 The segment
 =============
 
-The segment's stages began at 02:39 (synthesis on the new views) and had
-reached detailed routing by 03:23 (placement 02:44, tree and repair 03:00,
-global route 03:23). Its result is to be added here.
+The segment's stages began at 02:39 (synthesis on the new views): placement
+02:44, tree and repair 03:00, global route 03:23, detailed route 03:47,
+post-route 04:35; at 05:12 its ECO stage was running. Its result is to be
+added here. At ``bd528e6`` its last ECO stage is R28's; the stages after
+the ECO are to be run again on the current flow, which ``make signoff``
+does by content hash without rebuilding what came before.
