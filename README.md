@@ -137,9 +137,9 @@ package) is needed only for `make model`.
 | `make signoff` | Every level from a clean checkout to GDS, then `signoff run` and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty views at SS, TT and FF, netlist, SPEF and SDC of both levels in `build/handoff/`, with the segment's views checked against its flat timing |
 
-`make test` passed on a clean clone of commit `09e6320` with an empty home
-folder in 16 minutes, on 15 cores shared with a layout run (and on
-`f1067b7` in 13 minutes). `make
+`make test` passed on a clean clone of commit `839fdf5` with an empty home
+folder in 18 minutes, on 15 cores shared with a layout run (and on
+`09e6320` in 16 minutes); later commits change documents only. `make
 layout-check` runs the utilization, channel and SLVT checks on both final
 layouts.
 
