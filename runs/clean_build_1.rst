@@ -55,7 +55,10 @@ checkout at 8 threads, in 1 hour 42 minutes to GDS.
 
 The segment's stages began at 02:39 (synthesis on the new views): placement
 02:44, tree and repair 03:00, global route 03:23, detailed route 03:47,
-post-route 04:35; at 05:12 its ECO stage was running. Its result is to be
-added here. At ``bd528e6`` its last ECO stage is R28's; the stages after
-the ECO are to be run again on the current flow, which ``make signoff``
-does by content hash without rebuilding what came before.
+post-route 04:35. At 05:33, with its ECO stage running, the run was stopped,
+the clone was brought to commit ``a64eb5b`` (the last ECO stage of R37, and
+documents), and ``make signoff FLOW_THREADS=8`` was started again in the
+same build folder: every stage whose inputs are unchanged (the whole stop,
+and the segment up to its post-route stage) is reused by its content hash,
+the sign-off of the stop runs again, and the segment's ECO stage starts
+over. Its result is to be added here.

@@ -108,8 +108,9 @@ Open, each with its figure in `signoff/pending`:
   run began at 00:32 UTC on 2026-12-27 on commit `bd528e6`, whose last ECO
   stage is R28's, in an empty build folder of its own (*Clean build 1*).
   Its stop repeats R26 exactly (SIGNOFF PASS, 27 checks, the same DEF,
-  netlist and figures, 1 hour 42 minutes to GDS); its segment had reached
-  its ECO stage when these figures were written. R37 itself rests on R23's
+  netlist and figures, 1 hour 42 minutes to GDS); its segment reached its
+  ECO stage, and the run was then started again on `a64eb5b` in the same
+  build folder, so that the segment's later stages use the current flow. R37 itself rests on R23's
   stop views and on R24's route stage, each stage up to date by the content
   of its inputs, with its last ECO stage on R26's views.
 - Release: R37 has not been through `signoff run --release`; release 1.1 is
