@@ -18,6 +18,11 @@ handed)::
 
     make STOP_VIEWS=<R23's stop views> ECO_LAST_VIEWS=<R26's stop views> updraft_ring-gds
 
+That command, run on commit ``7ca19f6`` in a copy of R37's build folder as
+it stood before the stage, rebuilt only the last ECO stage, the final
+database and the GDS (29 minutes), and gave a final DEF and netlist
+identical to R37's, and a SPEF identical after its header.
+
 What the stage does beyond R35's (``5f8844c``):
 
 - Hold at a stop's pins is aimed 22 ps above the aim of 6 ps (R35: 8 ps),

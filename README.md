@@ -115,10 +115,6 @@ Open, each with its figure in `signoff/pending`:
   of its inputs, with its last ECO stage on R26's views.
 - Release: R37 has not been through `signoff run --release`; release 1.1 is
   R26 and R35, release 1.0 R26 and R28.
-- R37's last ECO stage was run by its recipe's commands with the routed
-  stop's views before the make variable that names them existed; `make
-  STOP_VIEWS=... ECO_LAST_VIEWS=...` gives the same commands, but has not
-  been run to repeat R37.
 
 The segment's supply feed assumes the chip's M8 straps cross its M7 straps
 every 10.8 um (`scripts/power_sources.py`), an integration requirement of
