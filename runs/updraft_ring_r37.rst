@@ -20,7 +20,7 @@ handed)::
 
 That command, run on commit ``7ca19f6`` in a copy of R37's build folder as
 it stood before the stage, rebuilt only the last ECO stage, the final
-database and the GDS (29 minutes), and gave a final DEF and netlist
+database and the GDS (26 minutes), and gave a final DEF and netlist
 identical to R37's, and a SPEF identical after its header.
 
 What the stage does beyond R35's (``5f8844c``):
