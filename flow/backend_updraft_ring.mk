@@ -218,6 +218,7 @@ ECO_LAST_ENV        = $(TOP_STAGE_ENV) CORNER=$(1) MACRO_LIBS='$(MACRO_LIB) $(EC
 $(TOP_BUILD)/eco_last.sha256: FORCE $(TOP_BUILD)/eco.odb
 	$(call content_hash,$(TOP_BUILD)/eco.odb $(TOP_SDC) $(ECO_LAST_LIBS) \
 	  $(FLOW_DIR)/scripts/extract.tcl $(FLOW_DIR)/scripts/eco_last_updraft_ring.tcl \
+	  $(FLOW_DIR)/scripts/shift_clock_updraft_ring.tcl \
 	  $(FLOW_DIR)/scripts/detours.tcl $(FLOW_DIR)/scripts/detours_updraft_ring.tcl \
 	  $(FLOW_DIR)/scripts/route_nets_updraft_ring.tcl $(FLOW_DIR)/updraft_ring/settings.tcl)
 

@@ -188,9 +188,11 @@ foreach clock [lsort [dict keys $by_clock]] {
         lappend failures [format "%s mean insertion %.1f ps outside %s ps" $clock $mean $window]
       }
     }
-    if {$skew > $skew_limit} {
-      lappend failures [format "%s skew %.1f ps over %.0f ps" $clock $skew $skew_limit]
-    }
+  }
+  # Skew within each domain in both modes: in shift mode the scan clock is
+  # one domain over every register.
+  if {$skew > $skew_limit} {
+    lappend failures [format "%s skew %.1f ps over %.0f ps" $clock $skew $skew_limit]
   }
   set line [format "%-9s %9d %8.1f %8.1f %8.1f %8.1f  %s" $clock [llength $values] $mean $minimum $maximum $skew $window]
   puts $summary $line

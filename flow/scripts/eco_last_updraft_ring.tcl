@@ -192,6 +192,10 @@ if {$pass eq "slow" || $pass eq "slow_swap"} {
   }
 
   if {$pass eq "slow"} {
+    # The scan clock's bypass of the divided clocks' offset chains, ahead of
+    # the throttle branches, whose taps then all lie after it.
+    source $::env(FLOW_DIR)/scripts/shift_clock_updraft_ring.tcl
+
     # Throttle registers. The tree stage hangs them on the pclk leaves of the
     # power sideband, whose leaf nets run from the segment's middle rows to
     # the stops' pins and 80 um the other way to the sideband's delay
