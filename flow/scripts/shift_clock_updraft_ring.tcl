@@ -14,20 +14,32 @@
 # Each divider gate's offset chain gets an AO22 clock mux in place of one of
 # its buffers: in functional mode (scan_mode 0) the mux takes the chain as it
 # was, with its own delay in place of the removed buffer's; in shift mode
-# (scan_mode 1) it takes the gate's output directly, so that the buffers
-# ahead of it are bypassed. The select pins share the nets of the root clock
-# mux, scan_mode and its inverse, whose cells stand beside the divider gates.
-# Each mode's case analysis holds scan_mode, so that the timer follows one
-# input of each mux in each mode.
+# (scan_mode 1) it takes the clock from ahead of the divider gate, which
+# scan_mode holds open in that mode (its test enable), so that the gate and
+# the chain's buffers ahead of the mux are bypassed. The select pins share
+# the nets of the root clock mux, scan_mode and its inverse. Each mode's case
+# analysis holds scan_mode, so that the timer follows one input of each mux
+# in each mode (read on a trial layout: in functional mode the ungated input
+# carries no clock past the mux, and in shift mode the chain's input none).
 #
-# Measured on R37's routed database at SS before this stage (no route of the
-# new nets): the aclk chain's three buffers take 60.2 ps from the gate and
-# its first two 38.4 ps; the pclk chain's first four take 68.4 ps and its
-# first three 51.8 ps. An AO22x2 of the low threshold in place of the aclk
-# chain's third buffer put the aclk trunk's input 1.1 ps later, and one of
-# the super-low threshold in place of the pclk chain's fourth buffer put the
-# next buffer's input 0.7 ps later; the regular-threshold mux was 5.2 ps
-# later there.
+# A first trial (R39) took the shift-mode input from the gate's output. The
+# gate, an ICGx1, then drove a second branch and came 5.8 ps later at SS,
+# the low-threshold mux took 3.5 ps more than the buffer it replaced and
+# gave the aclk trunk a slower edge: aclk came 12.3 ps later in functional
+# mode (flat hold -5.5 ps at FF into the register file block), and the
+# scan clock's registers still spread over 101.1 ps at SS. The ungated clock
+# ahead of the gate is driven by a root delay buffer and already reaches
+# both gates, and the super-low-threshold mux is the faster one (AO22x2 in
+# place of the aclk chain's third buffer, on R37's database before any
+# route: 1.1 ps later than the buffer with the low threshold, 4.0 ps earlier
+# with the super-low one).
+#
+# Offsets removed in shift mode at SS, from R37's timing: aclk, the gate
+# (32.4 ps) and the first two chain buffers (38.4 ps); pclk, the gate
+# (31.3 ps) and the first chain buffer (18.7 ps). Both bring the divided
+# clocks' registers to the middle of the spread of the rclk registers and
+# the SRAM clock pins (589.6 to 675.5 ps on R37 in shift mode, aclk 673.2
+# to 711.8 ps and pclk 650.8 to 707.4 ps).
 
 # The buffers of a divider gate's offset chain, from the gate on: one load a
 # net, each a delay buffer of the tree stage.
@@ -55,7 +67,7 @@ proc shift_clock_chain {gate} {
 }
 
 # The mux takes the place of the chain's buffer number $bypassed (from 0):
-# the buffers ahead of it are bypassed in shift mode.
+# the gate and the buffers ahead of the mux are bypassed in shift mode.
 proc shift_clock_bypass {clock gate_name bypassed master} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -66,7 +78,7 @@ proc shift_clock_bypass {clock gate_name bypassed master} {
   }
   set mode_net [[$select findITerm A2] getNet]
   set mode_n_net [[$select findITerm B2] getNet]
-  set source [[$gate findITerm GCLK] getNet]
+  set source [[$gate findITerm CLK] getNet]
   set chain [shift_clock_chain $gate]
   if {[llength $chain] <= $bypassed} {
     error "shift clock bypass: the $clock chain has [llength $chain] buffers, $bypassed to bypass"
@@ -105,9 +117,5 @@ proc shift_clock_bypass {clock gate_name bypassed master} {
     [expr {double($x) / $units}] [expr {double($y) / $units}] $bypassed]
 }
 
-# Shift-mode offsets that the bypass removes, at SS: aclk 38.4 ps less the
-# mux's delay over the removed buffer's, pclk 51.8 ps likewise. Both bring
-# the divided clocks' registers inside the spread of the rclk registers and
-# the SRAM clock pins.
-shift_clock_bypass aclk u_clock_divider.u_agent_gate.u_icg 2 AO22x2_ASAP7_75t_L
-shift_clock_bypass pclk u_clock_divider.u_power_gate.u_icg 3 AO22x2_ASAP7_75t_SL
+shift_clock_bypass aclk u_clock_divider.u_agent_gate.u_icg 2 AO22x2_ASAP7_75t_SL
+shift_clock_bypass pclk u_clock_divider.u_power_gate.u_icg 1 AO22x2_ASAP7_75t_SL
