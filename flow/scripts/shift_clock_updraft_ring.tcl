@@ -14,32 +14,38 @@
 # Each divider gate's offset chain gets an AO22 clock mux in place of one of
 # its buffers: in functional mode (scan_mode 0) the mux takes the chain as it
 # was, with its own delay in place of the removed buffer's; in shift mode
-# (scan_mode 1) it takes the clock from ahead of the divider gate, which
-# scan_mode holds open in that mode (its test enable), so that the gate and
-# the chain's buffers ahead of the mux are bypassed. The select pins share
-# the nets of the root clock mux, scan_mode and its inverse. Each mode's case
-# analysis holds scan_mode, so that the timer follows one input of each mux
-# in each mode (read on a trial layout: in functional mode the ungated input
-# carries no clock past the mux, and in shift mode the chain's input none).
+# (scan_mode 1) it takes the clock from ahead of the divider gates, which
+# scan_mode holds open in that mode (their test enable), so that the gate and
+# the chain's buffers ahead of the mux are bypassed. That clock comes from a
+# buffer of its own on the root delay chain's input to the buffer that drives
+# the gates, so that the net of the gates and the rclk trunk keeps its
+# loads. The select pins share the nets of the root clock mux, scan_mode and
+# its inverse. Each mode's case analysis holds scan_mode, so that the timer
+# follows one input of each mux in each mode (read on a trial layout: in
+# functional mode the ungated input carries no clock past the mux, and in
+# shift mode the chain's input none).
 #
-# A first trial (R39) took the shift-mode input from the gate's output. The
-# gate, an ICGx1, then drove a second branch and came 5.8 ps later at SS,
-# the low-threshold mux took 3.5 ps more than the buffer it replaced and
-# gave the aclk trunk a slower edge: aclk came 12.3 ps later in functional
-# mode (flat hold -5.5 ps at FF into the register file block), and the
-# scan clock's registers still spread over 101.1 ps at SS. The ungated clock
-# ahead of the gate is driven by a root delay buffer and already reaches
-# both gates, and the super-low-threshold mux is the faster one (AO22x2 in
-# place of the aclk chain's third buffer, on R37's database before any
-# route: 1.1 ps later than the buffer with the low threshold, 4.0 ps earlier
-# with the super-low one).
+# Trials on R37's ECO database, flat timing at SS:
+# - R39, the mux's shift-mode input at the gate's output: the gate, an
+#   ICGx1, drove a second branch and came 5.8 ps later, the low-threshold
+#   mux took 3.5 ps more than the buffer it replaced, and aclk came 12.3 ps
+#   later in functional mode (flat hold -5.5 ps at FF into the register file
+#   block); the scan clock's registers still spread over 101.1 ps.
+# - R40, the mux's shift-mode input on the gates' own clock net: that net's
+#   driver, a BUFx2 of the root delay chain, came 4.3 ps later with the two
+#   new branches, every clock about 6 ps later, and the rclk mean 626.1 ps
+#   left its window of 565 to 625 ps (flat setup -0.2 ps). The super-low-
+#   threshold mux in place of an aclk chain buffer added 1.4 ps; in place of
+#   a pclk chain buffer, whose load is a BUFx2, 5.4 ps with the slower edge.
 #
-# Offsets removed in shift mode at SS, from R37's timing: aclk, the gate
-# (32.4 ps) and the first two chain buffers (38.4 ps); pclk, the gate
-# (31.3 ps) and the first chain buffer (18.7 ps). Both bring the divided
-# clocks' registers to the middle of the spread of the rclk registers and
-# the SRAM clock pins (589.6 to 675.5 ps on R37 in shift mode, aclk 673.2
-# to 711.8 ps and pclk 650.8 to 707.4 ps).
+# Offsets removed in shift mode at SS, from R37's and R40's timing: the
+# bypass clock leaves its buffer about 16 ps before the gates' clock net
+# (149 ps against 165 ps), each gate takes about 32 ps, and the aclk chain's
+# first buffer 18.6 ps, so that aclk comes about 68 ps earlier (the mux in
+# place of the chain's second buffer) and pclk about 48 ps (the mux in place
+# of its first). Both bring the divided clocks' registers to the middle of
+# the spread of the rclk registers and the SRAM clock pins (589.6 to 675.5
+# ps on R37 in shift mode, aclk 673.2 to 711.8 ps, pclk 650.8 to 707.4 ps).
 
 # The buffers of a divider gate's offset chain, from the gate on: one load a
 # net, each a delay buffer of the tree stage.
@@ -66,6 +72,35 @@ proc shift_clock_chain {gate} {
   return $chain
 }
 
+# The bypass clock: a buffer beside the driver of the gates' clock net, on
+# that driver's input, made once for both gates.
+proc shift_clock_source {gate} {
+  set block [ord::get_db_block]
+  set net [$block findNet clock_shift_bypass_net]
+  if {$net ne "NULL"} {
+    return $net
+  }
+  set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+    error "shift clock bypass: the divider gates' clock net has no buffer as its driver"
+  }
+  set driver [$driver getInst]
+  set input [[$driver findITerm A] getNet]
+  set mark [$input isDoNotTouch]
+  $input setDoNotTouch 0
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] clock_shift_bypass_root]
+  lassign [$driver getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clock_shift_bypass_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $input setDoNotTouch $mark
+  puts [format "shift clock bypass: %s on %s, beside %s" [$buffer getName] [$input getName] [$driver getName]]
+  return $net
+}
+
 # The mux takes the place of the chain's buffer number $bypassed (from 0):
 # the gate and the buffers ahead of the mux are bypassed in shift mode.
 proc shift_clock_bypass {clock gate_name bypassed master} {
@@ -78,7 +113,7 @@ proc shift_clock_bypass {clock gate_name bypassed master} {
   }
   set mode_net [[$select findITerm A2] getNet]
   set mode_n_net [[$select findITerm B2] getNet]
-  set source [[$gate findITerm CLK] getNet]
+  set source [shift_clock_source $gate]
   set chain [shift_clock_chain $gate]
   if {[llength $chain] <= $bypassed} {
     error "shift clock bypass: the $clock chain has [llength $chain] buffers, $bypassed to bypass"
@@ -117,5 +152,5 @@ proc shift_clock_bypass {clock gate_name bypassed master} {
     [expr {double($x) / $units}] [expr {double($y) / $units}] $bypassed]
 }
 
-shift_clock_bypass aclk u_clock_divider.u_agent_gate.u_icg 2 AO22x2_ASAP7_75t_SL
-shift_clock_bypass pclk u_clock_divider.u_power_gate.u_icg 1 AO22x2_ASAP7_75t_SL
+shift_clock_bypass aclk u_clock_divider.u_agent_gate.u_icg 1 AO22x2_ASAP7_75t_SL
+shift_clock_bypass pclk u_clock_divider.u_power_gate.u_icg 0 AO22x2_ASAP7_75t_SL
