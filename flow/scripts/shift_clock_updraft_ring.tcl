@@ -37,6 +37,8 @@
 #   left its window of 565 to 625 ps (flat setup -0.2 ps). The super-low-
 #   threshold mux in place of an aclk chain buffer added 1.4 ps; in place of
 #   a pclk chain buffer, whose load is a BUFx2, 5.4 ps with the slower edge.
+#   Flat hold at FF was then -0.3 ps, on an agent input into stop 1 (R37:
+#   +0.7 ps).
 #
 # Offsets removed in shift mode at SS, from R37's and R40's timing: the
 # bypass clock leaves its buffer about 16 ps before the gates' clock net
@@ -146,6 +148,21 @@ proc shift_clock_bypass {clock gate_name bypassed master} {
   [$mux findITerm Y] connect $output
   foreach net $nets mark $marks {
     $net setDoNotTouch $mark
+  }
+
+  # The chain's buffers after the mux take the super-low threshold where
+  # they have another, which gives back about the mux's delay over the
+  # buffer that it replaced (the aclk chain's third buffer; the pclk chain
+  # is of that threshold throughout).
+  foreach inst [lrange $chain [expr {$bypassed + 1}] end] {
+    set name [[$inst getMaster] getName]
+    if {[regsub {_(L|R)$} $name {_SL} faster] && [[ord::get_db] findMaster $faster] ne "NULL"} {
+      set mark [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster [[ord::get_db] findMaster $faster]
+      $inst setDoNotTouch $mark
+      puts "shift clock bypass $clock: [$inst getName] from $name to $faster"
+    }
   }
   puts [format "shift clock bypass %s: %s (%d of %d chain buffers) replaced by %s at (%.2f, %.2f); %d buffers bypassed in shift mode" \
     $clock $replaced_name [expr {$bypassed + 1}] [llength $chain] $master \
