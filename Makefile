@@ -68,6 +68,7 @@ signoff:
 	$(MAKE) $(ROUTED_STOP) updraft_ring-flat-timing || status=1; \
 	$(MAKE) layout-check || status=1; \
 	$(MAKE) scan-sim || status=1; \
+	$(MAKE) scan-sim-final || status=1; \
 	$(MAKE) reset-check || status=1; \
 	exit $$status
 

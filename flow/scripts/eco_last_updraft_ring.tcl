@@ -299,8 +299,13 @@ if {$pass eq "slow" || $pass eq "slow_swap"} {
   # The pass after the route (slow_swap) swaps flavours by the rounds below
   # only.
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+  # The aim: flat timing of both levels read setup 4.9 ps worse than this
+  # stage, which times the stops through their views, on trial R41 (from a
+  # throttle register into a clock gate of stop 2: +0.8 ps flat at SS,
+  # +5.7 ps here), with the aim at 5 ps.
+  set setup_aim 8.0
   if {$pass eq "slow"} {
-    repair_timing -setup -sequence vt_swap,sizeup -setup_margin 5 -skip_last_gasp -skip_pin_swap \
+    repair_timing -setup -sequence vt_swap,sizeup -setup_margin $setup_aim -skip_last_gasp -skip_pin_swap \
       -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -verbose
   }
   set sized 0
@@ -325,8 +330,8 @@ if {$pass eq "slow" || $pass eq "slow_swap"} {
   # the margin; up to six rounds.
   for {set round 0} {$round < 6} {incr round} {
     set paths [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
-                 -slack_max [expr {5.0 / 1000.0 * 1000.0}]]
-    puts "setup round $round: [llength $paths] endpoints under 5 ps"
+                 -slack_max [expr {$setup_aim / 1000.0 * 1000.0}]]
+    puts "setup round $round: [llength $paths] endpoints under $setup_aim ps"
     if {[llength $paths] == 0} {
       break
     }
@@ -357,7 +362,7 @@ if {$pass eq "slow" || $pass eq "slow_swap"} {
     set count 0
     foreach entry $found {
       lassign $entry slack gate stages
-      set need [expr {5.0 - $slack}]
+      set need [expr {$setup_aim - $slack}]
       # A clock gate's enable: the gate's faster flavour has less setup
       # time (R27: ICGx1 R to SL gave the enables from stop 0's eject flit
       # 293, on paths all SLVT already, from -9.6 to +0.9 ps).
@@ -543,11 +548,13 @@ if {$pass eq "slow" || $pass eq "slow_swap"} {
 # stop, the gap was 20.4 to 21.1 ps from agent1_in_data into stop 1's
 # ingress, 14.9 ps from stop 1's event_packet_in into a register of the
 # register file block, and 8.2 to 8.6 ps on ring flit inputs (R35 aimed 8 ps
-# higher at a stop's pins and left flat hold at -1.8 ps). Those paths are
-# taken to the hold aim plus 22 ps.
+# higher at a stop's pins and left flat hold at -1.8 ps). Taken to the hold
+# aim plus 22 ps, they left flat hold at FF at +0.7 ps on R37 and +0.1 ps on
+# trial R41, both on agent1_in_data into stop 1; they are now taken to the
+# hold aim plus 26 ps.
 proc stop_boundary_aim {} {
   global hold_aim
-  return [expr {$hold_aim + 22.0}]
+  return [expr {$hold_aim + 26.0}]
 }
 proc at_stop {pin} {
   if {[catch {get_cells -quiet -of_objects $pin} cell]} {
