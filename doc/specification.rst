@@ -277,6 +277,18 @@ late end of the rclk spread and its divided register at the early end of the
 divided spread. The crossing registers are placed and balanced for this on
 purpose.
 
+In shift mode the scan clock is one domain over every register, and its
+skew is held to the same 100 ps. It enters at the root clock mux and passes
+the functional trees, whose divided clocks trail rclk by the offset above,
+so that on R37 its registers spread over 122.2 ps at SS. The segment's last
+ECO stage therefore gives each divided clock's offset chain an AO22 clock
+mux on ``scan_mode``: in functional mode it passes the chain, and in shift
+mode it takes the clock from ahead of the divider gates, which ``scan_mode``
+holds open, through a buffer of its own on the root delay chain. At SS
+this takes about 68 ps off aclk and 48 ps off pclk in shift mode and leaves
+the functional arrivals within a few ps (trial R41: scan clock spread 85.9
+ps at SS, 69.8 ps at TT, 59.0 ps at FF; *updraft_ring R39 to R41*).
+
 9 Sizing
 ========
 

@@ -1,0 +1,150 @@
+=========================================================================
+updraft_ring R39 to R41: the scan clock's bypass of the divided clocks
+=========================================================================
+
+1 Cause
+=======
+
+In shift mode the scan clock enters at the root clock mux and passes the
+functional trees to every register. Those trees put aclk and pclk after
+rclk, as the functional insertion targets ask (595 ps on rclk, 714 ps on the
+divided clocks, each within 5%), through a delay chain after each divider
+gate. On R37 the scan clock's registers therefore spread over 122.2 ps at SS
+(92.8 ps TT, 73.8 ps FF) against the target of 100 ps within each domain.
+A per-register dump of R37's flat timing at SS (the flat timing script with
+its arrivals written out, run by hand) gave, in shift mode::
+
+    Group                                  Registers   Earliest   Latest
+    SRAM clock pins                        20          589.6      630.7
+    rclk registers in the stops            23,020      595.8      635.9
+    rclk registers of the segment          6,855       598.6      675.5
+    aclk registers in the stops            14,000      673.2      702.8
+    aclk registers of the segment          951         676.7      711.8
+    pclk registers                         17          650.8      707.4
+
+Each stop alone spans 101.5 to 104.7 ps from its earliest rclk register to
+its latest aclk register, because the segment brings its aclk pin about 84
+ps after its rclk pin, as the stop was closed for. No change at the segment's
+sinks alone can reach 100 ps while the functional offset holds in shift mode
+too.
+
+2 Fix
+=====
+
+The last ECO stage (``flow/scripts/shift_clock_updraft_ring.tcl``, sourced
+by its slow pass ahead of the throttle branches) puts an AO22x2 clock mux on
+``scan_mode`` in place of one buffer of each divided clock's offset chain.
+In functional mode the mux passes the chain; in shift mode it takes the
+clock from ahead of the divider gates, which ``scan_mode`` holds open in
+that mode (their test enable), through a BUFx2 of its own on the input of
+the root delay buffer that drives the gates. The select pins share the root
+clock mux's ``scan_mode`` and its inverse. Each mode's case analysis holds
+``scan_mode``; read on the trial layouts, the timer then carries only aclk
+past the aclk mux in functional mode (the ungated input's arcs are disabled
+by the constants) and only the scan clock from the bypass input in shift
+mode. The flat timing script now fails on skew over 100 ps in every domain
+of both modes; on R37's layout it gave::
+
+    shift slow scan_clk      44863    643.1    589.6    711.8    122.2  none
+    flat_timing: FAIL shift slow, scan_clk skew 122.2 ps over 100 ps
+
+3 Trials
+========
+
+Each trial is R37's ECO database (the build folder of R37's repeat, copied)
+through the last ECO stage of the commit named, the final database and the
+GDS, at 8 threads, then flat timing in every mode and corner. Flat timing at
+SS unless named (ps)::
+
+    Trial  Commit   Bypass input            Setup   Hold FF  rclk mean  aclk mean  Scan clock spread
+    R37    5f8844c  none                    +4.4    +0.7     619.7      684.9      122.2
+    R39    9b3276f  gate output             +1.6    -5.5     619.7      697.2      101.1
+    R40    2de1bc0  gates' clock net        -0.2    -0.3     626.1      690.9      85.1
+    R41    ea304fb  own buffer, root chain  +0.8    +0.1     622.2      685.2      85.9
+
+- R39: the mux's shift input at the gate's output, the mux (low threshold)
+  in place of the aclk chain's third buffer and the pclk chain's fourth.
+  The gate, an ICGx1, then drove a second branch and came 5.8 ps later; the
+  mux took 3.5 ps more than the buffer it replaced and gave the aclk trunk
+  a slower edge. aclk came 12.3 ps later in functional mode, and flat hold
+  at FF missed by 5.5 ps from stop 1's ``event_packet_in`` into the register
+  file block. The bypass removed only about 32 ps in shift mode.
+- R40: the shift input from the gates' own clock net, ahead of both gates,
+  super-low-threshold muxes. That net's driver, a BUFx2 of the root delay
+  chain, came 4.3 ps later with the two new branches, every clock about
+  6 ps later, and the rclk mean left its window (626.1 ps against 565 to 625
+  ps). The scan clock met its target at every corner (85.1, 69.2 and 58.5
+  ps).
+- R41: the bypass clock from a BUFx2 of its own on that driver's input;
+  aclk bypasses its gate and one chain buffer (about 68 ps at SS), pclk its
+  gate (about 48 ps), and the aclk chain's last buffer takes the super-low
+  threshold, which gives back the mux's delay over the buffer it replaced.
+
+R41's flat timing (ps)::
+
+    Mode   Corner  Setup    Hold    Scan clock spread  Verdict
+    func   SS      +0.8     +13.5                      PASS
+    func   TT      +143.2   +8.9                       PASS
+    func   FF      +209.3   +0.1                       PASS
+    shift  SS      +4944.4  +20.9   85.9 (592.1 to 678.0)  PASS
+    shift  TT      +5177.1  +8.9    69.8               PASS
+    shift  FF      +5297.7  +3.5    59.0               PASS
+
+    Clock figures at SS, functional mode
+    Domain  Mean    Min     Max     Skew   Window
+    rclk    622.2   590.5   676.3   85.9   565 to 625
+    aclk    685.2   671.8   710.6   38.7   678 to 750
+    pclk    699.7   655.7   712.8   57.1   678 to 750
+
+    Crossing pairs (earliest to latest)   SS              TT              FF
+    aclk to rclk                          -81.3 / -14.6   -55.2 / -9.4    -43.0 / -6.3
+    pclk to aclk                          -4.8 / 22.9     -7.8 / 14.5     -10.2 / 17.6
+    pclk to rclk                          -83.2 / -34.2   -64.4 / -26.4   -53.6 / -12.0
+    rclk to aclk                          -0.5 / 84.3     -6.6 / 60.2     -9.4 / 47.9
+    rclk to pclk                          52.1 / 65.6     32.7 / 45.4     23.3 / 35.7
+
+R41's stage, in its own timing through the stops' views: setup +5.7 ps at
+SS, hold +3.5 ps at FF and +8.9 ps at TT; 102 delay buffers at the stops'
+pins and 3 at the register files' write pins; 373 nets routed again with no
+violation; throttle clocks at 700.9, 720.9, 720.7 and 730.5 ps at SS (R37:
+693.0 to 714.1 ps).
+
+R41 meets every target but by 0.8 ps of setup at SS (``throttle[2]`` into a
+clock gate of stop 2, +5.7 ps in the stage's own timing) and 0.1 ps of hold
+at FF (``agent1_in_data[261]`` into stop 1's ingress, +0.7 ps on R37). The
+stage's aims were then raised (commit ``665afd3``): setup to 8 ps, hold at a
+stop's pins to 26 ps over the hold aim, about 4 ps more for the gap between
+the stage's timing through the views and flat timing. That stage has not
+been run on R37's database; the clean build runs it (*Clean build 1*).
+
+4 Scan shift simulation through the bypass
+==========================================
+
+``scripts/scan_shift_sim.sh`` with both levels' final netlists (``make
+scan-sim-final``, now part of ``make signoff``), whose clock trees carry the
+bypass muxes in shift mode. The clock gate model now covers the ICGx1's
+three threshold flavours, since the final netlists hold all three. On R40's
+final netlist, with R26's stop::
+
+    PASS ring_stop: 9255 scan flip-flops, 9255 on chains
+    PASS updraft_ring: 7805 scan flip-flops, 7805 on chains
+    updraft_ring: build 124 s, shift 22 s
+    SCAN SHIFT SIMULATION PASS
+
+The same netlist with the aclk mux's shift input tied low (``A1(1'b0)`` in a
+copy) fails on the aclk chains::
+
+    FAIL chain  0 length  1167 aclk: 5054 of 6848 bits wrong, 0 unknown, first at bit 1 (expected 1, seen 0)
+    FAIL chain  1 length  1167 aclk: 1794 of 6848 bits wrong, 0 unknown, first at bit 1 (expected 0, seen 1)
+    FAIL chain  2 length  1166 aclk: 1794 of 6848 bits wrong, 0 unknown, first at bit 2 (expected 1, seen 0)
+    PASS chain  3 length  1151 rclk
+    SCAN SHIFT SIMULATION FAIL
+
+R41's final netlist has not been through the simulation.
+
+5 Sign-off
+==========
+
+R41's sign-off: see section 6 once run.
+
+.. image:: images/updraft_ring_r41_final.png
