@@ -140,7 +140,9 @@ copy) fails on the aclk chains::
     PASS chain  3 length  1151 rclk
     SCAN SHIFT SIMULATION FAIL
 
-R41's final netlist has not been through the simulation.
+On R41's final netlists (``scan-sim-final``'s command, run by hand on R41's
+build folder): both levels pass, every chain of the stop and the segment
+(segment: build 122 s, shift 16 s).
 
 5 Sign-off
 ==========
@@ -148,3 +150,36 @@ R41's final netlist has not been through the simulation.
 R41's sign-off: see section 6 once run.
 
 .. image:: images/updraft_ring_r41_final.png
+
+6 The gap between the views and flat timing, traced
+===================================================
+
+The last ECO stage times the stops through their Liberty views, as the
+sign-off command does, and flat timing has read hold at the stops' pins 8
+to 21 ps worse since R35. Two paths of R37's layout at FF, each reported by
+``report_checks`` in an OpenROAD session with the segment and the views of
+R26's stop (as the stage loads them) and in the flat timing script's
+report:
+
+- ``u_stop1/event_packet_in`` into the register file block's batch counter:
+  slack +17.1 ps through the view, +1.0 ps flat. The fast view's
+  clock-to-output arc for that pin is 202.1 to 214.4 ps at loads of 1.44 to
+  11.52 fF, and with the segment's early derate the pin's data leaves 200.2
+  ps after the stop's rclk pin; flat, the same path (the stop's tree, the
+  flip-flop, an inverter and an output buffer) leaves it about 185 ps after
+  that pin, early-derated once. The views are written in a session that
+  reads the stop's own constraints, whose 5% derates are active, so that
+  each arc holds the late delay, and the segment derates it again.
+- ``agent1_in_data[261]`` into stop 1's ingress: +20.8 ps through the view,
+  +0.7 ps flat. The input's data reaches the stop's pin 12.6 ps earlier
+  flat (388.8 against 401.4 ps), because the port budgets' reference
+  register (``at_mean_arrival`` of the sign-off command's constraint
+  helpers) is the register nearest the clock's mean arrival among those
+  that the analysis sees: the segment's own through the views, every
+  register of both levels flat. The rest, 7.5 ps, lies in the view's hold
+  arc against the stop's tree, register and input buffers flat.
+
+The stage's hold aim at the stops' pins (now 26 ps over its aim) covers both.
+Views written without the derates would change every segment stage, all of
+which are timed through the views, and have not been built
+(``signoff/pending``, stop_view_timing).
