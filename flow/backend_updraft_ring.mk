@@ -139,15 +139,15 @@ $(TOP_BUILD)/eco.sha256: FORCE $(TOP_BUILD)/post_route.odb
 	  $(FLOW_DIR)/scripts/extract.tcl $(FLOW_DIR)/scripts/eco_updraft_ring.tcl \
 	  $(FLOW_DIR)/scripts/eco_fix_updraft_ring.tcl $(FLOW_DIR)/scripts/clock_trim_updraft_ring.tcl \
 	  $(FLOW_DIR)/scripts/detours.tcl $(FLOW_DIR)/scripts/detours_updraft_ring.tcl \
+	  $(FLOW_DIR)/scripts/route_retry.sh \
 	  $(FLOW_DIR)/updraft_ring/settings.tcl,$(ECO_HOLD_MARGIN) $(ECO_HOLD_MARGIN2))
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sha256
 	$(TOP_STAGE_ENV) STEP=guides INPUT=$(TOP_BUILD)/post_route.odb GUIDES=$(@D)/detours.guide \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/detours_updraft_ring.tcl > $(@D)/eco_detours_guides.log 2>&1 \
 	  || { tail -20 $(@D)/eco_detours_guides.log; exit 1; }
-	$(TOP_STAGE_ENV) STEP=route INPUT=$(TOP_BUILD)/post_route.odb GUIDES=$(@D)/detours.guide OUTPUT=$(@D)/post_route_rerouted.odb \
-	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/detours_updraft_ring.tcl > $(@D)/eco_detours.log 2>&1 \
-	  || { tail -20 $(@D)/eco_detours.log; exit 1; }
+	$(FLOW_DIR)/scripts/route_retry.sh $(@D)/eco_detours.log env $(TOP_STAGE_ENV) STEP=route INPUT=$(TOP_BUILD)/post_route.odb GUIDES=$(@D)/detours.guide OUTPUT=$(@D)/post_route_rerouted.odb \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/detours_updraft_ring.tcl
 	$(TOP_STAGE_ENV) INPUT=$(@D)/post_route_rerouted.odb OUTPUT=$(@D)/post_route.spef \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/extract.tcl > $(@D)/eco_extract.log 2>&1 \
 	  || { tail -20 $(@D)/eco_extract.log; exit 1; }
@@ -170,9 +170,8 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sha256
 	$(TOP_STAGE_ENV) STEP=guides INPUT=$(@D)/eco_round1.odb GUIDES=$(@D)/detours.guide \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/detours_updraft_ring.tcl > $(@D)/eco_detours1_guides.log 2>&1 \
 	  || { tail -20 $(@D)/eco_detours1_guides.log; exit 1; }
-	$(TOP_STAGE_ENV) STEP=route INPUT=$(@D)/eco_round1.odb GUIDES=$(@D)/detours.guide OUTPUT=$(@D)/eco_round1.odb \
-	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/detours_updraft_ring.tcl > $(@D)/eco_detours1.log 2>&1 \
-	  || { tail -20 $(@D)/eco_detours1.log; exit 1; }
+	$(FLOW_DIR)/scripts/route_retry.sh $(@D)/eco_detours1.log env $(TOP_STAGE_ENV) STEP=route INPUT=$(@D)/eco_round1.odb GUIDES=$(@D)/detours.guide OUTPUT=$(@D)/eco_round1.odb \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/detours_updraft_ring.tcl
 	$(TOP_STAGE_ENV) INPUT=$(@D)/eco_round1.odb OUTPUT=$(@D)/eco_round1.spef \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/extract.tcl > $(@D)/eco_extract2.log 2>&1 \
 	  || { tail -20 $(@D)/eco_extract2.log; exit 1; }
@@ -184,9 +183,8 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sha256
 	$(TOP_STAGE_ENV) STEP=guides INPUT=$(@D)/eco_round2.odb GUIDES=$(@D)/detours.guide \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/detours_updraft_ring.tcl > $(@D)/eco_detours2_guides.log 2>&1 \
 	  || { tail -20 $(@D)/eco_detours2_guides.log; exit 1; }
-	$(TOP_STAGE_ENV) STEP=route INPUT=$(@D)/eco_round2.odb GUIDES=$(@D)/detours.guide OUTPUT=$(@D)/eco_round2.odb \
-	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/detours_updraft_ring.tcl > $(@D)/eco_detours2.log 2>&1 \
-	  || { tail -20 $(@D)/eco_detours2.log; exit 1; }
+	$(FLOW_DIR)/scripts/route_retry.sh $(@D)/eco_detours2.log env $(TOP_STAGE_ENV) STEP=route INPUT=$(@D)/eco_round2.odb GUIDES=$(@D)/detours.guide OUTPUT=$(@D)/eco_round2.odb \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/detours_updraft_ring.tcl
 	$(TOP_STAGE_ENV) INPUT=$(@D)/eco_round2.odb OUTPUT=$(@D)/eco_round2.spef \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/extract.tcl > $(@D)/eco_extract3.log 2>&1 \
 	  || { tail -20 $(@D)/eco_extract3.log; exit 1; }
@@ -220,7 +218,8 @@ $(TOP_BUILD)/eco_last.sha256: FORCE $(TOP_BUILD)/eco.odb
 	  $(FLOW_DIR)/scripts/extract.tcl $(FLOW_DIR)/scripts/eco_last_updraft_ring.tcl \
 	  $(FLOW_DIR)/scripts/shift_clock_updraft_ring.tcl \
 	  $(FLOW_DIR)/scripts/detours.tcl $(FLOW_DIR)/scripts/detours_updraft_ring.tcl \
-	  $(FLOW_DIR)/scripts/route_nets_updraft_ring.tcl $(FLOW_DIR)/updraft_ring/settings.tcl)
+	  $(FLOW_DIR)/scripts/route_nets_updraft_ring.tcl $(FLOW_DIR)/scripts/route_retry.sh \
+	  $(FLOW_DIR)/updraft_ring/settings.tcl)
 
 $(TOP_BUILD)/eco_last.odb: $(TOP_BUILD)/eco_last.sha256
 	$(ECO_LAST_STAGE_ENV) INPUT=$(TOP_BUILD)/eco.odb OUTPUT=$(@D)/eco_last_in.spef \
@@ -237,10 +236,10 @@ $(TOP_BUILD)/eco_last.odb: $(TOP_BUILD)/eco_last.sha256
 	$(ECO_LAST_STAGE_ENV) STEP=guides INPUT=$(@D)/eco_last_fast_slew.odb GUIDES=$(@D)/eco_last.guide \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/detours_updraft_ring.tcl > $(@D)/eco_last_guides.log 2>&1 \
 	  || { tail -20 $(@D)/eco_last_guides.log; exit 1; }
-	$(ECO_LAST_STAGE_ENV) INPUT=$(@D)/eco_last_fast_slew.odb GUIDES=$(@D)/eco_last.guide NETS=$(@D)/eco_last_nets.txt \
+	$(FLOW_DIR)/scripts/route_retry.sh $(@D)/eco_last_route.log env \
+	  $(ECO_LAST_STAGE_ENV) INPUT=$(@D)/eco_last_fast_slew.odb GUIDES=$(@D)/eco_last.guide NETS=$(@D)/eco_last_nets.txt \
 	  OUTPUT=$(@D)/eco_last_routed.odb \
-	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/route_nets_updraft_ring.tcl > $(@D)/eco_last_route.log 2>&1 \
-	  || { tail -20 $(@D)/eco_last_route.log; exit 1; }
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/route_nets_updraft_ring.tcl
 	$(ECO_LAST_STAGE_ENV) INPUT=$(@D)/eco_last_routed.odb OUTPUT=$(@D)/eco_last_routed.spef \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/extract.tcl > $(@D)/eco_last_extract2.log 2>&1 \
 	  || { tail -20 $(@D)/eco_last_extract2.log; exit 1; }

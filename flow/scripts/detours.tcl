@@ -118,15 +118,22 @@ proc find_detours {} {
 # of them around a stop again. On the guides from before the detailed route,
 # 106 of R26's 122 ended within the limit, and the longest of them, a credit
 # loop net of stop 2, fell from 388 to 100 um of wire.
-proc reroute_detours {drc_report guide_file} {
+proc reroute_detours {drc_report guide_file {extra {}}} {
   set detours [find_detours]
   puts "detoured nets: [llength $detours]"
+  foreach net $extra {
+    if {[lsearch -exact $detours $net] < 0} {
+      lappend detours $net
+    }
+  }
   if {[llength $detours] == 0} {
     return
   }
   read_guides $guide_file
   foreach net $detours {
-    odb::dbWire_destroy [$net getWire]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
   detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
   set count 0
@@ -140,4 +147,33 @@ proc reroute_detours {drc_report guide_file} {
     error "the route of the detoured nets ends with $count violations"
   }
   puts "detoured nets after their new route: [llength [find_detours]]"
+}
+
+# The signal nets of the instances that route_retry.sh names in RETRY_INSTS,
+# one a line as the router's message gives them: a pin of each had no access
+# point in an earlier session, and their nets lose their wires and are
+# routed again with the others.
+proc retry_nets {} {
+  set nets {}
+  if {![info exists ::env(RETRY_INSTS)]} {
+    return $nets
+  }
+  set block [ord::get_db_block]
+  foreach name [split $::env(RETRY_INSTS) "\n"] {
+    if {$name eq ""} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "retry_nets: no instance $name"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+        puts "retry: [$net getName] of $name is routed again"
+      }
+    }
+  }
+  return $nets
 }

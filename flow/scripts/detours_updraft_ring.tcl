@@ -39,7 +39,7 @@ if {$::env(STEP) eq "guides"} {
 
 set reports $::env(BUILD)/reports
 file mkdir $reports
-reroute_detours $reports/[file rootname [file tail $::env(OUTPUT)]]_detours_drc.rpt $::env(GUIDES)
+reroute_detours $reports/[file rootname [file tail $::env(OUTPUT)]]_detours_drc.rpt $::env(GUIDES) [retry_nets]
 
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R
                   FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

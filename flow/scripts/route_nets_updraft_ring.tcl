@@ -21,6 +21,11 @@ set drc_report $reports/[file rootname [file tail $::env(OUTPUT)]]_drc.rpt
 set channel [open $::env(NETS)]
 set names [lsearch -all -inline -not [split [read $channel] "\n"] {}]
 close $channel
+foreach net [retry_nets] {
+  if {[lsearch -exact $names [$net getName]] < 0} {
+    lappend names [$net getName]
+  }
+}
 puts "nets to route: [llength $names]"
 if {[llength $names] > 0} {
   read_guides $::env(GUIDES)

@@ -40,14 +40,24 @@
 #   Flat hold at FF was then -0.3 ps, on an agent input into stop 1 (R37:
 #   +0.7 ps).
 #
-# Offsets removed in shift mode at SS, from R37's and R40's timing: the
-# bypass clock leaves its buffer about 16 ps before the gates' clock net
-# (149 ps against 165 ps), each gate takes about 32 ps, and the aclk chain's
-# first buffer 18.6 ps, so that aclk comes about 68 ps earlier (the mux in
-# place of the chain's second buffer) and pclk about 48 ps (the mux in place
-# of its first). Both bring the divided clocks' registers to the middle of
-# the spread of the rclk registers and the SRAM clock pins (589.6 to 675.5
-# ps on R37 in shift mode, aclk 673.2 to 711.8 ps, pclk 650.8 to 707.4 ps).
+# - R41, as below with the aclk mux in place of the chain's second buffer
+#   (aclk about 68 ps earlier in shift mode): flat timing passed in every
+#   mode and corner, the scan clock's registers within 85.9 ps at SS, but
+#   the sign-off command, which also times the scan flip-flops' D pins in
+#   shift mode, read hold at -6.9 ps at SS from a register file register
+#   (an aclk register) into a slot manager's rclk register: the bypass had
+#   brought the aclk launch 68 ps closer to the rclk capture.
+#
+# Offsets removed in shift mode at SS, from R37's, R40's and R41's timing:
+# the bypass clock leaves its buffer about 16 ps before the gates' clock net
+# (149 ps against 165 ps) and each gate takes about 32 ps, so that with each
+# mux in place of its chain's first buffer aclk comes about 49 ps earlier
+# and pclk about 48 ps. That brings the divided clocks' registers into the
+# late half of the spread of the rclk registers and the SRAM clock pins
+# (590.5 to 676.3 ps on R41 in shift mode; aclk 671.8 to 710.6 ps and pclk
+# 655.7 to 712.8 ps in functional mode), which sets the scan clock's spread,
+# and keeps the shift-mode relation of aclk and pclk launches to rclk
+# captures within about 20 ps of the functional one.
 
 # The buffers of a divider gate's offset chain, from the gate on: one load a
 # net, each a delay buffer of the tree stage.
@@ -150,11 +160,12 @@ proc shift_clock_bypass {clock gate_name bypassed master} {
     $net setDoNotTouch $mark
   }
 
-  # The chain's buffers after the mux take the super-low threshold where
-  # they have another, which gives back about the mux's delay over the
-  # buffer that it replaced (the aclk chain's third buffer; the pclk chain
+  # The chain's last buffer, when it comes after the mux, takes the super-
+  # low threshold where it has another, which gives back about the mux's
+  # delay over the buffer that it replaced (before any route, on R37's
+  # database: 3.8 ps at SS for the aclk chain's third buffer; the pclk chain
   # is of that threshold throughout).
-  foreach inst [lrange $chain [expr {$bypassed + 1}] end] {
+  foreach inst [lrange $chain [expr {max($bypassed + 1, [llength $chain] - 1)}] end] {
     set name [[$inst getMaster] getName]
     if {[regsub {_(L|R)$} $name {_SL} faster] && [[ord::get_db] findMaster $faster] ne "NULL"} {
       set mark [$inst isDoNotTouch]
@@ -169,5 +180,5 @@ proc shift_clock_bypass {clock gate_name bypassed master} {
     [expr {double($x) / $units}] [expr {double($y) / $units}] $bypassed]
 }
 
-shift_clock_bypass aclk u_clock_divider.u_agent_gate.u_icg 1 AO22x2_ASAP7_75t_SL
+shift_clock_bypass aclk u_clock_divider.u_agent_gate.u_icg 0 AO22x2_ASAP7_75t_SL
 shift_clock_bypass pclk u_clock_divider.u_power_gate.u_icg 0 AO22x2_ASAP7_75t_SL
