@@ -61,4 +61,31 @@ documents), and ``make signoff FLOW_THREADS=8`` was started again in the
 same build folder: every stage whose inputs are unchanged (the whole stop,
 and the segment up to its post-route stage) is reused by its content hash,
 the sign-off of the stop runs again, and the segment's ECO stage starts
-over. Its result is to be added here.
+over.
+
+The run went on as follows (UTC; every start is ``make signoff
+FLOW_THREADS=8`` in the same clone and build folder)::
+
+    05:32  started on a64eb5b
+    06:23  started on fa1e266 (documents only since a64eb5b)
+    06:42  stopped in the stop's sign-off and started on 9b3276f, which
+           adds the scan clock's bypass to the last ECO stage
+           (*updraft_ring R39 to R41*)
+    07:19, 07:55, 08:03, 08:38
+           the clone pulled to 2de1bc0, 84f341a, ea304fb and 665afd3 while
+           the segment's ECO stage ran: each changes the last ECO stage's
+           scripts, which the run had not reached, and no stage that had
+           run
+    08:54  the segment's ECO stage stopped in its second hold round's
+           detailed route: DRT-1231, the SI pin of
+           g_stop[1].u_reorder_table.g_entry[25].entry_seq[2] without an
+           access point (a register whose nets the round had not changed);
+           make went on to the flat timing target, which started the ECO
+           stage again; that repeat was stopped at 09:05
+    09:09  started on 6648b08, whose route sessions run again with the
+           nets of such a pin's instance stripped and routed (route_retry.sh)
+
+The stop's sign-off passed again on 9b3276f (SIGNOFF PASS, 27 checks,
+record check 32 of 32). The segment's ECO stage, which starts from the
+post-route database, begins again with the 09:09 run. Its result is to be
+added here.
