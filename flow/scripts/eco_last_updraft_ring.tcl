@@ -696,7 +696,13 @@ if {$pass eq "fast_slew"} {
   # pass, R36: segmentation fault in Properties::getProperty).
   set boundary_aim [stop_boundary_aim]
   set step_gain 4.0
-  set tight [expr {$hold_aim + 10.0}]
+  # A path at a stop's pins under this slack, which swaps cannot take to
+  # the boundary aim, gets a delay buffer. With the aim at 26 ps over the
+  # hold aim and this limit at 16 ps (trial R42), the fast pass left 627
+  # such paths under the aim, and flat timing read hold at -3.3 ps at FF
+  # from stop 1's event_packet_in into the register file block and 0.0 ps
+  # on agent1_in_data into stop 1: swaps had run out on them.
+  set tight [expr {$boundary_aim - 10.0}]
   set boundary_pins [dict create]
   foreach path [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 \
                   -slack_max [expr {$boundary_aim / 1000.0 * 1000.0}]] {
