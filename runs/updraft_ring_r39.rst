@@ -144,10 +144,51 @@ On R41's final netlists (``scan-sim-final``'s command, run by hand on R41's
 build folder): both levels pass, every chain of the stop and the segment
 (segment: build 122 s, shift 16 s).
 
-5 Sign-off
-==========
+5 Sign-off of R41, and R42
+==========================
 
-R41's sign-off: see section 6 once run.
+R41's sign-off ran on commit ``ea304fb`` in R41's build folder, from a
+checkout beside the specification's lock (75 minutes)::
+
+    FAIL  slack        39 of 42 items passed, 434 s
+        fail hold/shift/SS: -0.006894 ns (at least 0), u_register_file.credit_limit[5]$_SDFFE_PP0P_/QN to g_stop[2].u_slot_manager.inorder_limit[5]$_DFF_P_/D; 2 of 24253 endpoints miss, by 0.01039 ns in all
+        fail hold/shift/TT: -0.002446 ns (at least 0), ...
+        fail hold/shift/FF: -0.005135 ns (at least 0), ...
+    PASS  lvs          7 of 7 items passed, 918 s
+    PASS  drc          3 of 3 items passed, 2793 s
+    PASS  clocks       16 of 16 items passed, 4502 s
+    SIGNOFF FAIL updraft_ring (not signed off): 28 passed; failed: slack
+
+Every other check passed, the clock checks, equivalence and LVS with the
+bypass muxes among them. The sign-off command times the scan flip-flops' D
+pins in shift mode as well (the project's flat timing sets them false
+there, since ``scan_en`` selects SI), and the aclk bypass of about 68 ps
+had brought the register file's aclk launches that much closer to the slot
+managers' rclk captures. The aclk mux now takes the place of its chain's
+first buffer (commit ``6648b08``): about 49 ps in shift mode, which still
+puts aclk in the late half of the rclk registers' spread.
+
+R42 is R37's ECO database through the last ECO stage of ``6648b08`` (the
+ECO stage held as built with ``make -o``): 58 delay buffers at the stops'
+pins, 314 nets routed again with no violation, the stage's own timing
+setup +8.1 ps at SS and hold +3.5 ps at FF. Flat timing (ps)::
+
+    Mode   Corner  Setup    Hold    Scan clock spread  Verdict
+    func   SS      +1.0     +12.6                      PASS
+    func   TT      +141.5   +5.0                       PASS
+    func   FF      +209.5   -3.3                       FAIL
+    shift  SS      +4951.6  +21.5   86.0               PASS
+    shift  TT      +5183.3  +10.9   70.0               PASS
+    shift  FF      +5291.3  +3.5    59.2               PASS
+
+    Means at SS: rclk 621.9, aclk 688.5, pclk 697.2 ps
+
+The miss at FF is stop 1's ``event_packet_in`` into the register file
+block's batch counter (-3.3 ps; 0.0 ps on ``agent1_in_data[261]`` into stop
+1). The stage's fast pass had left 627 paths at the stops' pins under its
+boundary aim, with no cell left to swap, since only paths under 16 ps got a
+delay buffer before the route. That limit is now the boundary aim less
+10 ps (commit ``64a3a13``), run as R43.
 
 .. image:: images/updraft_ring_r41_final.png
 
