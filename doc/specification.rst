@@ -287,7 +287,7 @@ mode it takes the clock from ahead of the divider gates, which ``scan_mode``
 holds open, through a buffer of its own on the root delay chain. At SS
 this takes about 68 ps off aclk and 48 ps off pclk in shift mode and leaves
 the functional arrivals within a few ps (trial R41: scan clock spread 85.9
-ps at SS, 69.8 ps at TT, 59.0 ps at FF; *updraft_ring R39 to R41*).
+ps at SS, 69.8 ps at TT, 59.0 ps at FF; *updraft_ring R39 to R43*).
 
 9 Sizing
 ========

@@ -70,7 +70,7 @@ FLOW_THREADS=8`` in the same clone and build folder)::
     06:23  started on fa1e266 (documents only since a64eb5b)
     06:42  stopped in the stop's sign-off and started on 9b3276f, which
            adds the scan clock's bypass to the last ECO stage
-           (*updraft_ring R39 to R41*)
+           (*updraft_ring R39 to R43*)
     07:19, 07:55, 08:03, 08:38
            the clone pulled to 2de1bc0, 84f341a, ea304fb and 665afd3 while
            the segment's ECO stage ran: each changes the last ECO stage's

@@ -1,5 +1,5 @@
 =========================================================================
-updraft_ring R39 to R41: the scan clock's bypass of the divided clocks
+updraft_ring R39 to R43: the scan clock's bypass of the divided clocks
 =========================================================================
 
 1 Cause
@@ -109,6 +109,8 @@ pins and 3 at the register files' write pins; 373 nets routed again with no
 violation; throttle clocks at 700.9, 720.9, 720.7 and 730.5 ps at SS (R37:
 693.0 to 714.1 ps).
 
+.. image:: images/updraft_ring_r41_final.png
+
 R41 meets every target but by 0.8 ps of setup at SS (``throttle[2]`` into a
 clock gate of stop 2, +5.7 ps in the stage's own timing) and 0.1 ps of hold
 at FF (``agent1_in_data[261]`` into stop 1's ingress, +0.7 ps on R37). The
@@ -190,9 +192,48 @@ boundary aim, with no cell left to swap, since only paths under 16 ps got a
 delay buffer before the route. That limit is now the boundary aim less
 10 ps (commit ``64a3a13``), run as R43.
 
-.. image:: images/updraft_ring_r41_final.png
+6 R43
+=====
 
-6 The gap between the views and flat timing, traced
+R43 is R37's ECO database through the last ECO stage of ``64a3a13``, as R42
+(``make -o`` on the ECO stage's database, 8 threads). The stage put 368
+delay buffers at the stops' pins and 3 at the register files' write pins,
+routed 934 nets again with no violation (12 nets left longer than the
+detour limit, as on R37), and its own timing read setup +8.1 ps at SS and
+hold +3.5 ps at FF and +10.9 ps at TT; throttle clocks at 688.0, 725.2,
+720.2 and 716.3 ps at SS. Flat timing (ps)::
+
+    Mode   Corner  Setup    Hold    Scan clock spread       Verdict
+    func   SS      +0.9     +21.5                           PASS
+    func   TT      +143.0   +10.9                           PASS
+    func   FF      +209.3   +3.5                            PASS
+    shift  SS      +4952.1  +21.5   86.0 (592.0 to 678.0)   PASS
+    shift  TT      +5183.6  +10.9   69.9                    PASS
+    shift  FF      +5290.4  +3.5    59.1                    PASS
+
+    Clock figures at SS, functional mode
+    Domain  Mean    Min     Max     Skew   Window
+    rclk    621.9   590.4   676.4   86.0   565 to 625
+    aclk    688.5   675.1   714.5   39.4   678 to 750
+    pclk    697.9   643.6   710.2   66.7   678 to 750
+
+    Crossing pairs (earliest to latest)   SS              TT              FF
+    aclk to rclk                          -84.9 / -18.9   -57.4 / -12.2   -44.2 / -8.0
+    pclk to aclk                          4.1 / 38.1      5.3 / 24.8      0.9 / 16.4
+    pclk to rclk                          -75.2 / -22.2   -53.8 / -19.0   -44.0 / -15.1
+    rclk to aclk                          2.8 / 87.9      -4.7 / 62.2     -8.4 / 49.1
+    rclk to pclk                          49.7 / 63.3     31.3 / 44.0     22.4 / 34.7
+
+The worst hold at FF is now inside the segment (+3.5 ps, a slot manager's
+allocation register into its free map); the stops' pins follow at +3.7 ps
+(``agent0_in_parity[62]`` into stop 0). The worst setup at SS is still
+``throttle[2]`` into a clock gate of stop 2, +0.9 ps flat against +8.1 ps
+in the stage's timing. The layout check passes (SLVT 7,205 of 49,273
+cells, 14.6%; channels 8.64 um).
+
+.. image:: images/updraft_ring_r43_final.png
+
+7 The gap between the views and flat timing, traced
 ===================================================
 
 The last ECO stage times the stops through their Liberty views, as the

@@ -79,14 +79,14 @@ Open, each with its figure in `signoff/pending`:
   bypasses it in shift mode; trial R41 (commit `ea304fb`) passes flat
   timing in every mode and corner with the scan clock within 85.9 ps at SS
   (69.8 TT, 59.0 FF) and every functional target met, but by 0.8 ps of
-  setup at SS and 0.1 ps of hold at FF (*updraft_ring R39 to R41*). The
+  setup at SS and 0.1 ps of hold at FF (*updraft_ring R39 to R43*). The
   stage's aims were raised for that (`665afd3`); no signed-off layout has
   the bypass yet. The flat timing script now judges skew in both modes.
 - The segment is timed through the stop's Liberty views by its flow and by
   the sign-off command, and those views read hold at the stops' pins 8 to
   21 ps better than flat timing: the views hold late-derated arcs, which
   the segment derates again, and the port budgets' reference register
-  differs between the two analyses (traced in *updraft_ring R39 to R41*,
+  differs between the two analyses (traced in *updraft_ring R39 to R43*,
   section 6). The flat timing script judges those paths.
 - The segment's flow does not yet converge on its own: the ECO stage routes
   every signal net after each hold pass, which moves hold by up to 25 ps,
