@@ -9,12 +9,13 @@ four copies of the hardened partition ``ring_stop`` (``u_stop0`` to
 top level. The behaviour at its ports is given in the document *updraft-ring
 interface*, and its structure in *updraft-ring specification*.
 
-The segment figures in these notes come from run R37, unless they name
-another run; R37 has the outline and pin plan of R21, whose tables below
-still name R21 where R37 did not change them. Both levels are signed off:
-the stop as run R26, the segment as run R37 (SIGNOFF PASS, setup +5.4 ps at
+The segment figures in these notes come from run R43, unless they name
+another run; R43 has the outline and pin plan of R21, whose tables below
+still name R21 where R43 did not change them. Both levels are signed off:
+the stop as run R26, the segment as run R43 (SIGNOFF PASS, setup +8.1 ps at
 SS, hold +3.5 ps at FF), and the project's flat timing of both levels
-together passes in every mode and corner (run record *updraft_ring R37*);
+together passes in every mode and corner (run record *updraft_ring R39 to
+R43*);
 each open item is listed with its figure among the sign-off's pending
 items. Release 1.1 is the segment's earlier layout R35, with the same
 outline, pins and ports.
@@ -95,26 +96,34 @@ with ``clock_phase[0]`` at 1, and a ``pclk`` edge where ``clock_phase`` is 1.
 The chip must bring ``rclk`` to the ports of all four segments at the same
 time. The copies have the same tree, so any skew between their ports adds
 directly to every ring link. The slow-corner targets, counted from the
-``rclk`` port, are listed in the table below with R37's flat timing.
+``rclk`` port, are listed in the table below with R43's flat timing.
 
 =================================  ===================  ================
-Figure at SS, functional mode      Target               R37
+Figure at SS                       Target               R43
 =================================  ===================  ================
-Mean insertion, ``rclk``           595 ps (565 to 625)  619.7 ps
-Mean insertion, ``aclk``           714 ps (678 to 750)  684.9 ps
-Mean insertion, ``pclk``           714 ps (678 to 750)  694.5 ps
-Skew within ``rclk``               100 ps at most       85.9 ps
-Skew within ``aclk``               100 ps at most       38.7 ps
-Skew within ``pclk``               100 ps at most       56.7 ps
-Crossing pairs, ``aclk`` to rclk   100 ps at most       -83.5 ps
-Crossing pairs, rclk to ``aclk``   100 ps at most       86.5 ps
-Crossing pairs, ``pclk`` to rclk   100 ps at most       -72.0 ps
+Mean insertion, ``rclk``           595 ps (565 to 625)  621.9 ps
+Mean insertion, ``aclk``           714 ps (678 to 750)  688.5 ps
+Mean insertion, ``pclk``           714 ps (678 to 750)  697.9 ps
+Skew within ``rclk``               100 ps at most       86.0 ps
+Skew within ``aclk``               100 ps at most       39.4 ps
+Skew within ``pclk``               100 ps at most       66.7 ps
+Crossing pairs, ``aclk`` to rclk   100 ps at most       -84.9 ps
+Crossing pairs, rclk to ``aclk``   100 ps at most       87.9 ps
+Crossing pairs, ``pclk`` to rclk   100 ps at most       -75.2 ps
+Skew within ``scan_clk`` (shift)   100 ps at most       86.0 ps
 =================================  ===================  ================
+
+In shift mode the scan clock enters at the root clock mux and passes the
+same trees, except that a clock mux on ``scan_mode`` in each divided
+clock's offset chain takes the clock from ahead of the divider gates, about
+49 ps (aclk) and 48 ps (pclk) earlier than in functional mode at SS, so
+that the scan clock's registers lie within the 100 ps of one domain
+(specification section 8).
 
 Inside the block each stop's ``aclk`` pin trails its ``rclk`` pin by about
 84 ps at SS (80.2 to 85.1 ps on R21, 80.9 to 85.0 ps on R27 and R28; not
-measured again on R35 or R37, whose last ECO stage leaves the trunks as
-they were),
+measured again on R35, R37 or R43, whose last ECO stage leaves the trunks
+as they were),
 which the windows require; the stop is closed to that offset, and the
 block's last layout step sets it.
 
@@ -209,7 +218,7 @@ Each register file is taken to draw 2 mW.
 Level                      Budget      Drop (VDD, VSS)         Run
 =========================  ==========  ======================  ======
 ``ring_stop``              1%          0.45%, 0.36%            R26
-``updraft_ring``           2%          1.95%, 1.97%            R37
+``updraft_ring``           2%          1.95%, 1.97%            R43
 =========================  ==========  ======================  ======
 
 The segment's drop is measured from the feed points, so the drop in the

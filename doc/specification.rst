@@ -285,9 +285,13 @@ ECO stage therefore gives each divided clock's offset chain an AO22 clock
 mux on ``scan_mode``: in functional mode it passes the chain, and in shift
 mode it takes the clock from ahead of the divider gates, which ``scan_mode``
 holds open, through a buffer of its own on the root delay chain. At SS
-this takes about 68 ps off aclk and 48 ps off pclk in shift mode and leaves
-the functional arrivals within a few ps (trial R41: scan clock spread 85.9
-ps at SS, 69.8 ps at TT, 59.0 ps at FF; *updraft_ring R39 to R43*).
+this takes about 49 ps off aclk and 48 ps off pclk in shift mode, which
+puts them in the late half of the rclk registers' spread, and leaves the
+functional arrivals within a few ps (R43: scan clock spread 86.0 ps at SS,
+69.9 ps at TT, 59.1 ps at FF; *updraft_ring R39 to R43*). A larger bypass
+(68 ps for aclk on trial R41) brought aclk launches so close to rclk
+captures that the sign-off command, which times the scan flip-flops' D pins
+in shift mode too, read hold misses there.
 
 9 Sizing
 ========
@@ -314,20 +318,20 @@ specification's estimate for the top is corrected to 30,000 cells.
 
 The placed cells of the final layouts, by kind, are given in the table
 below (``scripts/cell_table.tcl``; fillers and decaps left out). The stop's
-figures are from R26 and the segment's own cells from R37, the two signed-off
+figures are from R26 and the segment's own cells from R43, the two signed-off
 layouts, and the block counts the segment's own cells and four stops.
 
 ==========================  ==========  ==============  ============
-Kind                        Stop (R26)  Segment (R37)   Block
+Kind                        Stop (R26)  Segment (R43)   Block
 ==========================  ==========  ==============  ============
 Logic                            8,652          19,993        54,601
 Flip-flops                       9,255           7,823        44,843
 Clock gates                         37             465           613
-Clock tree buffers               1,155           2,294         6,914
-Hold cells                       4,309           4,630        21,866
+Clock tree buffers               1,155           2,295         6,915
+Hold cells                       4,309           4,907        22,143
 Port and repair buffers          7,200          13,790        42,590
 Taps and end caps                1,193           8,667        13,439
-Total                           31,801          57,662       184,866
+Total                           31,801          57,940       185,144
 ==========================  ==========  ==============  ============
 
 The statement of work estimates about 99,000 placed cells. Synthesis gives

@@ -96,6 +96,12 @@ R26's stop views; its figures are the sign-off command's.
 R26 and has no row of its own.
 R36, a trial in the same record, has its stage's reports and flat timing
 only.
+R39 to R43, in *updraft_ring R39 to R43: the scan clock's bypass of the
+divided clocks*, are R37's ECO database through later versions of the last
+ECO stage, which bypasses the divided clocks' offset chains in shift mode.
+R39, R40 and R42 are trials with the stage's reports and flat timing only,
+and no row; R41's sign-off missed shift-mode hold on two D pins; R43 is
+signed off, with the sign-off command's figures.
 
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============
 Run    Level         Stage         rclk WNS     TNS         Hold WNS    Overflow   DRC     Area (um2)
@@ -136,4 +142,6 @@ R27    updraft_ring  sign-off      -44.3 ps     -936 ps     -3.9 ps     0       
 R28    updraft_ring  sign-off      +5.0 ps      0           +2.2 ps     0          0       6,959
 R35    updraft_ring  sign-off      +5.6 ps      0           +3.5 ps     0          0       6,961
 R37    updraft_ring  sign-off      +5.4 ps      0           +3.5 ps     0          0       6,968
+R41    updraft_ring  sign-off      +5.7 ps      0           -6.9 ps     0          0       6,969
+R43    updraft_ring  sign-off      +8.1 ps      0           +3.5 ps     0          0       6,989
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============

@@ -45,16 +45,16 @@ updraft_ring,bench_throttle_one_least_inject,20
 updraft_ring,bench_throttled_queue_flits,32
 updraft_ring,bench_workload_end_ns,4803
 updraft_ring,bench_workload_start_ns,1248
-updraft_ring,cell_area_um2,6967.62
+updraft_ring,cell_area_um2,6988.57
 updraft_ring,core_area_um2,72849.8
 updraft_ring,die_area_um2,74445.5
 updraft_ring,excepted_endpoints,86
 updraft_ring,exceptions,8
-updraft_ring,hold_slack_ns,0.00352
+updraft_ring,hold_slack_ns,0.003522
 updraft_ring,max_delays_ns,0.8888
 updraft_ring,period_ns,0.8888
-updraft_ring,power_mw,252.504
-updraft_ring,setup_slack_ns,0.005413
+updraft_ring,power_mw,252.597
+updraft_ring,setup_slack_ns,0.008111
 updraft_ring,synth_cells,32422
 updraft_ring,timed_endpoints,54582
-updraft_ring,wire_length_um,442372
+updraft_ring,wire_length_um,442462

@@ -224,6 +224,23 @@ hold +3.5 ps at FF and +10.9 ps at TT; throttle clocks at 688.0, 725.2,
     rclk to aclk                          2.8 / 87.9      -4.7 / 62.2     -8.4 / 49.1
     rclk to pclk                          49.7 / 63.3     31.3 / 44.0     22.4 / 34.7
 
+R43's sign-off ran on commit ``64a3a13`` in R43's build folder, from a
+checkout beside the specification's lock, with ``--record`` (86 minutes,
+15 cores shared with the clean build)::
+
+    PASS  slack        42 of 42 items passed, 498 s
+    PASS  lvs          7 of 7 items passed, 1170 s
+    PASS  ir           2 of 2 items passed, 1255 s
+    PASS  drc          3 of 3 items passed, 2886 s
+    PASS  clocks       16 of 16 items passed, 5147 s
+    SIGNOFF PASS updraft_ring: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup +8.1 ps at SS (a reorder table's ``search_seq`` into a
+clock gate's enable), hold +3.5 ps at FF in both modes, shift-mode hold at
+SS +10.3 ps on the path that R41 missed, clock slew 45.6 ps at TT, IR drop
+1.954% (VDD) and 1.972% (VSS), power 252.6 mW, cell area 6,988.6 um2, wire
+length 442,462 um (``runs/signoff.csv``).
+
 The worst hold at FF is now inside the segment (+3.5 ps, a slot manager's
 allocation register into its free map); the stops' pins follow at +3.7 ps
 (``agent0_in_parity[62]`` into stop 0). The worst setup at SS is still
