@@ -195,8 +195,15 @@ delay buffer before the route. That limit is now the boundary aim less
 6 R43
 =====
 
-R43 is R37's ECO database through the last ECO stage of ``64a3a13``, as R42
-(``make -o`` on the ECO stage's database, 8 threads). The stage put 368
+R43 is R37's ECO database through the last ECO stage of ``64a3a13``, as R42,
+in a copy of R37's build folder, by::
+
+    make -o <build>/flow/updraft_ring/eco.odb STOP_VIEWS=<R23's stop views> \
+         ECO_LAST_VIEWS=<R26's stop views> FLOW_THREADS=8 updraft_ring-gds
+
+The ``-o`` holds the ECO stage's database as R37 built it: the route
+retry of ``6648b08`` changed the inputs of the post-route and ECO stages,
+whose new runs would otherwise have replaced R37's. The stage put 368
 delay buffers at the stops' pins and 3 at the register files' write pins,
 routed 934 nets again with no violation (12 nets left longer than the
 detour limit, as on R37), and its own timing read setup +8.1 ps at SS and
