@@ -86,6 +86,30 @@ FLOW_THREADS=8`` in the same clone and build folder)::
            nets of such a pin's instance stripped and routed (route_retry.sh)
 
 The stop's sign-off passed again on 9b3276f (SIGNOFF PASS, 27 checks,
-record check 32 of 32). The segment's ECO stage, which starts from the
-post-route database, begins again with the 09:09 run. Its result is to be
-added here.
+record check 32 of 32). ``6648b08`` also changed ``detours.tcl``, which the
+post-route stage's content hash covers, so the 09:09 run built the
+segment's post-route stage again (09:46 to 10:21) and then its ECO stage
+from the start (post-route detours rerouted at 10:38, first hold round
+routed at 11:31, second hold round at 12:16). At 10:38 the clone was
+pulled to ``f66b550`` (the last ECO stage's delay-buffer limit of R43, and
+documents; no input of a stage that had run). The second round's route
+stopped again on the same pin at 12:37, as on the first attempt::
+
+    [ERROR DRT-1231] Pin g_stop\[1\].u_reorder_table.g_entry\[25\].entry_seq\[2\]$_DFF_P_/SI does not have access point
+    route_retry: g_stop\[1\].u_reorder_table.g_entry\[25\].entry_seq\[2\]$_DFF_P_/SI has no access point; the nets of its instance are routed again (session 2, ...)
+
+and its second session went on.
+
+The ECO stage ended at 12:54. After its clock trim the stage's own timing
+read setup at -495.5 ps and hold at -64.3 ps at SS (``clock_trim.log``),
+with ``throttle[0]`` clocked at 954.4 ps after the pclk trim; R37's ECO
+database, built on R23's stop views, had entered the last ECO stage at
+-44.3 ps. The last ECO stage (``64a3a13``'s, with the scan clock bypass)
+fed the throttle registers from taps at 477 to 616 ps as on R37, and its
+slow pass ended at -477.4 ps of setup (TNS -25,386 ps), with the route of
+its new nets still to come. Its worst paths were not read in this session.
+The run was in that stage's later passes when this record was written
+(13:20 UTC). From that slack the stage's later passes, which only swap
+flavours, cannot bring the segment to sign-off: the segment built this way,
+on the routed stop's own views from synthesis on, is not closed, and the
+segment's part of Clean build 1 stays open.

@@ -28,8 +28,11 @@ at FF, every clock mean and skew and every crossing pair within its target
 (worst pair 87.9 ps, rclk to aclk), and the scan clock's registers within
 86.0 ps at SS in shift mode (R37: 122.2 ps). Release 1.1 (tag `v1.1` on
 `a864e1e`, *Release 1.1: the release runs*) is R26 and R35; R43 has not
-been through `signoff run --release`. The segment has not yet been rebuilt
-to the end by one `make signoff` from a clean checkout (see Status).
+been through `signoff run --release`. **A `make signoff` from a clean
+checkout rebuilds the stop exactly, but not a closed segment**: built on
+the routed stop's own views from synthesis on, its ECO stage ended at
+-495.5 ps of setup (see Status), so R43, built stage by stage on earlier
+stop views, is the signed-off segment.
 Figures below name their run; the segment's come from commit `64a3a13`
 (R43) unless they name R21 (`1a4d3f9`), R28 (`f1067b7`) or R37
 (`5f8844c`), the stop's from `777bc80` (R26).
@@ -115,13 +118,16 @@ Open, each with its figure in `signoff/pending`:
   PASS, 27 checks, the same DEF, netlist and figures, 1 hour 42 minutes to
   GDS, and again on `9b3276f`). Its segment has been started again in the
   same folder on each change of the segment's later stages, each stage up
-  to date by the content of its inputs; at 08:54 its ECO stage stopped on a
+  to date by the content of its inputs. Its ECO stage stopped at 08:54 on a
   pin without an access point (DRT-1231) in a route, which the route
-  sessions now survive (`route_retry.sh`, tried on that database), and
-  from 09:09 on `6648b08` (its last ECO stage on `64a3a13`, R43's) it was
-  in the segment's ECO stage when this README was written. R43 itself
-  rests on R23's stop views for its stages up to the ECO stage, and on
-  R26's for the last ECO stage.
+  sessions now survive (`route_retry.sh`: the same pin failed again at
+  12:37, and the second session routed). That ECO stage, on the routed
+  stop's own views from synthesis on, ended at -495.5 ps of setup at SS
+  after its clock trim (R37's, on R23's stop views: -44.3 ps), and the last
+  ECO stage's first pass at -477.4 ps; the worst paths have not been read.
+  The segment built by `make signoff` from a clean checkout is therefore
+  not closed. R43 rests on R23's stop views for its stages up to the ECO
+  stage, and on R26's for the last ECO stage.
 - Release: R43 has not been through `signoff run --release`; release 1.1 is
   R26 and R35, release 1.0 R26 and R28.
 
