@@ -108,8 +108,8 @@ database, built on R23's stop views, had entered the last ECO stage at
 fed the throttle registers from taps at 477 to 616 ps as on R37, and its
 slow pass ended at -477.4 ps of setup (TNS -25,386 ps), with the route of
 its new nets still to come. Its worst paths were not read in this session.
-The run was in that stage's later passes when this record was written
-(13:20 UTC). From that slack the stage's later passes, which only swap
+The run was stopped at 13:16 in that stage, to free the machine for the
+release runs of release 1.2. From that slack the stage's later passes, which only swap
 flavours, cannot bring the segment to sign-off: the segment built this way,
 on the routed stop's own views from synthesis on, is not closed, and the
 segment's part of Clean build 1 stays open.
