@@ -96,6 +96,7 @@ R26's stop views; its figures are the sign-off command's.
 R26 and has no row of its own.
 R36, a trial in the same record, has its stage's reports and flat timing
 only.
+The release runs of R26 and R43 are in *Release 1.2: the release runs*.
 R39 to R43, in *updraft_ring R39 to R43: the scan clock's bypass of the
 divided clocks*, are R37's ECO database through later versions of the last
 ECO stage, which bypasses the divided clocks' offset chains in shift mode.

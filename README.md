@@ -27,8 +27,9 @@ flavours cannot reach its hold aim there (*updraft_ring R37*,
 at FF, every clock mean and skew and every crossing pair within its target
 (worst pair 87.9 ps, rclk to aclk), and the scan clock's registers within
 86.0 ps at SS in shift mode (R37: 122.2 ps). Release 1.1 (tag `v1.1` on
-`a864e1e`, *Release 1.1: the release runs*) is R26 and R35; R43 has not
-been through `signoff run --release`. **A `make signoff` from a clean
+`a864e1e`) was R26 and R35; **release 1.2 (tag `v1.2` on `9480c38`,
+*Release 1.2: the release runs*) is R26 and R43**, SIGNOFF PASS under
+`signoff run --release` at both levels. **A `make signoff` from a clean
 checkout rebuilds the stop exactly, but not a closed segment**: built on
 the routed stop's own views from synthesis on, its ECO stage ended at
 -495.5 ps of setup (see Status), so R43, built stage by stage on earlier
@@ -41,7 +42,7 @@ Figures below name their run; the segment's come from commit `64a3a13`
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | `ring_stop`: R26 **SIGNOFF PASS** (27 checks passed; again on `efcdc3c` and in *Clean build 1*). `updraft_ring`: R43 **SIGNOFF PASS** (29 checks passed; R37 before it). Release 1.1 (`a864e1e`, R26 and R35): SIGNOFF PASS with `--release` at both levels | R26, R43, release 1.1 |
+| Sign-off | SIGNOFF PASS at both levels | `ring_stop`: R26 **SIGNOFF PASS** (27 checks passed; again on `efcdc3c` and in *Clean build 1*). `updraft_ring`: R43 **SIGNOFF PASS** (29 checks passed; R37 before it). Release 1.2 (`9480c38`, R26 and R43): SIGNOFF PASS with `--release` at both levels (28 and 30 checks) | R26, R43, release 1.2 |
 | Ring clock at SS, 0.63 V, 100 C | 888.8 ps | stop: +1.2 ps (R26); segment with the stops' views: +8.1 ps (R43); flat: +0.9 ps | R26, R43 |
 | Hold, every corner and mode | 0 ps | stop: +2.6 ps (R26); segment with the stops' views: +3.5 ps (FF) (R43); flat: +3.5 ps at FF, +10.9 ps at TT, +21.5 ps at SS; shift +3.5 ps at FF | R26, R43 |
 | Sink rate, sustained workload | at least 995 flits per 1000 ring cycles | 1000 at each of the four stops | bench `workload` |
@@ -128,8 +129,9 @@ Open, each with its figure in `signoff/pending`:
   The segment built by `make signoff` from a clean checkout is therefore
   not closed. R43 rests on R23's stop views for its stages up to the ECO
   stage, and on R26's for the last ECO stage.
-- Release: R43 has not been through `signoff run --release`; release 1.1 is
-  R26 and R35, release 1.0 R26 and R28.
+- Release: release 1.2 (`v1.2`, R26 and R43) passed `signoff run
+  --release` at both levels, from R43's build folder without a rebuild;
+  release 1.1 is R26 and R35, release 1.0 R26 and R28.
 
 The segment's supply feed assumes the chip's M8 straps cross its M7 straps
 every 10.8 um (`scripts/power_sources.py`), an integration requirement of
