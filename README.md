@@ -151,10 +151,9 @@ package) is needed only for `make model`.
 | `make signoff` | Every level from a clean checkout to GDS, then `signoff run` and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty views at SS, TT and FF, netlist, SPEF and SDC of both levels in `build/handoff/`, with the segment's views checked against its flat timing |
 
-`make test` passed on a clean clone of commit `8dc7582` with an empty home
-folder in 21 minutes, on 15 cores shared with two layout runs (and on
-`839fdf5` in 18 minutes); later commits change documents and the
-segment's last ECO stage, which `make test` does not run. `make
+`make test` passed on a clean clone of commit `0d9b17c` with an empty home
+folder in 17 minutes (and on `8dc7582` in 21 minutes, on 15 cores shared
+with two layout runs); later commits change documents only. `make
 layout-check` runs the utilization, channel and SLVT checks on both final
 layouts.
 
