@@ -107,7 +107,19 @@ database, built on R23's stop views, had entered the last ECO stage at
 -44.3 ps. The last ECO stage (``64a3a13``'s, with the scan clock bypass)
 fed the throttle registers from taps at 477 to 616 ps as on R37, and its
 slow pass ended at -477.4 ps of setup (TNS -25,386 ps), with the route of
-its new nets still to come. Its worst paths were not read in this session.
+its new nets still to come. The ECO stage's database, read afterwards at SS
+with R26's views and its own parasitics (``report_checks``), has its worst
+paths on the credit loop and the eject path, as R16 and R24 had::
+
+    g_stop[3].u_slot_manager.credit_inorder/D   -495.5 ps  (rclk)
+    g_stop[3].u_slot_manager.credit_any/D       -480.4 ps
+    g_stop[0].u_slot_manager.credit_any/D       -379.5 ps
+    u_stop2/release_flit[103]                   -380.8 ps  (aclk)
+
+On the first of them two nets carry 58.1 fF and 66.8 fF (after
+``u_stop3/eject_take`` and before ``credit_inorder``), and the stages they
+drive take 354.8 ps and 372.4 ps: long wires of the kind that the detour
+reroute shortens, of which its second hold round left 68 over the limit.
 The run was stopped at 13:16 in that stage, to free the machine for the
 release runs of release 1.2. From that slack the stage's later passes, which only swap
 flavours, cannot bring the segment to sign-off: the segment built this way,

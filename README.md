@@ -125,7 +125,8 @@ Open, each with its figure in `signoff/pending`:
   12:37, and the second session routed). That ECO stage, on the routed
   stop's own views from synthesis on, ended at -495.5 ps of setup at SS
   after its clock trim (R37's, on R23's stop views: -44.3 ps), and the last
-  ECO stage's first pass at -477.4 ps; the worst paths have not been read.
+  ECO stage's first pass at -477.4 ps, worst on the credit loop of stop 3
+  through two nets of 58.1 and 66.8 fF (*Clean build 1*, section 3).
   The segment built by `make signoff` from a clean checkout is therefore
   not closed. R43 rests on R23's stop views for its stages up to the ECO
   stage, and on R26's for the last ECO stage.
