@@ -37,7 +37,7 @@ module eject_arbiter
   output logic [1:0]                   eject,
   output logic [1:0]                   inject,
   output logic [1:0]                   tag,
-  output logic [1:0]                   slot_empty_usable,
+  output logic [1:0]                   slot_open_usable,
 
   output logic                         eject_valid,
   output logic [FLIT_WIDTH-1:0]        eject_flit,
@@ -198,9 +198,9 @@ module eject_arbiter
   assign pass      = slot_valid & ~eject;
   assign inject    = slot_open & ~slot_tagged_other & head_valid & {2{~throttle}};
 
-  // An empty slot is known before the decision, so the split logic can count
-  // on its pop without waiting for the eject.
-  assign slot_empty_usable = ~slot_valid & ~slot_tagged_other & {2{~throttle}};
+  // A slot open to this stop's queue, whether empty or freed by an eject:
+  // the split logic counts on the head's pop through either.
+  assign slot_open_usable = slot_open & ~slot_tagged_other & {2{~throttle}};
 
   // ---------------------------------------------------------------------------
   // Slot tags

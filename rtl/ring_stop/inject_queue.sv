@@ -11,6 +11,7 @@ module inject_queue #(
   input  logic             scan_mode,
 
   input  logic             push,
+  input  logic             load,
   input  logic [WIDTH-1:0] push_flit,
   input  logic             pop,
 
@@ -48,14 +49,16 @@ module inject_queue #(
   // ---------------------------------------------------------------------------
 
   // Each entry loads on its own gated clock in place of a load enable on
-  // every bit.
+  // every bit. load covers push, and is also set when only a free entry
+  // can be at the write pointer, so an entry written without a push is
+  // one that holds no flit.
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     logic             entry_clock;
     logic [WIDTH-1:0] entry;
 
     clock_gate u_gate (
       .clock       (rclk),
-      .enable      (push & write_select[index]),
+      .enable      (load & write_select[index]),
       .test_enable (scan_mode),
       .gated_clock (entry_clock)
     );
@@ -85,6 +88,8 @@ module inject_queue #(
     if (!ring_reset) begin
       assert (!(push && !pop && count == 3'(DEPTH)));
       assert (!(pop && count == 3'd0));
+      assert (!(push && !load));
+      assert (!(load && !push && count == 3'(DEPTH)));
     end
   end
 

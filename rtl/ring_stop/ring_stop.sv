@@ -169,8 +169,9 @@ module ring_stop
 
   logic [2:0]             queue_east_count;
   logic [2:0]             queue_west_count;
-  logic [1:0]             slot_empty_usable;
+  logic [1:0]             slot_open_usable;
   logic [1:0]             push;
+  logic [1:0]             load;
   logic [QUEUE_WIDTH-1:0] push_flit;
 
   stop_inject #(
@@ -188,8 +189,9 @@ module ring_stop
     .packet_taken        (packet_taken),
     .queue_east_count    (queue_east_count),
     .queue_west_count    (queue_west_count),
-    .slot_empty_usable   (slot_empty_usable),
+    .slot_open_usable    (slot_open_usable),
     .push                (push),
+    .load                (load),
     .push_flit           (push_flit)
   );
 
@@ -210,6 +212,7 @@ module ring_stop
     .ring_reset (ring_reset),
     .scan_mode  (scan_mode),
     .push       (push[0]),
+    .load       (load[0]),
     .push_flit  (push_flit),
     .pop        (inject[0]),
     .head_valid (head_valid[0]),
@@ -225,6 +228,7 @@ module ring_stop
     .ring_reset (ring_reset),
     .scan_mode  (scan_mode),
     .push       (push[1]),
+    .load       (load[1]),
     .push_flit  (push_flit),
     .pop        (inject[1]),
     .head_valid (head_valid[1]),
@@ -352,7 +356,7 @@ module ring_stop
     .eject                 (eject),
     .inject                (inject),
     .tag                   (tag),
-    .slot_empty_usable     (slot_empty_usable),
+    .slot_open_usable      (slot_open_usable),
     .eject_valid           (eject_valid),
     .eject_flit            (eject_flit),
     .eject_in_order        (eject_in_order),

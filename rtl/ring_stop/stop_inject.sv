@@ -22,9 +22,10 @@ module stop_inject
 
   input  logic [2:0]                   queue_east_count,
   input  logic [2:0]                   queue_west_count,
-  input  logic [1:0]                   slot_empty_usable,
+  input  logic [1:0]                   slot_open_usable,
 
   output logic [1:0]                   push,
+  output logic [1:0]                   load,
   output logic [HALF_BIT:0]            push_flit
 );
 
@@ -45,18 +46,26 @@ module stop_inject
   // ---------------------------------------------------------------------------
 
   // A queue one short of full is used only when its head is certain to leave
-  // this cycle through an empty slot. A slot freed by an eject is not counted,
-  // which keeps the eject decision out of this path.
+  // this cycle, through an empty slot or the slot of a flit just ejected.
+  // An entry's clock gate is opened by the earlier condition that an entry
+  // is free: the entry at the write pointer is then free, so loading it
+  // when the packet does not start changes nothing, and the eject decision
+  // stays off the clock gates' enables.
   logic [1:0] room;
+  logic [1:0] entry_free;
 
-  assign room[0] = (queue_east_count <= 3'(INJECT_DEPTH - 2)) | ((queue_east_count == 3'(INJECT_DEPTH - 1)) & slot_empty_usable[0]);
-  assign room[1] = (queue_west_count <= 3'(INJECT_DEPTH - 2)) | ((queue_west_count == 3'(INJECT_DEPTH - 1)) & slot_empty_usable[1]);
+  assign room[0] = (queue_east_count <= 3'(INJECT_DEPTH - 2)) | ((queue_east_count == 3'(INJECT_DEPTH - 1)) & slot_open_usable[0]);
+  assign room[1] = (queue_west_count <= 3'(INJECT_DEPTH - 2)) | ((queue_west_count == 3'(INJECT_DEPTH - 1)) & slot_open_usable[1]);
+
+  assign entry_free[0] = (queue_east_count <= 3'(INJECT_DEPTH - 1));
+  assign entry_free[1] = (queue_west_count <= 3'(INJECT_DEPTH - 1));
 
   // ---------------------------------------------------------------------------
   // Split over the two ring cycles of an agent cycle
   // ---------------------------------------------------------------------------
 
   logic                     start;
+  logic                     offered;
   logic                     second_half;
   logic                     second_west;
   logic [STOP_ID_WIDTH-1:0] second_dest;
@@ -64,7 +73,8 @@ module stop_inject
   logic [SEQ_WIDTH-1:0]     first_seq;
   logic [SEQ_WIDTH-1:0]     packet_seq;
 
-  assign start = ~aclk_phase & agent_clock_running & packet_valid & (go_east ? room[0] : room[1]);
+  assign offered = ~aclk_phase & agent_clock_running & packet_valid;
+  assign start   = offered & (go_east ? room[0] : room[1]);
 
   always_ff @(posedge rclk) begin
     if (ring_reset) begin
@@ -88,6 +98,9 @@ module stop_inject
 
   assign push[0] = (start & go_east) | (second_half & ~second_west);
   assign push[1] = (start & ~go_east) | (second_half & second_west);
+
+  assign load[0] = (offered & go_east & entry_free[0]) | (second_half & ~second_west);
+  assign load[1] = (offered & ~go_east & entry_free[1]) | (second_half & second_west);
 
   // ---------------------------------------------------------------------------
   // Sequence numbers per destination
