@@ -171,12 +171,28 @@ module slot_manager
   // Ring-clock copies of the two limits, with the admit floor already taken
   // off, keep the register file's aclk registers and an adder off the credit
   // path. A write takes effect one ring cycle later.
+  //
+  // A lowered CREDIT_LIMIT applies to out-of-order flits at once. For
+  // in-order flits the limit in force comes down to it no faster than the
+  // slots in use plus the lowest floor, so out-of-order flits already held
+  // still leave ADMIT_FLOOR_MIN slots under that limit and the buffer drains.
   logic [7:0] inorder_limit;
   logic [7:0] any_limit;
+  logic [7:0] written_limit;
+  logic [7:0] drain_limit;
+  logic [7:0] held_limit;
+
+  assign written_limit = {1'b0, credit_limit};
+  assign drain_limit   = {1'b0, used} + 8'(ADMIT_FLOOR_MIN);
+  assign held_limit    = (drain_limit < inorder_limit) ? drain_limit : inorder_limit;
 
   always_ff @(posedge clock) begin
-    inorder_limit <= {1'b0, credit_limit};
-    any_limit <= {1'b0, credit_limit} - {1'b0, admit_floor};
+    if (reset) begin
+      inorder_limit <= 8'(CREDIT_LIMIT_MAX);
+    end else begin
+      inorder_limit <= (held_limit > written_limit) ? held_limit : written_limit;
+    end
+    any_limit <= written_limit - {1'b0, admit_floor};
   end
 
   assign inorder_kept = used_kept < inorder_limit;
