@@ -81,9 +81,12 @@ Port             Minimum low time   Effect
 ``rst_ring_n``   4 ring cycles      Clears the whole segment: ring lanes, injection
                                     queues, ejection buffers, reorder tables, credit
                                     counters, registers, AXI4-Lite slave and counters.
-                                    Stops ``aclk`` and ``pclk``, and holds the agent
-                                    and power domains in reset until two edges of
-                                    their restarted clocks.
+                                    Stops ``aclk`` and ``pclk``. Holds the
+                                    configuration reset until R5, the agent reset
+                                    until R9 and the power reset until R15, the
+                                    fourth edge of their restarted clocks, or until
+                                    four edges after ``rst_agent_n`` or
+                                    ``rst_power_n`` rises, where that is later.
 ``rst_agent_n``  2 agent cycles     Clears the agent port buffers of all four stops
                                     (ingress and egress). Packets already split into
                                     the injection queues are kept. Packets in the
@@ -247,7 +250,10 @@ Port                         Dir   Clock     Content
 A stop accepts packets only while its ``enable`` bit (register STOP_ENABLE) is
 set. After the ring reset every ``enable`` bit is clear, and software sets it
 after it has written the stop IDs of all sixteen stops of the ring. While
-``enable`` is clear, ``agentN_in_ready`` is low.
+``enable`` is clear, ``agentN_in_ready`` is low. A write of STOP_ENABLE whose
+address and data are taken at edge H governs transfers from edge H+3 on, so a
+stop whose bit it clears can still accept packets at H+1 and H+2, and none
+after the write's response is taken.
 
 ``agentN_in_ready`` is driven from a register. Into an empty ring, a stop
 accepts one packet every agent cycle for as long as the agent offers them.
@@ -301,8 +307,9 @@ other passes, chosen in this order:
 1. The lane that ejected the first half of a packet in the cycle before, if
    it now brings the second half of that packet.
 2. The flit with the higher ``lap``.
-3. The lane that holds the stop's priority. Priority moves to the other lane
-   each time a second half is ejected after such a choice.
+3. The lane that holds the stop's priority. After such a choice, priority
+   moves to the other lane when the lane that holds it next ejects a second
+   half.
 
 The second half of a packet whose first half was just ejected is therefore
 not made to wait a lap by the other lane.
@@ -365,8 +372,9 @@ is ejected. The ring reset clears the tag of every slot, empty or not.
 
 A throttled stop neither counts its head's wait nor tags: its wait count
 restarts at 0 and no flit is tagged while throttle is 1. Tags that it placed
-before the throttle still hold their slots for at most one lap, and each is
-cleared when its slot returns to it.
+before the throttle stay on their slots: a full slot passes it with its tag
+kept, and an empty one is cleared and sent on empty, so each tagged slot
+travels empty for less than one lap.
 
 7 Registers
 ===========
@@ -382,7 +390,9 @@ its response must be taken before the next write is accepted. Writes honour
 a read-only register or reserved bits is ignored with OKAY. An address outside
 the map returns SLVERR (2'b10), with read data 0, and a write there changes
 nothing. A read and a write that meet on one register in the same agent cycle
-return the value from before the write.
+return the value from before the write, that is, a read whose address is
+taken at the edge at which the write's address and data have both been
+taken. A read taken at a later edge returns the new value.
 
 7.2 Map
 -------
@@ -407,6 +417,10 @@ Address       Name           Access  Reset  Fields
 0x100+32N+4K  COUNTER N.K    RW      0      [31:0] event counter K of stop N
 ============  =============  ======  =====  ============================================
 
+CREDIT_USED counts a slot from the ring cycle after its eject decision
+(specification, section 3) to the ring cycle after its release read, and
+counts a slot set aside for a reservation.
+
 A written value below a field's range stores the lowest legal value, and one
 above it the highest. The protocol models show the buffer free of deadlock
 when ADMIT_FLOOR and CREDIT_LIMIT are both at least the number of sources
@@ -416,14 +430,17 @@ are clamped separately. Where CREDIT_LIMIT is not above ADMIT_FLOOR, only
 in-order flits are admitted, which is slow but free of deadlock. The stop IDs must be distinct and increase by one from west to
 east, modulo 16, across the whole ring.
 
-The event counters are listed in the table below. Each counts up to
-0xFFFFFFFF and wraps. A write with at least one strobe set clears the whole
-counter, whatever its value, and a write with every strobe low changes
-nothing. Events reach a counter two agent cycles after their transfer at the
-ports. Taking H as the aclk edge at which the write's address and data have
-both been taken, the write clears every event transferred up to edge H-2,
-and events from edge H-1 on are counted after it. So a packet accepted just
-before the write can leave the counter at 1.
+The event counters are listed in the table below. Each counts up to 0xFFFFFFFF
+and wraps. A write with at least one strobe set clears the whole counter,
+whatever its value, and a write with every strobe low changes nothing. Events
+reach a counter two agent cycles after their transfer at the ports. A ring
+event counts as if transferred at the last ``aclk`` edge before the ring cycle
+in which the stop decides it (specification, section 3). Of two tags placed in
+one ring cycle, the second counts one ring cycle later. Taking H as the aclk
+edge at which the write's address and data have both been taken, the write
+clears every event transferred up to edge H-2, and events from edge H-1 on are
+counted after it. So a packet accepted just before the write can leave the
+counter at 1.
 
 === ================= ======================================================
 K   Name              Counts
@@ -439,13 +456,18 @@ K   Name              Counts
 8 Power sideband
 ================
 
-``power_occupancy`` gives, at each ``pclk`` edge, the number of flits held in
-the four ejection buffers and the eight injection queues of the segment, as
-they were two ring cycles before the edge. It is 0 during the ring or power reset.
+``power_occupancy`` gives, at each ``pclk`` edge, the sum of CREDIT_USED of
+the four stops as it was two ring cycles before the edge and of the flits in
+the eight injection queues three ring cycles before it. It is 0 during the
+ring or power reset and up to the first ``pclk`` edge after the reset ends,
+and ``power_throttle`` is first sampled at that edge.
 ``power_throttle[N]``, sampled at each ``pclk`` edge, stops stop N from
-injecting into the ring while it is 1. Packets already in the queues wait, and
-the agent port back-pressures once the queues are full. The sampled throttle
-reads back in THROTTLE.
+injecting into the ring while it is 1. A sampled value stops or allows
+injection and tagging from the ring cycle that begins at that ``pclk`` edge.
+Packets already in the queues wait, and the agent port back-pressures once
+the queues are full. The sampled throttle reads back in THROTTLE. A read
+returns the value sampled at the last ``pclk`` edge up to the ``aclk`` edge
+at which its address is taken.
 
 9 Scan
 ======
@@ -475,7 +497,9 @@ A slot is freed while a reservation waits       The slot is set aside for the re
                                                 flit and counts as used
 Two flits take the reservation in one cycle     The one on the lane that holds priority
                                                 takes it
-AXI write and a counter event in one cycle      The counter reads 0 after the write
+AXI write and a counter event in one cycle      The write clears events transferred up
+                                                to edge H-2 and counts those from H-1
+                                                on (section 7.2)
 AXI read and write to one register at once      The read returns the old value
 Agent offers a packet while ``enable`` is clear ``agentN_in_ready`` stays low
 Ring reset during a packet's transfer           The packet is discarded everywhere in
