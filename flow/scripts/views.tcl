@@ -15,6 +15,12 @@ read_spef $::env(SPEF)
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# The segment derates every arc of these views by its own 5%, so they are
+# written without the stop's derates. Written with them, each
+# clock-to-output arc took the late delay, which the segment derated again
+# and read hold at the stops' pins up to 21 ps better than flat timing.
+unset_timing_derate
+
 # The segment times the stop through these views in both of its modes. The
 # scan controls are freed, so that the models also carry the shift arcs: from
 # each chain's last flip-flop to scan_out, and the setup and hold of scan_in,
