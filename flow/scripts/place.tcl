@@ -48,6 +48,32 @@ if {[info exists credit_region_width]} {
     if {![llength [$group getInsts]]} {
       error "no credit register of stop $stop was found"
     }
+
+    # The eject decision selects the next state of every slot manager
+    # register, and global placement drew stop 0's and stop 3's sets 130 to
+    # 175 um toward the register file at the middle (R45), which put 420 um
+    # of wire on the credit loop. The rest of the set is held below the
+    # credit region.
+    if {[info exists slot_region_width]} {
+      set half_width [expr {round($slot_region_width * $units / 2)}]
+      set core [$block getCoreArea]
+      set region [odb::dbRegion_create $block slot_region$stop]
+      $region setRegionType INCLUSIVE
+      odb::dbBox_create $region [expr {$middle - $half_width}] [$core yMin] \
+        [expr {$middle + $half_width}] [expr {$bottom - round($credit_region_height * $units)}]
+      set group [odb::dbGroup_create $region slot_group$stop]
+      set prefix "g_stop\\\[$stop\\\].u_slot_manager."
+      foreach register [$block getInsts] {
+        if {[string first $prefix [$register getName]] == 0 && [[$register getMaster] isSequential]
+            && [$register getGroup] eq "NULL"} {
+          $group addInst $register
+        }
+      }
+      if {![llength [$group getInsts]]} {
+        error "no slot manager register of stop $stop was found"
+      }
+      puts "stop $stop: [llength [$group getInsts]] slot manager registers in [$region getName]"
+    }
   }
 }
 

@@ -57,6 +57,10 @@ set aclk_pin_apart      84.0
 # credit pins, in the rows between the stop and its register files (um)
 set credit_region_width  16.0
 set credit_region_height 4.32
+
+# Region of the slot manager's other registers, below the credit region and
+# between the stop's register file banks, from the core's bottom edge (um)
+set slot_region_width    30.0
 set macro_orientations {
   u_stop*                                 R0
   g_stop*.g_bank?0?*                      MY
