@@ -2225,6 +2225,146 @@ module updraft_ring_tb;
   endtask
 
   // ===========================================================================
+  // CREDIT_LIMIT lowered below the slots in use
+  // ===========================================================================
+
+  // Every stop of the ring sends to one target, the segment's stops in 60%
+  // of agent cycles and the model stops in 30%, while the target's agent
+  // takes a packet in 30%. At a limit of 64 the buffer then fills mostly
+  // with out-of-order flits, which are admitted up to 47 slots. The limit is
+  // written below the slots in use, no packet is offered after it, and the
+  // agent takes every packet.
+  localparam int LOWER_LOAD_FIRST  = 2000;
+  localparam int LOWER_LOAD_LAST   = 4000;
+  localparam int LOWER_USED_LOW    = 37;
+  localparam int LOWER_USED_HIGH   = 47;
+  localparam int LOWER_TAG_WAIT    = 64;
+  localparam int LOWER_REFILL      = 4;
+  localparam int LOWER_WATCH       = 600;
+  localparam int LOWER_ROUNDS      = 3;
+
+  longint longest_lowered_drain = 0;
+
+  // Drain bound. With the agent ready in every cycle, an expected packet
+  // that is complete in the buffer leaves within a few agent cycles.
+  // Otherwise the oldest packet of some source has an in-order flit on the
+  // ring, which reaches the stop within a lap and is ejected unless the
+  // other lane's flit is ejected in that cycle. So each lap ejects a flit
+  // and each two laps complete a packet, once the queue heads have had
+  // their tagged slots (TAG_WAIT, a lap and the segment's depth).
+  function automatic longint drain_bound(int packets);
+    return 2 * LAP_CYCLES * longint'(packets) + LOWER_TAG_WAIT + LAP_CYCLES + 2 * SEGMENT_STOPS;
+  endfunction
+
+  function automatic string oldest_waiting(int target);
+    string text = "";
+    for (int source = 0; source < RING_STOPS; source++) begin
+      if (reference.pending[source][stop_id(target)].size() > 0) begin
+        int unsigned uid = reference.pending[source][stop_id(target)][0];
+        int          seq = reference.packets[uid].seq;
+        text = {text, (seq < 0) ? $sformatf(" %0d:queued", source) : $sformatf(" %0d:%0d", source, seq)};
+      end
+    end
+    return text;
+  endfunction
+
+  task automatic lowered_limit(int target, int limit, int lap);
+    string       what = $sformatf("CREDIT_LIMIT %0d written at stop %0d under load, LAP_LIMIT %0d", limit,
+                                  target, lap);
+    logic [11:0] used_address = 12'(12'h020 + 4 * target);
+    logic [31:0] used;
+    logic [31:0] used_at_write;
+    logic [1:0]  response;
+    longint      start;
+    longint      written;
+    longint      delivered;
+    longint      bound;
+    int          peak;
+    program_segment(lap, LOWER_TAG_WAIT, 17, 64);
+    all_ready(READY_ALWAYS);
+    ready_mode[target] = READY_RANDOM;
+    ready_rate[target] = 30;
+    for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+      offer_rate[stop] = 100;
+      traffic(stop_id(stop), 60, DEST_FIXED, stop_id(target));
+    end
+    for (int stop = 0; stop < MODEL_STOPS; stop++) begin
+      traffic(model_id(stop), 30, DEST_FIXED, stop_id(target));
+    end
+
+    // Load until the buffer holds 37 to 47 slots
+    start = now_cycle;
+    cycles(LOWER_LOAD_FIRST);
+    do begin
+      read_register(used_address, used_at_write, response);
+    end while ((used_at_write < LOWER_USED_LOW || used_at_write > LOWER_USED_HIGH) &&
+               now_cycle - start < LOWER_LOAD_LAST);
+    if (used_at_write <= limit) begin
+      fail($sformatf("%s: CREDIT_USED reads %0d after %0d ring cycles of load, not above the new limit", what,
+                     used_at_write, now_cycle - start));
+    end
+
+    // Lower the limit, offer nothing more and take every packet
+    stop_traffic();
+    for (int stop = 0; stop < SEGMENT_STOPS; stop++) begin
+      offer_queue[stop].delete();
+    end
+    ready_mode[target] = READY_ALWAYS;
+    write_register(12'h014, 32'(limit));
+    written   = now_cycle;
+    delivered = delivered_count[target];
+    bound     = drain_bound(reference.outstanding());
+    note($sformatf("%s: CREDIT_USED %0d after %0d ring cycles of load, %0d packets outstanding, drain bound %0d ring cycles",
+                   what, used_at_write, written - start, reference.outstanding(), bound));
+    while (!idle() && now_cycle - written < bound) begin
+      cycles(1);
+    end
+    if (!idle()) begin
+      read_register(used_address, used, response);
+      fail($sformatf("%s: %0d packets outstanding %0d ring cycles after the write, CREDIT_USED %0d (%0d at the write), %0d delivered since the write and none for the last %0d ring cycles; oldest waiting (source:seq)%s",
+                     what, reference.outstanding(), now_cycle - written, used, used_at_write,
+                     delivered_count[target] - delivered, now_cycle - last_delivery[target],
+                     oldest_waiting(target)));
+      written = now_cycle;
+      write_register(12'h014, 32'd64);
+      drain();
+      note($sformatf("%s: drained %0d ring cycles after CREDIT_LIMIT 64 was written", what, now_cycle - written));
+      write_register(12'h014, 32'(limit));
+    end else begin
+      note($sformatf("%s: every packet delivered %0d ring cycles after the write", what, now_cycle - written));
+      if (now_cycle - written > longest_lowered_drain) begin
+        longest_lowered_drain = now_cycle - written;
+      end
+    end
+    wait_used(target, 0, what);
+
+    // A refill with the agent stalled stops at the new limit
+    ready_mode[target] = READY_NEVER;
+    for (int id = 0; id < RING_STOPS; id++) begin
+      traffic(id, 100, DEST_FIXED, stop_id(target), LOWER_REFILL);
+    end
+    peak  = 0;
+    start = now_cycle;
+    while (now_cycle - start < LOWER_WATCH) begin
+      read_register(used_address, used, response);
+      if (int'(used) > peak) begin
+        peak = int'(used);
+      end
+    end
+    note($sformatf("%s: refill peaked at %0d slots", what, peak));
+    if (peak > limit) begin
+      fail($sformatf("%s: CREDIT_USED read %0d above CREDIT_LIMIT %0d in a refill after the drain", what, peak,
+                     limit));
+    end else if (peak < limit) begin
+      fail($sformatf("%s: CREDIT_USED peaked at %0d in a refill after the drain, below CREDIT_LIMIT %0d", what,
+                     peak, limit));
+    end
+    ready_mode[target] = READY_ALWAYS;
+    drain();
+    write_register(12'h014, 32'd64);
+  endtask
+
+  // ===========================================================================
   // Clamped limits and traffic at the lowest legal values
   // ===========================================================================
 
@@ -2233,6 +2373,9 @@ module updraft_ring_tb;
     logic [31:0] credit_values [8] = '{0, 18, 19, 50, 64, 65, 127, 32'hFFFF_FF80};
     logic [31:0] lap_values    [6] = '{0, 1, 7, 15, 16, 32'hFFFF_FFFF};
     logic [31:0] wait_values   [6] = '{0, 1, 200, 255, 256, 32'h0000_01FF};
+    int          first_target;
+    int          first_lap;
+    int          lowered [LOWER_ROUNDS];
     foreach (floor_values[index]) begin
       write_register(12'h010, floor_values[index]);
       check_register(12'h010);
@@ -2253,6 +2396,17 @@ module updraft_ring_tb;
     // Only in-order flits while CREDIT_LIMIT is not above ADMIT_FLOOR
     program_segment();
     in_order_admission();
+
+    // CREDIT_LIMIT lowered below the slots in use, at three stops
+    first_target = int'(random_below(SEGMENT_STOPS));
+    first_lap    = int'(random_below(3));
+    foreach (lowered[round]) begin
+      lowered[round] = 19 + int'(random_below(6));
+    end
+    foreach (lowered[round]) begin
+      lowered_limit((first_target + round) % SEGMENT_STOPS, lowered[round], 1 + (first_lap + round) % 3);
+    end
+    $display("FIGURE lowered_limit_drain_cycles %0d", longest_lowered_drain);
 
     // Lowest legal values under heavy traffic towards the segment
     program_segment(1, 1, 17, 19);
