@@ -59,9 +59,13 @@
       "tb/ring_bench_pkg.sv",
       "tb/ring_reference.sv",
       "tb/ring_model_stops.sv",
+      "tb/inject_depth_bench.sv",
       "tb/updraft_ring_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "INJECT_DEPTH_STOPS"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [

@@ -180,6 +180,37 @@ module updraft_ring_tb;
   );
 
   // ===========================================================================
+  // Stops at every legal injection depth
+  // ===========================================================================
+
+  // The segment builds its stops at the default depth, so one stop of each
+  // legal depth stands beside it on clocks of its own. Only the segment's
+  // bench defines INJECT_DEPTH_STOPS, because the stop level's gate-level
+  // runs put the stop's netlist, which has one depth, in place of every
+  // ring_stop.
+  localparam int DEPTH_LOW  = 2;
+  localparam int DEPTH_HIGH = 6;
+  localparam int DEPTHS     = DEPTH_HIGH - DEPTH_LOW + 1;
+
+  logic              depth_start = 1'b0;
+
+`ifdef INJECT_DEPTH_STOPS
+  logic [DEPTHS-1:0] depth_done;
+  int                depth_rate [DEPTHS];
+
+  for (genvar index = 0; index < DEPTHS; index++) begin : g_depth
+    inject_depth_bench #(
+      .DEPTH (DEPTH_LOW + index)
+    ) u_depth (
+      .rclk       (rclk),
+      .start      (depth_start),
+      .done       (depth_done[index]),
+      .least_rate (depth_rate[index])
+    );
+  end
+`endif
+
+  // ===========================================================================
   // Reference model and the rest of the ring
   // ===========================================================================
 
@@ -1540,6 +1571,11 @@ module updraft_ring_tb;
     int         burst;
     longint     quiet;
     real        lowest;
+    int         depth_least;
+
+    // The depth stops run beside the segment, so the workload's own cycles
+    // and activity stay as they were.
+    depth_start = 1'b1;
     program_segment();
 
     // Injection into an empty ring
@@ -1600,6 +1636,18 @@ module updraft_ring_tb;
       end
     end
     $display("FIGURE sink_flits_per_kcycle %0.1f", lowest);
+
+    // Injection rate at every legal depth
+`ifdef INJECT_DEPTH_STOPS
+    wait (&depth_done);
+    depth_least = 1000;
+    for (int index = 0; index < DEPTHS; index++) begin
+      if (depth_rate[index] < depth_least) begin
+        depth_least = depth_rate[index];
+      end
+    end
+    $display("FIGURE depth_inject_packets_per_kcycle %0d", depth_least);
+`endif
     end_run();
   endtask
 
