@@ -323,10 +323,13 @@ from its source. A flit for the stop is admitted as follows.
 
 - The flit that holds the stop's reservation is admitted into the reserved
   slot once a slot has been set aside for it.
-- An in-order flit is admitted while at least one slot that is not reserved
-  is free.
-- Any other flit is admitted only while more than ADMIT_FLOOR slots that are
-  not reserved are free.
+- An in-order flit is admitted while the slots in use are fewer than the
+  limit in force. That limit is CREDIT_LIMIT, except after a write that
+  lowers it, when it falls each ring cycle to the slots in use plus 17 (the
+  lowest ADMIT_FLOOR), but never below the new CREDIT_LIMIT and never above
+  its last value.
+- Any other flit is admitted only while more than ADMIT_FLOOR slots under
+  CREDIT_LIMIT are free.
 
 A stop releases a packet to its egress path when both its flits are in the
 buffer and it is the next expected packet from its source. Its two slots are
@@ -427,8 +430,18 @@ when ADMIT_FLOOR and CREDIT_LIMIT are both at least the number of sources
 plus one (17). The lower bound of CREDIT_LIMIT is two above that, so that one
 out-of-order packet can still be admitted at the lowest floor. The two fields
 are clamped separately. Where CREDIT_LIMIT is not above ADMIT_FLOOR, only
-in-order flits are admitted, which is slow but free of deadlock. The stop IDs must be distinct and increase by one from west to
-east, modulo 16, across the whole ring.
+in-order flits are admitted, which is slow but free of deadlock.
+
+CREDIT_LIMIT can be written at any time. A raised limit, and a lowered one
+for flits that are not in order, apply one ring cycle after the write. For
+in-order flits a lowered limit in force comes down to the new value no
+faster than CREDIT_USED plus 17 does (section 6.2).
+A stop that holds more flits than the new limit therefore goes on admitting
+in-order flits, drains, and then keeps to the new limit, and CREDIT_USED can
+read above CREDIT_LIMIT until it has drained.
+
+The stop IDs must be distinct and increase by one from west to east, modulo
+16, across the whole ring.
 
 The event counters are listed in the table below. Each counts up to 0xFFFFFFFF
 and wraps. A write with at least one strobe set clears the whole counter,

@@ -77,8 +77,10 @@ Port                          Dir   Clock   Content
 ``resv_claim_source[3:0]``    out   rclk    Its source
 ``resv_claim_seq[6:0]``       out   rclk    Its sequence number
 ``resv_claim_half``           out   rclk    Its half
-``credit_inorder``            in    rclk    At least one unreserved slot is free
-``credit_any``                in    rclk    More than ADMIT_FLOOR unreserved slots are free
+``credit_inorder``            in    rclk    Fewer slots are in use than the limit in force
+                                            for in-order flits
+``credit_any``                in    rclk    More than ADMIT_FLOOR slots under CREDIT_LIMIT
+                                            are free
 ``credit_resv_valid``         in    rclk    A flit holds the reservation
 ``credit_resv_source[3:0]``   in    rclk    Its source
 ``credit_resv_seq[6:0]``      in    rclk    Its sequence number
@@ -542,6 +544,16 @@ Unit                        Change                                         Reaso
                             through an rclk register each before the ring  aclk offset on the setup side: the stop
                             side reads them; a write takes effect one      ID reached the inject queues' clock gates
                             ring cycle later                               83.4 ps late; review row DR-32
+``stop_inject``,            A queue one short of full starts a packet      At INJECT_DEPTH 2 a stop whose lane
+``eject_arbiter``,          when its head leaves through an empty slot or  brought flits that it ejected accepted
+``inject_queue``            the slot of a flit just ejected. The entries'  250 packets in 1000 ring cycles, not 500
+                            clock gates open when an entry is free, so     (bench ``workload``, its test stops at
+                            the eject decision stays off their enables     depths 2 to 6); review row DR-33
+``slot_manager``            The in-order limit in force falls to a lower   A CREDIT_LIMIT written below the slots in
+                            CREDIT_LIMIT no faster than the slots in use   use stopped every in-order admission, and
+                            plus 17 (interface, section 6.2)               the stop deadlocked (bench
+                                                                           ``clamp``, protocol models);
+                                                                           review row DR-34
 ==========================  =============================================  ==========================================
 
 16 Crossing paths
