@@ -125,6 +125,21 @@ DR-22   high      Each segment synchronizes the release   The release of ``rst_r
                   ring cycle apart                        one rclk edge                         aclk and pclk edge at R3), and the
                                                                                                 port's budget in the segment's
                                                                                                 sign-off
+DR-33   high      A CREDIT_LIMIT written below the slots  The limit in force for in-order       Message model runs ``messages_limit``
+                  in use, which out-of-order flits        flits comes down to a lowered         and ``messages_limit_two_source``,
+                  admitted under the old limit hold,      CREDIT_LIMIT no faster than the       and the old rule's runs
+                  stops every in-order admission, so no   slots in use plus 17, and other       ``messages_limit_old``,
+                  packet completes and the stop           flits take the written limit at once  ``messages_limit_two_source_old`` and
+                  deadlocks                                                                     ``pipeline_limit_old``, which
+                                                                                                deadlock. Bench ``credit_lower``
+DR-34   high      The limit in force is computed from     Open. The margin must cover both      Pipeline model run ``pipeline_limit``,
+                  the slots in use at the start of a      flits, so the limit in force must     which deadlocks with the margin of
+                  ring cycle, and the credits of that     come down no faster than the slots    17 and passes with one more slot at
+                  cycle and the next come from the old    in use plus 19                        its size, and bench ``credit_lower``
+                  limits, so two out-of-order flits
+                  that enter as a lowered CREDIT_LIMIT
+                  arrives are not counted, and fifteen
+                  first halves then fill a limit of 19
 ======  ========  ======================================  ====================================  ==================================
 
 3 Review of the reset and clock plan

@@ -40,10 +40,22 @@ two flits arrive together   Both admissible, either one is ejected and the other
 release to the agent        The source's expected packet is complete, both slots
                             are freed, and one is set aside for a waiting
                             reservation
+software writes the limit   The written limit takes any value from LIMIT_LOW to
+                            CREDIT_LIMIT. A raised value also becomes the limit in
+                            force for in-order flits
+limit in force comes down   The limit in force falls to the written limit or to
+                            the slots in use plus DRAIN_MARGIN, whichever is higher
+software stops writing      No further write, so that the liveness check of
+                            section 1.3 must drain the segment at the last limit
 =========================== =======================================================
 
 Admission follows section 6.2 of the interface, with the slots set aside for
-a reservation counted as used.
+a reservation counted as used. In-order flits are held to the limit in force
+and other flits to the written limit. With ``DRAIN_LIMIT`` false the limit in
+force follows every write at once, which is called the old rule below. The
+descent of the limit in force is a rule of its own, so it can lag the slots in
+use by any number of steps. Each admission is one step with the limits it reads, and the timing of
+the slot manager is left to the pipeline model.
 
 1.2 Size
 --------
@@ -55,12 +67,16 @@ for the other configurations of section 4.
 Constant           Value   Meaning
 ================== ======= ====================================================
 SOURCES            2       Sources sending to the destination
-CREDIT_LIMIT       4       Usable buffer slots
+CREDIT_LIMIT       4       Buffer slots, and the reset and highest CREDIT_LIMIT
 ADMIT_FLOOR        3       Free slots kept for in-order flits
 RING_SLOTS         3       Slots on the ring
 LAP_LIMIT          1       Lap count that takes the reservation
 SEQ_COUNT          4       Sequence numbers (two bits)
 OUTSTANDING_MAX    3       Packets an agent keeps outstanding
+LIMIT_LOW          4       Lowest CREDIT_LIMIT written, CREDIT_LIMIT for no writes
+DRAIN_LIMIT        true    The limit in force comes down with the slots in use
+DRAIN_MARGIN       3       Slots above those in use that the limit in force
+                           keeps, SOURCES + 1
 ================== ======= ====================================================
 
 1.3 Checks
@@ -81,8 +97,16 @@ Reservation names a flit still on the ring     Reservation
 Sequence number outside the source's window    Order, sequence width
 Tagged slot returns to a stop with no tag out  Slot tags
 Buffer full with no packet to release          Deadlock
-Segment drains once agents stop offering       Deadlock and livelock (liveness)
+Out-of-order flits leave SOURCES + 1 slots     Deadlock argument of section 4.2,
+under the limit in force                       where CREDIT_LIMIT is written
+Segment drains once agents stop offering and   Deadlock and livelock (liveness)
+software stops writing
 ============================================== ==================================
+
+The buffer is full when the slots in use reach the limit in force. With
+CREDIT_LIMIT written, a full buffer can still be drained by raising the limit,
+so the deadlock check is the invariant, and the liveness check starts only
+after the last write.
 
 Release takes only the source's next expected packet, so per-source order
 holds by construction once the window check passes.
@@ -95,8 +119,8 @@ waits (section 2 does). Two arriving flits need not be on different lanes, and
 either may win, so the order of section 6.1 of the interface is not applied.
 This gives a superset of the real arrival orders, so a pass holds for the real
 ring. Each counterexample was traced by hand to the sixteen-stop ring as a
-scenario of section 5. Throttle, resets, parity and the egress FIFO are not
-modelled.
+scenario of section 5. Throttle, resets, parity, the egress FIFO and writes
+of ADMIT_FLOOR are not modelled.
 
 2 Pipeline model
 ================
@@ -133,11 +157,20 @@ expected numbers      top     Next sequence number of each source, advanced when
                               release starts, and their registered copy
 release               top     Half 0 read in a cycle with ``aclk_phase`` 0, half 1 in
                               the next, each slot freed after its read
+limit registers       top     CREDIT_LIMIT as written, its copy a cycle later, from
+                              which ``credit_any`` is computed, and the limit in force
+                              for in-order flits
 ===================== ======= =========================================================
 
 Only the stalls and bypasses that the documents state are modelled. The free
 count drops in the cycle of the decision and the slot is written a cycle later,
 and the in-order bit is stale by two cycles. The agent always takes a release.
+A write of CREDIT_LIMIT lands between two ring cycles, in either phase of aclk,
+and at least WRITE_GAP ring cycles after the last, because the AXI slave takes
+a write only after the last response was taken. As in the slot manager,
+the limit in force is updated from the slots in use at the start of the cycle,
+and the credit registers take the limit registers from before the update, so
+``credit_any`` follows a write two ring cycles later.
 
 2.2 Size
 --------
@@ -158,6 +191,11 @@ OUTSTANDING_MAX    2       Packets an agent keeps outstanding (3 in the deep run
 TAG_WAIT           1       Ring cycles a head waits before it tags
 TAG_BOUND          16      Ring cycles from tagging to injection, checked
 RESV_BOUND         2       Passes of the holder after its claim, checked
+LIMIT_LOW          4       Lowest CREDIT_LIMIT written, CREDIT_LIMIT for no writes
+DRAIN_LIMIT        true    The limit in force comes down with the slots in use
+DRAIN_MARGIN       3       Slots above those in use that the limit in force
+                           keeps, SOURCES + 1
+WRITE_GAP          6       Ring cycles between two writes of CREDIT_LIMIT
 ================== ======= ====================================================
 
 2.3 Checks
@@ -171,7 +209,8 @@ Check                                          Covers
 ============================================== ==================================
 Free count plus a pending general write equals Credit loop exact in every cycle
 the free slots
-Credit registers equal the counter             Credit registers computed ahead
+Credit registers equal the counter, under the  Credit registers computed ahead
+limits they were computed from
 Flit admitted beyond the free slots            Credit loop
 Released slot holds the expected flit          Data, no slot overwritten before
                                                its read
@@ -193,7 +232,8 @@ The egress FIFO and its release credits, the aclk crossing of
 ``release_credit``, throttle, resets, the AXI registers and the sequence width
 of seven bits are not modelled. The agent never stalls, because the bounds
 hold only while it drains. More than two sources are run only in the message
-model.
+model. With CREDIT_LIMIT written only one source is run, because two do not
+finish in five minutes, and ADMIT_FLOOR is not written.
 
 3 Decisions
 ===========
@@ -232,10 +272,26 @@ messages                    2 sources, 4 slots, floor 3           1,223,648     
 messages_one_source         1 source, 3 slots, floor 2            3,140          below 1 s
 messages_credit_floor       2 sources, 3 slots, floor 3           527,808        65 s
 messages_one_source_credit  1 source, 2 slots, floor 2            1,564          below 1 s
+messages_limit              1 source, limit 2 to 4, floor 2       47,248         5 s
+messages_limit_two_source   2 sources, limit 3 to 4, floor 3,     1,156,248      129 s
+                            safety only
 pipeline                    opposite lanes, with liveness         1,056,818      117 s
 pipeline_deep               3 packets outstanding, safety only    2,590,002      81 s
 pipeline_same_lane          both sources eastbound                107,438        10 s
 =========================== ===================================== ============== ==========
+
+In the runs with a limit, CREDIT_LIMIT is written to any value of the range
+given, at any time in the message model and at least six ring cycles apart in
+the pipeline model. The two-source message run has two packets outstanding and
+three sequence numbers, because it does not finish in five minutes otherwise.
+These runs were timed while the build machine was shared with layout runs,
+where ``messages`` took 212 s for the same state count.
+
+The run ``pipeline_limit`` (one source, limit 2 to 4, floor 2, with liveness)
+must pass, but it deadlocks at present, after 5,599 states, because
+DRAIN_MARGIN is SOURCES + 1 as in the slot manager (section 5.9). With a margin of SOURCES + 2 it passes in
+54,668 states and 4 s, and with five slots and three packets outstanding,
+safety only, in 129,076 states and 3 s.
 
 The runs that must find a counterexample are listed in the table below. Each
 stops at the error named, and section 5 describes it. Their state counts vary
@@ -259,6 +315,11 @@ pipeline_claim_holdoff            No claim hold-off                       375   
                                                                                     reservation is held
 pipeline_return_aside             Set-aside slot kept on ordinary eject   2,039     Holder in a general slot
                                                                                     while its slot is set aside
+messages_limit_old                Old rule, 1 source, limit 2 to 4        486       Buffer full
+messages_limit_two_source_old     Old rule, 2 sources, limit 3 to 4       18,384    Buffer full
+messages_limit_margin             DRAIN_MARGIN of 1, 1 source             793       Out-of-order flits leave
+                                                                                    no slot for every source
+pipeline_limit_old                Old rule, 1 source, limit 2 to 4        1,362     Buffer full
 ================================= ======================================= ========= ===========================
 
 With opposite lanes a check that a tagged stop injects within 10 ring cycles
@@ -266,7 +327,7 @@ of tagging passes in the deep run, and one of 8 fails. With both sources on
 one lane a bound of 16 holds and 10 fails, because the stop can tag its own
 flit, which must first be ejected. The holder never passed its destination
 after its claim reached the top. These figures are for a lap of three ring
-cycles. The whole set of runs takes about eight minutes.
+cycles. The whole set of runs took 16 minutes on the shared machine.
 
 4.2 Bounds of ADMIT_FLOOR and CREDIT_LIMIT
 ------------------------------------------
@@ -276,16 +337,51 @@ With S sources able to send to a stop, a stop is free of deadlock when
 - ADMIT_FLOOR is at least S + 1, and
 - CREDIT_LIMIT is at least S + 1.
 
-At a deadlock no slot is free and no expected packet is complete, so the
-in-order flits in the buffer are at most one half of each source's next
-packet, S flits in all. Out-of-order flits are admitted only while more than
-ADMIT_FLOOR slots are free, so with the claim rule of section 3 they never hold
-more than CREDIT_LIMIT - ADMIT_FLOOR slots. A floor of S + 1 therefore leaves a
-slot for a second half. When CREDIT_LIMIT is at or below ADMIT_FLOOR no
-out-of-order flit is admitted, and S + 1 slots leave room for one second half.
+Let U be the slots in use, set-aside slots included, O the slots held by
+out-of-order flits, W the written CREDIT_LIMIT and L the limit in force for
+in-order flits. At a deadlock no slot is set aside for a holder, no expected
+packet is complete and no in-order flit is admitted, so U is at least L. The
+in-order flits in the buffer are then at most one half of each source's next
+packet, S flits in all, so O is at least L - S. The admission rules keep the
+invariant
+
+    O <= L - (S + 1)
+
+so no deadlock is reached. It holds at reset, where O is 0, and every step
+keeps it, for the reasons below.
+
+- An out-of-order flit is admitted only while U is below W - ADMIT_FLOOR, so
+  afterwards O is at most W - ADMIT_FLOOR, which is at most W - (S + 1). L is
+  never below W.
+- A write that raises W raises L with it. Otherwise, once each ring cycle, L
+  becomes the higher of W and the lower of L and U + S + 1. The lower of L and
+  U + S + 1 is at least O + S + 1, because the invariant held and O is at most
+  U.
+- An in-order admission, a release, or a packet that becomes the next expected
+  leaves O as it is or lowers it.
+
+With the claim rule of section 3 a set-aside slot is always for an in-order
+flit, so a reservation adds nothing to O. When CREDIT_LIMIT is at or below
+ADMIT_FLOOR no out-of-order flit is admitted, and S + 1 slots leave room for
+one second half. Under the old rule L is W at once, and a write of W below
+O + S + 1 breaks the invariant (section 5.8).
+
 The runs confirm the rule at S = 1 and S = 2, where the bound passes and one
 below it deadlocks, and show the deadlock one below the floor at S = 3. A pass
-at S = 3 was not run, because it does not finish in five minutes.
+at S = 3 was not run, because it does not finish in five minutes. With
+CREDIT_LIMIT written, the message model passes at S = 1 and S = 2, the old rule
+deadlocks at both, and a margin of S in place of S + 1 breaks the invariant.
+
+The argument takes each admission and each update of L as one step. In the
+slot manager, L is computed from U at the start of a ring cycle, and the credit
+registers for that cycle and the next were computed from the limits before the
+write. The flits ejected in the ring cycle in which a lowered limit arrives and
+in the cycle after it are therefore admitted on the old limits and left out of
+the new L. The pipeline run with one source reaches this with one of the two
+flits out of order, so that O reaches L - S, and deadlocks (section 5.9). With
+a margin of S + 2 it passes. At the size of the ring both flits can be out of
+order, which takes O to L - (S - 1), so the margin there must be S + 3, which
+is 19.
 
 Every stop of the ring can send to a stop, itself included, so S = 16. The
 reset and lowest value of ADMIT_FLOOR, 17, follows from the rule. The lowest
@@ -374,3 +470,33 @@ a slot of a release and sets it aside. ``eject_take`` does not say which flit
 was taken, so the top cannot know in that cycle. Unless it frees the set-aside
 slot once the write shows the holder, that slot is lost
 (``protocol_set_aside_race.txt``).
+
+5.8 Limit lowered below the slots in use
+----------------------------------------
+
+Under the old rule a lowered CREDIT_LIMIT applies to in-order flits at once.
+In the one-source run the first halves of packet 0 and of packet 1, which is
+out of order, take two of four slots, and CREDIT_LIMIT is then written to 2.
+Packet 0's second half is never admitted, so nothing is freed. With two
+sources the first halves of both sources' packet 0 and one out-of-order half
+take three slots, and the limit is written to 3. With a margin of S in place
+of S + 1, one out-of-order first half holds the limit in force at 2 when the
+limit is written to 2, and packet 0 can then take only one slot. On the ring, 47 out-of-order
+flits admitted under a limit of 64 hold the buffer against any limit written
+at 48 or below (``protocol_limit_lowered.txt``).
+
+5.9 Limit lowered as an out-of-order flit enters
+------------------------------------------------
+
+In the one-source pipeline run CREDIT_LIMIT is 3 when packet 0 arrives, and
+packet 1's first half, out of order behind it, passes because two slots are in
+use. Packet 0 is released. CREDIT_LIMIT is then written to 2, six ring cycles
+after the first write, so that it reaches the top in the ring cycle in which
+packet 2's first half, also out of order, is ejected on a ``credit_any``
+computed from the limit of 3. The limit in force becomes 2, from the slots in
+use at the start of that cycle, none. In the next cycle packet 1's first half
+returns in order and is ejected on a ``credit_inorder`` computed from the limit
+in force of 3. The two slots now reach the limit in force, and the second
+halves of packets 1 and 2 are never admitted. On the ring two out-of-order
+flits can enter in the two cycles, and fifteen first halves then fill a limit
+of 19 (``protocol_limit_in_flight.txt``).

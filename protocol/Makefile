@@ -15,7 +15,8 @@ CFLAGS  := -O2 -mcx16
 # =============================================================================
 
 PASS := messages messages_one_source messages_credit_floor \
-        messages_one_source_credit pipeline pipeline_deep pipeline_same_lane
+        messages_one_source_credit messages_limit messages_limit_two_source \
+        pipeline pipeline_deep pipeline_same_lane pipeline_limit
 
 messages:                    MODEL := messages
 
@@ -28,6 +29,15 @@ messages_credit_floor:       SET   := CREDIT_LIMIT=3 ADMIT_FLOOR=3
 messages_one_source_credit:  MODEL := messages
 messages_one_source_credit:  SET   := SOURCES=1 CREDIT_LIMIT=2 ADMIT_FLOOR=2
 
+messages_limit:              MODEL := messages
+messages_limit:              SET   := SOURCES=1 CREDIT_LIMIT=4 ADMIT_FLOOR=2 LIMIT_LOW=2
+
+# Two sources with a written limit fit the time limit only without the liveness
+# proof, with two packets outstanding and three sequence numbers.
+messages_limit_two_source:   MODEL := messages
+messages_limit_two_source:   SET   := CREDIT_LIMIT=4 LIMIT_LOW=3 OUTSTANDING_MAX=2 SEQ_COUNT=3
+messages_limit_two_source:   SAFETY_ONLY := yes
+
 pipeline:                    MODEL := pipeline
 pipeline:                    SET   := TAG_BOUND=16
 
@@ -39,6 +49,11 @@ pipeline_deep:               SAFETY_ONLY := yes
 pipeline_same_lane:          MODEL := pipeline
 pipeline_same_lane:          SET   := SAME_LANE=true TAG_BOUND=16
 
+# One source, because two with a written limit do not fit the time limit. This
+# deadlocks at present, with DRAIN_MARGIN at SOURCES + 1 as in the slot manager.
+pipeline_limit:              MODEL := pipeline
+pipeline_limit:              SET   := SOURCES=1 CREDIT_LIMIT=4 ADMIT_FLOOR=2 LIMIT_LOW=2 TAG_BOUND=16
+
 # =============================================================================
 # Checks that must find their counterexample
 # =============================================================================
@@ -46,7 +61,9 @@ pipeline_same_lane:          SET   := SAME_LANE=true TAG_BOUND=16
 FAIL := messages_floor_below messages_one_source_floor_below \
         messages_three_source_floor_below messages_credit_below \
         messages_one_source_credit_below messages_claim_any messages_end_on_write \
-        pipeline_holder_order pipeline_claim_holdoff pipeline_return_aside
+        messages_limit_old messages_limit_two_source_old messages_limit_margin \
+        pipeline_holder_order pipeline_claim_holdoff pipeline_return_aside \
+        pipeline_limit_old
 
 DEADLOCK := invariant "buffer full with no packet to release" failed
 
@@ -78,6 +95,18 @@ messages_end_on_write:             MODEL  := messages
 messages_end_on_write:             SET    := END_ON_EJECT=false
 messages_end_on_write:             EXPECT := invariant "reservation names a flit still on the ring" failed
 
+messages_limit_old:                MODEL  := messages
+messages_limit_old:                SET    := SOURCES=1 CREDIT_LIMIT=4 ADMIT_FLOOR=2 LIMIT_LOW=2 DRAIN_LIMIT=false
+messages_limit_old:                EXPECT := $(DEADLOCK)
+
+messages_limit_two_source_old:     MODEL  := messages
+messages_limit_two_source_old:     SET    := CREDIT_LIMIT=4 LIMIT_LOW=3 OUTSTANDING_MAX=2 SEQ_COUNT=3 DRAIN_LIMIT=false
+messages_limit_two_source_old:     EXPECT := $(DEADLOCK)
+
+messages_limit_margin:             MODEL  := messages
+messages_limit_margin:             SET    := SOURCES=1 CREDIT_LIMIT=4 ADMIT_FLOOR=2 LIMIT_LOW=2 DRAIN_MARGIN=1
+messages_limit_margin:             EXPECT := invariant "out-of-order flits leave a slot for every source under the limit in force" failed
+
 pipeline_holder_order:             MODEL  := pipeline
 pipeline_holder_order:             SET    := STOPS=4 CREDIT_LIMIT=6 TAG_BOUND=16 HOLDER_FIRST=false
 pipeline_holder_order:             EXPECT := holder passed its destination with its slot set aside
@@ -89,6 +118,10 @@ pipeline_claim_holdoff:            EXPECT := claim reached the top while a reser
 pipeline_return_aside:             MODEL  := pipeline
 pipeline_return_aside:             SET    := RETURN_ASIDE=false
 pipeline_return_aside:             EXPECT := holder ejected into a general slot while its slot is set aside
+
+pipeline_limit_old:                MODEL  := pipeline
+pipeline_limit_old:                SET    := SOURCES=1 CREDIT_LIMIT=4 ADMIT_FLOOR=2 LIMIT_LOW=2 TAG_BOUND=16 DRAIN_LIMIT=false
+pipeline_limit_old:                EXPECT := $(DEADLOCK)
 
 # =============================================================================
 # Targets

@@ -18,6 +18,9 @@ const
   RING_SLOTS      : 3;
   CLAIM_ANY       : false;
   END_ON_EJECT    : true;
+  LIMIT_LOW       : CREDIT_LIMIT;
+  DRAIN_LIMIT     : true;
+  DRAIN_MARGIN    : SOURCES + 1;
 
 type
   source_t     : 0 .. SOURCES - 1;
@@ -28,6 +31,7 @@ type
   slot_t       : scalarset(CREDIT_LIMIT);
   place_t      : scalarset(RING_SLOTS);
   used_t       : 0 .. CREDIT_LIMIT;
+  limit_t      : LIMIT_LOW .. CREDIT_LIMIT;
   slot_state_t : enum { FREE, SET_ASIDE, HELD };
 
   link_t : record
@@ -77,6 +81,9 @@ var
   credit_used : used_t;
   expected    : array [source_t] of seq_t;
   resv        : reservation_t;
+  written     : limit_t;
+  in_force    : limit_t;
+  writing     : boolean;
 
 -- =============================================================================
 -- Admission
@@ -111,9 +118,9 @@ begin
     return true;
   end;
   if in_order(x) then
-    return free_slots() >= 1;
+    return credit_used < in_force;
   end;
-  return free_slots() > ADMIT_FLOOR;
+  return credit_used + ADMIT_FLOOR < written;
 end;
 
 function complete(s : source_t) : boolean;
@@ -127,6 +134,19 @@ begin
     end;
   end;
   return halves = 2;
+end;
+
+function out_of_order() : used_t;
+var
+  n : used_t;
+begin
+  n := 0;
+  for k : slot_t do
+    if buffer[k].state = HELD & buffer[k].seq != expected[buffer[k].source] then
+      n := n + 1;
+    end;
+  end;
+  return n;
 end;
 
 -- =============================================================================
@@ -259,6 +279,9 @@ begin
   undefine resv;
   resv.valid := false;
   resv.ready := false;
+  written := CREDIT_LIMIT;
+  in_force := CREDIT_LIMIT;
+  writing := LIMIT_LOW < CREDIT_LIMIT;
 end;
 
 -- =============================================================================
@@ -396,6 +419,36 @@ ruleset p : place_t do
 end;
 
 -- =============================================================================
+-- CREDIT_LIMIT register
+-- =============================================================================
+
+-- A raised limit applies to every flit at once. A lowered one applies to
+-- out-of-order flits at once, and under DRAIN_LIMIT the in-order limit follows
+-- it down only as far as the slots in use plus DRAIN_MARGIN.
+ruleset value : limit_t do
+  rule "software writes CREDIT_LIMIT"
+    writing & value != written
+  ==>
+  begin
+    written := value;
+    if !DRAIN_LIMIT | in_force < value then
+      in_force := value;
+    end;
+  end;
+end;
+
+rule "limit in force comes down"
+  DRAIN_LIMIT & in_force > written & in_force > credit_used + DRAIN_MARGIN
+==>
+begin
+  if credit_used + DRAIN_MARGIN > written then
+    in_force := credit_used + DRAIN_MARGIN;
+  else
+    in_force := written;
+  end;
+end;
+
+-- =============================================================================
 -- Properties
 -- =============================================================================
 
@@ -425,9 +478,24 @@ invariant "each flit is held exactly once"
   end;
 
 invariant "buffer full with no packet to release"
-  free_slots() > 0 | resv.ready | exists s : source_t do complete(s) end;
+  credit_used < in_force | resv.ready | exists s : source_t do complete(s) end;
+
+-- The drain rule's own invariant, checked where the limit is written. In the
+-- other runs that must fail, the deadlock is the check.
+invariant "out-of-order flits leave a slot for every source under the limit in force"
+  (DRAIN_LIMIT & LIMIT_LOW < CREDIT_LIMIT) -> out_of_order() + SOURCES + 1 <= in_force;
 
 liveness "segment drains once agents stop offering"
-  (forall p : place_t do !ring[p].valid & !ring[p].tagged end)
-  & (forall s : source_t do queue[s].count = 0 & !tag_out[s] end)
-  & credit_used = 0 & !resv.valid;
+  writing
+  | (forall p : place_t do !ring[p].valid & !ring[p].tagged end)
+    & (forall s : source_t do queue[s].count = 0 & !tag_out[s] end)
+    & credit_used = 0 & !resv.valid;
+
+-- After this the liveness check must drain the segment without another write.
+-- The rule follows the check, so that a safety-only run drops both.
+rule "software stops writing"
+  writing
+==>
+begin
+  writing := false;
+end;

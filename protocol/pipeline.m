@@ -24,6 +24,10 @@ const
   HOLDER_FIRST   : true;
   CLAIM_HOLDOFF  : true;
   RETURN_ASIDE   : true;
+  LIMIT_LOW      : CREDIT_LIMIT;
+  DRAIN_LIMIT    : true;
+  DRAIN_MARGIN   : SOURCES + 1;
+  WRITE_GAP      : 6;
 
 type
   stop_t       : 0 .. STOPS - 1;
@@ -36,7 +40,9 @@ type
   passes_t     : 0 .. RESV_BOUND;
   slot_t       : scalarset(CREDIT_LIMIT);
   used_t       : 0 .. CREDIT_LIMIT;
+  limit_t      : LIMIT_LOW .. CREDIT_LIMIT;
   wait_t       : 0 .. TAG_WAIT + 1;
+  gap_t        : 0 .. WRITE_GAP;
   age_t        : 0 .. TAG_BOUND;
   slot_state_t : enum { FREE, SET_ASIDE, HELD };
 
@@ -109,6 +115,11 @@ type
     wait  : wait_t;
   end;
 
+  limits_t : record
+    inorder : limit_t;
+    written : limit_t;
+  end;
+
   offer_t      : array [source_t] of boolean;
   lane_links_t : array [lane_t] of link_t;
 
@@ -149,6 +160,17 @@ var
   resv_passes    : passes_t;
   second_read    : read_t;
   release_turn   : source_t;
+
+  -- CREDIT_LIMIT as the top sees it, its copy a cycle later and the in-order
+  -- limit in force
+  written        : limit_t;
+  written_reg    : limit_t;
+  inorder_limit  : limit_t;
+  writing        : boolean;
+  since_write    : gap_t;
+
+  -- The limits that the credit registers were computed from, for the checks
+  credit_basis   : limits_t;
 
 -- =============================================================================
 -- Ring geometry
@@ -202,6 +224,11 @@ begin
     end;
   end;
   return n;
+end;
+
+function used() : used_t;
+begin
+  return CREDIT_LIMIT - free_count;
 end;
 
 function matches_resv(f : flit_t) : boolean;
@@ -390,6 +417,8 @@ end;
 
 procedure top(var taken_general : boolean);
 var
+  start  : used_t;
+  held   : 0 .. CREDIT_LIMIT;
   found  : boolean;
   freed  : used_t;
   f      : flit_t;
@@ -401,6 +430,7 @@ var
   found1 : boolean;
 begin
   freed := 0;
+  start := used();
 
   -- Write the flit ejected in the cycle before
   if eject_reg.valid then
@@ -519,8 +549,28 @@ begin
     free_count := free_count - 1;
   end;
   free_count := free_count + freed;
-  credit_inorder := free_count >= 1;
-  credit_any := free_count > ADMIT_FLOOR;
+
+  -- The credits take the limit registers from before this cycle's update, as
+  -- the slot manager does, so a write reaches credit_any two cycles later.
+  credit_inorder := used() < inorder_limit;
+  credit_any := used() + ADMIT_FLOOR < written_reg;
+  credit_basis.inorder := inorder_limit;
+  credit_basis.written := written_reg;
+
+  -- Limit registers, from the slots in use at the start of the cycle
+  if DRAIN_LIMIT then
+    held := inorder_limit;
+    if start + DRAIN_MARGIN < held then
+      held := start + DRAIN_MARGIN;
+    end;
+    if held < written then
+      held := written;
+    end;
+    inorder_limit := held;
+  else
+    inorder_limit := written;
+  end;
+  written_reg := written;
   undefine credit_resv;
   credit_resv.valid := resv.valid;
   credit_resv.ready := resv.ready;
@@ -658,6 +708,9 @@ begin
   end;
 
   aclk_phase := 1 - aclk_phase;
+  if since_write < WRITE_GAP then
+    since_write := since_write + 1;
+  end;
 end;
 
 -- =============================================================================
@@ -712,6 +765,13 @@ begin
   undefine second_read;
   second_read.valid := false;
   release_turn := 0;
+  written := CREDIT_LIMIT;
+  written_reg := CREDIT_LIMIT;
+  inorder_limit := CREDIT_LIMIT;
+  writing := LIMIT_LOW < CREDIT_LIMIT;
+  since_write := WRITE_GAP;
+  credit_basis.inorder := CREDIT_LIMIT;
+  credit_basis.written := CREDIT_LIMIT;
 end;
 
 ruleset pattern : 0 .. (1 << SOURCES) - 1 do
@@ -728,6 +788,19 @@ ruleset pattern : 0 .. (1 << SOURCES) - 1 do
   end;
 end;
 
+-- A write lands between two ring cycles, in either phase of aclk. The AXI
+-- slave takes a new write only after the last response, so two writes reach
+-- the register three agent cycles apart at the least.
+ruleset value : limit_t do
+  rule "software writes CREDIT_LIMIT"
+    writing & value != written & since_write = WRITE_GAP
+  ==>
+  begin
+    written := value;
+    since_write := 0;
+  end;
+end;
+
 -- =============================================================================
 -- Properties
 -- =============================================================================
@@ -737,7 +810,8 @@ invariant "credit counter matches the free slots"
   free_count + ((eject_reg.valid & !eject_reg.reserved) ? 1 : 0) = free_slots();
 
 invariant "credit registers match the counter"
-  credit_inorder = (free_count >= 1) & credit_any = (free_count > ADMIT_FLOOR)
+  credit_inorder = (used() < credit_basis.inorder)
+  & credit_any = (used() + ADMIT_FLOOR < credit_basis.written)
   & credit_resv.valid = resv.valid & credit_resv.ready = resv.ready;
 
 invariant "set-aside slot belongs to the reservation"
@@ -747,10 +821,20 @@ invariant "set-aside slot belongs to the reservation"
   & (resv.valid & resv.ready -> buffer[resv.slot].state = SET_ASIDE);
 
 invariant "buffer full with no packet to release"
-  free_slots() > 0 | resv.ready | second_read.valid | eject_reg.valid
+  credit_inorder | used() < inorder_limit | resv.ready | second_read.valid | eject_reg.valid
   | exists s : source_t do complete(s) end;
 
 liveness "segment drains once agents stop offering"
-  (forall l : lane_t do forall i : stop_t do !ring[l][i].valid & !ring[l][i].tagged end end)
-  & (forall s : source_t do queue[s].count = 0 & !tag_out[s] end)
-  & free_count = CREDIT_LIMIT & !resv.valid & !claim_reg.valid;
+  writing
+  | (forall l : lane_t do forall i : stop_t do !ring[l][i].valid & !ring[l][i].tagged end end)
+    & (forall s : source_t do queue[s].count = 0 & !tag_out[s] end)
+    & free_count = CREDIT_LIMIT & !resv.valid & !claim_reg.valid;
+
+-- After this the liveness check must drain the segment without another write.
+-- The rule follows the check, so that a safety-only run drops both.
+rule "software stops writing"
+  writing
+==>
+begin
+  writing := false;
+end;
