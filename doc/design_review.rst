@@ -21,8 +21,8 @@ DR-01   high      One egress register makes each release  ``stop_egress`` holds 
                   SRAM read, so one packet leaves every   the top releases against its credits  drops, no loss)
                   six ring cycles (333 flits per 1000)
 DR-02   medium    With a registered ``agent_in_ready``    ``stop_ingress`` holds two packets,   Bench ``workload`` (injection
-                  and a queue of 2 or 3 flits, ready      and full-rate injection into an       figure into an empty ring)
-                  drops every third agent cycle           empty ring holds at every depth from
+                  and a queue of 2 or 3 flits, ready      and full-rate injection into an       figure into an empty ring, and its
+                  drops every third agent cycle           empty ring holds at every depth from  test stops at depths 2 to 6)
                                                           2 to 6
 DR-03   medium    Per-flit alternation ejects A0 and B1   Alternation per packet: the lane      Bench ``phase`` (both lanes to one
                   of two packets arriving together, and   that ejects a first half also ejects  stop in phase, no packet waits a
@@ -128,18 +128,24 @@ DR-22   high      Each segment synchronizes the release   The release of ``rst_r
 DR-33   high      A CREDIT_LIMIT written below the slots  The limit in force for in-order       Message model runs ``messages_limit``
                   in use, which out-of-order flits        flits comes down to a lowered         and ``messages_limit_two_source``,
                   admitted under the old limit hold,      CREDIT_LIMIT no faster than the       and the old rule's runs
-                  stops every in-order admission, so no   slots in use plus 17, and other       ``messages_limit_old``,
+                  stops every in-order admission, so no   slots in use plus 19, and other       ``messages_limit_old``,
                   packet completes and the stop           flits take the written limit at once  ``messages_limit_two_source_old`` and
                   deadlocks                                                                     ``pipeline_limit_old``, which
-                                                                                                deadlock. Bench ``credit_lower``
-DR-34   high      The limit in force is computed from     Open. The margin must cover both      Pipeline model run ``pipeline_limit``,
-                  the slots in use at the start of a      flits, so the limit in force must     which deadlocks with the margin of
-                  ring cycle, and the credits of that     come down no faster than the slots    17 and passes with one more slot at
-                  cycle and the next come from the old    in use plus 19                        its size, and bench ``credit_lower``
+                                                                                                deadlock. Bench ``clamp``
+DR-34   high      The limit in force is computed from     The margin covers both flits: the     Pipeline model run ``pipeline_limit``
+                  the slots in use at the start of a      limit in force comes down no faster   (margin SOURCES + 3) and
+                  ring cycle, and the credits of that     than the slots in use plus 19, not    ``pipeline_limit_margin`` (SOURCES +
+                  cycle and the next come from the old    17                                    1, deadlocks), and bench ``clamp``
                   limits, so two out-of-order flits
                   that enter as a lowered CREDIT_LIMIT
                   arrives are not counted, and fifteen
                   first halves then fill a limit of 19
+DR-35   medium    At INJECT_DEPTH 2 a stop whose lane     A queue one short of full starts a    Bench ``workload``: its test stops at
+                  brings flits that it ejects accepts     packet when its head leaves through   depths 2 to 6 (eject on the same lane
+                  one packet every two agent cycles,      the slot of a flit just ejected as    in both directions, and a stop that
+                  because a queue one short of full       well as an empty one. The entries'    sends to itself), 500 packets per
+                  counted only an empty slot as its       clock gates open when an entry is     1000 ring cycles at every depth
+                  head's way out                          free, off the eject decision
 ======  ========  ======================================  ====================================  ==================================
 
 3 Review of the reset and clock plan

@@ -325,9 +325,11 @@ from its source. A flit for the stop is admitted as follows.
   slot once a slot has been set aside for it.
 - An in-order flit is admitted while the slots in use are fewer than the
   limit in force. That limit is CREDIT_LIMIT, except after a write that
-  lowers it, when it falls each ring cycle to the slots in use plus 17 (the
-  lowest ADMIT_FLOOR), but never below the new CREDIT_LIMIT and never above
-  its last value.
+  lowers it, when it falls each ring cycle to the slots in use plus 19, but
+  never below the new CREDIT_LIMIT and never above its last value. The 19
+  are the lowest ADMIT_FLOOR and the two flits that can still be admitted on
+  the old limits in the ring cycle in which the write takes effect and the
+  next.
 - Any other flit is admitted only while more than ADMIT_FLOOR slots under
   CREDIT_LIMIT are free.
 
@@ -435,7 +437,7 @@ in-order flits are admitted, which is slow but free of deadlock.
 CREDIT_LIMIT can be written at any time. A raised limit, and a lowered one
 for flits that are not in order, apply one ring cycle after the write. For
 in-order flits a lowered limit in force comes down to the new value no
-faster than CREDIT_USED plus 17 does (section 6.2).
+faster than CREDIT_USED plus 19 does (section 6.2).
 A stop that holds more flits than the new limit therefore goes on admitting
 in-order flits, drains, and then keeps to the new limit, and CREDIT_USED can
 read above CREDIT_LIMIT until it has drained.

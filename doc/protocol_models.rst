@@ -193,8 +193,8 @@ TAG_BOUND          16      Ring cycles from tagging to injection, checked
 RESV_BOUND         2       Passes of the holder after its claim, checked
 LIMIT_LOW          4       Lowest CREDIT_LIMIT written, CREDIT_LIMIT for no writes
 DRAIN_LIMIT        true    The limit in force comes down with the slots in use
-DRAIN_MARGIN       3       Slots above those in use that the limit in force
-                           keeps, SOURCES + 1
+DRAIN_MARGIN       4       Slots above those in use that the limit in force
+                           keeps, SOURCES + 3 as in the slot manager
 WRITE_GAP          6       Ring cycles between two writes of CREDIT_LIMIT
 ================== ======= ====================================================
 
@@ -278,6 +278,7 @@ messages_limit_two_source   2 sources, limit 3 to 4, floor 3,     1,156,248     
 pipeline                    opposite lanes, with liveness         1,056,818      117 s
 pipeline_deep               3 packets outstanding, safety only    2,590,002      81 s
 pipeline_same_lane          both sources eastbound                107,438        10 s
+pipeline_limit              1 source, limit 2 to 6, floor 2       114,708        11 s
 =========================== ===================================== ============== ==========
 
 In the runs with a limit, CREDIT_LIMIT is written to any value of the range
@@ -287,11 +288,11 @@ three sequence numbers, because it does not finish in five minutes otherwise.
 These runs were timed while the build machine was shared with layout runs,
 where ``messages`` took 212 s for the same state count.
 
-The run ``pipeline_limit`` (one source, limit 2 to 4, floor 2, with liveness)
-must pass, but it deadlocks at present, after 5,599 states, because
-DRAIN_MARGIN is SOURCES + 1 as in the slot manager (section 5.9). With a margin of SOURCES + 2 it passes in
-54,668 states and 4 s, and with five slots and three packets outstanding,
-safety only, in 129,076 states and 3 s.
+The run ``pipeline_limit`` (one source, limit 2 to 6, floor 2, with liveness)
+passes in 114,708 states and 11 s with DRAIN_MARGIN at SOURCES + 3, as in the
+slot manager. With SOURCES + 1 the same run deadlocks (``pipeline_limit_margin``,
+section 5.9), and with SOURCES + 2 it passes in 107,788 states, since one
+source cannot bring both of the flits of section 4.2 out of order.
 
 The runs that must find a counterexample are listed in the table below. Each
 stops at the error named, and section 5 describes it. Their state counts vary
@@ -320,6 +321,8 @@ messages_limit_two_source_old     Old rule, 2 sources, limit 3 to 4       18,384
 messages_limit_margin             DRAIN_MARGIN of 1, 1 source             793       Out-of-order flits leave
                                                                                     no slot for every source
 pipeline_limit_old                Old rule, 1 source, limit 2 to 4        1,362     Buffer full
+pipeline_limit_margin             DRAIN_MARGIN of SOURCES + 1, 1 source,  16,908    Buffer full
+                                  limit 2 to 6
 ================================= ======================================= ========= ===========================
 
 With opposite lanes a check that a tagged stop injects within 10 ring cycles
@@ -377,11 +380,12 @@ slot manager, L is computed from U at the start of a ring cycle, and the credit
 registers for that cycle and the next were computed from the limits before the
 write. The flits ejected in the ring cycle in which a lowered limit arrives and
 in the cycle after it are therefore admitted on the old limits and left out of
-the new L. The pipeline run with one source reaches this with one of the two
-flits out of order, so that O reaches L - S, and deadlocks (section 5.9). With
-a margin of S + 2 it passes. At the size of the ring both flits can be out of
-order, which takes O to L - (S - 1), so the margin there must be S + 3, which
-is 19.
+the new L. With a margin of S + 1 the pipeline run with one source reaches
+this with one of the two flits out of order, so that O reaches L - S, and
+deadlocks (section 5.9). At the size of the ring both flits can be out of
+order, which takes O to L - (S - 1), so the slot manager and the pipeline
+model keep a margin of S + 3, which is 19 at sixteen sources. The invariant
+then holds from the cycle after the two flits, and the pipeline run passes.
 
 Every stop of the ring can send to a stop, itself included, so S = 16. The
 reset and lowest value of ADMIT_FLOOR, 17, follows from the rule. The lowest
@@ -488,9 +492,9 @@ at 48 or below (``protocol_limit_lowered.txt``).
 5.9 Limit lowered as an out-of-order flit enters
 ------------------------------------------------
 
-In the one-source pipeline run CREDIT_LIMIT is 3 when packet 0 arrives, and
-packet 1's first half, out of order behind it, passes because two slots are in
-use. Packet 0 is released. CREDIT_LIMIT is then written to 2, six ring cycles
+With a margin of S + 1, in the one-source pipeline run CREDIT_LIMIT is 3 when
+packet 0 arrives, and packet 1's first half, out of order behind it, passes
+because two slots are in use. Packet 0 is released. CREDIT_LIMIT is then written to 2, six ring cycles
 after the first write, so that it reaches the top in the ring cycle in which
 packet 2's first half, also out of order, is ejected on a ``credit_any``
 computed from the limit of 3. The limit in force becomes 2, from the slots in

@@ -548,12 +548,12 @@ Unit                        Change                                         Reaso
 ``eject_arbiter``,          when its head leaves through an empty slot or  brought flits that it ejected accepted
 ``inject_queue``            the slot of a flit just ejected. The entries'  250 packets in 1000 ring cycles, not 500
                             clock gates open when an entry is free, so     (bench ``workload``, its test stops at
-                            the eject decision stays off their enables     depths 2 to 6); review row DR-33
+                            the eject decision stays off their enables     depths 2 to 6); review row DR-35
 ``slot_manager``            The in-order limit in force falls to a lower   A CREDIT_LIMIT written below the slots in
                             CREDIT_LIMIT no faster than the slots in use   use stopped every in-order admission, and
-                            plus 17 (interface, section 6.2)               the stop deadlocked (bench
+                            plus 19 (interface, section 6.2)               the stop deadlocked (bench
                                                                            ``clamp``, protocol models);
-                                                                           review row DR-34
+                                                                           review rows DR-33 and DR-34
 ==========================  =============================================  ==========================================
 
 16 Crossing paths

@@ -49,10 +49,10 @@ pipeline_deep:               SAFETY_ONLY := yes
 pipeline_same_lane:          MODEL := pipeline
 pipeline_same_lane:          SET   := SAME_LANE=true TAG_BOUND=16
 
-# One source, because two with a written limit do not fit the time limit. This
-# deadlocks at present, with DRAIN_MARGIN at SOURCES + 1 as in the slot manager.
+# One source, because two with a written limit do not fit the time limit. A
+# limit of 6 leaves room under it for the margin of SOURCES + 3.
 pipeline_limit:              MODEL := pipeline
-pipeline_limit:              SET   := SOURCES=1 CREDIT_LIMIT=4 ADMIT_FLOOR=2 LIMIT_LOW=2 TAG_BOUND=16
+pipeline_limit:              SET   := SOURCES=1 CREDIT_LIMIT=6 ADMIT_FLOOR=2 LIMIT_LOW=2 TAG_BOUND=16
 
 # =============================================================================
 # Checks that must find their counterexample
@@ -63,7 +63,7 @@ FAIL := messages_floor_below messages_one_source_floor_below \
         messages_one_source_credit_below messages_claim_any messages_end_on_write \
         messages_limit_old messages_limit_two_source_old messages_limit_margin \
         pipeline_holder_order pipeline_claim_holdoff pipeline_return_aside \
-        pipeline_limit_old
+        pipeline_limit_old pipeline_limit_margin
 
 DEADLOCK := invariant "buffer full with no packet to release" failed
 
@@ -122,6 +122,10 @@ pipeline_return_aside:             EXPECT := holder ejected into a general slot 
 pipeline_limit_old:                MODEL  := pipeline
 pipeline_limit_old:                SET    := SOURCES=1 CREDIT_LIMIT=4 ADMIT_FLOOR=2 LIMIT_LOW=2 TAG_BOUND=16 DRAIN_LIMIT=false
 pipeline_limit_old:                EXPECT := $(DEADLOCK)
+
+pipeline_limit_margin:             MODEL  := pipeline
+pipeline_limit_margin:             SET    := SOURCES=1 CREDIT_LIMIT=6 ADMIT_FLOOR=2 LIMIT_LOW=2 TAG_BOUND=16 DRAIN_MARGIN=2
+pipeline_limit_margin:             EXPECT := $(DEADLOCK)
 
 # =============================================================================
 # Targets

@@ -26,7 +26,7 @@ const
   RETURN_ASIDE   : true;
   LIMIT_LOW      : CREDIT_LIMIT;
   DRAIN_LIMIT    : true;
-  DRAIN_MARGIN   : SOURCES + 1;
+  DRAIN_MARGIN   : SOURCES + 3;
   WRITE_GAP      : 6;
 
 type

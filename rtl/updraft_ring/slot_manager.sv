@@ -174,8 +174,11 @@ module slot_manager
   //
   // A lowered CREDIT_LIMIT applies to out-of-order flits at once. For
   // in-order flits the limit in force comes down to it no faster than the
-  // slots in use plus the lowest floor, so out-of-order flits already held
-  // still leave ADMIT_FLOOR_MIN slots under that limit and the buffer drains.
+  // slots in use plus the lowest floor and two, so out-of-order flits already
+  // held still leave ADMIT_FLOOR_MIN slots under that limit and the buffer
+  // drains. The two cover the flits of the write's ring cycle and the next,
+  // which the credits computed ahead admit on the old limits and the
+  // registered count does not yet hold.
   logic [7:0] inorder_limit;
   logic [7:0] any_limit;
   logic [7:0] written_limit;
@@ -183,7 +186,7 @@ module slot_manager
   logic [7:0] held_limit;
 
   assign written_limit = {1'b0, credit_limit};
-  assign drain_limit   = {1'b0, used} + 8'(ADMIT_FLOOR_MIN);
+  assign drain_limit   = {1'b0, used} + 8'(ADMIT_FLOOR_MIN + 2);
   assign held_limit    = (drain_limit < inorder_limit) ? drain_limit : inorder_limit;
 
   always_ff @(posedge clock) begin
