@@ -56,11 +56,30 @@ if {[info exists credit_region_width]} {
     # credit region.
     if {[info exists slot_region_width]} {
       set half_width [expr {round($slot_region_width * $units / 2)}]
+      set left [expr {$middle - $half_width}]
+      set right [expr {$middle + $half_width}]
+
+      # The register files' pins face the logic between the banks, and the
+      # region keeps clear of them, since a region that reached them
+      # overflowed the rows beside them in global route (R45).
+      set clearance [expr {round($slot_region_clearance * $units)}]
+      foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock] || [string match u_stop* [$macro getName]]} {
+          continue
+        }
+        set box [$macro getBBox]
+        if {[$box xMax] + $clearance > $left && [$box xMax] < $middle} {
+          set left [expr {[$box xMax] + $clearance}]
+        }
+        if {[$box xMin] - $clearance < $right && [$box xMin] > $middle} {
+          set right [expr {[$box xMin] - $clearance}]
+        }
+      }
       set core [$block getCoreArea]
       set region [odb::dbRegion_create $block slot_region$stop]
       $region setRegionType INCLUSIVE
-      odb::dbBox_create $region [expr {$middle - $half_width}] [$core yMin] \
-        [expr {$middle + $half_width}] [expr {$bottom - round($credit_region_height * $units)}]
+      odb::dbBox_create $region $left [$core yMin] $right \
+        [expr {$bottom - round($credit_region_height * $units)}]
       set group [odb::dbGroup_create $region slot_group$stop]
       set prefix "g_stop\\\[$stop\\\].u_slot_manager."
       foreach register [$block getInsts] {
@@ -72,7 +91,8 @@ if {[info exists credit_region_width]} {
       if {![llength [$group getInsts]]} {
         error "no slot manager register of stop $stop was found"
       }
-      puts "stop $stop: [llength [$group getInsts]] slot manager registers in [$region getName]"
+      puts [format "stop %d: %d slot manager registers in %s, x %.1f to %.1f um" $stop [llength [$group getInsts]] \
+        [$region getName] [expr {double($left) / $units}] [expr {double($right) / $units}]]
     }
   }
 }

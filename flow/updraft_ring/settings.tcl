@@ -59,8 +59,10 @@ set credit_region_width  16.0
 set credit_region_height 4.32
 
 # Region of the slot manager's other registers, below the credit region and
-# between the stop's register file banks, from the core's bottom edge (um)
-set slot_region_width    30.0
+# between the stop's register file banks, from the core's bottom edge, and
+# its clearance from the banks (um)
+set slot_region_width     30.0
+set slot_region_clearance 8.0
 set macro_orientations {
   u_stop*                                 R0
   g_stop*.g_bank?0?*                      MY
