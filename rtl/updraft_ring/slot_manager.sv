@@ -179,21 +179,33 @@ module slot_manager
   // drains. The two cover the flits of the write's ring cycle and the next,
   // which the credits computed ahead admit on the old limits and the
   // registered count does not yet hold.
+  localparam int DRAIN_MARGIN = ADMIT_FLOOR_MIN + 2;
+
   logic [7:0] inorder_limit;
   logic [7:0] any_limit;
   logic [7:0] written_limit;
   logic [7:0] drain_limit;
-  logic [7:0] held_limit;
+  logic       drain_below_held;
+  logic       drain_above_written;
+  logic       held_above_written;
 
-  assign written_limit = {1'b0, credit_limit};
-  assign drain_limit   = {1'b0, used} + 8'(ADMIT_FLOOR_MIN + 2);
-  assign held_limit    = (drain_limit < inorder_limit) ? drain_limit : inorder_limit;
+  // The next limit in force is the higher of the written limit and the lower
+  // of the held limit and the drain limit. The three comparisons run side by
+  // side, with the margin taken off the registered limits rather than added
+  // to the count, so the count reaches a comparator and two selects.
+  assign written_limit       = {1'b0, credit_limit};
+  assign drain_limit         = {1'b0, used} + 8'(DRAIN_MARGIN);
+  assign drain_below_held    = {1'b0, used} < inorder_limit - 8'(DRAIN_MARGIN);
+  assign drain_above_written = {1'b0, used} > written_limit - 8'(DRAIN_MARGIN);
+  assign held_above_written  = inorder_limit > written_limit;
 
   always_ff @(posedge clock) begin
     if (reset) begin
       inorder_limit <= 8'(CREDIT_LIMIT_MAX);
+    end else if (drain_below_held) begin
+      inorder_limit <= drain_above_written ? drain_limit : written_limit;
     end else begin
-      inorder_limit <= (held_limit > written_limit) ? held_limit : written_limit;
+      inorder_limit <= held_above_written ? inorder_limit : written_limit;
     end
     any_limit <= written_limit - {1'b0, admit_floor};
   end
