@@ -66,20 +66,71 @@ set crossing_limit   [setting CROSSING_LIMIT 40]
 set report_file      [setting REPORT clock_report_${mode}_$corner.txt]
 
 # =============================================================================
-# Registers by tree
+# Registers and capture points by tree
 # =============================================================================
 
 set registers [dict create]
+set register_pins [dict create]
 foreach pin [all_registers -clock_pins] {
   set inst [sta::sta_to_db_inst [$pin instance]]
   if {![string match ICG* [[$inst getMaster] getName]]} {
     dict set registers $inst [get_full_name $pin]
+    dict set register_pins [get_full_name $pin] 1
   }
 }
 
-# A domain is named by the port or pin at the root of its tree, and a register
-# belongs to the first root whose tree reaches its clock pin without passing
-# through another root.
+# Every pin with a setup or hold check captures, clock-gate enables and
+# macro inputs as well as register inputs, and each is taken at the clock pin
+# that its check relates to.
+set checks_of [dict create]
+set kind_of [dict create]
+set points [dict create]
+set unparsed {}
+foreach pin [sta::endpoints] {
+  if {[sta::Pin_is_top_level_port $pin] || [get_property $pin direction] ne "input"} {
+    continue
+  }
+  set clock_pins {}
+  foreach edge [get_timing_edges -to $pin] {
+    if {[$edge role] in {setup hold}} {
+      lappend clock_pins [$edge from_pin]
+    }
+  }
+  set clock_pins [lsort -unique $clock_pins]
+  if {[llength $clock_pins] == 0} {
+    continue
+  } elseif {[llength $clock_pins] > 1} {
+    lappend unparsed [get_full_name $pin]
+    continue
+  }
+  set clock_pin [get_full_name [lindex $clock_pins 0]]
+  dict lappend checks_of $clock_pin $pin
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set master [$inst getMaster]
+  if {[string match ICG* [$master getName]]} {
+    dict set kind_of $clock_pin "clock gate"
+  } elseif {[$master isBlock]} {
+    dict set kind_of $clock_pin macro
+  } elseif {[dict exists $register_pins $clock_pin]} {
+    dict set kind_of $clock_pin register
+  } else {
+    dict set kind_of $clock_pin [$master getName]
+  }
+  dict set points $inst [get_property [lindex $clock_pins 0] lib_pin_name] $clock_pin
+}
+set failures {}
+if {[llength $unparsed]} {
+  lappend failures [format "%d check pins related to more than one clock pin, first %s" [llength $unparsed] \
+    [lindex $unparsed 0]]
+}
+if {![dict size $checks_of]} {
+  lappend failures "no capture pin found"
+}
+
+# A domain is named by the port or pin at the root of its tree, and a clock
+# pin belongs to the first root whose tree reaches it without passing through
+# another root. A tree goes on through clock gates and ends at registers and
+# macros.
 set root_nets [dict create]
 dict for {domain root} $domain_roots {
   set port [$block findBTerm $root]
@@ -103,9 +154,16 @@ dict for {net domain} $root_nets {
         continue
       }
       set inst [$iterm getInst]
-      if {[dict exists $registers $inst]} {
+      set terminal [[$iterm getMTerm] getName]
+      if {[dict exists $points $inst $terminal]} {
+        set clock_pin [dict get $points $inst $terminal]
+        dict set domain_of $clock_pin $domain
+        if {[dict get $kind_of $clock_pin] ne "clock gate"} {
+          continue
+        }
+      } elseif {[dict exists $registers $inst]} {
         set clock_pin [dict get $registers $inst]
-        if {[string match */[[$iterm getMTerm] getName] $clock_pin]} {
+        if {[string match */$terminal $clock_pin]} {
           dict set domain_of $clock_pin $domain
         }
         continue
@@ -122,11 +180,18 @@ dict for {net domain} $root_nets {
   }
 }
 
+set unreached [lsort [lmap pin [dict keys $checks_of] {
+  expr {[dict exists $domain_of $pin] ? [continue] : $pin}
+}]]
+if {[llength $unreached]} {
+  lappend failures [format "%d capture clock pins on no tree, first %s" [llength $unreached] [lindex $unreached 0]]
+}
+
 # =============================================================================
 # Insertion delay
 # =============================================================================
 
-# The insertion delay of a register is its rising clock arrival midway between
+# The insertion delay of a clock pin is its rising clock arrival midway between
 # the early and late derated values, as for the mean arrival of port budgets.
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -165,21 +230,19 @@ dict for {pin domain} $domain_of {
 # Crossing pairs
 # =============================================================================
 
-# Every register that launches into a register of another domain through
-# logic, whatever the mode's case analysis, forms a pair with it.
+# Every register or macro that launches into a capture point of another domain
+# through logic, whatever the mode's case analysis, forms a pair with it.
 set pairs {}
-dict for {capture domain} $domain_of {
+dict for {capture data_pins} $checks_of {
   if {![dict exists $latency $capture]} {
     continue
   }
-  set inst [[get_pins $capture] instance]
-  set data_pins [get_pins -of_objects $inst -filter "direction == input"]
+  set domain [dict get $domain_of $capture]
   foreach start [get_fanin -to $data_pins -flat -startpoints_only -trace_arcs all] {
     set launch [get_full_name $start]
-    if {[dict exists $domain_of $launch] && [dict get $domain_of $launch] ne $domain &&
-        [dict exists $latency $launch]} {
+    if {[dict exists $latency $launch] && [dict get $domain_of $launch] ne $domain} {
       lappend pairs [list $launch $capture \
-        [expr {[dict get $latency $capture] - [dict get $latency $launch]}]]
+        [expr {[dict get $latency $capture] - [dict get $latency $launch]}] [dict get $kind_of $capture]]
     }
   }
 }
@@ -188,14 +251,13 @@ dict for {capture domain} $domain_of {
 # Report
 # =============================================================================
 
-set failures {}
 set summary [list [format "Clock report, mode %s, corner %s (ps)" $mode $corner] ""]
 lappend summary [format "%-8s %9s %9s %9s %9s %9s %13s" Domain Registers Mean Minimum Maximum Skew "Mean window"]
 
 foreach domain [dict keys $domain_roots] {
   set values {}
   dict for {pin value} $latency {
-    if {[dict get $domain_of $pin] eq $domain} {
+    if {[dict exists $register_pins $pin] && [dict get $domain_of $pin] eq $domain} {
       lappend values $value
     }
   }
@@ -221,14 +283,30 @@ foreach domain [dict keys $domain_roots] {
     $mean $low $high [expr {$high - $low}] $window]
 }
 
-# Pairs by direction, the worst being the one furthest from zero
+# Capture points by kind and domain, with their insertion
+lappend summary "" [format "%-8s %-10s %7s %9s %9s" Domain Capture Points Minimum Maximum]
+set kinds [dict create]
+dict for {pin value} $latency {
+  if {[dict exists $kind_of $pin]} {
+    dict lappend kinds [list [dict get $domain_of $pin] [dict get $kind_of $pin]] $value
+  }
+}
+foreach group [lsort [dict keys $kinds]] {
+  set values [dict get $kinds $group]
+  lappend summary [format "%-8s %-10s %7d %9.1f %9.1f" {*}$group [llength $values] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# Pairs by direction and capture kind, the worst being the one furthest from
+# zero
 set directions [dict create]
 foreach pair $pairs {
-  lassign $pair launch capture skew
-  dict lappend directions "[dict get $domain_of $launch] to [dict get $domain_of $capture]" $pair
+  lassign $pair launch capture skew kind
+  dict lappend directions [list "[dict get $domain_of $launch] to [dict get $domain_of $capture]" $kind] $pair
 }
-lappend summary "" [format "%-16s %7s %9s %9s  %s" Crossing Pairs Earliest Latest "Worst pair"]
-dict for {direction members} $directions {
+lappend summary "" [format "%-16s %-10s %7s %9s %9s  %s" Crossing Capture Pairs Earliest Latest "Worst pair"]
+foreach group [lsort [dict keys $directions]] {
+  set members [dict get $directions $group]
   set skews [lmap pair $members {lindex $pair 2}]
   set worst [lindex $members 0]
   set over 0
@@ -241,10 +319,10 @@ dict for {direction members} $directions {
     }
   }
   if {$over} {
-    lappend failures [format "%d pairs %s are more than %s ps apart, worst %.1f ps" $over $direction \
-      $crossing_limit [lindex $worst 2]]
+    lappend failures [format "%d pairs %s at a %s are more than %s ps apart, worst %.1f ps" $over \
+      {*}$group $crossing_limit [lindex $worst 2]]
   }
-  lappend summary [format "%-16s %7d %9.1f %9.1f  %s -> %s (%.1f)" $direction [llength $members] \
+  lappend summary [format "%-16s %-10s %7d %9.1f %9.1f  %s -> %s (%.1f)" {*}$group [llength $members] \
     [tcl::mathfunc::min {*}$skews] [tcl::mathfunc::max {*}$skews] \
     [lindex $worst 0] [lindex $worst 1] [lindex $worst 2]]
 }
@@ -260,7 +338,7 @@ foreach pin $unclocked {
 set out [open $report_file w]
 puts $out [join $summary \n]
 puts $out ""
-puts $out "Every pair, launch and capture register with capture minus launch insertion (ps)"
+puts $out "Every pair, launch and capture clock pin with capture minus launch insertion (ps)"
 foreach pair [lsort -real -index 2 $pairs] {
   puts $out [format "%8.1f  %s  %s" [lindex $pair 2] [lindex $pair 0] [lindex $pair 1]]
 }

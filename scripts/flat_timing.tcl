@@ -129,11 +129,13 @@ foreach {check side} {setup max hold min} {
 # registers with the segment's own.
 set latency [dict create]
 set domain [dict create]
+set register_pins [dict create]
 set unreached {}
 foreach pin [all_registers -clock_pins -rise_clock [all_clocks]] {
   if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
     continue
   }
+  dict set register_pins [get_full_name $pin] 1
   set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
   if {[llength $clocks] == 0} {
     continue
@@ -157,6 +159,74 @@ foreach pin [all_registers -clock_pins -rise_clock [all_clocks]] {
 }
 if {[llength $unreached]} {
   lappend failures [format "%d registers with no clock arrival, first %s" [llength $unreached] [lindex $unreached 0]]
+}
+
+# Every pin with a setup or hold check captures, clock-gate enables and macro
+# inputs as well as register inputs, at the clock pin that its check relates
+# to. Register clock pins keep their own figures above.
+set checks_of [dict create]
+set kind_of [dict create]
+set unparsed {}
+foreach pin [sta::endpoints] {
+  if {[sta::Pin_is_top_level_port $pin] || [get_property $pin direction] ne "input"} {
+    continue
+  }
+  set clock_pins [lsort -unique [lmap edge [get_timing_edges -to $pin] {
+    expr {[$edge role] in {setup hold} ? [get_full_name [$edge from_pin]] : [continue]}
+  }]]
+  if {[llength $clock_pins] == 0} {
+    continue
+  } elseif {[llength $clock_pins] > 1} {
+    lappend unparsed [get_full_name $pin]
+    continue
+  }
+  set clock_pin [lindex $clock_pins 0]
+  dict lappend checks_of $clock_pin $pin
+  if {![dict exists $kind_of $clock_pin]} {
+    set cell [get_cells -of_objects $pin]
+    set ref [get_property $cell ref_name]
+    if {[string match ICG* $ref]} {
+      dict set kind_of $clock_pin "clock gate"
+    } elseif {[get_property [get_lib_cells -of_objects $cell] is_memory]} {
+      dict set kind_of $clock_pin macro
+    } elseif {[dict exists $register_pins $clock_pin]} {
+      dict set kind_of $clock_pin register
+    } else {
+      dict set kind_of $clock_pin $ref
+    }
+  }
+}
+if {[llength $unparsed]} {
+  lappend failures [format "%d check pins related to more than one clock pin, first %s" [llength $unparsed] [lindex $unparsed 0]]
+}
+if {![dict size $checks_of]} {
+  lappend failures "no capture pin found"
+}
+
+# A capture point other than a register takes its domain and insertion from
+# its clock pin alike.
+set point_latency $latency
+set point_domain $domain
+set unclocked {}
+foreach pin [dict keys $checks_of] {
+  if {[dict exists $domain $pin]} {
+    continue
+  }
+  set clocks [lmap clock [get_property [get_pins $pin] clocks] {get_name $clock}]
+  if {[llength $clocks] > 1} {
+    set clocks [lsearch -all -inline -not -exact $clocks rclk]
+  }
+  set late [get_property [get_pins $pin] arrival_max_rise]
+  set early [get_property [get_pins $pin] arrival_min_rise]
+  if {[llength $clocks] == 0 || [catch {expr {($late + $early) / 2.0}} value] || abs($value) > 1e6} {
+    lappend unclocked $pin
+    continue
+  }
+  dict set point_latency $pin $value
+  dict set point_domain $pin [lindex $clocks 0]
+}
+if {[llength $unclocked]} {
+  lappend failures [format "%d capture points with no clock arrival, first %s" [llength $unclocked] [lindex $unclocked 0]]
 }
 
 # Slow-corner targets of the mean (ps) and the skew limits at every corner
@@ -199,54 +269,68 @@ foreach clock [lsort [dict keys $by_clock]] {
   puts "$mode $corner $line"
 }
 
+# Capture points by domain and kind
+puts $summary "\n[format "%-9s %-10s %9s %8s %8s" Domain Capture Points Minimum Maximum]"
+set by_point [dict create]
+dict for {pin value} $point_latency {
+  if {[dict exists $kind_of $pin]} {
+    dict lappend by_point [list [dict get $point_domain $pin] [dict get $kind_of $pin]] $value
+  }
+}
+foreach group [lsort [dict keys $by_point]] {
+  set values [dict get $by_point $group]
+  set line [format "%-9s %-10s %9d %8.1f %8.1f" {*}$group [llength $values] \
+              [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  puts $summary $line
+  puts "$mode $corner $line"
+}
+
 # =============================================================================
 # Crossing pairs
 # =============================================================================
 
-# Every launch register that reaches a capture register's data input in
+# Every launch register or macro that reaches a check pin of a capture point in
 # another domain forms a pair. The skew of a pair is the capture insertion
 # less the launch insertion.
 set pairs {}
 if {$mode eq "func"} {
-  foreach pin [dict keys $domain] {
-    set capture_clock [dict get $domain $pin]
-    regexp {^(.*)/[^/]+$} $pin -> cell
-    set data [get_pins -quiet $cell/D]
-    if {$data eq ""} {
+  dict for {capture data_pins} $checks_of {
+    if {![dict exists $point_domain $capture]} {
       continue
     }
-    foreach start [get_fanin -to $data -startpoints_only -flat -trace_arcs enabled] {
+    set capture_clock [dict get $point_domain $capture]
+    foreach start [get_fanin -to $data_pins -startpoints_only -flat -trace_arcs enabled] {
       set start_name [get_full_name $start]
-      if {![dict exists $domain $start_name]} {
+      if {![dict exists $point_domain $start_name]} {
         continue
       }
-      set launch_clock [dict get $domain $start_name]
+      set launch_clock [dict get $point_domain $start_name]
       if {$launch_clock eq $capture_clock} {
         continue
       }
-      lappend pairs [list [expr {[dict get $latency $pin] - [dict get $latency $start_name]}] \
-                          $launch_clock $capture_clock $start_name $pin]
+      lappend pairs [list [expr {[dict get $point_latency $capture] - [dict get $point_latency $start_name]}] \
+                          $launch_clock $capture_clock $start_name $capture [dict get $kind_of $capture]]
     }
   }
 }
 
-puts $summary "\n[format "%-16s %8s %9s %9s  %s" Crossing Pairs Earliest Latest {Worst pair}]"
-set by_kind [dict create]
+puts $summary "\n[format "%-16s %-10s %8s %9s %9s  %s" Crossing Capture Pairs Earliest Latest {Worst pair}]"
+set by_group [dict create]
 foreach pair $pairs {
-  dict lappend by_kind "[lindex $pair 1] to [lindex $pair 2]" $pair
+  dict lappend by_group [list "[lindex $pair 1] to [lindex $pair 2]" [lindex $pair 5]] $pair
 }
-foreach kind [lsort [dict keys $by_kind]] {
-  set members [lsort -real -index 0 [dict get $by_kind $kind]]
+foreach group [lsort [dict keys $by_group]] {
+  set members [lsort -real -index 0 [dict get $by_group $group]]
   set earliest [lindex $members 0 0]
   set latest [lindex $members end 0]
   set worst [expr {abs($earliest) > abs($latest) ? [lindex $members 0] : [lindex $members end]}]
-  set line [format "%-16s %8d %9.1f %9.1f  %s -> %s (%.1f)" $kind [llength $members] $earliest $latest \
+  set line [format "%-16s %-10s %8d %9.1f %9.1f  %s -> %s (%.1f)" {*}$group [llength $members] $earliest $latest \
               [lindex $worst 3] [lindex $worst 4] [lindex $worst 0]]
   puts $summary $line
   puts "$mode $corner $line"
   # Only crossings between rclk and a divided clock are held to the limit.
   if {"rclk" in [lrange [lindex $members 0] 1 2] && abs([lindex $worst 0]) > $crossing_limit} {
-    lappend failures [format "%s crossing skew %.1f ps over %.0f ps" $kind [lindex $worst 0] $crossing_limit]
+    lappend failures [format "%s crossing skew at a %s %.1f ps over %.0f ps" {*}$group [lindex $worst 0] $crossing_limit]
   }
 }
 
