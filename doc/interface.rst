@@ -434,10 +434,11 @@ out-of-order packet can still be admitted at the lowest floor. The two fields
 are clamped separately. Where CREDIT_LIMIT is not above ADMIT_FLOOR, only
 in-order flits are admitted, which is slow but free of deadlock.
 
-CREDIT_LIMIT can be written at any time. A raised limit, and a lowered one
-for flits that are not in order, apply one ring cycle after the write. For
-in-order flits a lowered limit in force comes down to the new value no
-faster than CREDIT_USED plus 19 does (section 6.2).
+CREDIT_LIMIT and ADMIT_FLOOR can be written at any time. A raised limit, a
+new floor and a lowered limit for flits that are not in order apply from the
+second ring cycle after the register takes the write. For in-order flits a
+lowered limit in force comes down to the new value no faster than
+CREDIT_USED plus 19 does (section 6.2).
 A stop that holds more flits than the new limit therefore goes on admitting
 in-order flits, drains, and then keeps to the new limit, and CREDIT_USED can
 read above CREDIT_LIMIT until it has drained.

@@ -551,9 +551,12 @@ Unit                        Change                                         Reaso
                             the eject decision stays off their enables     depths 2 to 6); review row DR-35
 ``slot_manager``            The in-order limit in force falls to a lower   A CREDIT_LIMIT written below the slots in
                             CREDIT_LIMIT no faster than the slots in use   use stopped every in-order admission, and
-                            plus 19 (interface, section 6.2)               the stop deadlocked (bench
-                                                                           ``clamp``, protocol models);
-                                                                           review rows DR-33 and DR-34
+                            plus 19 (interface, section 6.2). Both limits  the stop deadlocked (bench
+                            are copied to rclk ahead of any logic, and a   ``clamp``, protocol models);
+                            write takes effect two ring cycles later       review rows DR-33 and DR-34; the copies
+                                                                           after R46's placement, where the
+                                                                           comparisons on the register file's far
+                                                                           limits read -168.6 ps
 ==========================  =============================================  ==========================================
 
 16 Crossing paths

@@ -170,7 +170,9 @@ module slot_manager
 
   // Ring-clock copies of the two limits, with the admit floor already taken
   // off, keep the register file's aclk registers and an adder off the credit
-  // path. A write takes effect one ring cycle later.
+  // path. Both written values are copied first and every limit is computed
+  // from the copies, so the register file's far registers meet no logic on
+  // the way. A write takes effect two ring cycles later.
   //
   // A lowered CREDIT_LIMIT applies to out-of-order flits at once. For
   // in-order flits the limit in force comes down to it no faster than the
@@ -184,6 +186,7 @@ module slot_manager
   logic [7:0] inorder_limit;
   logic [7:0] any_limit;
   logic [7:0] written_limit;
+  logic [7:0] written_floor;
   logic [7:0] drain_limit;
   logic       drain_below_held;
   logic       drain_above_written;
@@ -193,11 +196,15 @@ module slot_manager
   // of the held limit and the drain limit. The three comparisons run side by
   // side, with the margin taken off the registered limits rather than added
   // to the count, so the count reaches a comparator and two selects.
-  assign written_limit       = {1'b0, credit_limit};
   assign drain_limit         = {1'b0, used} + 8'(DRAIN_MARGIN);
   assign drain_below_held    = {1'b0, used} < inorder_limit - 8'(DRAIN_MARGIN);
   assign drain_above_written = {1'b0, used} > written_limit - 8'(DRAIN_MARGIN);
   assign held_above_written  = inorder_limit > written_limit;
+
+  always_ff @(posedge clock) begin
+    written_limit <= {1'b0, credit_limit};
+    written_floor <= {1'b0, admit_floor};
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -207,7 +214,7 @@ module slot_manager
     end else begin
       inorder_limit <= held_above_written ? inorder_limit : written_limit;
     end
-    any_limit <= written_limit - {1'b0, admit_floor};
+    any_limit <= written_limit - written_floor;
   end
 
   assign inorder_kept = used_kept < inorder_limit;
