@@ -103,6 +103,13 @@ ECO stage, which bypasses the divided clocks' offset chains in shift mode.
 R39, R40 and R42 are trials with the stage's reports and flat timing only,
 and no row; R41's sign-off missed shift-mode hold on two D pins; R43 is
 signed off, with the sign-off command's figures.
+R44, in *ring_stop R44: the stop on the mended injection RTL, from
+scratch*, is the stop of ``bff0acf`` built by ``make`` in an empty build
+folder; its figures are the sign-off command's. R45, in *updraft_ring R45:
+slot manager regions, tried on the placed stop's views*, is a segment trial
+read at placement only (ideal clocks, no route), with a row for each
+placement. R46 is the segment of the current RTL on R44's views; its first
+placement, on ``2287d43``, has a row, and it has no record yet.
 
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============
 Run    Level         Stage         rclk WNS     TNS         Hold WNS    Overflow   DRC     Area (um2)
@@ -145,4 +152,8 @@ R35    updraft_ring  sign-off      +5.6 ps      0           +3.5 ps     0       
 R37    updraft_ring  sign-off      +5.4 ps      0           +3.5 ps     0          0       6,968
 R41    updraft_ring  sign-off      +5.7 ps      0           -6.9 ps     0          0       6,969
 R43    updraft_ring  sign-off      +8.1 ps      0           +3.5 ps     0          0       6,989
+R44    ring_stop     sign-off      +14.2 ps     0           +1.0 ps     0          0       5,561
+R45    updraft_ring  placement     -150.6 ps    -7466 ps    not read    0          none    54,124
+R45    updraft_ring  placement     -107.6 ps    -4835 ps    not read    0          none    54,114
+R46    updraft_ring  placement     -168.6 ps    -27447 ps   not read    not read   none    54,160
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============
