@@ -75,7 +75,16 @@ Cell area              5,548.0 um2  5,561.2 um2
 Wire length            322,797 um   321,678 um
 =====================  ===========  ===========
 
-A second run with ``--record`` writes the figures to ``runs/signoff.csv``.
+The second run, ``signoff run signoff/ring_stop.toml --record -j 4`` in the
+same checkout (started on ``e197902``; the checkout moved to ``1593ffe``
+while it ran, which changes no input of the stop's design or layout), wrote
+31 figures to ``runs/signoff.csv`` and ended::
+
+    SIGNOFF PASS ring_stop: 27 passed; not applicable: frozen, macros, antenna,
+                 rebuilt, levels, faults, record
+
+with the same setup and hold slack as the first run. It took 46 minutes at
+4 jobs beside the segment's build.
 
 4 Layout and clocks
 ===================
