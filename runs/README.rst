@@ -109,7 +109,8 @@ folder; its figures are the sign-off command's. R45, in *updraft_ring R45:
 slot manager regions, tried on the placed stop's views*, is a segment trial
 read at placement only (ideal clocks, no route), with a row for each
 placement. R46 is the segment of the current RTL on R44's views; its first
-placement, on ``2287d43``, has a row, and it has no record yet.
+placement, on ``2287d43``, and its second, on ``1593ffe``, have a row each,
+and it has no record yet.
 
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============
 Run    Level         Stage         rclk WNS     TNS         Hold WNS    Overflow   DRC     Area (um2)
@@ -156,4 +157,5 @@ R44    ring_stop     sign-off      +14.2 ps     0           +1.0 ps     0       
 R45    updraft_ring  placement     -150.6 ps    -7466 ps    not read    0          none    54,124
 R45    updraft_ring  placement     -107.6 ps    -4835 ps    not read    0          none    54,114
 R46    updraft_ring  placement     -168.6 ps    -27447 ps   not read    not read   none    54,160
+R46    updraft_ring  placement     -48.7 ps     -437 ps     not read    not read   none    54,147
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============

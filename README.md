@@ -29,7 +29,7 @@ gates, misses the stop's share of the crossing-pair target at those gates
 (-142.9 ps at SS, see Status). The segment `updraft_ring` on the current
 RTL (R46) is being built on R44's routed views: its first attempt stopped in
 the tree stage on a global-router error (GRT-0229), and it was started again
-on `1593ffe`. The stop's views are now written without the stop's derates,
+on `1593ffe`, whose placement reads -48.7 ps at SS with ideal clocks. The stop's views are now written without the stop's derates,
 which the segment applied a second time, and each slot manager's registers
 are placed in a region under its stop's credit pins (*updraft_ring R45*),
 the cause of the long credit loops of *Clean build 1*.
@@ -90,9 +90,12 @@ Open, each with its figure in `signoff/pending`:
   stopped in the tree stage's global route on `[ERROR GRT-0229] Vertical
   edge usage exceeds the maximum allowed. (353, 2) usage=65535 limit=3400`
   (not traced); it was started again on `1593ffe`, which copies the limits
-  to rclk first. No sign-off, flat timing, crossing report, layout check or
-  scan simulation has been run on a segment of the current RTL, so the
-  crossing pairs at the segment's clock gates are not measured.
+  to rclk first, at 00:10 UTC on 2026-12-28: placement at -48.7 ps (TNS
+  -437 ps, worst on the power sideband's sum of the four CREDIT_USED
+  counts), and its tree stage, global route included, ended without error.
+  No sign-off, flat timing, crossing report, layout check or scan
+  simulation has been run on a segment of the current RTL, so the crossing
+  pairs at the segment's clock gates are not measured.
 - The stop's pairs captured at clock gates miss the stop's 40 ps share of
   the crossing-pair target at every corner (R44: -124.8 ps aclk to rclk at
   the inject queues' gates, -142.9 ps rclk to aclk at the egress entry gates,
