@@ -114,4 +114,13 @@ four rclk-to-aclk pairs end on the egress entry gates, launched from
 SS, the registers' 224 to 259 ps. The miss stands in ``signoff/pending``
 (``stop_clock_gate_pairs``); it is not mended.
 
+``scripts/crossing_report.tcl`` on the final layout (functional mode, 2
+threads): PASS at SS and FF, 12,068 path ends in 58 groups, none with
+negative slack (worst setup 102.3 ps rclk to aclk and 18.1 ps aclk to
+rclk, worst hold 100.1 and 46.9 ps, at SS). The scan shift simulation of
+the final netlist (``scripts/scan_shift_sim.sh --netlist
+ring_stop=final.v ring_stop``): PASS, all eight chains (three of 1,166
+to 1,167 flip-flops on aclk, five of 1,151 on rclk), and ``scan_out`` 0
+with ``scan_mode`` low.
+
 .. image:: images/ring_stop_r44_final.png
