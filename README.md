@@ -92,7 +92,9 @@ Open, each with its figure in `signoff/pending`:
   (not traced); it was started again on `1593ffe`, which copies the limits
   to rclk first, at 00:10 UTC on 2026-12-28: placement at -48.7 ps (TNS
   -437 ps, worst on the power sideband's sum of the four CREDIT_USED
-  counts), and its tree stage, global route included, ended without error.
+  counts), its tree stage, global route included, ended without error, and
+  the repair after it read setup +3.8 ps at SS and hold +3.9 ps at SS and
+  +7.5 ps at FF on the flow's own estimate (from -379.0 ps before it).
   No sign-off, flat timing, crossing report, layout check or scan
   simulation has been run on a segment of the current RTL, so the crossing
   pairs at the segment's clock gates are not measured.
