@@ -70,8 +70,8 @@ with the later changes that reviews, reports and failing tests called for
 (specification section 15), the last of them the injection room test of
 `bff0acf` and the limit in force of `0242cba` to `1593ffe`; the
 self-checking testbench, with coverage and mutants at both levels (both
-pass on `2287d43`, the segment's with the limit copies of `1593ffe` not yet
-rerun) and the tests of the two mends; the stop on the current RTL (R44,
+pass on `2287d43`, and in continuous integration on `1981e7b`) and the
+tests of the two mends; the stop on the current RTL (R44,
 SIGNOFF PASS, layout check PASS); constraints by mode, with every crossing
 group of both levels in specification section 16; the project's own checks
 (`scripts/check_layout.tcl`, `scripts/flat_timing.tcl`,
@@ -151,10 +151,10 @@ package) is needed only for `make model`.
 | `make signoff` | Every level from a clean checkout to GDS, then `signoff run` and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty views at SS, TT and FF, netlist, SPEF and SDC of both levels in `build/handoff/`, with the segment's views checked against its flat timing |
 
-`make test` passed on a clean clone of commit `2287d43` with an empty home
-folder in 26 minutes (1,569 s), on 15 cores shared with the stop's sign-off
-run; later commits change the segment's slot manager (`1593ffe`), documents
-and run records, and CI has not run on them here. `make layout-check` runs
+`make test` passed on a clean clone of commit `1981e7b` with an empty home
+folder in 25 minutes (1,471 s), on 15 cores shared with the segment's
+build (and on `2287d43` in 1,569 s); later commits change documents and run
+records only. `make layout-check` runs
 the utilization, channel and SLVT checks on both final layouts.
 
 The documents are in `doc/`: the specification, the interface, the design
