@@ -110,6 +110,8 @@ slot manager regions, tried on the placed stop's views*, is a segment trial
 read at placement only (ideal clocks, no route), with a row for each
 placement. R46 is the segment of the current RTL on R44's views; its first
 placement, on ``2287d43``, and its second, on ``1593ffe``, have a row each,
+with a row for the route stage's setup pass (its global route after
+legalization, slow corner); the run was stopped before its detailed route,
 and it has no record yet.
 
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============
@@ -158,4 +160,5 @@ R45    updraft_ring  placement     -150.6 ps    -7466 ps    not read    0       
 R45    updraft_ring  placement     -107.6 ps    -4835 ps    not read    0          none    54,114
 R46    updraft_ring  placement     -168.6 ps    -27447 ps   not read    not read   none    54,160
 R46    updraft_ring  placement     -48.7 ps     -437 ps     not read    not read   none    54,147
+R46    updraft_ring  global route  -596.0 ps    -185487 ps  -363.8 ps   not read   none    not read
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============

@@ -94,7 +94,16 @@ Open, each with its figure in `signoff/pending`:
   -437 ps, worst on the power sideband's sum of the four CREDIT_USED
   counts), its tree stage, global route included, ended without error, and
   the repair after it read setup +3.8 ps at SS and hold +3.9 ps at SS and
-  +7.5 ps at FF on the flow's own estimate (from -379.0 ps before it).
+  +7.5 ps at FF on the flow's own estimate (from -379.0 ps before it). The
+  route stage's setup pass read -136.8 ps at its global route and +10.0 ps
+  at the end of its repair, but -596.0 ps (TNS -185,487 ps, hold -363.8 ps)
+  on the global route after its legalization in the same session; its hold
+  pass, in a session of its own, read setup -836.9 ps and hold -483.9 ps at
+  FF, worst at the scan input of `u_power_sideband.throttle[0]`, whose pclk
+  branch the tree stage left far too late (the pclk registers reached
+  1,470 ps at the tree stage's estimate). The run was stopped there at
+  01:37 UTC, before its detailed route, as not converging; its databases
+  up to the setup pass are kept in the build folder for the diagnosis.
   No sign-off, flat timing, crossing report, layout check or scan
   simulation has been run on a segment of the current RTL, so the crossing
   pairs at the segment's clock gates are not measured.
