@@ -104,6 +104,14 @@ Open, each with its figure in `signoff/pending`:
   1,470 ps at the tree stage's estimate). The run was stopped there at
   01:37 UTC, before its detailed route, as not converging; its databases
   up to the setup pass are kept in the build folder for the diagnosis.
+  A global route of its setup pass's database in a session of its own
+  gives the cause of the worst setup paths (-1,216.3 ps): synthesis merged
+  the four slot managers' equal limit copies (`written_limit`,
+  `written_floor`, `any_limit`) into stop 2's, which then drives the
+  credit logic of all four stops, so stop 3's `credit_any` is reached over
+  nets of 61 and 87 fF from stop 2's region. The same merge of the equal
+  copies is the likely reason why placement drew the slot managers toward
+  the middle before the regions; the copies must be kept one a stop.
   No sign-off, flat timing, crossing report, layout check or scan
   simulation has been run on a segment of the current RTL, so the crossing
   pairs at the segment's clock gates are not measured.
