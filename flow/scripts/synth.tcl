@@ -13,7 +13,27 @@ hierarchy -check -top $::env(DESIGN_NAME)
 set synth_args [concat $::env(SYNTH_ARGS) \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 
-synth -flatten -top $::env(DESIGN_NAME) -run :fine {*}$synth_args
+# Synthesis merges registers of equal input, so that one copy of a value
+# that every instance registers serves them all, wherever it is placed. The
+# registers named in SYNTH_KEEP_REGISTERS (wire patterns) are kept one an
+# instance: they are marked keep after flattening, ahead of the first merge.
+set keep_registers [env_var_or_empty SYNTH_KEEP_REGISTERS]
+if {$keep_registers eq ""} {
+  synth -flatten -top $::env(DESIGN_NAME) -run :fine {*}$synth_args
+} else {
+  synth -flatten -top $::env(DESIGN_NAME) -run :coarse {*}$synth_args
+  yosys proc
+  flatten
+  foreach pattern $keep_registers {
+    select -set kept w:$pattern %ci1:+\[Q\] t:\$*dff %i
+    if {[llength [tee -q -s result.string select -list @kept]] == 0} {
+      error "SYNTH_KEEP_REGISTERS: no register drives $pattern"
+    }
+    setattr -set keep 1 @kept
+  }
+  tee -o $::env(REPORTS_DIR)/synth_kept.txt select -list t:* a:keep %i
+  synth -flatten -top $::env(DESIGN_NAME) -run coarse:fine {*}$synth_args
+}
 synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
 
 chformal -remove

@@ -40,3 +40,11 @@ export ADDER_MAP_FILE       =
 export ABC_AREA             = 0
 export ABC_CLOCK_PERIOD_IN_PS = 888.8
 export CLOCK_GATE_MIN_FLOPS = 4
+
+# Each stop's slot manager registers CREDIT_LIMIT and ADMIT_FLOOR, and each
+# reorder table the agent reset, from one segment-wide source. Merged, one
+# stop's copy would drive the credit logic of all four across the segment.
+export SYNTH_KEEP_REGISTERS = *.u_slot_manager.written_limit \
+                              *.u_slot_manager.written_floor \
+                              *.u_slot_manager.any_limit \
+                              *.u_reorder_table.agent_reset_ring
