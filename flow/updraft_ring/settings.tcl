@@ -7,7 +7,7 @@
 # =============================================================================
 
 set die_width           621.00
-set die_height          119.88
+set die_height          122.58
 set core_margin         1.08
 set site                asap7sc7p5t
 set tap_cell            TAPCELL_ASAP7_75t_L
@@ -30,8 +30,12 @@ set stop_pitch          155.52
 # Below each stop its five register files: two mirrored pairs, each facing a
 # shared channel, and a fifth facing its own channel. Offsets are from the
 # stop's west edge, and the widest channel between the pairs holds the stop's
-# slot manager and reorder table under its credit pins.
-set sram_gap            5.40
+# slot manager and reorder table under its credit pins. The gap between the
+# stops and their register files holds the clock trunks and every route
+# along the stops' south pins. At 5.40 um its M2 and M4 were full beside
+# each stop's eject pins on a global route of R47, and the router took the
+# rclk and aclk trunks to stops 2 and 3 round the north edge (300 ps late).
+set sram_gap            8.10
 set sram_banks {
   0  22.00  MY
   1  35.36  R0
