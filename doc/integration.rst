@@ -24,19 +24,20 @@ outline, pins and ports.
 =========
 
 The stops sit in a row along the north edge, below a 2.70 um strip of rows
-for the port buffers, with their register files below them. The outline of
-R21 is given in the table below.
+for the port buffers, with their register files 8.10 um below them. The
+outline is given in the table below.
 
-=========================  ====================
-Item                       R21
-=========================  ====================
-Segment outline            621.00 x 119.88 um
-Segment area               74,446 um2
-Stop outline               146.88 x 73.44 um
-Stop pitch                 155.52 um
-Channel between stops      8.64 um
-Stops, south to north      y = 42.66 to 116.10
-=========================  ====================
+=============================  ====================
+Item                           Value
+=============================  ====================
+Segment outline                621.00 x 122.58 um
+Segment area                   76,122 um2
+Stop outline                   146.88 x 73.44 um
+Stop pitch                     155.52 um
+Channel between stops          8.64 um
+Stops, south to north          y = 45.36 to 118.80
+Gap to the register files      8.10 um
+=============================  ====================
 
 The first stop begins 3.78 um from the west edge. The segment routes signals
 on M2 to M7, and its abstract LEF blocks M1 to M7 over the whole outline,

@@ -471,10 +471,13 @@ reset synchronizers and sideband sit along the south edge near the middle,
 with the AXI4-Lite, power, scan, reset and clock ports. The top's own logic
 is twice the first estimate, so the segment was 616.68 x 119.34 um (R16)
 rather than the first estimate of 525 x 110 um. With the partition at
-146.88 x 73.44 um, the segment is 621.00 x 119.88 um (74,446 um2, within the
+146.88 x 73.44 um, the segment is 621.00 x 122.58 um (76,122 um2, within the
 die-area goal of 77,030 um2), with a partition pitch of 155.52 um. A strip of
 rows 2.70 um wide along the west, north and east edges holds the top's port
-buffers. Each slot manager's credit registers are held in a region of
+buffers. The gap of 8.10 um between the partitions and their SRAMs carries
+the clock trunks and every route along the partitions' south pins. At
+5.40 um it filled beside each partition's eject pins, and the router took
+the trunks round the north edge. Each slot manager's credit registers are held in a region of
 16.0 x 4.32 um under its partition's credit pins.
 
 14 Protocol model results
