@@ -108,11 +108,14 @@ scratch*, is the stop of ``bff0acf`` built by ``make`` in an empty build
 folder; its figures are the sign-off command's. R45, in *updraft_ring R45:
 slot manager regions, tried on the placed stop's views*, is a segment trial
 read at placement only (ideal clocks, no route), with a row for each
-placement. R46 is the segment of the current RTL on R44's views; its first
-placement, on ``2287d43``, and its second, on ``1593ffe``, have a row each,
-with a row for the route stage's setup pass (its global route after
-legalization, slow corner); the run was stopped before its detailed route,
-and it has no record yet.
+placement. R46 to R48, in *updraft_ring R46 to R48: the segment of the
+current RTL*, are the segment of the current RTL on R44's views. R46's
+first placement, on ``2287d43``, and its second, on ``1593ffe``, have a row
+each, with a row for the route stage's setup pass (its global route after
+legalization, slow corner). R47 (one copy of the limit registers a stop)
+has rows for its placement and the route stage's first global route, and
+R48 (the wider gap to the register files) for its placement. R46 and R47
+were stopped before their detailed routes.
 
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============
 Run    Level         Stage         rclk WNS     TNS         Hold WNS    Overflow   DRC     Area (um2)
@@ -161,4 +164,7 @@ R45    updraft_ring  placement     -107.6 ps    -4835 ps    not read    0       
 R46    updraft_ring  placement     -168.6 ps    -27447 ps   not read    not read   none    54,160
 R46    updraft_ring  placement     -48.7 ps     -437 ps     not read    not read   none    54,147
 R46    updraft_ring  global route  -596.0 ps    -185487 ps  -363.8 ps   not read   none    not read
+R47    updraft_ring  placement     -28.1 ps     -316.8 ps   not read    not read   none    54,203
+R47    updraft_ring  global route  -2440.0 ps   -799005 ps  -535.0 ps   0          none    not read
+R48    updraft_ring  placement     -88.7 ps     -697.8 ps   not read    not read   none    54,211
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============
