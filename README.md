@@ -27,12 +27,14 @@ its stages, which no later commit changes), signed off on `e197902` with
 R44*). Its clock report, which now counts the pairs captured at clock
 gates, misses the stop's share of the crossing-pair target at those gates
 (-142.9 ps at SS, see Status). The segment `updraft_ring` on the current
-RTL (R46) is being built on R44's routed views: its first attempt stopped in
-the tree stage on a global-router error (GRT-0229), and it was started again
-on `1593ffe`, whose placement reads -48.7 ps at SS with ideal clocks. The stop's views are now written without the stop's derates,
-which the segment applied a second time, and each slot manager's registers
-are placed in a region under its stop's credit pins (*updraft_ring R45*),
-the cause of the long credit loops of *Clean build 1*.
+RTL is being built on R44's routed views as R48 (`6ab7fcf`, see Status):
+its synthesis keeps one copy of the slot managers' limit registers a stop,
+and the gap between the stops and their register files is 8.10 um wide,
+since at 5.40 um the router took the clock trunks round the die's edge
+(R47). The stop's views are written without the stop's derates, which the
+segment applied a second time, and each slot manager's registers are placed
+in a region under its stop's credit pins (*updraft_ring R45*), the cause of
+the long credit loops of *Clean build 1*.
 
 Figures below name their run: R44's come from `e197902`, R26's from
 `777bc80`, R43's from `64a3a13` (R21 `1a4d3f9`, R28 `f1067b7` and R37
@@ -49,7 +51,7 @@ Figures below name their run: R44's come from `e197902`, R26's from
 | Injection into an empty ring | one packet per agent cycle | 500 packets per 1000 ring cycles, and at every depth from 2 to 6 with the lane bringing flits that the stop ejects (the test stops' figure `depth_inject_packets_per_kcycle`; 250 at depth 2 before `bff0acf`) | bench `workload` |
 | Cells | about 99,000 placed in the block | stop 30,868 (R44), 31,801 (R26), segment's own 57,940 (R43), block 185,144 | `scripts/cell_table.tcl`, specification section 9 |
 | Partition utilization, routed | 54% | 53.91% (R44, `scripts/check_layout.tcl`; 54.25% by the sign-off command); R26 53.78% | `scripts/check_layout.tcl`, R44 |
-| Die area | stop at most 11,270 um2, segment at most 77,030 um2 | stop 10,787 um2 (146.88 x 73.44 um); segment 74,445 um2 (621.00 x 119.88 um) | R26, R43 |
+| Die area | stop at most 11,270 um2, segment at most 77,030 um2 | stop 10,787 um2 (146.88 x 73.44 um); segment 74,445 um2 (621.00 x 119.88 um, R43), 76,122 um2 (621.00 x 122.58 um) from `6ab7fcf` | R26, R43, R48 |
 | Top channels between partitions | 10 um at most | 8.64 um | `check_layout`, R43 |
 | SLVT share | 32% of cells at most | 6.0% of 30,868 (stop, R44), 7.3% of 30,608 (stop, R26), 14.6% of 49,273 (segment) | R26, R43 |
 | Routing layers | M1 to M6 (stop), up to M7 (segment) | stop on M2 to M6, segment to M7, no router violation at either level | R26, R43 |
@@ -70,7 +72,7 @@ with the later changes that reviews, reports and failing tests called for
 (specification section 15), the last of them the injection room test of
 `bff0acf` and the limit in force of `0242cba` to `1593ffe`; the
 self-checking testbench, with coverage and mutants at both levels (both
-pass on `2287d43`, and in continuous integration on `1981e7b`) and the
+pass on `2287d43`, and in continuous integration on `1254dd6`) and the
 tests of the two mends; the stop on the current RTL (R44,
 SIGNOFF PASS, layout check PASS); constraints by mode, with every crossing
 group of both levels in specification section 16; the project's own checks
@@ -84,37 +86,24 @@ in every mode and corner.
 
 Open, each with its figure in `signoff/pending`:
 
-- The segment on the current RTL (R46, on R44's routed views). Its first
-  attempt (`2287d43`) placed with the slot manager regions at -168.6 ps,
-  from the register file's far limits through the new limit logic, and
-  stopped in the tree stage's global route on `[ERROR GRT-0229] Vertical
-  edge usage exceeds the maximum allowed. (353, 2) usage=65535 limit=3400`
-  (not traced); it was started again on `1593ffe`, which copies the limits
-  to rclk first, at 00:10 UTC on 2026-12-28: placement at -48.7 ps (TNS
-  -437 ps, worst on the power sideband's sum of the four CREDIT_USED
-  counts), its tree stage, global route included, ended without error, and
-  the repair after it read setup +3.8 ps at SS and hold +3.9 ps at SS and
-  +7.5 ps at FF on the flow's own estimate (from -379.0 ps before it). The
-  route stage's setup pass read -136.8 ps at its global route and +10.0 ps
-  at the end of its repair, but -596.0 ps (TNS -185,487 ps, hold -363.8 ps)
-  on the global route after its legalization in the same session; its hold
-  pass, in a session of its own, read setup -836.9 ps and hold -483.9 ps at
-  FF, worst at the scan input of `u_power_sideband.throttle[0]`, whose pclk
-  branch the tree stage left far too late (the pclk registers reached
-  1,470 ps at the tree stage's estimate). The run was stopped there at
-  01:37 UTC, before its detailed route, as not converging; its databases
-  up to the setup pass are kept in the build folder for the diagnosis.
-  A global route of its setup pass's database in a session of its own
-  gives the cause of the worst setup paths (-1,216.3 ps): synthesis merged
-  the four slot managers' equal limit copies (`written_limit`,
-  `written_floor`, `any_limit`) into stop 2's, which then drives the
-  credit logic of all four stops, so stop 3's `credit_any` is reached over
-  nets of 61 and 87 fF from stop 2's region. The same merge of the equal
-  copies is the likely reason why placement drew the slot managers toward
-  the middle before the regions; the copies must be kept one a stop.
-  No sign-off, flat timing, crossing report, layout check or scan
-  simulation has been run on a segment of the current RTL, so the crossing
-  pairs at the segment's clock gates are not measured.
+- The segment on the current RTL, on R44's routed views (*updraft_ring R46
+  to R48*). R46 (`1593ffe`) did not converge in its route stage, because
+  synthesis had merged the four slot managers' limit copies into one set
+  that drove all four stops' credit logic (-1,216.3 ps on a global route).
+  The segment's synthesis keeps one copy a stop from `1254dd6`. R47 on that
+  commit placed at -28.1 ps, but its tree stage's global route took the
+  clock trunks to stops 2 and 3 round the die's north edge (stop 3's rclk
+  pin at 964.9 ps against 452.8 ps for stop 0), since the gap between the
+  stops and their register files was full beside each stop's eject pins.
+  From `6ab7fcf` the gap is 8.10 um and the die 621.00 x 122.58 um. R48 on
+  that floorplan placed at -88.7 ps, its tree stage put the four stops'
+  rclk pins within 3.2 ps of each other, and its route stage's last global
+  route read -70.7 ps of setup (TNS -1,570.3 ps), worst from stop 1's
+  reorder-table search into a clock gate's enable. Its detailed route
+  started at 05:36 UTC on 2026-12-28. No sign-off, flat timing, crossing
+  report, layout check or scan simulation has been run on a segment of the
+  current RTL, so the crossing pairs at the segment's clock gates are not
+  measured.
 - The stop's pairs captured at clock gates miss the stop's 40 ps share of
   the crossing-pair target at every corner (R44: -124.8 ps aclk to rclk at
   the inject queues' gates, -142.9 ps rclk to aclk at the egress entry gates,
@@ -135,7 +124,7 @@ Open, each with its figure in `signoff/pending`:
   stop's own views from synthesis on, ended its ECO stage at -495.5 ps on
   credit loops that ran from stops 0 and 3 to slot manager logic 130 to
   175 um away (*updraft_ring R45*, section 2). The slot manager regions of
-  `0702246` are the fix; whether the segment then closes is for R46 to show.
+  `0702246` are the fix; whether the segment then closes is for R48 to show.
 - The hand-off: the segment's Liberty views have no arc on the ports that
   aclk and pclk time, since those clocks are made inside the block, and the
   abstract check fails on that (4,789 ports, R28's views); the other misses
@@ -168,10 +157,9 @@ package) is needed only for `make model`.
 | `make signoff` | Every level from a clean checkout to GDS, then `signoff run` and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty views at SS, TT and FF, netlist, SPEF and SDC of both levels in `build/handoff/`, with the segment's views checked against its flat timing |
 
-`make test` passed on a clean clone of commit `1981e7b` with an empty home
-folder in 25 minutes (1,471 s), on 15 cores shared with the segment's
-build (and on `2287d43` in 1,569 s); later commits change documents and run
-records only. `make layout-check` runs
+`make test` passed on a clean clone of commit `1254dd6` with an empty home
+folder in 24 minutes (1,431 s), on 15 cores shared with the segment's
+build (and on `1981e7b` in 1,471 s). `make layout-check` runs
 the utilization, channel and SLVT checks on both final layouts.
 
 The documents are in `doc/`: the specification, the interface, the design
