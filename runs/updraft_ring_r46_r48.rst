@@ -39,7 +39,11 @@ stop 2's region, then drove the credit logic of all four stops. The
 segment's synthesis now marks those registers keep after flattening
 (``SYNTH_KEEP_REGISTERS`` in ``flow/updraft_ring/config.mk``), and its
 netlist has four copies of each: 7,931 flip-flops against 7,862. The stop's
-netlist from the changed script is the same but for source paths.
+netlist from the changed script is the same but for source paths. A
+pattern that names no register stops synthesis, as a scratch run with
+``*.u_slot_manager.no_such_register`` added to the list showed::
+
+    ERROR: TCL interpreter returned an error: SYNTH_KEEP_REGISTERS: no register drives *.u_slot_manager.no_such_register
 
 3 R47: the trunks round the north edge
 ======================================
