@@ -114,7 +114,8 @@ first placement, on ``2287d43``, and its second, on ``1593ffe``, have a row
 each, with a row for the route stage's setup pass (its global route after
 legalization, slow corner). R47 (one copy of the limit registers a stop)
 has rows for its placement and the route stage's first global route, and
-R48 (the wider gap to the register files) for its placement. R46 and R47
+R48 (the wider gap to the register files) for its placement, its route
+stage's last global route and its extracted route (slow corner). R46 and R47
 were stopped before their detailed routes.
 
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============
@@ -167,4 +168,6 @@ R46    updraft_ring  global route  -596.0 ps    -185487 ps  -363.8 ps   not read
 R47    updraft_ring  placement     -28.1 ps     -316.8 ps   not read    not read   none    54,203
 R47    updraft_ring  global route  -2440.0 ps   -799005 ps  -535.0 ps   0          none    not read
 R48    updraft_ring  placement     -88.7 ps     -697.8 ps   not read    not read   none    54,211
+R48    updraft_ring  global route  -70.7 ps     -1570 ps    +25.8 ps    0          none    not read
+R48    updraft_ring  routed        -66.0 ps     -1310 ps    +7.5 ps     0          0       not read
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============

@@ -16,7 +16,7 @@ Run    Commit       Change                                        Reached
 =====  ===========  ============================================  ==============================
 R46    ``1593ffe``  limit copies on rclk ahead of the logic       route stage, setup and hold passes
 R47    ``1254dd6``  one copy of the limit registers a stop        route stage, first global route
-R48    ``6ab7fcf``  gap to the register files 8.10 um             see section 5
+R48    ``6ab7fcf``  gap to the register files 8.10 um             ECO stage
 =====  ===========  ============================================  ==============================
 
 2 R46: one stop's limit registers served all four
@@ -115,6 +115,34 @@ The throttle registers' pclk branches, which R46's tree stage left at up
 to 1,470.4 ps, end by 764.8 ps. The repair's setup pass ended at +5.7 ps
 of setup and +2.5 ps of hold on the flow's estimate.
 
+The route stage's last global route read -70.7 ps of setup (TNS
+-1,570.3 ps), worst from stop 1's reorder-table search into a clock gate's
+enable, after a buffer that drives 34 comparators over 52.7 fF
+(``reports/global_route_setup.rpt``)::
+
+    g_stop[1].u_reorder_table.search_seq[6]$_SDFF_PP0_/QN   808.4
+    place11352/Y (BUFx6f_ASAP7_75t_SL)                       839.7   34 loads, 52.7 fF
+    _31143_/Y (XOR2x2_ASAP7_75t_R)                          1017.1
+    _55701_/ENA (ICGx1_ASAP7_75t_R)                         1474.9   slack -70.7
+
+Its detailed route ended with no violation and no antenna violation. The
+post-route stage's passes read, on the route's extracted parasitics::
+
+    extracted setup slow       setup WNS   -66.0 ps TNS   -1309.6 ps, hold WNS     7.5 ps
+    repaired setup slow        setup WNS    10.2 ps TNS       0.0 ps, hold WNS     7.5 ps
+    extracted hold fast        setup WNS   239.3 ps,                  hold WNS    -3.5 ps TNS -10.1 ps
+    repaired hold fast         setup WNS   239.3 ps,                  hold WNS     8.0 ps
+
+and its route of the repaired database ended with no violation, no
+detoured net and no antenna violation. The shift mode read -709.6 ps of
+setup at SS there, before the last ECO stage's scan clock bypass of the
+divided clocks' offset chains. The ECO stage started at 07:19 UTC.
+
+.. image:: images/updraft_ring_r48_post_route.png
+   :alt: R48 after the post-route stage: partitions grey, register files blue, flip-flops red, logic green, buffers orange
+
+The picture is of R48's post-route database, drawn as R47's above.
+
 The table below compares the three runs at the stages they share (slow
 corner).
 
@@ -125,13 +153,16 @@ Placement setup WNS                   -48.7 ps      -28.1 ps      -88.7 ps
 Placement setup TNS                   -437 ps       -316.8 ps     -697.8 ps
 Tree stage, latest rclk register      1,314.5 ps    2,001.9 ps    710.9 ps
 Tree stage, latest pclk register      1,470.4 ps    1,317.9 ps    764.8 ps
-Route stage, first global route       not kept      -2,440.0 ps   see below
-Route stage, setup pass re-routed     -596.0 ps     not run       see below
+Route stage, first global route       not kept      -2,440.0 ps   -62.7 ps
+Route stage, setup pass re-routed     -596.0 ps     not run       -57.7 ps
+Route stage, last global route        not run       not run       -70.7 ps
+Route, extracted (post-route stage)   not run       not run       -66.0 ps
 ====================================  ============  ============  ============
 
 6 Not run
 =========
 
-R46 and R47 were stopped before their detailed routes. No sign-off,
-flat timing, crossing report, layout check or scan simulation has run on
-any of the three.
+R46 and R47 were stopped before their detailed routes. R48's ECO stages,
+final layout and views had not run when this record was written. No
+sign-off, flat timing, crossing report, layout check or scan simulation
+has run on any of the three.

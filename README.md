@@ -27,7 +27,8 @@ its stages, which no later commit changes), signed off on `e197902` with
 R44*). Its clock report, which now counts the pairs captured at clock
 gates, misses the stop's share of the crossing-pair target at those gates
 (-142.9 ps at SS, see Status). The segment `updraft_ring` on the current
-RTL is being built on R44's routed views as R48 (`6ab7fcf`, see Status):
+RTL is being built on R44's routed views as R48 (`6ab7fcf`, in its ECO
+stage, see Status):
 its synthesis keeps one copy of the slot managers' limit registers a stop,
 and the gap between the stops and their register files is 8.10 um wide,
 since at 5.40 um the router took the clock trunks round the die's edge
@@ -99,8 +100,11 @@ Open, each with its figure in `signoff/pending`:
   that floorplan placed at -88.7 ps, its tree stage put the four stops'
   rclk pins within 3.2 ps of each other, and its route stage's last global
   route read -70.7 ps of setup (TNS -1,570.3 ps), worst from stop 1's
-  reorder-table search into a clock gate's enable. Its detailed route
-  started at 05:36 UTC on 2026-12-28. No sign-off, flat timing, crossing
+  reorder-table search into a clock gate's enable. Its detailed routes
+  ended with no violation, and its route read -66.0 ps of setup at SS on
+  extracted parasitics, which the post-route stage's repair took to
+  +10.2 ps on its own estimate (hold +8.0 ps at FF). Its ECO stage started
+  at 07:19 UTC on 2026-12-28. No sign-off, flat timing, crossing
   report, layout check or scan simulation has been run on a segment of the
   current RTL, so the crossing pairs at the segment's clock gates are not
   measured.
