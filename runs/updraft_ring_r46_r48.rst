@@ -143,6 +143,22 @@ divided clocks' offset chains. The ECO stage started at 07:19 UTC.
 
 The picture is of R48's post-route database, drawn as R47's above.
 
+The ECO stage's first figures (its logs ``eco_swap.log``,
+``eco_fix_setup.log``, ``eco_fix_hold.log`` and ``eco_fix_hold2.log``)::
+
+    routed slow          setup WNS   -22.3 ps TNS    -867.0 ps, hold WNS    -5.2 ps
+    repaired setup slow  setup WNS     6.8 ps TNS       0.0 ps, hold WNS    -6.2 ps
+    routed hold fast     setup WNS   235.8 ps,                  hold WNS    -7.1 ps TNS  -15.4 ps
+    repaired hold fast   setup WNS   235.8 ps,                  hold WNS     5.0 ps
+    routed hold fast     setup WNS   241.2 ps,                  hold WNS   -36.6 ps TNS -270.4 ps   (second round)
+    repaired hold fast   setup WNS   241.2 ps,                  hold WNS     5.0 ps
+
+The first round's route of the changed nets ended with no violation, after
+one retry on a pin without access point
+(``g_stop[3].u_eject_buffer.release_flit[125]`` scan enable), and left one
+detoured net, routed again with no violation. The second round's route was
+running at 09:18 UTC, and the session ended before the last ECO stage.
+
 The table below compares the three runs at the stages they share (slow
 corner).
 
@@ -162,7 +178,7 @@ Route, extracted (post-route stage)   not run       not run       -66.0 ps
 6 Not run
 =========
 
-R46 and R47 were stopped before their detailed routes. R48's ECO stages,
+R46 and R47 were stopped before their detailed routes. R48's last ECO stage,
 final layout and views had not run when this record was written. No
 sign-off, flat timing, crossing report, layout check or scan simulation
 has run on any of the three.

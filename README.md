@@ -103,8 +103,11 @@ Open, each with its figure in `signoff/pending`:
   reorder-table search into a clock gate's enable. Its detailed routes
   ended with no violation, and its route read -66.0 ps of setup at SS on
   extracted parasitics, which the post-route stage's repair took to
-  +10.2 ps on its own estimate (hold +8.0 ps at FF). Its ECO stage started
-  at 07:19 UTC on 2026-12-28. No sign-off, flat timing, crossing
+  +10.2 ps on its own estimate (hold +8.0 ps at FF). Its ECO stage's swaps
+  and setup repair read +6.8 ps at SS, and its two hold rounds +5.0 ps at
+  FF each before their routes (the second from -36.6 ps on the first
+  round's route); the second round's route was running at 09:18 UTC on
+  2026-12-28, ahead of the last ECO stage. No sign-off, flat timing, crossing
   report, layout check or scan simulation has been run on a segment of the
   current RTL, so the crossing pairs at the segment's clock gates are not
   measured.
