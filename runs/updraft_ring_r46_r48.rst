@@ -156,8 +156,10 @@ The ECO stage's first figures (its logs ``eco_swap.log``,
 The first round's route of the changed nets ended with no violation, after
 one retry on a pin without access point
 (``g_stop[3].u_eject_buffer.release_flit[125]`` scan enable), and left one
-detoured net, routed again with no violation. The second round's route was
-running at 09:18 UTC, and the session ended before the last ECO stage.
+detoured net, routed again with no violation. The second round's route
+ended with no violation, its detoured nets were routed again with no
+violation, and the last ECO stage started at about 10:00 UTC; its result
+is not in this record.
 
 The table below compares the three runs at the stages they share (slow
 corner).

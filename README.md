@@ -106,8 +106,8 @@ Open, each with its figure in `signoff/pending`:
   +10.2 ps on its own estimate (hold +8.0 ps at FF). Its ECO stage's swaps
   and setup repair read +6.8 ps at SS, and its two hold rounds +5.0 ps at
   FF each before their routes (the second from -36.6 ps on the first
-  round's route); the second round's route was running at 09:18 UTC on
-  2026-12-28, ahead of the last ECO stage. No sign-off, flat timing, crossing
+  round's route), and both rounds' routes ended with no violation; the last
+  ECO stage started at about 10:00 UTC on 2026-12-28. No sign-off, flat timing, crossing
   report, layout check or scan simulation has been run on a segment of the
   current RTL, so the crossing pairs at the segment's clock gates are not
   measured.
