@@ -324,9 +324,10 @@ from its source. A flit for the stop is admitted as follows.
 - The flit that holds the stop's reservation is admitted into the reserved
   slot once a slot has been set aside for it.
 - An in-order flit is admitted while the slots in use are fewer than the
-  limit in force. That limit is CREDIT_LIMIT, except after a write that
-  lowers it, when it falls each ring cycle to the slots in use plus 19, but
-  never below the new CREDIT_LIMIT and never above its last value. The 19
+  limit in force. In each ring cycle the limit in force becomes the higher
+  of CREDIT_LIMIT and the lower of its last value and the slots in use plus
+  19, so it differs from CREDIT_LIMIT only after a write that leaves
+  CREDIT_LIMIT below it. The 19
   are the lowest ADMIT_FLOOR and the two flits that can still be admitted on
   the old limits in the ring cycle in which the write takes effect and the
   next.
@@ -434,11 +435,11 @@ out-of-order packet can still be admitted at the lowest floor. The two fields
 are clamped separately. Where CREDIT_LIMIT is not above ADMIT_FLOOR, only
 in-order flits are admitted, which is slow but free of deadlock.
 
-CREDIT_LIMIT and ADMIT_FLOOR can be written at any time. A raised limit, a
-new floor and a lowered limit for flits that are not in order apply from the
-second ring cycle after the register takes the write. For in-order flits a
-lowered limit in force comes down to the new value no faster than
-CREDIT_USED plus 19 does (section 6.2).
+CREDIT_LIMIT and ADMIT_FLOOR can be written at any time. A new floor, a new
+limit for flits that are not in order, and a limit raised above the limit in
+force apply from the second ring cycle after the register takes the write.
+Below the limit in force, a written limit reaches in-order flits as section
+6.2 gives.
 A stop that holds more flits than the new limit therefore goes on admitting
 in-order flits, drains, and then keeps to the new limit, and CREDIT_USED can
 read above CREDIT_LIMIT until it has drained.

@@ -356,10 +356,10 @@ keeps it, for the reasons below.
 - An out-of-order flit is admitted only while U is below W - ADMIT_FLOOR, so
   afterwards O is at most W - ADMIT_FLOOR, which is at most W - (S + 1). L is
   never below W.
-- A write that raises W raises L with it. Otherwise, once each ring cycle, L
-  becomes the higher of W and the lower of L and U + S + 1. The lower of L and
-  U + S + 1 is at least O + S + 1, because the invariant held and O is at most
-  U.
+- Once each ring cycle, L becomes the higher of W and the lower of L and
+  U + S + 1, so a write that raises W above L raises L with it. The lower of
+  L and U + S + 1 is at least O + S + 1, because the invariant held and O is
+  at most U.
 - An in-order admission, a release, or a packet that becomes the next expected
   leaves O as it is or lowers it.
 

@@ -105,7 +105,8 @@ Port                          Dir   Clock   Content
 ``event_deflect[1:0]``        out   rclk    A flit for this stop passed it, bit 0
                                             eastbound, bit 1 westbound
 ``event_tag``                 out   rclk    One ring cycle a slot tagged
-``occupancy_queue[3:0]``      out   rclk    Flits in both injection queues
+``occupancy_queue[3:0]``      out   rclk    Registered: flits in both injection queues in
+                                            the cycle before
 ``scan_en``, ``scan_mode``    in    none    Scan controls
 ``scan_in[7:0]``              in    none    Chain inputs
 ``scan_out[7:0]``             out   none    Chain outputs, 0 while ``scan_mode`` is 0
