@@ -265,15 +265,37 @@ $(TOP_BUILD)/eco_last.odb: $(TOP_BUILD)/eco_last.sha256
 	grep -E '^(result|pins over|  slew miss|throttle)' $(@D)/eco_last_report_fast.log
 	cp $(@D)/eco_last_fast.odb $@
 
+# Threshold-voltage swaps that the flat timing of both levels asks for, named
+# in the script with the figures behind them; no wire changes. The last
+# three sessions report the result through the stops' views, as above.
+$(TOP_BUILD)/eco_flat.sha256: FORCE $(TOP_BUILD)/eco_last.odb
+	$(call content_hash,$(TOP_BUILD)/eco_last.odb $(TOP_SDC) $(ECO_LAST_LIBS) \
+	  $(FLOW_DIR)/scripts/eco_flat_updraft_ring.tcl $(FLOW_DIR)/scripts/eco_last_updraft_ring.tcl)
+
+define ECO_FLAT_REPORT
+	$(call ECO_LAST_ENV,$(1)) PASS=report INPUT=$@ SPEF=$(@D)/eco_last_routed.spef \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/eco_last_updraft_ring.tcl > $(@D)/eco_flat_report_$(1).log 2>&1 \
+	  || { tail -20 $(@D)/eco_flat_report_$(1).log; exit 1; }
+	grep -E '^(result|pins over|  slew miss)' $(@D)/eco_flat_report_$(1).log
+
+endef
+
+$(TOP_BUILD)/eco_flat.odb: $(TOP_BUILD)/eco_flat.sha256
+	$(ECO_LAST_STAGE_ENV) INPUT=$(TOP_BUILD)/eco_last.odb OUTPUT=$@ \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/eco_flat_updraft_ring.tcl > $(@D)/eco_flat.log 2>&1 \
+	  || { tail -20 $(@D)/eco_flat.log; exit 1; }
+	grep '^eco_flat' $(@D)/eco_flat.log
+	$(foreach corner,slow typical fast,$(call ECO_FLAT_REPORT,$(corner)))
+
 # =============================================================================
 # Final database, GDS and picture
 # =============================================================================
 
-$(TOP_BUILD)/finish.sha256: FORCE $(TOP_BUILD)/eco_last.odb
-	$(call content_hash,$(TOP_BUILD)/eco_last.odb $(FLOW_DIR)/scripts/finish_updraft_ring.tcl)
+$(TOP_BUILD)/finish.sha256: FORCE $(TOP_BUILD)/eco_flat.odb
+	$(call content_hash,$(TOP_BUILD)/eco_flat.odb $(FLOW_DIR)/scripts/finish_updraft_ring.tcl)
 
 $(TOP_FINAL) &: $(TOP_BUILD)/finish.sha256
-	$(TOP_STAGE_ENV) INPUT=$(TOP_BUILD)/eco_last.odb \
+	$(TOP_STAGE_ENV) INPUT=$(TOP_BUILD)/eco_flat.odb \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/finish_updraft_ring.tcl > $(@D)/finish.log 2>&1 \
 	  || { tail -20 $(@D)/finish.log; exit 1; }
 
@@ -353,7 +375,7 @@ updraft_ring-signoff: $(TOP_FINAL) $(TOP_BUILD)/final.gds
 # Targets
 # =============================================================================
 
-.PHONY: updraft_ring-cts updraft_ring-route updraft_ring-post-route updraft_ring-eco updraft_ring-eco-last updraft_ring-final updraft_ring-gds \
+.PHONY: updraft_ring-cts updraft_ring-route updraft_ring-post-route updraft_ring-eco updraft_ring-eco-last updraft_ring-eco-flat updraft_ring-final updraft_ring-gds \
         updraft_ring-views updraft_ring-image updraft_ring-flat-timing updraft_ring-signoff
 
 updraft_ring-cts:    $(TOP_BUILD)/cts.odb
@@ -361,6 +383,7 @@ updraft_ring-route:  $(TOP_BUILD)/route.odb
 updraft_ring-post-route: $(TOP_BUILD)/post_route.odb
 updraft_ring-eco:    $(TOP_BUILD)/eco.odb
 updraft_ring-eco-last: $(TOP_BUILD)/eco_last.odb
+updraft_ring-eco-flat: $(TOP_BUILD)/eco_flat.odb
 updraft_ring-final:  $(TOP_FINAL)
 updraft_ring-gds:    $(TOP_BUILD)/final.gds
 updraft_ring-views:  $(TOP_VIEWS)
