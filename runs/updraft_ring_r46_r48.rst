@@ -158,8 +158,7 @@ one retry on a pin without access point
 (``g_stop[3].u_eject_buffer.release_flit[125]`` scan enable), and left one
 detoured net, routed again with no violation. The second round's route
 ended with no violation, its detoured nets were routed again with no
-violation, and the last ECO stage started at about 10:00 UTC; its result
-is not in this record.
+violation.
 
 The table below compares the three runs at the stages they share (slow
 corner).
@@ -177,10 +176,144 @@ Route stage, last global route        not run       not run       -70.7 ps
 Route, extracted (post-route stage)   not run       not run       -66.0 ps
 ====================================  ============  ============  ============
 
-6 Not run
+6 R48's last ECO stage and flat-timing ECO
+==========================================
+
+The last ECO stage (``flow/scripts/eco_last_updraft_ring.tcl``) was started
+on 2026-12-28 at about 10:00 UTC and stopped by the end of that session in
+its route; it was run again from its start by ``make updraft_ring-gds`` at
+14:40 UTC on the same database. Its passes (one corner loaded in each)::
+
+    start slow      setup WNS  -26.3 ps TNS -449.7 ps, hold WNS 15.9 ps
+    end slow        setup WNS    8.6 ps,                hold WNS 15.9 ps   182 swaps, 32 cells sized
+    end fast_slew   setup WNS  241.7 ps,                hold WNS  3.8 ps   76 swaps
+    start slow_swap setup WNS  -11.0 ps TNS -113.1 ps, hold WNS 15.7 ps   (on the new route)
+    end slow_swap   setup WNS    8.8 ps,                hold WNS 15.7 ps   47 swaps
+    end fast        setup WNS  241.5 ps,                hold WNS  6.0 ps   1,228 swaps
+    report slow     setup WNS    8.8 ps,                hold WNS 21.9 ps
+    report typical  setup WNS  176.9 ps,                hold WNS 12.6 ps
+    report fast     setup WNS  241.5 ps,                hold WNS  6.1 ps
+
+The slow pass put a clock buffer beside each of the four throttle registers
+and the scan clock bypass on the root delay chain. The route of its 113
+nets stopped once on a pin without access point
+(``g_stop[2].u_reorder_table.g_entry[54].entry_source[3]`` scan input),
+whose cell's nets ``flow/scripts/route_retry.sh`` routed again; it then
+ended with no violation and no detoured net. No pin was over the slew limit
+of 320 ps at any corner.
+
+The project's flat timing (``make updraft_ring-flat-timing``, both levels'
+netlists and parasitics, one mode and corner a session) on that result
+failed at SS in the functional mode::
+
+    func  slow    setup WNS    -23.5 ps  TNS      -46.3 ps
+    flat_timing: FAIL func slow, setup slack -23.5 ps
+    flat_timing: FAIL func slow, rclk mean insertion 627.8 ps outside 565 to 625 ps
+
+The three setup misses start at ``g_stop[3].u_slot_manager.credit_resv_ready``
+(-23.5 and -18.3 ps, into ``u_stop3/u_lane_east.out_flit_q[2]`` and
+``[180]``) and at stop 0's (-4.5 ps). Of the path's 801.6 ps, 604 ps lie
+inside the stop, through its credit input and two HB1xp67 wire buffers
+(239 ps). The stage's timing through the views read +8.8 ps on the same
+database. A view carries that part of the path as a setup check on the
+stop's pin, and the segment's 5% derate acts on delay arcs, not on checks,
+so the view leaves out most of the 30 ps of late derate on those 604 ps;
+the size of the gap fits that reading, which was not measured apart.
+
+Trial swaps in flat timing (sta, one corner a session, 1 or 2 threads)
+gave the swaps of a new stage, ``flow/scripts/eco_flat_updraft_ring.tcl``
+(``make updraft_ring-eco-flat``), run on the last ECO stage's result ahead
+of the final database:
+
+====================================================  ==========  =================================================
+Swap                                                  Flavours    Flat timing after it
+====================================================  ==========  =================================================
+``credit_resv_ready`` of each slot manager            L to SL     SS setup -4.4 ps; FF hold 5.4 to 4.7 ps
+``clock_rclk_delay3617583`` (stop 3's credit branch)  R to L      SS setup +4.0 ps; FF hold 2.1 ps
+``clock_rclk_root``                                   L to SL     rclk mean 622.4 ps; aclk and pclk unchanged
+====================================================  ==========  =================================================
+
+The worst hold at FF after the second swap is ``credit_resv_ready`` into
+``credit_resv_valid``'s scan input, both in the segment. The flavours of a
+cell share one layout, so no wire changed. The stage stops when a named
+cell is missing or of another master; its first draft looked cells up
+without the database's escaped brackets and stopped so on the first name.
+Its reports through the views::
+
+    result slow    setup WNS     8.8 ps TNS       0.0 ps, hold WNS    21.9 ps
+    result typical setup WNS   176.9 ps TNS       0.0 ps, hold WNS    12.6 ps
+    result fast    setup WNS   241.8 ps TNS       0.0 ps, hold WNS     2.1 ps
+
+7 R48's final layout
+====================
+
+.. image:: images/updraft_ring_r48_final.png
+   :alt: R48, final layout: partitions grey, register files blue, flip-flops red, logic green, buffers orange
+
+``make updraft_ring-flat-timing`` on the final layout (commit ``cd84a04``)::
+
+    func  slow    setup WNS      4.0 ps,  hold WNS     17.0 ps
+    func  typical setup WNS    159.0 ps,  hold WNS     11.1 ps
+    func  fast    setup WNS    227.5 ps,  hold WNS      2.1 ps
+    shift slow    setup WNS   5011.8 ps,  hold WNS     21.9 ps
+    shift typical setup WNS   5194.6 ps,  hold WNS     12.6 ps
+    shift fast    setup WNS   5262.2 ps,  hold WNS      2.1 ps
+
+    func slow aclk          14951    694.2    673.2    713.0     39.8  678 to 750
+    func slow pclk             17    695.2    645.5    708.8     63.4  678 to 750
+    func slow rclk          30003    622.4    588.3    658.8     70.5  565 to 625
+    shift slow scan_clk     44971    635.3    590.2    675.9     85.7
+
+Setup and hold are met in both modes at every corner, and every mean lies
+in its window. The crossing pairs (skew from the launch register's clock
+pin to the capture pin's, ps)::
+
+    corner   pair           capture      pairs   worst    best
+    slow     aclk to rclk   register     74048   -89.5    -32.5
+    slow     aclk to rclk   clock gate     528  -207.6   -188.5
+    slow     pclk to aclk   register         4    14.8     41.8
+    slow     pclk to rclk   register       260   -67.5    -25.4
+    slow     pclk to rclk   clock gate       8  -136.5   -100.6
+    slow     rclk to aclk   register      9488    26.3     93.9
+    slow     rclk to aclk   clock gate      16   -61.0    -49.3
+    slow     rclk to pclk   register         9    62.8     71.7
+    typical  aclk to rclk   clock gate     528  -146.5   -134.3
+    typical  pclk to rclk   clock gate       8   -89.2    -74.6
+    fast     aclk to rclk   clock gate     528  -111.7   -103.5
+    fast     pclk to rclk   clock gate       8   -65.3    -53.1
+
+Every register pair is within 100 ps at every corner (worst -89.5 and
+93.9 ps at SS). The pairs captured at clock gates miss it: aclk to rclk at
+the inject queues' entry gates in every stop (launched from the ingress
+buffer's registers; -207.6 ps at SS, -146.5 ps at TT, -111.7 ps at FF), and
+pclk to rclk at the gates of the inject queues, enabled through
+``config_throttle`` (-136.5 ps at SS, within 100 ps at TT and FF). The
+gates' clock pins lie 163.4 to 567.3 ps into the rclk tree at SS
+(registers 588.3 to 658.8 ps), and the segment adds the aclk offset at each stop's pin. The
+rclk root swap moved these pairs 5.5 ps further (-202.1 and -131.0 ps
+before it) and the register pairs' worst from 88.4 to 93.9 ps. The
+misses are not mended; they stand in ``signoff/pending``.
+
+``make layout-check`` on the final layouts of R44 and R48: PASS at both
+levels (segment: SLVT 6,756 of 50,071 cells, 13.5%; each channel between
+the stops 8.64 um). ``scripts/cell_table.tcl`` on the final segment: 20,796
+logic cells, 7,931 flip-flops, 465 clock gates, 2,363 tree cells, 4,816
+hold cells, 13,700 repair and port buffers, 8,807 taps and 24 macros,
+58,902 placed cells; with the four stops (30,868 each), 182,374.
+
+``scripts/crossing_report.tcl`` on the final segment through the stops'
+views (functional mode, 2 threads): PASS at SS and FF, 2,770 path ends in
+23 groups, none with negative slack (at SS, worst setup 136.1 ps rclk to
+aclk and 161.3 ps aclk to rclk; worst hold 32.2 and 102.0 ps).
+
+``make scan-sim-final`` (the scan shift simulation of both final netlists,
+with their clock trees): PASS. The stop's eight chains (three of 1,166 to
+1,167 flip-flops on aclk, five of 1,151 on rclk) and the segment's 36
+chains (the four stops' 32, and 945 on aclk, 13 on pclk and 3,478 and 3,477
+on rclk of the segment's own 7,913 scan flip-flops) shift, and
+``scan_out`` is 0 with ``scan_mode`` low.
+
+8 Not run
 =========
 
-R46 and R47 were stopped before their detailed routes. R48's last ECO stage,
-final layout and views had not run when this record was written. No
-sign-off, flat timing, crossing report, layout check or scan simulation
-has run on any of the three.
+R46 and R47 were stopped before their detailed routes.
