@@ -9,16 +9,16 @@ four copies of the hardened partition ``ring_stop`` (``u_stop0`` to
 top level. The behaviour at its ports is given in the document *updraft-ring
 interface*, and its structure in *updraft-ring specification*.
 
-The segment figures in these notes come from run R43, unless they name
-another run; R43 has the outline and pin plan of R21, whose tables below
-still name R21 where R43 did not change them. Both levels are signed off:
-the stop as run R26, the segment as run R43 (SIGNOFF PASS, setup +8.1 ps at
-SS, hold +3.5 ps at FF), and the project's flat timing of both levels
-together passes in every mode and corner (run record *updraft_ring R39 to
-R43*);
-each open item is listed with its figure among the sign-off's pending
-items. Release 1.1 is the segment's earlier layout R35, with the same
-outline, pins and ports.
+The segment of the current RTL is run R48. Section 1 gives its outline and
+section 3 its flat timing; the run record *updraft_ring R46 to R48* gives
+the rest. Other segment figures come from run R43, the segment of release
+1.2 on the RTL before its last two mends (2.70 um lower, with its register
+files 5.40 um below the stops), unless they name another run; R43 has the
+pin plan of R21, whose tables below still name R21 where R43 did not
+change them.
+The stop of the current RTL is run R44. Each open item is listed with its
+figure among the sign-off's pending items. Release 1.1 is the segment's
+earlier layout R35, with the same outline, pins and ports.
 
 1 Outline
 =========
@@ -97,22 +97,37 @@ with ``clock_phase[0]`` at 1, and a ``pclk`` edge where ``clock_phase`` is 1.
 The chip must bring ``rclk`` to the ports of all four segments at the same
 time. The copies have the same tree, so any skew between their ports adds
 directly to every ring link. The slow-corner targets, counted from the
-``rclk`` port, are listed in the table below with R43's flat timing.
+``rclk`` port, are listed in the table below with R48's flat timing
+(``scripts/flat_timing.tcl``), which counts every capture pin of a crossing
+path, clock-gate enables included.
 
-=================================  ===================  ================
-Figure at SS                       Target               R43
-=================================  ===================  ================
-Mean insertion, ``rclk``           595 ps (565 to 625)  621.9 ps
-Mean insertion, ``aclk``           714 ps (678 to 750)  688.5 ps
-Mean insertion, ``pclk``           714 ps (678 to 750)  697.9 ps
-Skew within ``rclk``               100 ps at most       86.0 ps
-Skew within ``aclk``               100 ps at most       39.4 ps
-Skew within ``pclk``               100 ps at most       66.7 ps
-Crossing pairs, ``aclk`` to rclk   100 ps at most       -84.9 ps
-Crossing pairs, rclk to ``aclk``   100 ps at most       87.9 ps
-Crossing pairs, ``pclk`` to rclk   100 ps at most       -75.2 ps
-Skew within ``scan_clk`` (shift)   100 ps at most       86.0 ps
-=================================  ===================  ================
+==========================================  ===================  ================
+Figure at SS                                Target               R48
+==========================================  ===================  ================
+Mean insertion, ``rclk``                    595 ps (565 to 625)  622.4 ps
+Mean insertion, ``aclk``                    714 ps (678 to 750)  694.2 ps
+Mean insertion, ``pclk``                    714 ps (678 to 750)  695.2 ps
+Skew within ``rclk``                        100 ps at most       70.5 ps
+Skew within ``aclk``                        100 ps at most       39.8 ps
+Skew within ``pclk``                        100 ps at most       63.4 ps
+Crossing pairs, ``aclk`` to rclk registers  100 ps at most       -89.5 ps
+Crossing pairs, rclk to ``aclk`` registers  100 ps at most       93.9 ps
+Crossing pairs, ``pclk`` to rclk registers  100 ps at most       -67.5 ps
+Crossing pairs, ``aclk`` to rclk gates      100 ps at most       -207.6 ps, missed
+Crossing pairs, rclk to ``aclk`` gates      100 ps at most       -61.0 ps
+Crossing pairs, ``pclk`` to rclk gates      100 ps at most       -136.5 ps, missed
+Skew within ``scan_clk`` (shift)            100 ps at most       85.7 ps
+==========================================  ===================  ================
+
+The aclk-to-rclk and pclk-to-rclk pairs captured at clock gates end on the
+enables of the inject queues' entry gates, and the rclk-to-aclk ones on the
+egress entry gates. The gates' clock pins lie 163.4 to 567.3 ps into the rclk tree at
+SS against 588.3 to 658.8 ps for the rclk registers. Two groups miss the
+target: aclk to rclk from each stop's ingress buffer (-207.6 ps at SS,
+-146.5 ps at TT, -111.7 ps at FF) and pclk to rclk from the power
+sideband's throttle registers (-136.5 ps at SS, within it at TT and FF).
+These are timed paths with setup and hold met at every corner; the miss is
+of the skew target alone, and it is not mended.
 
 In shift mode the scan clock enters at the root clock mux and passes the
 same trees, except that a clock mux on ``scan_mode`` in each divided
@@ -122,9 +137,10 @@ that the scan clock's registers lie within the 100 ps of one domain
 (specification section 8).
 
 Inside the block each stop's ``aclk`` pin trails its ``rclk`` pin by about
-84 ps at SS (80.2 to 85.1 ps on R21, 80.9 to 85.0 ps on R27 and R28; not
-measured again on R35, R37 or R43, whose last ECO stage leaves the trunks
-as they were),
+84 ps at SS (80.2 to 85.1 ps on R21, 80.9 to 85.0 ps on R27 and R28, 77.0
+to 82.4 ps on R48's tree stage before its trim; not measured on R48's final
+layout, whose flat-timing stage takes the rclk root buffer about 5 ps
+faster),
 which the windows require; the stop is closed to that offset, and the
 block's last layout step sets it.
 
