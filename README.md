@@ -74,7 +74,7 @@ with the later changes that reviews, reports and failing tests called for
 (specification section 15), the last of them the injection room test of
 `bff0acf` and the limit in force of `0242cba` to `1593ffe`; the
 self-checking testbench, with coverage and mutants at both levels (both
-pass on `2287d43`, and in continuous integration on `1254dd6`) and the
+pass on `2287d43`, and in continuous integration on `92eab05`) and the
 tests of the two mends; the stop on the current RTL (R44,
 SIGNOFF PASS, layout check PASS); the segment on the current RTL (R48), whose flat timing, layout check, crossing report and scan simulation pass; constraints by mode, with every crossing
 group of both levels in specification section 16; the project's own checks
@@ -154,9 +154,9 @@ package) is needed only for `make model`.
 | `make signoff` | Every level from a clean checkout to GDS, then `signoff run` and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty views at SS, TT and FF, netlist, SPEF and SDC of both levels in `build/handoff/`, with the segment's views checked against its flat timing |
 
-`make test` passed on a clean clone of commit `1254dd6` with an empty home
-folder in 24 minutes (1,431 s), on 15 cores shared with the segment's
-build (and on `1981e7b` in 1,471 s). `make layout-check` runs
+`make test` passed on a clean clone of commit `92eab05` with an empty home
+folder in 29 minutes (1,763 s), on 15 cores shared with the segment's
+sign-off run (and on `1254dd6` in 1,431 s). `make layout-check` runs
 the utilization, channel and SLVT checks on both final layouts.
 
 The documents are in `doc/`: the specification, the interface, the design
