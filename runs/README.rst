@@ -115,8 +115,11 @@ each, with a row for the route stage's setup pass (its global route after
 legalization, slow corner). R47 (one copy of the limit registers a stop)
 has rows for its placement and the route stage's first global route, and
 R48 (the wider gap to the register files) for its placement, its route
-stage's last global route and its extracted route (slow corner). R46 and R47
-were stopped before their detailed routes.
+stage's last global route, its extracted route (slow corner) and its final
+layout, whose row gives flat timing of both levels (setup at SS, hold at
+FF; the sign-off command's timing through the stops' views read +8.8 ps and
++2.1 ps, and its area). R48's sign-off run ended in an error on three
+checks. R46 and R47 were stopped before their detailed routes.
 
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============
 Run    Level         Stage         rclk WNS     TNS         Hold WNS    Overflow   DRC     Area (um2)
@@ -170,4 +173,5 @@ R47    updraft_ring  global route  -2440.0 ps   -799005 ps  -535.0 ps   0       
 R48    updraft_ring  placement     -88.7 ps     -697.8 ps   not read    not read   none    54,211
 R48    updraft_ring  global route  -70.7 ps     -1570 ps    +25.8 ps    0          none    not read
 R48    updraft_ring  routed        -66.0 ps     -1310 ps    +7.5 ps     0          0       not read
+R48    updraft_ring  final         +4.0 ps      0           +2.1 ps     0          0       7,128
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============

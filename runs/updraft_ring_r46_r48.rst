@@ -313,6 +313,26 @@ chains (the four stops' 32, and 945 on aclk, 13 on pclk and 3,478 and 3,477
 on rclk of the segment's own 7,913 scan flip-flops) shift, and
 ``scan_out`` is 0 with ``scan_mode`` low.
 
+The sign-off command on the final layout (``signoff run
+signoff/updraft_ring.toml -j 8 --record``, started at 18:06 UTC, 8,020 s)
+ended in SIGNOFF FAIL: 26 checks passed, among them slack, electrical,
+corners, clocks, crossings, LVS, DRC, routing, equivalence, gate
+simulation, RTL, bench, coverage and mutants, and three ended in an error
+(``power``, ``ir`` and ``levels``: ``there is no file
+build/backend/signoff_ring_stop/report.json``). The stop's sign-off run of
+R44 had been started at 18:04 UTC into that folder, which a run empties
+first, and wrote its report (SIGNOFF PASS, 27 checks) at about 18:42 UTC,
+after the segment's run had read it at 918 s. The figures that ``--record``
+wrote were not taken into the project's record, since the run did not
+pass. A sign-off run of the segment alone, with the stop's report in place,
+was started at 20:20 UTC.
+
+An earlier run on the last ECO stage's result (before the flat-timing
+stage, started at 15:56 UTC, no ``--record``) passed 28 checks and failed
+``levels`` (the stop's report then in the build folder was an older failing
+one) and ``record`` (new figures not yet recorded). Its mutant check listed
+the four survivors that *Bench: surviving mutants* traces.
+
 8 Not run
 =========
 
