@@ -127,9 +127,15 @@ Open, each with its figure in `signoff/pending`:
   corner, so each level has one SPEF for every corner.
 - The stop's mutant check in its sign-off on the current RTL lists four
   survivors: three traced before (*Bench: surviving mutants*, *Reset and
-  clock plan after the first pass*), and `ring_lane.sv:83`, the west lane's
-  reservation match with `resv_valid` stuck at 1, which is not yet traced
-  and has no test that kills it.
+  clock plan after the first pass*), and `ring_lane.sv:83`, a lane's
+  reservation match with `resv_valid` stuck at 1, which no test kills. By
+  reasoning from the slot manager's reservation register, not proved by a
+  tool: the lane's registered mark is used only through `take_reserved =
+  slot_reserved & credit_resv_ready` in `eject_arbiter`, and
+  `credit_resv_ready` is 1 in a cycle only if `credit_resv_valid` was 1 in
+  the cycle before (it is set only by `set_aside`, which needs
+  `credit_resv_valid`, and cleared with it), so the mutant's mark, made in
+  a cycle with `credit_resv_valid` at 0, is never taken.
 - One surviving mutant of the segment rests on an argument that no port or
   readable register sees it, since the sign-off command's proof of it ended
   at its time limit (*Bench: surviving mutants*, sections 2 and 3).
