@@ -324,8 +324,12 @@ R44 had been started at 18:04 UTC into that folder, which a run empties
 first, and wrote its report (SIGNOFF PASS, 27 checks) at about 18:42 UTC,
 after the segment's run had read it at 918 s. The figures that ``--record``
 wrote were not taken into the project's record, since the run did not
-pass. A sign-off run of the segment alone, with the stop's report in place,
-was started at 20:20 UTC.
+pass. With the stop's report in place, ``signoff run --only
+power,ir,levels`` (no sign-off by its own terms) passed the three: power
+252.95 mW, static IR drop 1.855% on VDD and 1.886% on VSS (limit 2%,
+worst beside the rclk register-file and delay buffers near x = 414 um), and
+the levels check on the stop's report. A full sign-off run of the segment
+alone was started at 20:20 UTC.
 
 An earlier run on the last ECO stage's result (before the flat-timing
 stage, started at 15:56 UTC, no ``--record``) passed 28 checks and failed

@@ -59,7 +59,7 @@ from `cd84a04`), R44's from `e197902`, R26's from
 | Routing layers | M1 to M6 (stop), up to M7 (segment) | stop on M2 to M6, segment to M7, no router violation at either level | R26, R43, R44, R48 |
 | Insertion delay (SS) | rclk 595 ps, aclk and pclk 714 ps, each within 5% | R48: rclk 622.4 ps, aclk 694.2 ps, pclk 695.2 ps, all met (R43: 621.9, 688.5, 697.9 ps) | R48 flat timing |
 | Skew in a domain, crossing pairs | 100 ps at most | R48 (flat, SS): rclk 70.5 ps, aclk 39.8 ps, pclk 63.4 ps; pairs at register captures -89.5 to 93.9 ps; scan clock in shift mode 85.7 ps at SS, 62.7 at TT, 52.7 at FF. Pairs captured at clock gates: aclk to rclk at the inject queues' gates -207.6 ps at SS, -146.5 at TT, -111.7 at FF, pclk to rclk -136.5 ps at SS, **not met**; rclk to aclk at the egress gates -61.0 ps, met. R43: rclk 86.0 ps, aclk 39.4 ps, pclk 66.7 ps; pairs at register captures -84.9 to 87.9 ps, pclk to rclk -75.2 to -22.2 ps (R28 -158.7 ps); scan clock in shift mode 86.0 ps at SS, 69.9 at TT, 59.1 at FF (R37: 122.2 ps); stop alone (R26): rclk 35.8 ps, aclk 26.3 ps, pairs -22.4 to 29.0 ps. Pairs captured at clock gates, counted from `e197902` on: stop R44 -124.8 ps (aclk to rclk) and -142.9 ps (rclk to aclk) at SS, over the stop's 40 ps share, **not met** | R48 and R43 flat timing, R26 and R44 stop |
-| Static IR drop | 1% stop, 2% segment | stop 0.47% VDD (R44), 0.45% VDD and 0.36% VSS (R26); segment not yet measured on the final layout (R48), 1.95% VDD and 1.97% VSS (R43) | R26, R43, R48 |
+| Static IR drop | 1% stop, 2% segment | stop 0.47% VDD (R44), 0.45% VDD and 0.36% VSS (R26); segment 1.86% VDD and 1.89% VSS (R48, `signoff run --only power,ir,levels`), 1.95% VDD and 1.97% VSS (R43) | R26, R43, R48 |
 | Coverage | 90% lines and branches | stop 100% and 100%; segment 100% of lines and 276 of 277 branches (99.6%) | function run, mutant check on `52a1769` and after |
 
 ## Status
@@ -94,8 +94,9 @@ Open, each with its figure in `signoff/pending`:
   them, and ended in an error on three (power, IR drop and levels), because
   the stop's sign-off run, started two minutes earlier, had emptied the
   folder of the stop's report that those checks read (*updraft_ring R46 to
-  R48*, section 7). A run of the segment alone was started at 20:20 UTC on
-  2026-12-28.
+  R48*, section 7). With the stop's report in place, the three passed in a
+  run of their own (`--only power,ir,levels`, which is no sign-off). A full
+  run of the segment alone was started at 20:20 UTC on 2026-12-28.
 - The pairs captured at clock gates miss the crossing-pair target. In the
   stop alone (R44) they miss its 40 ps share at every corner (-124.8 ps
   aclk to rclk at the inject queues' gates, -142.9 ps rclk to aclk at the
