@@ -234,8 +234,8 @@ Each register file is taken to draw 2 mW.
 =========================  ==========  ======================  ======
 Level                      Budget      Drop (VDD, VSS)         Run
 =========================  ==========  ======================  ======
-``ring_stop``              1%          0.45%, 0.36%            R26
-``updraft_ring``           2%          1.95%, 1.97%            R43
+``ring_stop``              1%          0.47%, 0.41%            R44
+``updraft_ring``           2%          1.86%, 1.89%            R48
 =========================  ==========  ======================  ======
 
 The segment's drop is measured from the feed points, so the drop in the
