@@ -118,8 +118,8 @@ R48 (the wider gap to the register files) for its placement, its route
 stage's last global route, its extracted route (slow corner) and its final
 layout, whose row gives flat timing of both levels (setup at SS, hold at
 FF; the sign-off command's timing through the stops' views read +8.8 ps and
-+2.1 ps, and its area). R48's sign-off run ended in an error on three
-checks. R46 and R47 were stopped before their detailed routes.
++2.1 ps, and its area). R48's first sign-off run ended in an error on three
+checks, and its second passed. R46 and R47 were stopped before their detailed routes.
 
 =====  ============  ============  ===========  ==========  ==========  =========  ======  ============
 Run    Level         Stage         rclk WNS     TNS         Hold WNS    Overflow   DRC     Area (um2)

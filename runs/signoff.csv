@@ -32,10 +32,12 @@ ring_stop,timed_endpoints,40206
 ring_stop,wire_length_um,321678
 updraft_ring,bench_buffer_peak_slots,64
 updraft_ring,bench_cycles,5829
+updraft_ring,bench_depth_inject_packets_per_kcycle,500
 updraft_ring,bench_first_edge_after_reset,3
 updraft_ring,bench_held_flits,144
 updraft_ring,bench_inject_burst_packets,5
 updraft_ring,bench_inject_packets_per_kcycle,500
+updraft_ring,bench_lowered_limit_drain_cycles,642
 updraft_ring,bench_max_lap,0
 updraft_ring,bench_reservation_chances,1323
 updraft_ring,bench_sink_flits_per_kcycle,1000
@@ -46,16 +48,16 @@ updraft_ring,bench_throttle_one_least_inject,20
 updraft_ring,bench_throttled_queue_flits,32
 updraft_ring,bench_workload_end_ns,4803
 updraft_ring,bench_workload_start_ns,1248
-updraft_ring,cell_area_um2,6988.57
-updraft_ring,core_area_um2,72849.8
-updraft_ring,die_area_um2,74445.5
+updraft_ring,cell_area_um2,7128.09
+updraft_ring,core_area_um2,74520.7
+updraft_ring,die_area_um2,76122.2
 updraft_ring,excepted_endpoints,86
 updraft_ring,exceptions,8
-updraft_ring,hold_slack_ns,0.003522
+updraft_ring,hold_slack_ns,0.002094
 updraft_ring,max_delays_ns,0.8888
 updraft_ring,period_ns,0.8888
-updraft_ring,power_mw,252.597
-updraft_ring,setup_slack_ns,0.008111
-updraft_ring,synth_cells,32422
-updraft_ring,timed_endpoints,54582
-updraft_ring,wire_length_um,442462
+updraft_ring,power_mw,252.949
+updraft_ring,setup_slack_ns,0.008756
+updraft_ring,synth_cells,33334
+updraft_ring,timed_endpoints,55011
+updraft_ring,wire_length_um,470140

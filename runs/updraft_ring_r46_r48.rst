@@ -329,7 +329,12 @@ power,ir,levels`` (no sign-off by its own terms) passed the three: power
 252.95 mW, static IR drop 1.855% on VDD and 1.886% on VSS (limit 2%,
 worst beside the rclk register-file and delay buffers near x = 414 um), and
 the levels check on the stop's report. A full sign-off run of the segment
-alone was started at 20:20 UTC.
+alone (``signoff run signoff/updraft_ring.toml -j 8 --record``, started at
+20:20 UTC) passed::
+
+    SIGNOFF PASS updraft_ring: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures are those that ``--record`` wrote to ``runs/signoff.csv``.
 
 An earlier run on the last ECO stage's result (before the flat-timing
 stage, started at 15:56 UTC, no ``--record``) passed 28 checks and failed

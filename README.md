@@ -26,7 +26,7 @@ its stages, which no later commit changes), signed off on `e197902` with
 R44*). Its clock report, which now counts the pairs captured at clock
 gates, misses the stop's share of the crossing-pair target at those gates
 (-142.9 ps at SS, see Status). The segment `updraft_ring` on the current
-RTL is **R48, not yet signed off** (its sign-off run passed 26 checks and ended in an error on three, see Status), built on R44's routed views (stages from
+RTL is **R48, SIGNOFF PASS** (29 checks; setup +8.8 ps at SS and hold +2.1 ps at FF through the stops' views), built on R44's routed views (stages from
 `6ab7fcf`, the flat-timing ECO stage of `cd84a04`; sign-off run on
 `cd84a04`). Its synthesis keeps one copy of the slot managers' limit
 registers a stop, the gap between the stops and their register files is
@@ -46,7 +46,7 @@ from `cd84a04`), R44's from `e197902`, R26's from
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | Current RTL: `ring_stop` R44 **SIGNOFF PASS** (27 checks, on `e197902` and again on `cd84a04`), `updraft_ring` R48 not yet signed off (26 checks passed, 3 ended in an error for want of the stop's report; see Status). RTL before `bff0acf`: `ring_stop`: R26 **SIGNOFF PASS** (27 checks passed; again on `efcdc3c` and in *Clean build 1*). `updraft_ring`: R43 **SIGNOFF PASS** (29 checks passed; R37 before it). Release 1.2 (`9480c38`, R26 and R43): SIGNOFF PASS with `--release` at both levels (28 and 30 checks) | R26, R43, R44, R48, release 1.2 |
+| Sign-off | SIGNOFF PASS at both levels | Current RTL: `ring_stop` R44 **SIGNOFF PASS** (27 checks, on `e197902` and again on `cd84a04`), `updraft_ring` R48 **SIGNOFF PASS** (29 checks, run of the segment alone; a run beside the stop's ended in an error on three checks for want of the stop's report). RTL before `bff0acf`: `ring_stop`: R26 **SIGNOFF PASS** (27 checks passed; again on `efcdc3c` and in *Clean build 1*). `updraft_ring`: R43 **SIGNOFF PASS** (29 checks passed; R37 before it). Release 1.2 (`9480c38`, R26 and R43): SIGNOFF PASS with `--release` at both levels (28 and 30 checks) | R26, R43, R44, R48, release 1.2 |
 | Ring clock at SS, 0.63 V, 100 C | 888.8 ps | stop: +14.2 ps (R44), +1.2 ps (R26); segment with the stops' views: +8.8 ps (R48), +8.1 ps (R43); flat: +4.0 ps (R48), +0.9 ps (R43) | R26, R43, R48 |
 | Hold, every corner and mode | 0 ps | stop: +1.0 ps (R44), +2.6 ps (R26); segment with the stops' views: +2.1 ps at FF (R48), +3.5 ps (R43); flat (R48): +2.1 ps at FF, +11.1 ps at TT, +17.0 ps at SS, shift +2.1 ps at FF | R26, R43, R48 |
 | Sink rate, sustained workload | at least 995 flits per 1000 ring cycles | 1000 at each of the four stops | bench `workload` |
@@ -76,7 +76,7 @@ with the later changes that reviews, reports and failing tests called for
 self-checking testbench, with coverage and mutants at both levels (both
 pass on `2287d43`, and in continuous integration on `92eab05`) and the
 tests of the two mends; the stop on the current RTL (R44,
-SIGNOFF PASS, layout check PASS); the flat timing, layout check, crossing report and scan simulation of the segment on the current RTL (R48); constraints by mode, with every crossing
+SIGNOFF PASS, layout check PASS); the segment on the current RTL (R48, SIGNOFF PASS, with its flat timing, layout check, crossing report and scan simulation); constraints by mode, with every crossing
 group of both levels in specification section 16; the project's own checks
 (`scripts/check_layout.tcl`, `scripts/flat_timing.tcl`,
 `scripts/clock_report.tcl`, `scripts/crossing_report.tcl`,
@@ -89,14 +89,6 @@ captured at clock gates (below).
 
 Open, each with its figure in `signoff/pending`:
 
-- The segment R48 is not yet signed off. The sign-off run on its final
-  layout (on `cd84a04`) passed 26 checks, slack, clocks, LVS and DRC among
-  them, and ended in an error on three (power, IR drop and levels), because
-  the stop's sign-off run, started two minutes earlier, had emptied the
-  folder of the stop's report that those checks read (*updraft_ring R46 to
-  R48*, section 7). With the stop's report in place, the three passed in a
-  run of their own (`--only power,ir,levels`, which is no sign-off). A full
-  run of the segment alone was started at 20:20 UTC on 2026-12-28.
 - The pairs captured at clock gates miss the crossing-pair target. In the
   stop alone (R44) they miss its 40 ps share at every corner (-124.8 ps
   aclk to rclk at the inject queues' gates, -142.9 ps rclk to aclk at the
