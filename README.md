@@ -27,8 +27,8 @@ R44*). Its clock report, which now counts the pairs captured at clock
 gates, misses the stop's share of the crossing-pair target at those gates
 (-142.9 ps at SS, see Status). The segment `updraft_ring` on the current
 RTL is **R48, SIGNOFF PASS** (29 checks; setup +8.8 ps at SS and hold +2.1 ps at FF through the stops' views), built on R44's routed views (stages from
-`6ab7fcf`, the flat-timing ECO stage of `cd84a04`; sign-off run on
-`cd84a04`). Its synthesis keeps one copy of the slot managers' limit
+`6ab7fcf`, the flat-timing ECO stage of `cd84a04`; the passing sign-off
+run on `5ec8332`, whose later changes from `cd84a04` are documents only). Its synthesis keeps one copy of the slot managers' limit
 registers a stop, the gap between the stops and their register files is
 8.10 um, and a last stage swaps six cells' threshold flavours where the
 project's flat timing of both levels read setup and the rclk insertion
@@ -37,8 +37,8 @@ hold (+2.1 ps at FF) and every insertion window in both modes; the pairs
 captured at clock gates miss 100 ps (-207.6 ps at SS, see Status)
 (*updraft_ring R46 to R48*).
 
-Figures below name their run: R48's come from `cd84a04` (its sign-off
-from `cd84a04`), R44's from `e197902`, R26's from
+Figures below name their run: R48's come from `cd84a04` (its passing sign-off
+run from `5ec8332`), R44's from `e197902`, R26's from
 `777bc80`, R43's from `64a3a13` (R21 `1a4d3f9`, R28 `f1067b7` and R37
 `5f8844c` where named). R26 and R43 are of the RTL before `bff0acf`.
 
